@@ -1,0 +1,25 @@
+// Verdict-store SRAM wrapper
+module ctp_sram_32x46 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [4:0]  write_addr,
+  input  logic [45:0] write_data,
+  input  logic        read_enable,
+  input  logic [4:0]  read_addr,
+  output logic [45:0] read_data
+);
+
+  // Tie the write mask to all ones: every write stores a whole word
+  fakeregfile_32x46 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({46{1'b1}})
+  );
+
+endmodule
