@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets of area, pins and wiring. Each finding below was shown with a failing case and has been fixed in the plan. The last column names the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A single port requests. Its valid is registered at edge 1, granted at edge 2, and the partition sees the grant only at edge 3, so the arbiter grants the same tag again and the request leaves twice. A late answer to the copy then lands in a reused slot.
+     - High
+     - A request counts as issued when valid rises. Valid and key hold until the grant is seen, valid then stays low for a cycle, and the arbiter masks a granted port until it sees valid low.
+     - Tracker-pipeline Murphi model; bench run with back-to-back frames on one port; bench assertion of one request per tag outstanding.
+   * - DR-2
+     - An FCS error lands after the grant but before the partition sees it. If the request were withdrawn, the tracker would reuse the tag while the request and its answer are still in flight.
+     - High
+     - An error known before valid rises suppresses the request. A later error sends one cancel once the grant is seen, and the tracker still waits for the response.
+     - Lookup-message Murphi model; bench run with late FCS errors timed into each cycle from key completion to grant.
+   * - DR-3
+     - ``lkp_req_ready`` is held low for 25 cycles with a request in the channel register. A late error in the partition then sends a cancel that leaves about 23 cycles before its request.
+     - Medium
+     - The cancel merge sits beside the channel registers and holds a cancel while a request with its tag is still in the top. The cancel handshake completes when the cancel leaves, and the slot retires only after that.
+     - Lookup-message Murphi model with the lane register and skid buffers; bench run with ready held low and a late error; bench assertion that no cancel precedes its request.
+   * - DR-4
+     - A slot set to an L4 offset meets an ARP frame. The slot never captures, no request is raised, and the frame waits at the head for a verdict that cannot come, so the port stops.
+     - High
+     - A slot completes on capture, on its layer being found absent, or at the end beat, and reads zero if it captured nothing, so every key completes.
+     - Bench run with non-IP frames, frames shorter than a slot's offset, and every slot set to each layer.
+   * - DR-5
+     - A core reset alone after a completed write leaves the fabric toggle at 1 and the core toggle at 0, so the write is replayed into the reset registers. An access started during the reset is reported complete, and an access in the first cycle after the fabric reset is lost behind a synchronizer.
+     - High
+     - A four-phase handshake in which each reset lowers only its own side, ERROR while the core is in reset, resets released synchronously, and the bridge reset taken straight from ``rst_fabric_n``.
+     - Bench runs of each reset alone in mid-traffic, with an AHB access during the core reset and in the first cycle after each reset ends.
+   * - DR-6
+     - A 9,216-byte frame meets a slow verdict. The verdict and the buffer overflow land in the same cycles, so the frame can be started and then dropped, leaving ``tx_`` mid-frame.
+     - High
+     - The tracker alone decides between overflow and start in each cycle. Overflow before the start drops the frame; after it, the frame is truncated with ``tx_error`` on the last stored beat and counted as stomped.
+     - Bench run with a jumbo frame and its verdict timed across the overflow cycle, checking that every ``tx_start`` has its ``tx_end``.
+   * - DR-7
+     - The 96 configuration bits take three AHB writes that land at least 12 core cycles apart, so at line rate every port builds a key from half old and half new slots.
+     - Medium
+     - Shadow registers and a COMMIT register that loads the active set in one core cycle. A port samples the active set at a frame's first beat.
+     - Bench run that changes the slot layout under line-rate traffic and checks every key against the reference model.
+   * - DR-8
+     - The descriptor to the fabric was 46 bits wide while only verdict bits 44 to 0 are forwarded.
+     - Medium
+     - The descriptor is 45 bits. A dropped frame never reaches ``tx_``.
+     - Bench check of the descriptor on every forwarded frame.
+   * - DR-9
+     - With the channel registers at the band centre, the band carries both lanes westward and both channel buses eastward, about 1,130 signals, which needs a 40 um band.
+     - High
+     - One-way lanes that run east with a register at the band centre, channel registers in the east strip, and about 730 signals in a 28 um band.
+     - Global-route overflow and congestion map of the top after its first placement; track count in the floorplan document.
+   * - DR-10
+     - 5,000 scan flops at 0.36 um2 take half of a 3,600 um2 cell estimate, leaving 0.089 um2 per gate, so the partition would start near 61% rather than 56%.
+     - High
+     - A first partition size of 60 x 140 um from 4,000 um2 of cells, recomputed from the first synthesis.
+     - Utilization measured by the project's own script at the first placement; die outline set from measured areas at RTL freeze.
+   * - DR-11
+     - The top's own flops come to about 4,000, so a single top core chain would be 60% longer than a partition chain, and the west strip would be 79% full.
+     - Medium
+     - 64 counters (eight per port), two top core chains and one fabric chain (19 chains in all), and a 25 um west strip.
+     - Cell count of the top at the first synthesis; chain lengths in the placement check.
+   * - DR-12
+     - Two verdicts for one port in one cycle: the router passes one and the other waits, and with a register stage on the broadcast the release took 11 cycles.
+     - Medium
+     - No register between the router and the partitions, so the release leaves at cycle 5 and has five cycles to spare for the collision and a streaming predecessor.
+     - Release-latency figure of the workload run; bench run with two verdicts for one port in one cycle, in both orders.

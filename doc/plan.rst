@@ -1,0 +1,124 @@
+Cymbal-CTP design plan
+======================
+
+Cymbal-CTP parses the headers of eight 100GbE ports as their beats arrive, sends one lookup per frame to a forwarding engine on the far side of the die, holds each frame until its verdict returns, and releases the frames toward the switch fabric in arrival order. It is built on ASAP7 at 1.042 GHz as eight identical hardened partitions (``ctp_port``, instances ``u_port0`` to ``u_port7``, port 0 at the west) under one top level (``cymbal_ctp``). The ports and registers are specified in the interface document, and this document covers how the block is built.
+
+Rates and clocks
+----------------
+
+A 100GbE port delivers 128-bit beats at 781.25 MHz. The core clock ``clk_core`` runs at four thirds of that, 1.042 GHz (960 ps), so that each port can accept one beat and release one beat per cycle and a frame held for its verdict drains faster than the next one arrives. A 64-byte frame with its 20 bytes of preamble and gap occupies 6.72 ns on the wire, which is seven core cycles, so line rate for minimum-size frames is four beats in every seven cycles.
+
+``clk_fabric`` runs at 500 MHz and clocks only the AHB-Lite bridge. It is asynchronous to ``clk_core``. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
+
+============  =======  ===========================  ==================
+Clock         Period   Setup uncertainty            Hold uncertainty
+============  =======  ===========================  ==================
+clk_core      960 ps   30 ps                        8 ps
+clk_fabric    2 ns     60 ps                        8 ps
+shift (both)  10 ns    as in ``func``               8 ps
+============  =======  ===========================  ==================
+
+Setup is closed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at SS and FF. The macros have only a typical timing view, so they take a 10% derate and every figure that depends on them is an estimate.
+
+Partition
+---------
+
+Every partition input and output is registered at the partition boundary, so the top sees only register-to-register paths with one wire between them. The data flows north through the partition.
+
+=====================  =======================================================================================
+Unit                   Function
+=====================  =======================================================================================
+``ctp_ingress``        input register, framing, beat counter, port enable, the accept decision at frame start
+``ctp_parser``         Ethernet, up to two VLAN tags, IPv4, IPv6, TCP and UDP, and the L2, L3 and L4 bases
+``ctp_extractor``      one slot, instantiated ``NUM_SLOTS`` times, capturing 16 bits at a byte offset from a base
+``ctp_keygen``         two key banks, the request register, completion and the grant handshake
+``ctp_crc32``          pipelined FCS check over 128-bit beats with a partial last beat
+``ctp_ipv4_csum``      IPv4 header checksum, options included
+``ctp_length_check``   runt, over-length and IP-length checks, and the merge of all check results
+``ctp_tracker``        32 entries in frame order, verdict store, cancel generation, in-order release and retire
+``ctp_holdbuf``        circular buffer of 128 beats in two 128x64 macros
+``ctp_egress``         head-verdict bypass, first-beat prefetch, beat stream, FCS hold-back and stomp
+=====================  =======================================================================================
+
+A frame takes a tracker slot, a key bank and the next free beat of the holding buffer at its first beat. The tracker entry holds the head pointer, beat count, last byte count and status bits, so the buffer holds only frame data. The release pointer passes a frame once it has left or been dropped. The retire pointer frees a slot only when its frame is released or dropped, its response has arrived if a request was issued, and its cancel, if any, has left the block. Slots are reused only in retire order, which also keeps tags unique among outstanding requests.
+
+The extractor configuration is shared by all eight ports. Software writes shadow registers, and a write to COMMIT copies all of them to the active set in one core cycle. Each port samples the active set at a frame's first beat. Eight per-port copies would add 768 wires to the top band.
+
+Top level
+---------
+
+=========================  ==================  ===============================================================
+Unit                       Place               Function
+=========================  ==================  ===============================================================
+``ctp_lookup_arbiter``     band centre         round-robin grant of up to two requests a cycle among eight ports
+``ctp_request_lanes``      band                two AND-OR lanes of 201 bits that gather the granted keys eastward
+``ctp_channel_out``        east strip          output register and skid buffer per channel
+``ctp_cancel_merge``       east strip          up to two cancels a cycle, each held while its request is in the top
+``ctp_response_router``    east strip          two-entry input buffer per channel, two broadcast buses westward
+``ctp_regs``               west strip          configuration registers
+``ctp_counters``           west strip          64 event counters of 32 bits
+``ctp_ahb_bridge``         west strip          AHB-Lite slave on ``clk_fabric``, four-phase handshake to the core
+``ctp_reset``              centre, west strip  input registers of both resets and the core reset pipeline
+=========================  ==================  ===============================================================
+
+The lanes carry a register at the band centre for ports 0 to 3, and the grant for ports 4 to 7 is delayed by one cycle to match, so no point of the band carries more than two keys. The arbiter grants only when the channel register and its skid buffer are sure to have room, so ``lkp_req_ready`` never reaches the arbiter combinationally.
+
+Latency budget
+--------------
+
+Cycle 0 is the edge that samples the key-completing beat at ``mac_``, or the verdict at ``lkp_rsp_``.
+
+====  ==============================================  ====  =============================================
+Edge  Lookup request                                  Edge  Release
+====  ==============================================  ====  =============================================
+0     ingress register (partition, south)             0     response input buffer (east strip)
+1     slot capture into the request register          1     partition response register
+2     arbiter grant (band centre)                     2     tracker update, head verdict
+3     lane register, ports 0 to 3; delayed grant       3     release decision, first beat from prefetch
+4     channel output register (east strip)            4     ``tx_`` output register
+====  ==============================================  ====  =============================================
+
+A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the same port in the same cycle adds one cycle, and a 64-byte predecessor that is still streaming adds up to four, which gives the bound of 10.
+
+Memories
+--------
+
+=========================  =============  ==========================================================  =====================
+Macro                      Per partition  Use                                                         Wrapper
+=========================  =============  ==========================================================  =====================
+``fakeregfile_128x64``     2              beats awaiting verdicts, one beat across both at one address  ``ctp_sram_128x64``
+``fakeregfile_32x46``      1              verdict per tracker slot                                    ``ctp_sram_32x46``
+=========================  =============  ==========================================================  =====================
+
+The kit's simulation models of these macros have the wrong ports, so the project has its own models written from the Liberty pins (``macros/``). Both are synchronous-read register files, and no word is read in the cycle it is written. Write masks are tied to all ones in the wrappers.
+
+Resets
+------
+
+Both resets are asserted and released synchronously by the chip's reset controller, so the block has no reset synchronizers and the cycle in which each port accepts again is exact. ``rst_core_n`` is registered at its input, registered again at the band centre, and registered a third time at each partition's boundary. The top's own core logic uses a third stage of its own, so every unit leaves reset at the same edge. The bridge takes ``rst_fabric_n`` directly as its synchronous reset, so that a transfer in the first cycle after HRESETn rises is taken as AHB-Lite requires.
+
+The bridge uses a four-phase handshake in which each side's reset lowers only its own signal. The core side acts only on a request that it has seen low since its reset ended, and the fabric side learns the core's reset state through a synchronizer and answers ERROR while the core is in reset. The bridge therefore recovers when either side is reset alone.
+
+Design for test
+---------------
+
+Every register is a scan flop with a synchronous reset. A partition has two chains and the top has three, two on ``clk_core`` and one on ``clk_fabric``, so no chain mixes clock domains and no lock-up latch is needed. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. Register banks loaded under an enable are clocked through the clock-gate wrapper, whose test enable is ``scan_en``.
+
+Power
+-----
+
+A partition's grid has M1 and M2 rails under the rows, M5 and M6 straps, and M5 straps over the macros' M4 pins, with its supply pins on M6. The top has M8 and M9 straps over the whole die, tied down to the partitions' M6 pins and to its own M5 and M6 straps in the band and strips, and is fed at the chip's bump points. The specification allows 3% static IR drop per rail. Because the drops of the two levels add, the budget is split into 1% for the partition, fed at its M6 pins, and 2% for the top, fed at the bumps. The IR analysis takes 1.5 mW for each 128x64 macro and 0.6 mW for each 32x46 macro, which are estimates.
+
+Budgets
+-------
+
+=================================  ============================  ============================
+Budget                             Partition                     Top
+=================================  ============================  ============================
+cells (estimate)                   25,000                        14,000
+utilization at placement           56%                           set by the strips and band
+IR drop per rail                   1%                            2%
+SLVT share of cells                under 28%                     under 28%
+routing layers                     M1 to M6                      M1 to M7, M8 and M9 for power
+placed setup slack at SS           within 5% of 960 ps           within 5% of 960 ps
+=================================  ============================  ============================
