@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 4 ;
+    - u_inv INVx1_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;
+    - u_ao AO333x1_ASAP7_75t_L + PLACED ( 2000 1080 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 1080 ) N ;
+    - FILLER_0 FILLER_ASAP7_75t_R + PLACED ( 3000 1080 ) N ;
+END COMPONENTS
+END DESIGN
