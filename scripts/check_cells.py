@@ -96,7 +96,37 @@ def verilog_masters(path, top):
 
     walk(top, 1, 0)
     print(f"check_cells: {path}: top {top}, {len(modules)} modules, {sum(flat.values())} leaf instances")
-    return flat
+    return flat, modules[top], top
+
+
+# Count the cells of each unit of a flat netlist by the first part of their names
+def unit_counts(path, top, flavors, allowed):
+    text = read_text(path)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    body = next((m.group(2) for m in MODULE.finditer(text) if m.group(1) == top), "")
+    units = Counter()
+    for statement in body.split(";"):
+        found = INSTANCE.match(statement)
+        if not found or found.group(1) in KEYWORDS or found.group(1) in allowed:
+            continue
+        if flavors.get(found.group(1)) == "physical":
+            continue
+        parts = found.group(2).lstrip("\\").split(".")
+        unit = parts[0] if len(parts) > 1 else "(top)"
+        if len(parts) > 2 and not parts[0].startswith("u_"):
+            unit = f"{parts[0]}.{parts[1]}"
+        units[unit] += 1
+    groups = Counter()
+    members = Counter()
+    for unit, count in units.items():
+        group = re.sub(r"\[\d+\]", "[*]", unit)
+        groups[group] += count
+        members[group] += 1
+    print(f"check_cells: {path}: cells by unit")
+    for group, count in sorted(groups.items(), key=lambda item: -item[1]):
+        each = f", {count // members[group]} each" if members[group] > 1 else ""
+        print(f"  {group:40s} {count:8d}{f' in {members[group]} instances' if members[group] > 1 else ''}{each}")
 
 
 # Count the components of a DEF
@@ -112,9 +142,14 @@ def def_masters(path):
     return flat
 
 
-def check(path, flavors, allowed, top, cap):
+def check(path, flavors, allowed, top, cap, by_unit):
     try:
-        masters = def_masters(path) if re.search(r"\.def(\.gz)?$", path) else verilog_masters(path, top)
+        if re.search(r"\.def(\.gz)?$", path):
+            masters = def_masters(path)
+        else:
+            masters, _, found_top = verilog_masters(path, top)
+            if by_unit:
+                unit_counts(path, found_top, flavors, allowed)
     except Unreadable as error:
         print(f"check_cells: FAIL {path}: unreadable ({error})")
         return False
@@ -155,6 +190,7 @@ def main():
     parser.add_argument("--top", help="top module of a Verilog netlist; found if unique")
     parser.add_argument("--allow", action="append", default=[], help="another allowed master (macro or block)")
     parser.add_argument("--slvt-cap", type=float, default=SLVT_CAP_PERCENT)
+    parser.add_argument("--units", action="store_true", help="also count the cells of each unit")
     args = parser.parse_args()
 
     try:
@@ -165,7 +201,7 @@ def main():
     print(f"check_cells: {args.list}: {len(flavors)} listed cells")
     allowed = set(PROJECT_MACROS) | set(PROJECT_BLOCKS) | set(args.allow)
 
-    results = [check(path, flavors, allowed, args.top, args.slvt_cap) for path in args.netlists]
+    results = [check(path, flavors, allowed, args.top, args.slvt_cap, args.units) for path in args.netlists]
     failed = results.count(False)
     print(f"check_cells: {'PASS' if not failed else 'FAIL'} {len(results) - failed} of {len(results)} netlists pass")
     return 1 if failed else 0
