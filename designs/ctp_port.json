@@ -1,0 +1,32 @@
+{
+  "top": "ctp_port",
+  "files": [
+    "rtl/ctp_pkg.sv",
+    "rtl/ctp_clock_gate.sv",
+    "rtl/ctp_sram_128x64.sv",
+    "rtl/ctp_sram_32x46.sv",
+    "rtl/ctp_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.96, "target_ns": 0.96}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ctp_tb",
+    "files": [
+      "rtl/ctp_sync.sv",
+      "rtl/cymbal_ctp.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ctp_port/settings.tcl", "sdc": ["sdc/ctp_port_flow.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

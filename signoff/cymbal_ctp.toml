@@ -1,0 +1,86 @@
+# Cymbal-CTP top-level sign-off
+include = "signoff/cymbal_ctp.limits.toml"
+design = "designs/cymbal_ctp.json"
+patience = 4
+
+[files]
+synth = "build/cymbal_ctp/synth/cymbal_ctp.v"
+def = "build/cymbal_ctp/flow/6_final.def"
+gds = "build/cymbal_ctp/flow/6_final.gds"
+
+# The hardened partition, with the views of its own flow
+[[macro]]
+name = "ctp_port"
+lef = "build/ctp_port/views/ctp_port.lef"
+gds = "build/ctp_port/flow/6_final.gds"
+lib = { slow = "build/ctp_port/views/ctp_port_slow.lib", typical = "build/ctp_port/views/ctp_port_typical.lib", fast = "build/ctp_port/views/ctp_port_fast.lib" }
+
+# Macros inside the partition, with the project's models in place of the kit's
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/cymbal_ctp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cymbal_ctp_shift.sdc"]
+
+# Budgets of the ports that the specification leaves to the block
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in[18]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[18]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan flops are swapped in and stitched during layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
