@@ -1,0 +1,178 @@
+# Stage set-up
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN_NAME)
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+source $flow_dir/$design/settings.tcl
+
+# Read technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $cell_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Read the slow corner
+set lib_dir $platform_dir/lib/NLDM
+foreach flavor $cell_flavors {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]] 0]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# Read constraints, failing on a query that matches nothing
+proc read_constraints {sdc_file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set objects [::loose_QUERY {*}$args]
+      if {[llength $objects] == 0 && "-quiet" ni $args} {
+        error "constraint query 'QUERY $args' matches nothing"
+      }
+      return $objects
+    }]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Keep repairs to the approved cells, and off flops and clock gates
+proc restrict_cells {} {
+  global dont_use_cells cell_flavors
+  set names $dont_use_cells
+  set list_file [open $::env(DONT_USE_LIST)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[regexp {^([A-Za-z0-9_]+_ASAP7_75t_([A-Z]+))\s} $line -> name flavor] && $flavor in $cell_flavors} {
+      lappend names $name
+    }
+  }
+  close $list_file
+  set_dont_use $names
+}
+
+# Load the previous stage
+proc load_stage {odb_file} {
+  global platform_dir
+  read_db $odb_file
+  read_constraints $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  restrict_cells
+}
+
+# List instances by master name
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# Convert microns to database units
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Fail on a macro that is loose, outside the core, off the grid or on another one
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "Illegal macro: $fault"
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] illegal macro placements"
+  }
+  puts "Macros: [llength $macros] placed legally"
+}
+
+# Fail on a supply pin that is joined to no net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  puts "Supplies: every supply pin is connected"
+}
+
+# Fail on an endpoint without a constraint or a register without a clock
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+    error "the constraints leave endpoints or registers untimed"
+  }
+  puts "Constraints: every endpoint is timed"
+}

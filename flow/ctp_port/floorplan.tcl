@@ -1,0 +1,56 @@
+# Port partition floorplan
+
+set pitch_m4 0.048
+
+# Stack the beat buffers against the west edge, centred in height
+set buffers [instances_of fakeregfile_128x64]
+set buffer_height [microns [[[lindex $buffers 0] getMaster] getHeight]]
+set stack_height [expr {2 * $buffer_height + $buffer_macro_gap}]
+set y [expr {round(($die_height - $stack_height) / 2 / $pitch_m4) * $pitch_m4}]
+foreach inst $buffers {
+  place_macro -macro_name [$inst getName] -location [list $core_margin_x $y] \
+    -orientation [dict get $macro_orientations fakeregfile_128x64] -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + $buffer_height + $buffer_macro_gap}]
+}
+set stack_top [expr {$y - $buffer_macro_gap}]
+
+# Put the verdict store above them, in the north third, one keep-out apart
+set verdicts [instances_of fakeregfile_32x46]
+set y [expr {ceil(($stack_top + 2 * $macro_halo) / $pitch_m4) * $pitch_m4}]
+foreach inst $verdicts {
+  place_macro -macro_name [$inst getName] -location [list $core_margin_x $y] \
+    -orientation [dict get $macro_orientations fakeregfile_32x46] -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Give every macro its keep-out
+foreach inst [concat $buffers $verdicts] {
+  set halo [dbu $macro_halo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Keep global placement off the macro pins, so their wires and hold buffers find room
+foreach inst [concat $buffers $verdicts] {
+  set box [$inst getBBox]
+  set x1 [expr {[microns [$box xMax]] + $macro_halo}]
+  create_blockage -region [list $x1 [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {$x1 + $pin_channel_width}] [expr {[microns [$box yMax]] + $macro_halo}]] \
+    -soft
+}
+
+# Fix the clock pin at the middle of the north edge
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+
+# Put the MAC and scan pins on the south edge and all others on the north edge
+set south_pins [get_ports {mac_* scan_*}]
+set north_pins {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ne "clk_core" && ![string match mac_* $name] && ![string match scan_* $name]} {
+    lappend north_pins $port
+  }
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

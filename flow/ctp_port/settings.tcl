@@ -1,0 +1,48 @@
+# Port partition settings
+
+# Cells
+set cell_flavors {R L}
+set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Floorplan
+set core_width 59.184
+set core_height 139.32
+set core_margin_x 0.432
+set core_margin_y 0.54
+set macro_halo 2.0
+set macro_orientations {fakeregfile_128x64 MY fakeregfile_32x46 MY}
+set buffer_macro_gap 0.48
+set tap_distance 25
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4 M6}
+set pin_channel_width 2.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.5
+set macro_strap_pitch 2.4
+set macro_strap_offset 0.6
+
+# Scan
+set scan_chains {
+  {0 clk_core}
+  {1 clk_core}
+}
+set scan_band 2.16
+set scan_fanout 24
+set scan_buffer BUFx4f_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+set setup_margin 0
+
+# Picture
+set image_width 400
