@@ -91,3 +91,21 @@ $(PORT_ABSTRACT) &: $(BUILD)/ctp_port/flow/ctp_port.sha256
 
 .PHONY: abstract-ctp_port
 abstract-ctp_port: $(PORT_ABSTRACT)
+
+# Show that the floorplan check fails on a partition with known faults
+FLOORPLAN_FAULTS := orientation pin.sides chain.0 pins.face.the.logic
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).odb
+	@echo "check-floorplan-faults: unmirrored macro, MAC pin on the north edge, broken chain"
+	@$(call flow_env,ctp_port) CHECK_DEF=$(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).def \
+	  FAULT_DEF=$(BUILD)/ctp_port/flow/faults.def \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_faults.tcl > $(BUILD)/ctp_port/flow/faults.log 2>&1
+	@if $(call flow_env,ctp_port) CHECK_DEF=$(BUILD)/ctp_port/flow/faults.def \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/ctp_port/flow/faults_check.log 2>&1; then \
+	  echo "check-floorplan-faults: FAIL the check passed a faulty floorplan"; exit 1; fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  if grep -qE "^check_floorplan: FAIL $$fault" $(BUILD)/ctp_port/flow/faults_check.log; then \
+	    echo "check-floorplan-faults: caught $$fault"; \
+	  else echo "check-floorplan-faults: FAIL missed $$fault"; exit 1; fi; \
+	done
+	@echo "check-floorplan-faults: PASS the check failed as expected"
