@@ -11,8 +11,10 @@ FLOORPLAN_CHECK_STAGE ?= 3_gpl
 # Netlists and constraints by level
 FLOW_NETLIST_ctp_port ?= $(BUILD)/ctp_port/synth/ctp_port.v
 FLOW_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v
-FLOW_SDC_ctp_port ?= sdc/ctp_port_func.sdc
-FLOW_SDC_cymbal_ctp ?= sdc/cymbal_ctp_func.sdc
+FLOW_SDC_ctp_port ?= sdc/ctp_port_flow.sdc
+FLOW_SDC_cymbal_ctp ?= sdc/cymbal_ctp_flow.sdc
+FUNC_SDC_ctp_port ?= sdc/ctp_port_func.sdc
+FUNC_SDC_cymbal_ctp ?= sdc/cymbal_ctp_func.sdc
 
 # The top reads the placed partition as a block
 PORT_ABSTRACT := $(BUILD)/ctp_port/flow/ctp_port.lef $(BUILD)/ctp_port/flow/ctp_port.lib
@@ -65,7 +67,16 @@ define level_rules
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
 gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
-place-$(1): $(BUILD)/$(1)/flow/4_place.odb
+place-$(1): $(BUILD)/$(1)/flow/4_place.odb $(BUILD)/$(1)/flow/reports/4_place_func.rpt
+
+$(BUILD)/$(1)/flow/report.sha256: $(BUILD)/$(1)/flow/4_place.odb flow/report.tcl scripts/utilization.tcl $(FUNC_SDC_$(1)) FORCE
+	@{ sha256sum $$(filter-out FORCE,$$^); $(PNR_TOOL) --version; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/flow/reports/4_place_func.rpt: $(BUILD)/$(1)/flow/report.sha256
+	@$(call flow_env,$(1)) SDC_FILE=$(FUNC_SDC_$(1)) $(PNR) flow/report.tcl > $(BUILD)/$(1)/flow/report.log 2>&1 || \
+	  { tail -25 $(BUILD)/$(1)/flow/report.log; echo "flow: FAIL $(1) report"; exit 1; }
+	@grep -hE '^(Timing|Utilization):' $(BUILD)/$(1)/flow/report.log | sed 's/^/flow: $(1) 4_place /'
 
 check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).odb
 	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).def \
@@ -80,13 +91,13 @@ endef
 $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 
 # Partition abstract for the top
-$(BUILD)/ctp_port/flow/ctp_port.sha256: $(BUILD)/ctp_port/flow/4_place.odb flow/abstract.tcl $(FLOW_SDC_ctp_port) FORCE
+$(BUILD)/ctp_port/flow/ctp_port.sha256: $(BUILD)/ctp_port/flow/4_place.odb flow/abstract.tcl $(FUNC_SDC_ctp_port) FORCE
 	@{ sha256sum $(filter-out FORCE,$^); $(PNR_TOOL) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PORT_ABSTRACT) &: $(BUILD)/ctp_port/flow/ctp_port.sha256
 	@echo "flow: ctp_port abstract, log in $(@D)/abstract.log"
-	@$(call flow_env,ctp_port) $(PNR) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || \
+	@$(call flow_env,ctp_port) SDC_FILE=$(FUNC_SDC_ctp_port) $(PNR) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || \
 	  { tail -25 $(@D)/abstract.log; echo "flow: FAIL ctp_port abstract"; exit 1; }
 
 .PHONY: abstract-ctp_port

@@ -19,15 +19,10 @@ check_placement -verbose
 check_macros
 check_supplies
 
-# Report timing at the slow corner and utilization
+# Report timing at the slow corner
 estimate_parasitics -placement
-set timing_report $reports_dir/4_place_timing.rpt
-report_tns > $timing_report
-report_wns >> $timing_report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-puts [format "Timing: WNS %.1f ps, TNS %.1f ps at the slow corner" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-source $flow_dir/../scripts/utilization.tcl
+puts [format "Timing: WNS %.1f ps, TNS %.1f ps at the slow corner in the layout mode" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 # Save
 write_db $results_dir/4_place.odb
