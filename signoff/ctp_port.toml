@@ -25,26 +25,24 @@ sdc = ["sdc/ctp_port_func.sdc"]
 name = "shift"
 sdc = ["sdc/ctp_port_shift.sdc"]
 
-# Port budgets, derived from the top's budgets and wiring
+# Port budgets, derived from the top's budgets and wiring. The data ports keep
+# their functional budgets in shift mode, since the macros stay in use.
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "mac_*"
-modes = ["func"]
 input_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tx_*"
-modes = ["func"]
 output_ns = [0.0, 0.48]
 load_ff = 10
 
 [[timing.port]]
 name = "req_*"
-modes = ["func"]
 input_ns = [0.0, 0.72]
 output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
@@ -52,7 +50,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "cancel_*"
-modes = ["func"]
 input_ns = [0.0, 0.72]
 output_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
@@ -60,25 +57,21 @@ load_ff = 10
 
 [[timing.port]]
 name = "event_pulse*"
-modes = ["func"]
 output_ns = [0.0, 0.72]
 load_ff = 10
 
 [[timing.port]]
 name = "rsp_*"
-modes = ["func"]
 input_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_core_n"
-modes = ["func"]
 input_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
