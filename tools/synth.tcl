@@ -59,6 +59,11 @@ set_keep_hierarchy -all
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff sdc/${level}_func.sdc
 
+# Port budgets count from the mean clock arrival at the registers, while synthesis would
+# count them from the clock port and charge outputs with the tree's depth. Let the clocks
+# arrive at the registers at zero, as they do on average after the tree.
+set_clock_latency 0 [all_clocks]
+
 # Keep every instantiated clock gate, also one whose enable is tied high
 set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates]} {
