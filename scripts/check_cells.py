@@ -99,47 +99,55 @@ def verilog_masters(path, top):
     return flat, modules[top], top
 
 
-# Count the cells of each unit of a flat netlist by the first part of their names
+# Count the cells of each unit of a flat netlist by the module path in their names
 def unit_counts(path, top, flavors, allowed):
     text = read_text(path)
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     body = next((m.group(2) for m in MODULE.finditer(text) if m.group(1) == top), "")
     units = Counter()
+    inner = Counter()
     for statement in body.split(";"):
         found = INSTANCE.match(statement)
         if not found or found.group(1) in KEYWORDS or found.group(1) in allowed:
             continue
         if flavors.get(found.group(1)) == "physical":
             continue
-        parts = found.group(2).lstrip("\\").split(".")
-        unit = parts[0] if len(parts) > 1 else "(top)"
-        if len(parts) > 2 and not parts[0].startswith("u_"):
-            unit = f"{parts[0]}.{parts[1]}"
+        scopes = found.group(2).lstrip("\\").split(".")[:-1]
+        instances = [index for index, scope in enumerate(scopes) if scope.startswith("u_")]
+        if not instances:
+            units["(top)"] += 1
+            continue
+        unit = ".".join(scopes[:instances[0] + 1])
         units[unit] += 1
-    groups = Counter()
-    members = Counter()
-    for unit, count in units.items():
-        group = re.sub(r"\[\d+\]", "[*]", unit)
-        groups[group] += count
-        members[group] += 1
+        if len(instances) > 1:
+            inner[unit, ".".join(scopes[instances[0] + 1:instances[-1] + 1])] += 1
+
+    # Fold repeated instances into one line with the count of each
+    def fold(counts):
+        totals = Counter()
+        members = Counter()
+        for name, count in counts.items():
+            key = re.sub(r"\[\d+\]", "[*]", name) if isinstance(name, str) else \
+                (re.sub(r"\[\d+\]", "[*]", name[0]), re.sub(r"\[\d+\]", "[*]", name[1]))
+            totals[key] += count
+            members[key] += 1
+        return totals, members
+
+    def line(label, count, members, indent):
+        text = f"{indent}{label:{44 - len(indent)}s} {count:8d}"
+        if members > 1:
+            text += f" in {members} instances, {count // members} each"
+        return text
+
+    unit_totals, unit_members = fold(units)
+    inner_totals, inner_members = fold(inner)
     print(f"check_cells: {path}: cells by unit")
-    for group, count in sorted(groups.items(), key=lambda item: -item[1]):
-        each = f", {count // members[group]} each" if members[group] > 1 else ""
-        print(f"  {group:40s} {count:8d}{f' in {members[group]} instances' if members[group] > 1 else ''}{each}")
-
-
-# Count the components of a DEF
-def def_masters(path):
-    text = read_text(path)
-    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
-    if not section:
-        raise Unreadable("no COMPONENTS section")
-    flat = Counter(re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M))
-    if sum(flat.values()) != int(section.group(1)):
-        raise Unreadable(f"COMPONENTS says {section.group(1)} but holds {sum(flat.values())}")
-    print(f"check_cells: {path}: {sum(flat.values())} components")
-    return flat
+    for unit, count in sorted(unit_totals.items(), key=lambda item: -item[1]):
+        print(line(unit, count, unit_members[unit], "  "))
+        parts = [(key[1], value) for key, value in inner_totals.items() if key[0] == unit]
+        for part, value in sorted(parts, key=lambda item: -item[1]):
+            print(line(part, value, inner_members[unit, part] // max(unit_members[unit], 1), "    "))
 
 
 def check(path, flavors, allowed, top, cap, by_unit):
