@@ -10,16 +10,7 @@ check_constraints
 source $platform_dir/setRC.tcl
 restrict_cells
 
-# Make the die and rows, keeping the rails off the die edge
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Place macros, pins and blockages
+# Lay out the level: die, rows, macros, pins and blockages
 source $flow_dir/$design/floorplan.tcl
 
 # Cut rows round the macros and insert taps

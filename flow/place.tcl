@@ -9,7 +9,7 @@ set_dont_touch [get_cells scan_en_tree_*]
 # Place again for timing, then repair
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalize

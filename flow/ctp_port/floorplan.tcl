@@ -1,8 +1,16 @@
 # Port partition floorplan
 
-set pitch_m4 0.048
+# Make the die and rows, keeping the rails off the die edge
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Stack the beat buffers against the west edge, centred in height
+set pitch_m4 0.048
 set buffers [instances_of fakeregfile_128x64]
 set buffer_height [microns [[[lindex $buffers 0] getMaster] getHeight]]
 set stack_height [expr {2 * $buffer_height + $buffer_macro_gap}]

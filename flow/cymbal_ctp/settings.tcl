@@ -1,0 +1,70 @@
+# Top level settings
+
+# Cells
+set cell_flavors {R L}
+set macro_masters {}
+set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+# Floorplan
+set partition_master ctp_port
+set partition_gap 4.032
+set partition_grid 0.144
+set band_height 28.0
+set west_strip 25.0
+set east_strip 15.0
+set core_margin_x 0.432
+set core_margin_top 0.54
+set macro_halo $partition_gap
+set macro_orientations {ctp_port R0}
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set pin_edges {
+  clk_fabric left
+  rst_fabric_n left
+  ahb_* left
+  lkp_* right
+  tx_* top
+  rst_core_n top
+  mac_* bottom
+  scan_* bottom
+}
+set unit_regions {
+  west_strip {u_ahb_bridge u_regs u_counters}
+  east_strip {u_channel_out u_cancel_merge u_response_router}
+}
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.5
+set m8_strap_width 1.6
+set m8_strap_pitch 20.0
+set m8_strap_offset 4.0
+set m9_strap_width 1.6
+set m9_strap_pitch 20.0
+set m9_strap_offset 4.0
+
+# Scan
+set scan_chains {
+  {16 clk_core}
+  {17 clk_core}
+  {18 clk_fabric}
+}
+set scan_band 2.16
+set scan_fanout 24
+set scan_buffer BUFx4f_ASAP7_75t_R
+
+# Placement
+set place_density 0.6
+set setup_margin 0
+set max_wire_length 100
+
+# Picture
+set image_width 900
