@@ -17,6 +17,7 @@ set targets(ctp_port) {
   pin_sides {clk_core top mac_* bottom scan_* bottom * top}
   centred_pins {clk_core top}
   macro_count {fakeregfile_128x64 2 fakeregfile_32x46 1}
+  placement_blockages 3
 }
 set targets(cymbal_ctp) {
   top_layer M7
@@ -128,14 +129,21 @@ foreach inst $macros {
   set planned [expr {[dict exists $macro_orientations $master_name] ? [dict get $macro_orientations $master_name] : "none"}]
   verdict "orientation $name" [expr {$orientation eq $planned}] "$orientation, planned $planned"
 
+  # Every side away from the die edge keeps its distance
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
     verdict "keep-out $name" 0 "none"
   } else {
     set widths [list [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]]]
-    set least [tcl::mathfunc::min {*}$widths]
-    verdict "keep-out $name" [expr {$least > 0 && abs($least - $macro_halo) < 0.001}] \
-      "[join $widths { }] um, setting $macro_halo um"
+    set edges [list [expr {[$box xMin] == [$die xMin]}] [expr {[$box yMin] == [$die yMin]}] \
+      [expr {[$box xMax] == [$die xMax]}] [expr {[$box yMax] == [$die yMax]}]]
+    set short 0
+    foreach width $widths on_edge $edges {
+      if {!$on_edge && abs($width - $macro_halo) > 0.001} {
+        incr short
+      }
+    }
+    verdict "keep-out $name" [expr {$short == 0}] "[join $widths { }] um (left bottom right top), setting $macro_halo um"
   }
 
   # Signal pins sit on the side of the macro that faces the middle of the core
@@ -180,7 +188,11 @@ foreach inst $macros {
 verdict "rows outside keep-outs" [expr {$intruders == 0}] "$intruders rows reach into a keep-out"
 
 # Placement blockages where channels would jam
-verdict "placement blockages" [expr {[llength [$block getBlockages]] > 0}] "[llength [$block getBlockages]] blockages"
+if {[info exists target(placement_blockages)]} {
+  set blockages [llength [$block getBlockages]]
+  verdict "placement blockages" [expr {$blockages >= $target(placement_blockages)}] \
+    "$blockages blockages, $target(placement_blockages) planned"
+}
 
 # Partition: macros against the west edge, the beat buffers centred in height, the verdict store in the north third
 if {$design eq "ctp_port"} {
@@ -236,18 +248,20 @@ if {$design eq "cymbal_ctp"} {
   verdict "partition gaps" $gap_ok "[join $gaps { }] um, planned $target(partition_gap) um, limit $target(partition_gap_limit) um"
   set south_ok 1
   set band_bottom 0.0
-  foreach span $heights {
+  foreach span $heights entry $row {
     if {abs([lindex $span 0] - [um [$die yMin]]) > 0.001} {
       set south_ok 0
     }
-    set band_bottom [tcl::mathfunc::max $band_bottom [lindex $span 1]]
+    set top_halo [um [[[lindex $entry 1] getHalo] yMax]]
+    set band_bottom [tcl::mathfunc::max $band_bottom [expr {[lindex $span 1] + $top_halo}]]
   }
   verdict "partitions on the south edge" $south_ok "bottoms at [lsort -unique [lmap span $heights {lindex $span 0}]] um"
-  set band [expr {[um [$die yMax]] - $band_bottom}]
+  set band [expr {[um [$core yMax]] - $band_bottom}]
   verdict "band height" [expr {$band >= $target(band_height) - 0.001}] [format "%.2f um, planned %.1f um" $band $target(band_height)]
-  set west [expr {[um [[lindex $row 0 1] getBBox]] - 0}]
-  set west [expr {[um [[[lindex $row 0 1] getBBox] xMin]] - [um [$die xMin]]}]
-  set east [expr {[um [$die xMax]] - [um [[[lindex $row end 1] getBBox] xMax]]}]
+  set first [lindex $row 0 1]
+  set last [lindex $row end 1]
+  set west [um [expr {[[$first getBBox] xMin] - [[$first getHalo] xMin] - [$core xMin]}]]
+  set east [um [expr {[$core xMax] - [[$last getBBox] xMax] - [[$last getHalo] xMax]}]]
   verdict "west strip" [expr {$west >= $target(west_strip) - 0.001}] [format "%.2f um, planned %.1f um" $west $target(west_strip)]
   verdict "east strip" [expr {$east >= $target(east_strip) - 0.001}] [format "%.2f um, planned %.1f um" $east $target(east_strip)]
 }
