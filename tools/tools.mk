@@ -11,7 +11,7 @@ SIM_TOOL := poppy
 SIM := $(SIM_TOOL) sim
 TOOL_VERSIONS = gatesyn --version; $(PNR_TOOL) --version; $(SIM_TOOL) --version; eqcheck --version
 
-.PHONY: synth synth-counts equiv-synth equiv-flow tool-versions
+.PHONY: synth synth-counts equiv-synth equiv-flow test-equiv tool-versions
 .PHONY: $(addprefix synth-,ctp_port cymbal_ctp) $(addprefix equiv-synth-,ctp_port cymbal_ctp)
 .PHONY: FORCE
 FORCE:
@@ -60,14 +60,16 @@ EQUIV_BOXES_ctp_port :=
 EQUIV_BOXES_cymbal_ctp := --blackbox ctp_port
 EQUIV_WALL_S ?= 3600
 
-# equiv_job(level, run folder, netlist, extra ref options, extra job lines)
+# equiv_job(level, run folder, netlist, extra ref options, extra job lines, expected exit status)
 define equiv_job
 	@echo "equiv: $(1) against $(3) in $(2)"
 	@rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top $(1) $(EQUIV_BOXES_$(1)) $(4) --findings $(2)/in/findings.txt -o $(2)/in/ref.v \
+	@echo "equiv: writing the reference of $(1) from the RTL"
+	@gatesyn ref --top $(1) $(EQUIV_BOXES_$(1)) $(4) --findings $(2)/in/findings.txt -o $(2)/in/ref.v \
+	  $(foreach lib,$(EQUIV_LIBS) $(if $(filter ctp_port,$(1)),$(EQUIV_MACRO_LIBS)),--lib $(lib)) \
 	  $(RTL_SOURCES) > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
-	cp $(3) $(2)/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(2)/in/stages
+	@cp $(3) $(2)/in/net.v
+	@cp -r $(BUILD)/$(1)/synth/stages $(2)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -88,8 +90,8 @@ define equiv_job
 	@echo "equiv: eqcheck running, log in $(2)/console.log"
 	@if (cd $(2) && eqcheck --config job.yaml > console.log 2>&1) ; then status=0 ; else status=$$? ; fi ; \
 	  grep -E 'Verdict|diagnosis' $(2)/console.log || tail -5 $(2)/console.log ; \
-	  if [ $$status -eq 0 ] ; then echo "equiv: PASS $(1) $(3)" ; \
-	  else echo "equiv: FAIL $(1) $(3), eqcheck exit $$status" ; exit 1 ; fi
+	  if [ $$status -eq $(or $(6),0) ] ; then echo "equiv: PASS $(1) $(3), eqcheck exit $$status as expected" ; \
+	  else echo "equiv: FAIL $(1) $(3), eqcheck exit $$status where $(or $(6),0) was expected" ; exit 1 ; fi
 endef
 
 # Prove each synthesized netlist against the RTL
@@ -113,3 +115,12 @@ equiv-flow: $(BUILD)/$(FLOW_LEVEL)/synth/$(FLOW_LEVEL).v
 	awk -v top=$(FLOW_LEVEL) -v port=scan_out -f tools/remove_output.awk $(FLOW_NETLIST) > $(EQUIV_FLOW_DIR).net.v
 	$(call equiv_job,$(FLOW_LEVEL),$(EQUIV_FLOW_DIR),$(EQUIV_FLOW_DIR).net.v,--remove-port scan_out,\
 	  echo "constants: {scan_en: 0}"; echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']";)
+
+# Show that the job finds one inverted gate in a copy of the partition's netlist
+EQUIV_BROKEN_DIR = $(realpath $(BUILD))/eqcheck/ctp_port_broken
+
+test-equiv: $(BUILD)/ctp_port/synth/ctp_port.v
+	@mkdir -p $(dir $(EQUIV_BROKEN_DIR))
+	@grep -q XOR2x1_ASAP7_75t_R $< || { echo "test-equiv: FAIL no XOR2x1 to invert"; exit 1; }
+	sed '0,/XOR2x1_ASAP7_75t_R/s//XNOR2x1_ASAP7_75t_R/' $< > $(EQUIV_BROKEN_DIR).net.v
+	$(call equiv_job,ctp_port,$(EQUIV_BROKEN_DIR),$(EQUIV_BROKEN_DIR).net.v,,,1)
