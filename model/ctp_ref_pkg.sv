@@ -173,26 +173,12 @@ package ctp_ref_pkg;
 
   // ---------------------------------------------------------------- CRC-32 of IEEE 802.3
 
-  logic [31:0] crc_table[256];
-  bit          crc_table_ready = 0;
-
-  function automatic void build_crc_table();
-    for (int i = 0; i < 256; i++) begin
-      logic [31:0] value = 32'(i);
-      for (int b = 0; b < 8; b++) begin
-        value = value[0] ? ((value >> 1) ^ 32'hEDB8_8320) : (value >> 1);
-      end
-      crc_table[i] = value;
-    end
-    crc_table_ready = 1;
-  endfunction
-
   // CRC of the first count bytes, ready to append least significant byte first
   function automatic logic [31:0] crc32(const ref bytes_t frame, input int count);
     logic [31:0] crc = 32'hFFFF_FFFF;
-    if (!crc_table_ready) build_crc_table();
     for (int i = 0; i < count; i++) begin
-      crc = (crc >> 8) ^ crc_table[(crc[7:0] ^ frame[i])];
+      crc ^= {24'h0, frame[i]};
+      for (int b = 0; b < 8; b++) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
     end
     return ~crc;
   endfunction
@@ -539,7 +525,8 @@ package ctp_ref_pkg;
     if (checks.runt) text = {text, " runt"};
     if (checks.over_length) text = {text, " over"};
     if (checks.ip_length) text = {text, " iplen"};
-    return (text == "") ? " none" : text;
+    if (text == "") text = " none";
+    return text;
   endfunction
 
   // ---------------------------------------------------------------- release and outcome
