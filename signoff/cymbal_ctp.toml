@@ -11,9 +11,9 @@ gds = "build/cymbal_ctp/flow/6_final.gds"
 # The hardened partition, with the views of its own flow
 [[macro]]
 name = "ctp_port"
-lef = "build/ctp_port/views/ctp_port.lef"
+lef = "build/ctp_port/flow/ctp_port.lef"
 gds = "build/ctp_port/flow/6_final.gds"
-lib = { slow = "build/ctp_port/views/ctp_port_slow.lib", typical = "build/ctp_port/views/ctp_port_typical.lib", fast = "build/ctp_port/views/ctp_port_fast.lib" }
+lib = { slow = "build/ctp_port/flow/ctp_port.lib", typical = "build/ctp_port/flow/ctp_port_typical.lib", fast = "build/ctp_port/flow/ctp_port_fast.lib" }
 
 # Macros inside the partition, with the project's models in place of the kit's
 [[macro]]
