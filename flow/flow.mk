@@ -8,13 +8,18 @@ DONT_USE_LIST ?= cells/dont_use.txt
 FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place
 FLOORPLAN_CHECK_STAGE ?= 3_gpl
 
-# Netlists and constraints by level
+# Netlists and constraints by level. Placement repairs setup in the functional
+# mode, which sign-off judges; the stages before it take the layout mode.
 FLOW_NETLIST_ctp_port ?= $(BUILD)/ctp_port/synth/ctp_port.v
 FLOW_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v
-FLOW_SDC_ctp_port ?= sdc/ctp_port_flow.sdc
-FLOW_SDC_cymbal_ctp ?= sdc/cymbal_ctp_flow.sdc
+LAYOUT_SDC_ctp_port ?= sdc/ctp_port_flow.sdc
+LAYOUT_SDC_cymbal_ctp ?= sdc/cymbal_ctp_flow.sdc
 FUNC_SDC_ctp_port ?= sdc/ctp_port_func.sdc
 FUNC_SDC_cymbal_ctp ?= sdc/cymbal_ctp_func.sdc
+STAGE_MODE_1_floorplan := LAYOUT
+STAGE_MODE_2_pdn := LAYOUT
+STAGE_MODE_3_gpl := LAYOUT
+STAGE_MODE_4_place := FUNC
 
 # The top reads the placed partition as a block
 PORT_ABSTRACT := $(BUILD)/ctp_port/flow/ctp_port.lef $(BUILD)/ctp_port/flow/ctp_port.lib
@@ -36,11 +41,11 @@ STAGE_BEFORE_4_place := 3_gpl
 
 flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/flow/reports \
-	SYNTH_NETLIST_FILES=$(FLOW_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) DONT_USE_LIST=$(DONT_USE_LIST) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST_$(1)) SDC_FILE=$($(or $(2),LAYOUT)_SDC_$(1)) DONT_USE_LIST=$(DONT_USE_LIST) \
 	BLOCK_LEFS="$(FLOW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$(1))"
 
 # stage_inputs(level, stage): what the stage's content stamp covers
-stage_inputs = flow/common.tcl flow/$(1)/settings.tcl $(FLOW_SDC_$(1)) $(DONT_USE_LIST) \
+stage_inputs = flow/common.tcl flow/$(1)/settings.tcl $($(STAGE_MODE_$(2))_SDC_$(1)) $(DONT_USE_LIST) \
 	$(STAGE_SCRIPT_$(2)) $(call STAGE_FILES_$(2),$(1)) \
 	$(if $(STAGE_BEFORE_$(2)),$(BUILD)/$(1)/flow/$(STAGE_BEFORE_$(2)).odb,$(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEFS_$(1)) $(FLOW_BLOCK_LIBS_$(1)))
 
@@ -54,10 +59,10 @@ $(BUILD)/$(1)/flow/$(2).sha256: $(call stage_inputs,$(1),$(2)) FORCE
 $(BUILD)/$(1)/flow/$(2).odb: $(BUILD)/$(1)/flow/$(2).sha256
 	@echo "flow: $(1) $(2), log in $$(@D)/$(2).log"
 	@rm -f $$@
-	@$(call flow_env,$(1)) $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
+	@$(call flow_env,$(1),$(STAGE_MODE_$(2))) $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
 	  { tail -25 $$(@D)/$(2).log; echo "flow: FAIL $(1) $(2)"; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
-	@grep -hE '^(Macros|Supplies|Constraints|Scan|Timing|Utilization):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
+	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
 endef
 $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -67,16 +72,8 @@ define level_rules
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
 gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
-place-$(1): $(BUILD)/$(1)/flow/4_place.odb $(BUILD)/$(1)/flow/reports/4_place_func.rpt
+place-$(1): $(BUILD)/$(1)/flow/4_place.odb
 
-$(BUILD)/$(1)/flow/report.sha256: $(BUILD)/$(1)/flow/4_place.odb flow/report.tcl scripts/utilization.tcl $(FUNC_SDC_$(1)) FORCE
-	@{ sha256sum $$(filter-out FORCE,$$^); $(PNR_TOOL) --version; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(BUILD)/$(1)/flow/reports/4_place_func.rpt: $(BUILD)/$(1)/flow/report.sha256
-	@$(call flow_env,$(1)) SDC_FILE=$(FUNC_SDC_$(1)) $(PNR) flow/report.tcl > $(BUILD)/$(1)/flow/report.log 2>&1 || \
-	  { tail -25 $(BUILD)/$(1)/flow/report.log; echo "flow: FAIL $(1) report"; exit 1; }
-	@grep -hE '^(Timing|Utilization):' $(BUILD)/$(1)/flow/report.log | sed 's/^/flow: $(1) 4_place /'
 
 check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).odb
 	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).def \
@@ -86,7 +83,8 @@ image-$(1): $(BUILD)/$(1)/flow/4_place.odb
 	@mkdir -p doc/images
 	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/4_place.def IMAGE_FILE=doc/images/$(1)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image.log 2>&1
-	@echo "flow: $(1) picture in doc/images/$(1)_placed.png, $$$$(stat -c %s doc/images/$(1)_placed.png) bytes"
+	@size=$$$$(stat -c %s doc/images/$(1)_placed.png); echo "flow: $(1) picture in doc/images/$(1)_placed.png, $$$$size bytes"; \
+	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
 endef
 $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 
@@ -97,7 +95,7 @@ $(BUILD)/ctp_port/flow/ctp_port.sha256: $(BUILD)/ctp_port/flow/4_place.odb flow/
 
 $(PORT_ABSTRACT) &: $(BUILD)/ctp_port/flow/ctp_port.sha256
 	@echo "flow: ctp_port abstract, log in $(@D)/abstract.log"
-	@$(call flow_env,ctp_port) SDC_FILE=$(FUNC_SDC_ctp_port) $(PNR) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || \
+	@$(call flow_env,ctp_port,FUNC) $(PNR) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || \
 	  { tail -25 $(@D)/abstract.log; echo "flow: FAIL ctp_port abstract"; exit 1; }
 
 .PHONY: abstract-ctp_port

@@ -1,5 +1,29 @@
 # Port partition floorplan
 
+# Size the core for the planned utilization at placement, from the netlist's cells, their
+# scan twins, the growth that taps and repairs bring, and the macros
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFF([HL])QN(x[0-9]_.*)$} [$master getName] -> edge rest]} {
+    set twin [$db findMaster SDF$edge$rest]
+    set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($cell_area * (1 + $placement_growth / 100.0) + $macro_area) / ($core_utilization / 100.0)}]
+set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $width_grid) * $width_grid}]
+set core_height [expr {ceil($core_width * $core_aspect / 0.27) * 0.27}]
+puts [format "Floorplan: %.0f um2 of cells with scan flops and %.0f um2 of macros give a core of %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
 # Make the die and rows, keeping the rails off the die edge
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -27,6 +51,10 @@ set stack_top [expr {$y - $buffer_macro_gap}]
 set verdicts [instances_of fakeregfile_32x46]
 set y [expr {ceil(($stack_top + 2 * $macro_halo) / $pitch_m4) * $pitch_m4}]
 foreach inst $verdicts {
+  set verdict_top [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_halo}]
+  if {$verdict_top > $die_height - $core_margin_y} {
+    error "the verdict store does not fit above the beat buffers"
+  }
   place_macro -macro_name [$inst getName] -location [list $core_margin_x $y] \
     -orientation [dict get $macro_orientations fakeregfile_32x46] -exact
   $inst setPlacementStatus FIRM

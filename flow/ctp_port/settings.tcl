@@ -6,8 +6,10 @@ set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
-set core_width 59.184
-set core_height 139.32
+set core_utilization 56.0
+set core_aspect [expr {7.0 / 3.0}]
+set placement_growth 5.0
+set width_grid 0.432
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0
@@ -46,4 +48,4 @@ set setup_margin 0
 set max_wire_length 100
 
 # Picture
-set image_width 400
+set image_width 250

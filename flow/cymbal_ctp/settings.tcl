@@ -64,7 +64,7 @@ set scan_buffer BUFx4f_ASAP7_75t_R
 # Placement
 set place_density 0.6
 set setup_margin 0
-set max_wire_length 100
+set max_wire_length 50
 
 # Picture
 set image_width 900
