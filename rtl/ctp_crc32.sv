@@ -1,0 +1,110 @@
+// FCS check
+module ctp_crc32
+  import ctp_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // check stream from the parser
+  input  logic                 chk_valid,
+  input  logic                 chk_start,
+  input  logic                 chk_end,
+  input  logic [3:0]           chk_bytes,
+  input  logic [BEAT_BITS-1:0] chk_data,
+
+  // result, two cycles after the end beat on the check stream
+  output logic                 fcs_bad,
+  output logic [31:0]          fcs
+);
+
+  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+
+  // Processing four zero bytes from this value gives the all-ones preset, so the
+  // first beat can take the same path as the others with a zero carry-over.
+  localparam logic [31:0] START_STATE = 32'h9226F562;
+
+  typedef logic [31:0][BEAT_BITS-1:0] matrix_t;
+
+  // Build the 16-byte update from state zero, one column per input bit
+  function automatic matrix_t block_matrix();
+    matrix_t matrix;
+    logic [31:0] state;
+    for (int column = 0; column < BEAT_BITS; column++) begin
+      state = '0;
+      for (int bit_index = 0; bit_index < BEAT_BITS; bit_index++)
+        state = (state >> 1) ^ (POLYNOMIAL & {32{state[0] ^ (bit_index == column)}});
+      for (int row = 0; row < 32; row++)
+        matrix[row][column] = state[row];
+    end
+    return matrix;
+  endfunction
+
+  localparam matrix_t MATRIX = block_matrix();
+
+  logic [31:0]          state_q;
+  logic [31:0]          carry_q;
+  logic [31:0]          received_q;
+  logic                 end_q;
+  logic                 fcs_bad_q;
+  logic [31:0]          fcs_q;
+
+  logic [4:0]           length;
+  logic [3:0]           shift;
+  logic [31:0]          head_state;
+  logic [159:0]         window;
+  logic [159:0]         aligned;
+  logic [BEAT_BITS-1:0] block;
+  logic [31:0]          leftover;
+  logic [31:0]          state_next;
+
+  // The beat's last four bytes wait for the next beat, since they may be FCS.
+  // Each cycle takes 16 bytes: the four held over, then bytes 0 to 11.
+  assign head_state = chk_start ? START_STATE : state_q;
+  assign window = {chk_data, head_state ^ (chk_start ? 32'h0 : carry_q)};
+
+  // Align the end beat's data bytes to the top of the block
+  assign length = chk_bytes == 4'd0 ? 5'd16 : {1'b0, chk_bytes};
+  assign shift = chk_end ? 4'd0 - chk_bytes : 4'd0;
+  assign aligned = window << {shift, 3'b000};
+  assign block = aligned[BEAT_BITS-1:0];
+
+  // With fewer than four data bytes part of the state passes straight through
+  always_comb begin
+    leftover = '0;
+    if (chk_end && length < 5'd4)
+      leftover = head_state >> {length[1:0], 3'b000};
+  end
+
+  always_comb begin
+    for (int row = 0; row < 32; row++)
+      state_next[row] = ^(block & MATRIX[row]) ^ leftover[row];
+  end
+
+  always_ff @(posedge clk) begin
+    if (chk_valid) begin
+      state_q <= state_next;
+      carry_q <= chk_data[BEAT_BITS-1 -: 32];
+    end
+    if (chk_valid && chk_end)
+      received_q <= aligned[159:128] ^ leftover;
+  end
+
+  // Compare against the received FCS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      end_q <= 1'b0;
+    else
+      end_q <= chk_valid && chk_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_q) begin
+      fcs_bad_q <= ~state_q != received_q;
+      fcs_q <= ~state_q;
+    end
+  end
+
+  assign fcs_bad = fcs_bad_q;
+  assign fcs = fcs_q;
+
+endmodule
