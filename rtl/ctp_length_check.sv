@@ -1,0 +1,189 @@
+// Length checks and error merge
+module ctp_length_check
+  import ctp_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // maximum length, sampled at a frame's first beat
+  input  logic                 in_valid,
+  input  logic                 in_start,
+  input  logic [LEN_BITS-1:0]  cfg_max_len_q,
+
+  // check stream and frame headers from the parser
+  input  logic                 chk_valid,
+  input  logic                 chk_start,
+  input  logic                 chk_end,
+  input  logic [3:0]           chk_bytes,
+  input  logic                 chk_error,
+  input  logic [SLOT_BITS-1:0] chk_slot,
+  input  logic                 frame_ipv4,
+  input  logic                 frame_ipv6,
+  input  logic [3:0]           frame_ihl,
+  input  logic [4:0]           frame_l3_base,
+  input  logic [15:0]          frame_ip_length,
+
+  // results of the other checks
+  input  logic                 fcs_bad,
+  input  logic [31:0]          fcs,
+  input  logic                 header_bad,
+  input  logic                 header_early_due,
+  input  logic                 header_early_valid,
+  input  logic [SLOT_BITS-1:0] header_early_slot,
+
+  // merged outcome
+  output logic                 error_valid,
+  output logic [SLOT_BITS-1:0] error_slot,
+  output logic                 final_valid,
+  output logic [SLOT_BITS-1:0] final_slot,
+  output logic [31:0]          final_fcs
+);
+
+  localparam int BEAT_COUNT_BITS = 11;
+  localparam int FRAME_LEN_BITS = 16;
+  localparam int IP_LEN_BITS = 17;
+
+  logic [LEN_BITS-1:0]        max_len_q;
+  logic                       max_clk;
+  logic [BEAT_COUNT_BITS-1:0] beats_q;
+  logic                       flagged_q;
+
+  logic [BEAT_COUNT_BITS-1:0] beats_before;
+  logic [FRAME_LEN_BITS-1:0]  length_before;
+  logic [FRAME_LEN_BITS-1:0]  frame_length;
+  logic [IP_LEN_BITS-1:0]     ip_end;
+  logic                       over_early;
+  logic                       early_error;
+  logic                       flagged;
+
+  logic                       end_q;
+  logic [SLOT_BITS-1:0]       slot_q;
+  logic [FRAME_LEN_BITS-1:0]  length_q;
+  logic [LEN_BITS-1:0]        limit_q;
+  logic                       ip_q;
+  logic [IP_LEN_BITS-1:0]     ip_end_q;
+  logic                       flagged_end_q;
+
+  logic                       result_q;
+  logic [SLOT_BITS-1:0]       result_slot_q;
+  logic                       frame_bad_q;
+
+  logic                       final_error;
+  logic                       late_due;
+  logic                       late_error;
+  logic                       error_valid_q;
+  logic [SLOT_BITS-1:0]       error_slot_q;
+  logic                       final_valid_q;
+  logic [SLOT_BITS-1:0]       final_slot_q;
+  logic [31:0]                final_fcs_q;
+
+  // Sample the maximum length with the first beat
+  ctp_clock_gate u_max_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_start),
+    .test_enable (scan_en),
+    .gated_clk   (max_clk)
+  );
+
+  always_ff @(posedge max_clk) begin
+    max_len_q <= cfg_max_len_q;
+  end
+
+  // Count the frame's bytes
+  assign beats_before = chk_start ? '0 : beats_q;
+  assign length_before = {1'b0, beats_before, 4'b0000};
+  assign frame_length = length_before + (chk_bytes == 4'd0 ? 16'd16 : {12'h000, chk_bytes});
+
+  always_ff @(posedge clk) begin
+    if (chk_valid)
+      beats_q <= &beats_before ? beats_before : beats_before + 1'b1;
+  end
+
+  // A beat before the end that reaches the maximum makes the frame too long
+  assign over_early = !chk_end && length_before + 16'd16 >= {2'b00, max_len_q};
+  assign early_error = chk_valid && (chk_error || over_early || (frame_ipv4 && frame_ihl < 4'd5));
+  assign flagged = early_error || (flagged_q && !chk_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flagged_q <= 1'b0;
+    else if (chk_valid)
+      flagged_q <= flagged;
+  end
+
+  // Place the end of the IP packet, FCS included
+  assign ip_end = IP_LEN_BITS'(frame_ip_length) + IP_LEN_BITS'(frame_l3_base)
+                + (frame_ipv4 ? 17'd4 : 17'd44);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      end_q <= 1'b0;
+    else
+      end_q <= chk_valid && chk_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (chk_valid && chk_end) begin
+      slot_q <= chk_slot;
+      length_q <= frame_length;
+      limit_q <= max_len_q;
+      ip_q <= frame_ipv4 || frame_ipv6;
+      ip_end_q <= ip_end;
+      flagged_end_q <= flagged;
+    end
+  end
+
+  // Compare the lengths
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_q <= 1'b0;
+    else
+      result_q <= end_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_q) begin
+      result_slot_q <= slot_q;
+      frame_bad_q <= flagged_end_q
+                   || length_q < 16'd64
+                   || length_q > {2'b00, limit_q}
+                   || (ip_q && ip_end_q > {1'b0, length_q})
+                   || (ip_q && length_q > 16'd64 && ip_end_q < {1'b0, length_q});
+    end
+  end
+
+  // Merge the checks. The beat two cycles behind the check stream reports first,
+  // and an early error of a newer frame in the same cycle is dropped.
+  assign final_error = frame_bad_q || fcs_bad || header_bad;
+  assign late_due = result_q || header_early_due;
+  assign late_error = (result_q && final_error) || header_early_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid_q <= 1'b0;
+      final_valid_q <= 1'b0;
+    end else begin
+      error_valid_q <= late_error || (!late_due && early_error && !(flagged_q && !chk_start));
+      final_valid_q <= result_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_due)
+      error_slot_q <= result_q ? result_slot_q : header_early_slot;
+    else
+      error_slot_q <= chk_slot;
+    if (result_q) begin
+      final_slot_q <= result_slot_q;
+      final_fcs_q <= fcs;
+    end
+  end
+
+  assign error_valid = error_valid_q;
+  assign error_slot = error_slot_q;
+  assign final_valid = final_valid_q;
+  assign final_slot = final_slot_q;
+  assign final_fcs = final_fcs_q;
+
+endmodule
