@@ -22,11 +22,12 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-# Read the slow corner
+# Read one corner, the slow one unless named
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
 set lib_dir $platform_dir/lib/NLDM
 foreach flavor $cell_flavors {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]] 0]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach macro $macro_masters {

@@ -22,7 +22,8 @@ STAGE_MODE_3_gpl := LAYOUT
 STAGE_MODE_4_place := FUNC
 
 # The top reads the placed partition as a block
-PORT_ABSTRACT := $(BUILD)/ctp_port/flow/ctp_port.lef $(BUILD)/ctp_port/flow/ctp_port.lib
+PORT_ABSTRACT := $(BUILD)/ctp_port/flow/ctp_port.lef $(BUILD)/ctp_port/flow/ctp_port.lib \
+	$(BUILD)/ctp_port/flow/ctp_port_typical.lib $(BUILD)/ctp_port/flow/ctp_port_fast.lib
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
 FLOW_BLOCK_LIBS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lib
 
@@ -94,9 +95,11 @@ $(BUILD)/ctp_port/flow/ctp_port.sha256: $(BUILD)/ctp_port/flow/4_place.odb flow/
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PORT_ABSTRACT) &: $(BUILD)/ctp_port/flow/ctp_port.sha256
-	@echo "flow: ctp_port abstract, log in $(@D)/abstract.log"
-	@$(call flow_env,ctp_port,FUNC) $(PNR) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || \
-	  { tail -25 $(@D)/abstract.log; echo "flow: FAIL ctp_port abstract"; exit 1; }
+	@for corner in SS TT FF; do \
+	  echo "flow: ctp_port abstract at $$corner, log in $(@D)/abstract_$$corner.log"; \
+	  $(call flow_env,ctp_port,FUNC) LIB_CORNER=$$corner $(PNR) flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || \
+	    { tail -25 $(@D)/abstract_$$corner.log; echo "flow: FAIL ctp_port abstract at $$corner"; exit 1; }; \
+	done
 
 .PHONY: abstract-ctp_port
 abstract-ctp_port: $(PORT_ABSTRACT)
