@@ -26,7 +26,6 @@ module ctp_egress
 
   // holding buffer
   input  logic [BUFFER_ADDR_BITS:0]                     write_ptr,
-  input  logic                                          write_stored,
   output logic                                          read_enable,
   output logic [BUFFER_ADDR_BITS:0]                     read_ptr,
   input  logic [BEAT_BITS-1:0]                          read_data,
@@ -64,6 +63,7 @@ module ctp_egress
   logic                  out_ready;
   logic [PTR_BITS-1:0]   skip_ptr;
   logic                  skip_pending;
+  logic                  skip_open;
   logic                  beats_after_read;
   logic                  beats_left;
 
@@ -101,11 +101,14 @@ module ctp_egress
   logic [BEAT_BITS-1:0]  send_data;
   logic [BEAT_BITS-1:0]  stomped_data;
 
-  // Read for the started frame, else prefetch the head's first beat
+  // Read for the started frame, else prefetch the head's first beat.
+  // Frames lie in the buffer in order, so any stored beat at the read pointer is the next one
+  // of that frame. A head without stored beats has overflowed, so the beat that is then read
+  // for it is discarded when the head is dropped.
   assign read_slot = cur_active ? cur_slot : head_slot;
   assign read_open = arriving_open && frame_slot == read_slot;
   assign read_tail = entry_tail[read_slot];
-  assign beat_stored = read_open ? read_ptr != write_ptr : read_ptr != read_tail;
+  assign beat_stored = read_ptr != write_ptr;
   assign read_for_head = !cur_active && head_valid && (!(out_valid && out_first) || start_now);
   assign read_enable = (cur_active || read_for_head) && beat_stored && !skip_pending && (!out_valid || out_send);
   assign read_ptr_plus_one = read_ptr + 1'b1;
@@ -114,7 +117,8 @@ module ctp_egress
   // if the head is still arriving. Reads wait for the skip, and a first beat read in the cycle
   // of the drop is discarded, which keeps the head decision off the read path.
   always_ff @(posedge clk) begin
-    skip_ptr <= read_open ? write_ptr + PTR_BITS'(write_stored) : read_tail;
+    skip_open <= read_open;
+    skip_ptr <= read_tail;
   end
 
   always_ff @(posedge clk) begin
@@ -124,7 +128,7 @@ module ctp_egress
     end else begin
       skip_pending <= drop_now;
       if (skip_pending) begin
-        read_ptr <= skip_ptr;
+        read_ptr <= skip_open ? write_ptr : skip_ptr;
       end else if (read_enable) begin
         read_ptr <= read_ptr_plus_one;
       end
@@ -184,14 +188,8 @@ module ctp_egress
 
   assign out_send = out_valid && (out_first ? start_now : out_ready);
 
-  // Judge the prefetched beat a cycle ahead, which is safe because a waiting beat only gets readier
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefetch_ok <= 1'b0;
-    end else begin
-      prefetch_ok <= out_valid && out_first && hold_ok && !start_now && !drop_now && !skip_pending;
-    end
-  end
+  // Start only from a judged first beat, and never from one that a skip discards
+  assign prefetch_ok = out_valid && out_first && out_ready && !skip_pending;
 
   // Stomp the FCS of a started frame that failed its checks
   assign stomp = entry_error[out_slot] && !out_ovf;
