@@ -75,6 +75,7 @@ module ctp_tracker
   logic [PTR_BITS-1:0]           release_ptr;
   logic [PTR_BITS-1:0]           retire_ptr;
   logic [SLOT_BITS-1:0]          retire_slot;
+  logic                          retire_ready;
   logic                          retire_now;
 
   logic [TRACKER_SLOTS-1:0]      entry_valid;
@@ -294,13 +295,22 @@ module ctp_tracker
   assign drop_error_event = drop_now && !entry_ovf[head_slot] && entry_failed[head_slot];
   assign drop_verdict_event = drop_now && !entry_failed[head_slot];
 
-  // Retire in order once nothing more can arrive for the slot
+  // Retire in order once nothing more can arrive for the slot. The check is registered and
+  // holds once true, so a slot retires the cycle after it, and at most every other cycle.
   assign retire_slot = retire_ptr[SLOT_BITS-1:0];
   assign entry_settled = entry_final & (entry_issued | entry_skipped) & (entry_rsp_in | ~entry_issued);
-  assign retire_now = retire_ptr != release_ptr
-                   && entry_settled[retire_slot]
-                   && !(cur_busy && cur_slot == retire_slot)
-                   && !(cancel_valid && cancel_slot == retire_slot);
+  assign retire_ready = retire_ptr != release_ptr
+                     && entry_settled[retire_slot]
+                     && !(cur_busy && cur_slot == retire_slot)
+                     && !(cancel_valid && cancel_slot == retire_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_now <= 1'b0;
+    end else begin
+      retire_now <= retire_ready && !retire_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
