@@ -9,7 +9,6 @@ module ctp_holdbuf
   input  logic                          write_valid,
   input  logic [BEAT_BITS-1:0]          write_data,
   output logic [BUFFER_ADDR_BITS:0]     write_ptr,
-  output logic                          write_stored,
   output logic                          full,
 
   // read side, one beat a cycle
@@ -20,16 +19,18 @@ module ctp_holdbuf
 
   localparam int HALF_BITS = BEAT_BITS / 2;
 
+  logic stored;
+
   // Compare the pointers, whose top bit counts the laps.
   // A full buffer turns a beat away, so that no word is read in the cycle it is written.
   assign full = write_ptr[BUFFER_ADDR_BITS] != read_ptr[BUFFER_ADDR_BITS]
              && write_ptr[BUFFER_ADDR_BITS-1:0] == read_ptr[BUFFER_ADDR_BITS-1:0];
-  assign write_stored = write_valid && !full;
+  assign stored = write_valid && !full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-    end else if (write_stored) begin
+    end else if (stored) begin
       write_ptr <= write_ptr + 1'b1;
     end
   end
@@ -38,7 +39,7 @@ module ctp_holdbuf
   for (genvar h = 0; h < 2; h++) begin : g_half
     ctp_sram_128x64 u_sram (
       .clk          (clk),
-      .write_enable (write_stored),
+      .write_enable (stored),
       .write_addr   (write_ptr[BUFFER_ADDR_BITS-1:0]),
       .write_data   (write_data[h*HALF_BITS +: HALF_BITS]),
       .read_enable  (read_enable),

@@ -120,7 +120,6 @@ module ctp_port
   logic [SLOT_BITS-1:0]               alloc_slot;
   logic                               write_valid;
   logic [BUFFER_ADDR_BITS:0]          write_ptr;
-  logic                               write_stored;
   logic                               buffer_full;
   logic                               read_enable;
   logic [BUFFER_ADDR_BITS:0]          read_ptr;
@@ -202,6 +201,7 @@ module ctp_port
   ctp_parser u_parser (
     .clk              (clk_core),
     .rst_n            (rst_q),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_start         (in_start),
     .in_end           (in_end),
@@ -269,6 +269,7 @@ module ctp_port
   ctp_crc32 u_crc32 (
     .clk       (clk_core),
     .rst_n     (rst_q),
+    .scan_en   (scan_en),
     .chk_valid (chk_valid),
     .chk_start (chk_start),
     .chk_end   (chk_end),
@@ -281,6 +282,7 @@ module ctp_port
   ctp_ipv4_csum u_ipv4_csum (
     .clk              (clk_core),
     .rst_n            (rst_q),
+    .scan_en          (scan_en),
     .chk_valid        (chk_valid),
     .chk_start        (chk_start),
     .chk_end          (chk_end),
@@ -382,16 +384,15 @@ module ctp_port
   );
 
   ctp_holdbuf u_holdbuf (
-    .clk          (clk_core),
-    .rst_n        (rst_q),
-    .write_valid  (write_valid),
-    .write_data   (in_data),
-    .write_ptr    (write_ptr),
-    .write_stored (write_stored),
-    .full         (buffer_full),
-    .read_enable  (read_enable),
-    .read_ptr     (read_ptr),
-    .read_data    (read_data)
+    .clk         (clk_core),
+    .rst_n       (rst_q),
+    .write_valid (write_valid),
+    .write_data  (in_data),
+    .write_ptr   (write_ptr),
+    .full        (buffer_full),
+    .read_enable (read_enable),
+    .read_ptr    (read_ptr),
+    .read_data   (read_data)
   );
 
   ctp_egress u_egress (
@@ -415,7 +416,6 @@ module ctp_port
     .cur_slot         (cur_slot),
     .prefetch_ok      (prefetch_ok),
     .write_ptr        (write_ptr),
-    .write_stored     (write_stored),
     .read_enable      (read_enable),
     .read_ptr         (read_ptr),
     .read_data        (read_data),
