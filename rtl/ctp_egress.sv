@@ -298,7 +298,7 @@ module ctp_egress
     end
   end
 
-  // The descriptor was read from the verdict store in the cycle of the decision
+  // Take the descriptor, which the verdict store read out in the cycle of the decision
   always_ff @(posedge clk) begin
     tx_data <= stomped_data;
     tx_desc <= head_desc;

@@ -64,7 +64,7 @@ module ctp_ingress
     beat_data <= mac_data;
   end
 
-  // Open a frame at a first beat outside a frame; discard other beats outside a frame.
+  // Open a frame at a first beat outside a frame, and discard any other beat there.
   // A first beat inside a frame continues it and marks it broken.
   assign opening = beat_valid && beat_start && !in_frame;
   assign continuing = beat_valid && in_frame;
