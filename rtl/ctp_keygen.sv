@@ -81,6 +81,8 @@ module ctp_keygen
   logic                                      skip;
   logic                                      load;
   logic [KEY_BITS-1:0]                       key_next;
+  logic [7:0]                                l4_base;
+  logic [15:0]                               pair_fits;
 
   // Let the slots follow the configuration between frames and hold it from the
   // first beat. A frame then uses the set that was active one cycle before its
@@ -94,6 +96,15 @@ module ctp_keygen
       frame_open_q <= !in_end;
   end
 
+  // Mark the bytes whose next byte is still in the frame, once for all slots
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      pair_fits[i] = !in_end || 4'(i) < in_bytes - 4'd1;
+  end
+
+  // Place the L4 base once for all slots
+  assign l4_base = (l3_base[2] ? 8'd22 : l3_base[1] ? 8'd18 : 8'd14) + {1'b0, l4_delta};
+
   // Instantiate the extractor slots
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
     ctp_extractor u_extractor (
@@ -103,7 +114,7 @@ module ctp_keygen
       .in_valid   (in_valid),
       .in_start   (in_start),
       .in_end     (in_end),
-      .in_bytes   (in_bytes),
+      .pair_fits  (pair_fits),
       .in_data    (in_data),
       .slot_cfg   (cfg_slots_q[k*SLOT_CFG_BITS +: SLOT_CFG_BITS]),
       .cfg_load   (cfg_load),
@@ -113,7 +124,7 @@ module ctp_keygen
       .l3_base    (l3_base),
       .l4_ready   (l4_ready),
       .l4_absent  (l4_absent),
-      .l4_delta   (l4_delta),
+      .l4_base    (l4_base),
       .field      (field[k]),
       .write_high (write_high[k]),
       .write_low  (write_low[k]),
@@ -247,9 +258,9 @@ module ctp_keygen
     end
   end
 
+  // Take the head's slot every cycle, so the skip decision stays off the register's enable
   always_ff @(posedge clk) begin
-    if (skip)
-      skip_slot_q <= frame_slot[head_q];
+    skip_slot_q <= frame_slot[head_q];
   end
 
   assign req_valid = req_valid_q;
