@@ -4,6 +4,11 @@ module ctp_crc32
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // end of the beat in the ingress register, a cycle ahead of the check stream
+  input  logic                 in_end,
+  input  logic [3:0]           in_bytes,
 
   // check stream from the parser
   input  logic                 chk_valid,
@@ -47,9 +52,12 @@ module ctp_crc32
   logic                 end_q;
   logic                 fcs_bad_q;
   logic [31:0]          fcs_q;
+  logic                 state_clk;
+  logic                 received_clk;
+  logic                 result_clk;
 
   logic [4:0]           length;
-  logic [3:0]           shift;
+  logic [3:0]           shift_q;
   logic [31:0]          head_state;
   logic [159:0]         window;
   logic [159:0]         aligned;
@@ -62,10 +70,14 @@ module ctp_crc32
   assign head_state = chk_start ? START_STATE : state_q;
   assign window = {chk_data, head_state ^ (chk_start ? 32'h0 : carry_q)};
 
-  // Align the end beat's data bytes to the top of the block
+  // Align the end beat's data bytes to the top of the block. The shift is
+  // registered with the beat, so its wide fan-out starts at a register.
+  always_ff @(posedge clk) begin
+    shift_q <= in_end ? 4'd0 - in_bytes : 4'd0;
+  end
+
   assign length = chk_bytes == 4'd0 ? 5'd16 : {1'b0, chk_bytes};
-  assign shift = chk_end ? 4'd0 - chk_bytes : 4'd0;
-  assign aligned = window << {shift, 3'b000};
+  assign aligned = window << {shift_q, 3'b000};
   assign block = aligned[BEAT_BITS-1:0];
 
   // With fewer than four data bytes part of the state passes straight through
@@ -80,13 +92,28 @@ module ctp_crc32
       state_next[row] = ^(block & MATRIX[row]) ^ leftover[row];
   end
 
-  always_ff @(posedge clk) begin
-    if (chk_valid) begin
-      state_q <= state_next;
-      carry_q <= chk_data[BEAT_BITS-1 -: 32];
-    end
-    if (chk_valid && chk_end)
-      received_q <= aligned[159:128] ^ leftover;
+  ctp_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (chk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state_q <= state_next;
+    carry_q <= chk_data[BEAT_BITS-1 -: 32];
+  end
+
+  // Keep the received FCS of the end beat
+  ctp_clock_gate u_received_gate (
+    .clk         (clk),
+    .enable      (chk_valid && chk_end),
+    .test_enable (scan_en),
+    .gated_clk   (received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    received_q <= aligned[159:128] ^ leftover;
   end
 
   // Compare against the received FCS
@@ -97,11 +124,16 @@ module ctp_crc32
       end_q <= chk_valid && chk_end;
   end
 
-  always_ff @(posedge clk) begin
-    if (end_q) begin
-      fcs_bad_q <= ~state_q != received_q;
-      fcs_q <= ~state_q;
-    end
+  ctp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (end_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    fcs_bad_q <= ~state_q != received_q;
+    fcs_q <= ~state_q;
   end
 
   assign fcs_bad = fcs_bad_q;

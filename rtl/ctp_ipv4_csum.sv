@@ -4,6 +4,7 @@ module ctp_ipv4_csum
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // check stream and frame headers from the parser
   input  logic                 chk_valid,
@@ -66,6 +67,7 @@ module ctp_ipv4_csum
   logic [TOTAL_BITS-1:0] total_q;
   logic [TOTAL_BITS-1:0] total;
   logic                  sum_ok;
+  logic                  total_clk;
 
   // Split the beat into 16-bit words, first byte high
   for (genvar w = 0; w < 8; w++) begin : g_word
@@ -159,9 +161,15 @@ module ctp_ipv4_csum
   // Accumulate the frame's header words
   assign total = (done_start_q ? '0 : total_q) + TOTAL_BITS'(partial_q);
 
-  always_ff @(posedge clk) begin
-    if (done_q)
-      total_q <= total;
+  ctp_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (done_q),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_q <= total;
   end
 
   // The sum folds to 0xFFFF exactly when its high part plus its low part is 0xFFFF

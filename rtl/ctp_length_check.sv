@@ -53,6 +53,9 @@ module ctp_length_check
   logic [FRAME_LEN_BITS-1:0]  length_before;
   logic [FRAME_LEN_BITS-1:0]  frame_length;
   logic [IP_LEN_BITS-1:0]     ip_end;
+  logic                       count_clk;
+  logic                       end_clk;
+  logic                       final_clk;
   logic                       over_early;
   logic                       early_error;
   logic                       flagged;
@@ -95,9 +98,16 @@ module ctp_length_check
   assign length_before = {1'b0, beats_before, 4'b0000};
   assign frame_length = length_before + (chk_bytes == 4'd0 ? 16'd16 : {12'h000, chk_bytes});
 
-  always_ff @(posedge clk) begin
-    if (chk_valid)
-      beats_q <= &beats_before ? beats_before : beats_before + 1'b1;
+  ctp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (chk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    beats_q <= &beats_before ? beats_before : beats_before + 1'b1;
+    ip_end_q <= ip_end;
   end
 
   // A beat before the end that reaches the maximum makes the frame too long
@@ -112,7 +122,7 @@ module ctp_length_check
       flagged_q <= flagged;
   end
 
-  // Place the end of the IP packet, FCS included
+  // Place the end of the IP packet, FCS included, one stage ahead of the compare
   assign ip_end = IP_LEN_BITS'(frame_ip_length) + IP_LEN_BITS'(frame_l3_base)
                 + (frame_ipv4 ? 17'd4 : 17'd44);
 
@@ -123,15 +133,20 @@ module ctp_length_check
       end_q <= chk_valid && chk_end;
   end
 
-  always_ff @(posedge clk) begin
-    if (chk_valid && chk_end) begin
-      slot_q <= chk_slot;
-      length_q <= frame_length;
-      limit_q <= max_len_q;
-      ip_q <= frame_ipv4 || frame_ipv6;
-      ip_end_q <= ip_end;
-      flagged_end_q <= flagged;
-    end
+  // Take the frame's figures with its end beat
+  ctp_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (chk_valid && chk_end),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    slot_q <= chk_slot;
+    length_q <= frame_length;
+    limit_q <= max_len_q;
+    ip_q <= frame_ipv4 || frame_ipv6;
+    flagged_end_q <= flagged;
   end
 
   // Compare the lengths
@@ -174,10 +189,18 @@ module ctp_length_check
       error_slot_q <= result_q ? result_slot_q : header_early_slot;
     else
       error_slot_q <= chk_slot;
-    if (result_q) begin
-      final_slot_q <= result_slot_q;
-      final_fcs_q <= fcs;
-    end
+  end
+
+  ctp_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (result_q),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_slot_q <= result_slot_q;
+    final_fcs_q <= fcs;
   end
 
   assign error_valid = error_valid_q;

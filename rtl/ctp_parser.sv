@@ -4,6 +4,7 @@ module ctp_parser
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // beat stream from the ingress register
   input  logic                 in_valid,
@@ -61,6 +62,7 @@ module ctp_parser
   logic             l4_absent_q;
   logic [15:0]      ip_length_q;
   logic [6:0]       header_end_q;
+  logic             state_clk;
 
   logic [15:0]      first_type;
   logic [15:0]      inner_type;
@@ -178,26 +180,31 @@ module ctp_parser
   assign base_value = l3_base[2] ? 5'd22 : l3_base[1] ? 5'd18 : 5'd14;
 
   // Hold the frame's parse state
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      count_q <= beat_index == 4'd15 ? 4'd15 : beat_index + 4'd1;
-      l3_known_q <= l3_known;
-      ipv4_q <= ipv4;
-      ipv6_q <= ipv6;
-      base_q <= l3_base;
-      l4_absent_q <= l4_absent;
-      if (in_start) begin
-        tagged_q <= first_tagged;
-        ihl_q <= octet[14][3:0];
-        header_end_q <= 7'd14 + {1'b0, octet[14][3:0], 2'b00};
-        l4_present_q <= 1'b0;
-      end
-      if (second_beat) begin
-        ihl_q <= ihl;
-        header_end_q <= {2'b00, base_value} + {1'b0, ihl, 2'b00};
-        ip_length_q <= ip_length;
-        l4_present_q <= l3_present && l4_match;
-      end
+  ctp_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    count_q <= beat_index == 4'd15 ? 4'd15 : beat_index + 4'd1;
+    l3_known_q <= l3_known;
+    ipv4_q <= ipv4;
+    ipv6_q <= ipv6;
+    base_q <= l3_base;
+    l4_absent_q <= l4_absent;
+    if (in_start) begin
+      tagged_q <= first_tagged;
+      ihl_q <= octet[14][3:0];
+      header_end_q <= 7'd14 + {1'b0, octet[14][3:0], 2'b00};
+      l4_present_q <= 1'b0;
+    end
+    if (second_beat) begin
+      ihl_q <= ihl;
+      header_end_q <= {2'b00, base_value} + {1'b0, ihl, 2'b00};
+      ip_length_q <= ip_length;
+      l4_present_q <= l3_present && l4_match;
     end
   end
 
