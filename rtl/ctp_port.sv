@@ -270,6 +270,8 @@ module ctp_port
     .clk       (clk_core),
     .rst_n     (rst_q),
     .scan_en   (scan_en),
+    .in_end    (in_end),
+    .in_bytes  (in_bytes),
     .chk_valid (chk_valid),
     .chk_start (chk_start),
     .chk_end   (chk_end),
