@@ -52,7 +52,8 @@ module ctp_length_check
   logic [BEAT_COUNT_BITS-1:0] beats_before;
   logic [FRAME_LEN_BITS-1:0]  length_before;
   logic [FRAME_LEN_BITS-1:0]  frame_length;
-  logic [IP_LEN_BITS-1:0]     ip_end;
+  logic [6:0]                 ip_offset;
+  logic [6:0]                 ip_offset_q;
   logic                       count_clk;
   logic                       end_clk;
   logic                       final_clk;
@@ -107,7 +108,8 @@ module ctp_length_check
 
   always_ff @(posedge count_clk) begin
     beats_q <= &beats_before ? beats_before : beats_before + 1'b1;
-    ip_end_q <= ip_end;
+    ip_offset_q <= ip_offset;
+    ip_end_q <= IP_LEN_BITS'(frame_ip_length) + IP_LEN_BITS'(ip_offset_q);
   end
 
   // A beat before the end that reaches the maximum makes the frame too long
@@ -122,9 +124,10 @@ module ctp_length_check
       flagged_q <= flagged;
   end
 
-  // Place the end of the IP packet, FCS included, one stage ahead of the compare
-  assign ip_end = IP_LEN_BITS'(frame_ip_length) + IP_LEN_BITS'(frame_l3_base)
-                + (frame_ipv4 ? 17'd4 : 17'd44);
+  // Place the end of the IP packet, FCS included, ahead of the compare. The offset
+  // is taken a beat before the length field. Both are final after beat 1, and a
+  // frame that ends before beat 2 is a runt.
+  assign ip_offset = {2'b00, frame_l3_base} + (frame_ipv4 ? 7'd4 : 7'd44);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
