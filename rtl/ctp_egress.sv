@@ -54,12 +54,18 @@ module ctp_egress
   logic [SLOT_BITS-1:0]  read_slot;
   logic                  read_open;
   logic [PTR_BITS-1:0]   read_tail;
+  logic [PTR_BITS-1:0]   cur_tail;
+  logic [PTR_BITS-1:0]   head_tail;
+  logic                  read_at_tail;
+  logic                  read_one_before_tail;
+  logic                  cur_open;
+  logic                  head_open;
+  logic                  cur_ready;
+  logic                  head_ready;
   logic                  beat_stored;
   logic                  read_for_head;
   logic [PTR_BITS-1:0]   read_ptr_plus_one;
   logic [PTR_BITS-1:0]   read_ptr_plus_two;
-  logic [3:0]            read_bytes;
-  logic                  read_needs_final;
   logic                  out_ready;
   logic [PTR_BITS-1:0]   skip_ptr;
   logic                  skip_pending;
@@ -89,6 +95,8 @@ module ctp_egress
   logic                  fcs_clk;
   logic [31:0]           fcs_word;
   logic [31:0]           fcs_rotated;
+  logic [1:0]            fcs_lanes;
+  logic [31:0]           fcs_stomp;
 
   logic                  send_valid;
   logic                  send_start;
@@ -106,12 +114,22 @@ module ctp_egress
   // of that frame. A head without stored beats has overflowed, so the beat that is then read
   // for it is discarded when the head is dropped.
   assign read_slot = cur_active ? cur_slot : head_slot;
-  assign read_open = arriving_open && frame_slot == read_slot;
-  assign read_tail = entry_tail[read_slot];
+  assign cur_open = arriving_open && frame_slot == cur_slot;
+  assign head_open = arriving_open && frame_slot == head_slot;
+  assign read_open = cur_active ? cur_open : head_open;
+  assign read_tail = cur_active ? cur_tail : head_tail;
   assign beat_stored = read_ptr != write_ptr;
   assign read_for_head = !cur_active && head_valid && (!(out_valid && out_first) || start_now);
   assign read_enable = (cur_active || read_for_head) && beat_stored && !skip_pending && (!out_valid || out_send);
   assign read_ptr_plus_one = read_ptr + 1'b1;
+  assign read_ptr_plus_two = read_ptr + PTR_BITS'(2);
+
+  // Look up both candidate frames and compare before choosing, which keeps the choice
+  // off the front of the lookup
+  assign cur_tail = entry_tail[cur_slot];
+  assign head_tail = entry_tail[head_slot];
+  assign read_at_tail = cur_active ? read_ptr == cur_tail : read_ptr == head_tail;
+  assign read_one_before_tail = cur_active ? read_ptr_plus_one == cur_tail : read_ptr_plus_one == head_tail;
 
   // Skip the beats of a dropped head a cycle after the drop, and stop at the write pointer
   // if the head is still arriving. Reads wait for the skip, and a first beat read in the cycle
@@ -171,16 +189,30 @@ module ctp_egress
 
   // Judge each beat as it is read, and again each cycle while it waits in the macro output,
   // so that no send waits on the lookup of its frame in the same cycle
-  assign read_ptr_plus_two = read_ptr + PTR_BITS'(2);
-  assign read_bytes = entry_last_bytes[read_slot];
-  assign read_needs_final = (read_open && read_ptr_plus_one == write_ptr)
-                         || (!read_open && read_ptr_plus_one == read_tail)
-                         || (!read_open && read_ptr_plus_two == read_tail
-                             && read_bytes != 4'd0 && read_bytes < 4'd4 && !entry_ovf[read_slot]);
+  function automatic logic ready_at_read(
+    input logic                open,
+    input logic [PTR_BITS-1:0] next_ptr,
+    input logic [PTR_BITS-1:0] after_next_ptr,
+    input logic [PTR_BITS-1:0] stored_end,
+    input logic [PTR_BITS-1:0] tail,
+    input logic [3:0]          last_bytes,
+    input logic                ovf,
+    input logic                checks_final
+  );
+    logic short_last;
+    short_last = last_bytes != 4'd0 && last_bytes < 4'd4 && !ovf;
+    ready_at_read = checks_final
+                 || (open ? next_ptr != stored_end : next_ptr != tail && !(after_next_ptr == tail && short_last));
+  endfunction
+
+  assign cur_ready = ready_at_read(cur_open, read_ptr_plus_one, read_ptr_plus_two, write_ptr, cur_tail,
+                                   entry_last_bytes[cur_slot], entry_ovf[cur_slot], entry_final[cur_slot]);
+  assign head_ready = ready_at_read(head_open, read_ptr_plus_one, read_ptr_plus_two, write_ptr, head_tail,
+                                    entry_last_bytes[head_slot], entry_ovf[head_slot], entry_final[head_slot]);
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      out_ready <= entry_final[read_slot] || !read_needs_final;
+      out_ready <= cur_active ? cur_ready : head_ready;
     end else begin
       out_ready <= hold_ok;
     end
@@ -195,8 +227,8 @@ module ctp_egress
   assign stomp = entry_error[out_slot] && !out_ovf;
 
   // Follow the started frame until its last beat is read and sent
-  assign beats_left = read_open || read_ptr != read_tail;
-  assign beats_after_read = read_open || read_ptr_plus_one != read_tail;
+  assign beats_left = read_open || !read_at_tail;
+  assign beats_after_read = read_open || !read_one_before_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,6 +258,24 @@ module ctp_egress
 
   always_ff @(posedge fcs_clk) begin
     fcs_word <= final_fcs;
+  end
+
+  // Invert it and turn it to the byte lanes of the frame's end a cycle later, which is
+  // in time because a beat with FCS bytes is sent no earlier than the cycle after the
+  // checks are final. Byte p of a beat holds FCS byte (p - last bytes) mod 4.
+  assign fcs_lanes = entry_last_bytes[cur_slot][1:0];
+
+  always_comb begin
+    case (fcs_lanes)
+      2'd0: fcs_rotated = fcs_word;
+      2'd1: fcs_rotated = {fcs_word[23:0], fcs_word[31:24]};
+      2'd2: fcs_rotated = {fcs_word[15:0], fcs_word[31:16]};
+      default: fcs_rotated = {fcs_word[7:0], fcs_word[31:8]};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    fcs_stomp <= ~fcs_rotated;
   end
 
   // Register the beat that leaves the macro output
@@ -264,20 +314,10 @@ module ctp_egress
     end
   end
 
-  // Replace the FCS bytes by the inverse of the correct FCS.
-  // Byte p of a beat holds FCS byte (p - last bytes) mod 4.
-  always_comb begin
-    case (send_fcs_bytes[1:0])
-      2'd0: fcs_rotated = fcs_word;
-      2'd1: fcs_rotated = {fcs_word[23:0], fcs_word[31:24]};
-      2'd2: fcs_rotated = {fcs_word[15:0], fcs_word[31:16]};
-      default: fcs_rotated = {fcs_word[7:0], fcs_word[31:8]};
-    endcase
-  end
-
+  // Replace the FCS bytes by the inverse of the correct FCS
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      stomped_data[8*p +: 8] = fcs_mask[p] ? ~fcs_rotated[8*(p%4) +: 8] : send_data[8*p +: 8];
+      stomped_data[8*p +: 8] = fcs_mask[p] ? fcs_stomp[8*(p%4) +: 8] : send_data[8*p +: 8];
     end
   end
 
