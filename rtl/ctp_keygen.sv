@@ -137,6 +137,12 @@ module ctp_keygen
   assign current = allocate ? alloc_q : current_q;
   assign bank_free = !occupied_q[alloc_q];
 
+  // The ingress takes a first beat only while a bank is free
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!allocate || bank_free);
+  end
+
   // Find the beat that completes the key
   assign key_done = in_valid && (&complete) && !(key_done_q && !in_start);
 
@@ -243,6 +249,12 @@ module ctp_keygen
   always_ff @(posedge req_clk) begin
     req_key <= key_next;
     req_slot <= frame_slot[head_q];
+  end
+
+  // The arbiter grants only a request that is held
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!req_grant || req_valid_q);
   end
 
   // Hold the request until its grant is seen
