@@ -5,28 +5,66 @@
     "rtl/ctp_clock_gate.sv",
     "rtl/ctp_sram_128x64.sv",
     "rtl/ctp_sram_32x46.sv",
+    "rtl/ctp_ingress.sv",
+    "rtl/ctp_parser.sv",
+    "rtl/ctp_extractor.sv",
+    "rtl/ctp_keygen.sv",
+    "rtl/ctp_crc32.sv",
+    "rtl/ctp_ipv4_csum.sv",
+    "rtl/ctp_length_check.sv",
+    "rtl/ctp_tracker.sv",
+    "rtl/ctp_holdbuf.sv",
+    "rtl/ctp_egress.sv",
     "rtl/ctp_port.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.96, "target_ns": 0.96}
+    {
+      "port": "clk_core",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ctp_tb",
     "files": [
       "rtl/ctp_sync.sv",
-      "rtl/cymbal_ctp.sv"
+      "rtl/cymbal_ctp.sv",
+      "model/ctp_ref_pkg.sv",
+      "tb/ctp_tb_pkg.sv",
+      "tb/ctp_tb_if.sv",
+      "tb/ctp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ctp_port/settings.tcl", "sdc": ["sdc/ctp_port_flow.sdc"]},
+  "flow": {
+    "config": "flow/ctp_port/settings.tcl",
+    "sdc": [
+      "sdc/ctp_port_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,29 +6,77 @@
     "rtl/ctp_sync.sv",
     "rtl/ctp_sram_128x64.sv",
     "rtl/ctp_sram_32x46.sv",
+    "rtl/ctp_ingress.sv",
+    "rtl/ctp_parser.sv",
+    "rtl/ctp_extractor.sv",
+    "rtl/ctp_keygen.sv",
+    "rtl/ctp_crc32.sv",
+    "rtl/ctp_ipv4_csum.sv",
+    "rtl/ctp_length_check.sv",
+    "rtl/ctp_tracker.sv",
+    "rtl/ctp_holdbuf.sv",
+    "rtl/ctp_egress.sv",
     "rtl/ctp_port.sv",
     "rtl/cymbal_ctp.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.96, "target_ns": 0.96},
-    {"port": "clk_fabric", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": true}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ctp_tb",
-    "files": [],
-    "inc": [],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "model/ctp_ref_pkg.sv",
+      "tb/ctp_tb_pkg.sv",
+      "tb/ctp_tb_if.sv",
+      "tb/ctp_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46", "ctp_port"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "ctp_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cymbal_ctp/settings.tcl", "sdc": ["sdc/cymbal_ctp_flow.sdc"]},
+  "flow": {
+    "config": "flow/cymbal_ctp/settings.tcl",
+    "sdc": [
+      "sdc/cymbal_ctp_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
