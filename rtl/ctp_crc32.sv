@@ -52,12 +52,12 @@ module ctp_crc32
   logic                 end_q;
   logic                 fcs_bad_q;
   logic [31:0]          fcs_q;
+  logic [3:0]           shift_q;
   logic                 state_clk;
   logic                 received_clk;
   logic                 result_clk;
 
   logic [4:0]           length;
-  logic [3:0]           shift_q;
   logic [31:0]          head_state;
   logic [159:0]         window;
   logic [159:0]         aligned;
@@ -87,11 +87,13 @@ module ctp_crc32
       leftover = head_state >> {length[1:0], 3'b000};
   end
 
+  // Advance the state by the block
   always_comb begin
     for (int row = 0; row < 32; row++)
       state_next[row] = ^(block & MATRIX[row]) ^ leftover[row];
   end
 
+  // Hold the state and the held-over bytes between beats
   ctp_clock_gate u_state_gate (
     .clk         (clk),
     .enable      (chk_valid),

@@ -99,6 +99,11 @@ module ctp_length_check
   assign length_before = {1'b0, beats_before, 4'b0000};
   assign frame_length = length_before + (chk_bytes == 4'd0 ? 16'd16 : {12'h000, chk_bytes});
 
+  // Place the end of the IP packet, FCS included, ahead of the compare. The offset
+  // is taken a beat before the length field. Both are final after beat 1, and a
+  // frame that ends before beat 2 is a runt.
+  assign ip_offset = {2'b00, frame_l3_base} + (frame_ipv4 ? 7'd4 : 7'd44);
+
   ctp_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (chk_valid),
@@ -123,11 +128,6 @@ module ctp_length_check
     else if (chk_valid)
       flagged_q <= flagged;
   end
-
-  // Place the end of the IP packet, FCS included, ahead of the compare. The offset
-  // is taken a beat before the length field. Both are final after beat 1, and a
-  // frame that ends before beat 2 is a runt.
-  assign ip_offset = {2'b00, frame_l3_base} + (frame_ipv4 ? 7'd4 : 7'd44);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
