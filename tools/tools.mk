@@ -121,6 +121,6 @@ EQUIV_BROKEN_DIR = $(realpath $(BUILD))/eqcheck/ctp_port_broken
 
 test-equiv: $(BUILD)/ctp_port/synth/ctp_port.v
 	@mkdir -p $(dir $(EQUIV_BROKEN_DIR))
-	@grep -q XOR2x1_ASAP7_75t_R $< || { echo "test-equiv: FAIL no XOR2x1 to invert"; exit 1; }
-	sed '0,/XOR2x1_ASAP7_75t_R/s//XNOR2x1_ASAP7_75t_R/' $< > $(EQUIV_BROKEN_DIR).net.v
+	@grep -q 'XOR2x2_ASAP7_75t_' $< || { echo "test-equiv: FAIL no XOR2x2 to invert"; exit 1; }
+	sed '0,/XOR2x2_ASAP7_75t_/s//XNOR2x2_ASAP7_75t_/' $< > $(EQUIV_BROKEN_DIR).net.v
 	$(call equiv_job,ctp_port,$(EQUIV_BROKEN_DIR),$(EQUIV_BROKEN_DIR).net.v,,,1)
