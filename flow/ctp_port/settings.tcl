@@ -23,9 +23,11 @@ set pin_layers_horizontal {M4 M6}
 set pin_channel_width 2.0
 
 # Power grid
+set supply_voltage 0.63
+set supply_layer_resistance {}
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4

@@ -37,9 +37,11 @@ set unit_regions {
 }
 
 # Power grid
+set supply_voltage 0.63
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
