@@ -150,6 +150,19 @@ def unit_counts(path, top, flavors, allowed):
             print(line(part, value, inner_members[unit, part] // max(unit_members[unit], 1), "    "))
 
 
+# Count the components of a DEF
+def def_masters(path):
+    text = read_text(path)
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise Unreadable("no COMPONENTS section")
+    flat = Counter(re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M))
+    if sum(flat.values()) != int(section.group(1)):
+        raise Unreadable(f"COMPONENTS says {section.group(1)} but holds {sum(flat.values())}")
+    print(f"check_cells: {path}: {sum(flat.values())} components")
+    return flat
+
+
 def check(path, flavors, allowed, top, cap, by_unit):
     try:
         if re.search(r"\.def(\.gz)?$", path):
