@@ -80,12 +80,12 @@ on M6 only. The 5% growth was measured on the first runs, from the scan netlist 
 =====================================================  ================
 Quantity                                               Last run
 =====================================================  ================
-Synthesized cells (2,995 flops)                         2,249 um2
-Cells with scan flops, ``A_cells``                      2,498 um2
+Synthesized cells (3,027 flops)                         2,303 um2
+Cells with scan flops, ``A_cells``                      2,555 um2
 Macros, 2 x 8.36 x 33.6 + 6.08 x 16.8 um               663.9 um2
-Core area at 56%                                       5,869 um2
-Core, rounded                                          50.544 x 117.990 um (5,964 um2)
-Die                                                    51.408 x 119.070 um
+Core area at 56%                                       5,976 um2
+Core, rounded                                          50.976 x 119.070 um (6,070 um2)
+Die                                                    51.840 x 120.150 um
 =====================================================  ================
 
 The plan's first size of 60 x 140 um came from an estimate of 4,000 um2 of cells. The
@@ -131,13 +131,17 @@ Power grid
 Layer      Width        Pitch        Role
 =========  ===========  ===========  ======================================================
 M1, M2     0.018 um     row          rails along the rows
-M5         0.12 um      5.4 um       straps, joined to the rails by via stacks
+M5         0.12 um      2.7 um       straps, joined to the rails by via stacks
 M6         0.288 um     5.4 um       straps, which are the partition's supply pins
 M5         0.12 um      2.4 um       straps over each macro, joined to its M4 supply bars
 =========  ===========  ===========  ======================================================
 
-The partition's share of the IR-drop budget is 1% of the rail. Sign-off feeds the
-partition at its M6 pins, and the drop is judged there, not in this flow.
+The partition's share of the IR-drop budget is 1% of the rail. Placement estimates the
+static drop with the grid fed at every M6 pin, as sign-off feeds it, at the slow corner's
+0.63 V and with the libraries' power. The M5 pitch was halved from 5.4 um to 2.7 um after
+that estimate showed 1.3% in the densest CRC logic, where a cell at the end of a rail sat
+5 um from a strap. The macros' own Liberty power is about five times the figure that the
+sign-off configuration gives them, so the drop read at their pins is pessimistic.
 
 Scan
 ~~~~
@@ -167,10 +171,10 @@ partitions, and it is 28 um for the plan's 730 horizontal signals at its centre.
 Quantity                               Last run
 =====================================  ==============================================
 Row start                              0.432 + 25 + 4.032, rounded up: 29.520 um
-Row                                    8 x 51.408 + 7 x 4.032 = 439.488 um
-Die width                              row end + 4.032 + 15 + 0.432, rounded up: 488.592 um
-Die height                             119.070 + 4.032 + 28, in rows, + 0.54: 151.740 um
-Die                                    488.592 x 151.740 um, 3.2 to 1
+Row                                    8 x 51.840 + 7 x 4.032 = 442.944 um
+Die width                              row end + 4.032 + 15 + 0.432, rounded up: 492.048 um
+Die height                             120.150 + 4.032 + 28, in rows, + 0.54: 152.820 um
+Die                                    492.048 x 152.820 um, 3.2 to 1
 =====================================  ==============================================
 
 Placement
@@ -210,6 +214,8 @@ The band and strips have the partition's rails and M5 and M6 straps. M8 and M9 s
 1.6 um at a 20 um pitch cover the whole die and carry the supply pins on M9. The M9 straps
 are joined by via stacks to the top's own M6 straps and to the M6 supply pins of every
 partition that they cross. M8 and M9 carry power only, and the top routes signals on M2 to M7.
+Note that M8 straps lie over M6 straps of the other net, where no stack can pass, so a denser
+M8 mesh cuts M6 off from M9 (at a 10 um pitch the estimated drop rose from 2.0% to 6.5%).
 
 Scan
 ~~~~
@@ -246,32 +252,34 @@ these faults.
 Results
 -------
 
-Both levels were placed with flow commit ``b6ffaea`` and the RTL as it then stood, at the slow
-corner (SS) in the functional mode, with ideal clocks and estimated wires. The macros have a
-typical view only, so every figure that depends on them is an estimate.
+Both levels were placed with flow commit ``a2e257e`` and the RTL as it then stood, at the
+slow corner (SS) in the functional mode, with ideal clocks and estimated wires. The drops are
+those of the cells, with the grid fed at all of its pins. The macros have a typical view
+only, so every figure that depends on them is an estimate.
 
 =========================  ======================  ======================
 Figure                     ``ctp_port``            ``cymbal_ctp``
 =========================  ======================  ======================
-Die                        51.408 x 119.070 um     488.592 x 151.740 um
-Utilization at ``3_gpl``   53.8%                   18.8% of the band and strips
-Utilization at placement   55.0%                   23.4% of the band and strips
-Placed WNS                 +45.1 ps                -212.5 ps
-Placed TNS                 0 ps                    -50,436 ps
-Scan chains                1,497 and 1,498          2,478, 2,478 and 70
+Die                        51.840 x 120.150 um     492.048 x 152.820 um
+Utilization at ``3_gpl``   53.8%                   18.6% of the band and strips
+Utilization at placement   55.1%                   23.0% of the band and strips
+Placed WNS                 +48.9 ps                -167.2 ps
+Placed TNS                 0 ps                    -36,684 ps
+Static drop, VDD and VSS   0.65% and 0.53%         2.02% and 1.72%
+Scan chains                1,513 and 1,514          2,478, 2,478 and 70
 Floorplan check            32 rules pass           40 rules pass
 =========================  ======================  ======================
 
-The partition meets 960 ps with 45.1 ps to spare. At the top, 994 of the 1,025 failing
-endpoints are inside ``ctp_counters`` and 30 inside ``ctp_cancel_merge``. Their paths run
+The partition meets 960 ps with 48.9 ps to spare. At the top, 928 of the 953 failing
+endpoints are inside ``ctp_counters`` and 25 inside ``ctp_cancel_merge``. Their paths run
 through about 20 levels of logic within one strip, not along the band, so they are left to
-the RTL. The last one is the configuration broadcast from the west strip to ``u_port7``,
-440 um away.
+the RTL. The top's estimated drop is at its 2% share, at the east ends of the rows in the
+east strip, 17 um from the nearest M9 strap of their net.
 
 Not done yet
 ------------
 
-- Clock tree, routing and the IR-drop analysis of both grids.
+- Clock tree, routing, and the drop with the workload's power and the chip's bumps.
 - The top's ``mac_`` pins lie on the partition pins, inside the abstract's obstruction of
   M1 to M6. How the router and sign-off read these pins is untried.
 - The layout-mode constraints time ``scan_en`` at the core clock with a 480 ps input
