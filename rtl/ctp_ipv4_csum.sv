@@ -46,8 +46,8 @@ module ctp_ipv4_csum
   logic                 ends_inside;
   pair_t                beat_sum;
 
-  logic [SUM_BITS-1:0]   sum_q;
-  logic [SUM_BITS-1:0]   carry_q;
+  logic [SUM_BITS-2:0]   sum_q;
+  logic [SUM_BITS-2:2]   carry_q;
   logic                  valid_q;
   logic                  start_q;
   logic                  last_q;
@@ -87,7 +87,8 @@ module ctp_ipv4_csum
     end
   end
 
-  // Reduce eight words to a sum and a carry vector in four adder levels
+  // Reduce eight words to a sum and a carry vector in four adder levels. The sum's
+  // top bit and the carry's two low bits are always zero, so they are not stored.
   function automatic pair_t add3(
     input logic [SUM_BITS-1:0] x,
     input logic [SUM_BITS-1:0] y,
@@ -130,8 +131,8 @@ module ctp_ipv4_csum
   end
 
   always_ff @(posedge clk) begin
-    sum_q <= beat_sum.sum;
-    carry_q <= beat_sum.carry;
+    sum_q <= beat_sum.sum[SUM_BITS-2:0];
+    carry_q <= beat_sum.carry[SUM_BITS-2:2];
     start_q <= chk_start;
     last_q <= last_word_here;
     ipv4_q <= frame_ipv4;
@@ -149,7 +150,7 @@ module ctp_ipv4_csum
   end
 
   always_ff @(posedge clk) begin
-    partial_q <= sum_q + carry_q;
+    partial_q <= {1'b0, sum_q} + {1'b0, carry_q, 2'b00};
     done_start_q <= start_q;
     done_last_q <= last_q;
     done_ipv4_q <= ipv4_q;

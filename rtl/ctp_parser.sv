@@ -61,7 +61,7 @@ module ctp_parser
   logic             l4_present_q;
   logic             l4_absent_q;
   logic [15:0]      ip_length_q;
-  logic [6:0]       header_end_q;
+  logic [6:2]       header_end_q;
   logic             state_clk;
 
   logic [15:0]      first_type;
@@ -85,7 +85,7 @@ module ctp_parser
   logic             l4_match;
   logic [3:0]       ihl;
   logic [15:0]      ip_length;
-  logic [4:0]       base_value;
+  logic [2:0]       base_word;
 
   assign octet = in_data;
 
@@ -177,7 +177,10 @@ module ctp_parser
   assign l4_absent = l3_absent || (second_beat && !l4_match) || (!in_start && l4_absent_q);
   assign l4_ready = !in_start && l4_present_q;
   assign l4_delta = ipv4 ? {1'b0, ihl, 2'b00} : 7'd40;
-  assign base_value = l3_base[2] ? 5'd22 : l3_base[1] ? 5'd18 : 5'd14;
+
+  // Keep the header end in 4-byte words. Every L3 base lies 2 bytes past a word
+  // boundary, so the end does too, and its two low bits are constant.
+  assign base_word = l3_base[2] ? 3'd5 : l3_base[1] ? 3'd4 : 3'd3;
 
   // Hold the frame's parse state
   ctp_clock_gate u_state_gate (
@@ -197,12 +200,12 @@ module ctp_parser
     if (in_start) begin
       tagged_q <= first_tagged;
       ihl_q <= octet[14][3:0];
-      header_end_q <= 7'd14 + {1'b0, octet[14][3:0], 2'b00};
+      header_end_q <= 5'd3 + {1'b0, octet[14][3:0]};
       l4_present_q <= 1'b0;
     end
     if (second_beat) begin
       ihl_q <= ihl;
-      header_end_q <= {2'b00, base_value} + {1'b0, ihl, 2'b00};
+      header_end_q <= {2'b00, base_word} + {1'b0, ihl};
       ip_length_q <= ip_length;
       l4_present_q <= l3_present && l4_match;
     end
@@ -231,7 +234,7 @@ module ctp_parser
   assign frame_ipv6 = l3_known_q && ipv6_q;
   assign frame_l3_base = base_q[2] ? 5'd22 : base_q[1] ? 5'd18 : 5'd14;
   assign frame_ihl = ihl_q;
-  assign frame_header_end = header_end_q;
+  assign frame_header_end = {header_end_q, 2'b10};
   assign frame_ip_length = ip_length_q;
 
 endmodule
