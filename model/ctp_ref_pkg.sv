@@ -220,6 +220,9 @@ package ctp_ref_pkg;
     roll = random_range(0, 99);
     spec.protocol = roll < 45 ? 17 : (roll < 90 ? 6 : (roll < 95 ? 1 : 59));
     if (spec.length - 4 < 14 + 4 * spec.tags + 4 * spec.ihl) spec.ihl = 5;
+    if (spec.length >= MIN_FRAME && spec.length - 4 < 14 + 4 * spec.tags + (spec.kind == KIND_IPV6 ? 40 : 20)) begin
+      spec.length = 14 + 4 * spec.tags + (spec.kind == KIND_IPV6 ? 40 : 20) + 4;
+    end
     case (random_range(0, 3))
       0: spec.ethertype = 16'h0806;
       1: spec.ethertype = 16'h88CC;
