@@ -117,7 +117,7 @@ module ctp_ipv4_csum
     beat_sum = add3(third.sum, third.carry, second_high.carry);
   end
 
-  // Header errors known from the lengths
+  // Find the header errors known from the lengths
   assign ihl_bad = frame_ipv4 && frame_ihl < 4'd5;
   assign frame_length = {1'b0, beat_first} + (chk_bytes == 4'd0 ? 9'd16 : {5'b00000, chk_bytes});
   assign ends_inside = frame_ipv4 && chk_end && frame_length < {1'b0, header_end};
