@@ -92,7 +92,7 @@ L4      Present when L3 is IPv4 with protocol 6 or 17, or IPv6 with next header 
 Extractor slots and the key
 ---------------------------
 
-The block has ``NUM_SLOTS`` extractor slots (12 in this build). Each slot is configured with a layer and a byte offset from 0 to 63 (register ``SLOT_k``). A slot captures the two bytes at positions ``b`` and ``b + 1`` of the frame, where ``b`` is the layer's base plus the offset, and its value is ``{byte b, byte b+1}``, byte ``b`` in bits 15 to 8. The two bytes may lie in different beats. Both must lie inside the frame, FCS included. A slot that captures nothing reads zero.
+The block has ``NUM_SLOTS`` extractor slots (16 in this build). Each slot is configured with a layer and a byte offset from 0 to 63 (register ``SLOT_k``). A slot captures the two bytes at positions ``b`` and ``b + 1`` of the frame, where ``b`` is the layer's base plus the offset, and its value is ``{byte b, byte b+1}``, byte ``b`` in bits 15 to 8. The two bytes may lie in different beats. Both must lie inside the frame, FCS included. A slot that captures nothing reads zero.
 
 A slot is complete with the first of these beats:
 

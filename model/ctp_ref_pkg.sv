@@ -4,7 +4,7 @@ package ctp_ref_pkg;
   // block size
   localparam int NUM_PORTS = 8;
   localparam int NUM_CHANNELS = 2;
-  localparam int NUM_SLOTS = 12;
+  localparam int NUM_SLOTS = ctp_pkg::NUM_SLOTS;
   localparam int BEAT_BYTES = 16;
   localparam int KEY_BITS = 192;
   localparam int TAG_BITS = 8;

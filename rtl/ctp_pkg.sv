@@ -4,7 +4,7 @@ package ctp_pkg;
   // block size
   localparam int NUM_PORTS = 8;
   localparam int NUM_CHANNELS = 2;
-  localparam int NUM_SLOTS = 12;
+  localparam int NUM_SLOTS = 16;
 
   // beat and frame
   localparam int BEAT_BITS = 128;
