@@ -80,12 +80,12 @@ on M6 only. The 5% growth was measured on the first runs, from the scan netlist 
 =====================================================  ================
 Quantity                                               Last run
 =====================================================  ================
-Synthesized cells (3,027 flops)                         2,303 um2
-Cells with scan flops, ``A_cells``                      2,555 um2
+Synthesized cells (3,021 flops)                         2,285 um2
+Cells with scan flops, ``A_cells``                      2,536 um2
 Macros, 2 x 8.36 x 33.6 + 6.08 x 16.8 um               663.9 um2
-Core area at 56%                                       5,976 um2
-Core, rounded                                          50.976 x 119.070 um (6,070 um2)
-Die                                                    51.840 x 120.150 um
+Core area at 56%                                       5,941 um2
+Core, rounded                                          50.544 x 117.990 um (5,964 um2)
+Die                                                    51.408 x 119.070 um
 =====================================================  ================
 
 The plan's first size of 60 x 140 um came from an estimate of 4,000 um2 of cells. The
@@ -171,10 +171,10 @@ partitions, and it is 28 um for the plan's 730 horizontal signals at its centre.
 Quantity                               Last run
 =====================================  ==============================================
 Row start                              0.432 + 25 + 4.032, rounded up: 29.520 um
-Row                                    8 x 51.840 + 7 x 4.032 = 442.944 um
-Die width                              row end + 4.032 + 15 + 0.432, rounded up: 492.048 um
-Die height                             120.150 + 4.032 + 28, in rows, + 0.54: 152.820 um
-Die                                    492.048 x 152.820 um, 3.2 to 1
+Row                                    8 x 51.408 + 7 x 4.032 = 439.488 um
+Die width                              row end + 4.032 + 15 + 0.432, rounded up: 488.592 um
+Die height                             119.070 + 4.032 + 28, in rows, + 0.54: 151.740 um
+Die                                    488.592 x 151.740 um, 3.2 to 1
 =====================================  ==============================================
 
 Placement
@@ -260,20 +260,20 @@ only, so every figure that depends on them is an estimate.
 =========================  ======================  ======================
 Figure                     ``ctp_port``            ``cymbal_ctp``
 =========================  ======================  ======================
-Die                        51.840 x 120.150 um     492.048 x 152.820 um
-Utilization at ``3_gpl``   53.8%                   18.6% of the band and strips
-Utilization at placement   55.1%                   23.0% of the band and strips
-Placed WNS                 +48.9 ps                -167.2 ps
-Placed TNS                 0 ps                    -36,684 ps
-Static drop, VDD and VSS   0.65% and 0.53%         2.02% and 1.72%
-Scan chains                1,513 and 1,514          2,478, 2,478 and 70
+Die                        51.408 x 119.070 um     488.592 x 151.740 um
+Utilization at ``3_gpl``   54.5%                   18.8% of the band and strips
+Utilization at placement   55.8%                   23.5% of the band and strips
+Placed WNS                 +40.7 ps                -318.2 ps
+Placed TNS                 0 ps                    -65,461 ps
+Static drop, VDD and VSS   0.51% and 0.52%         2.06% and 1.50%
+Scan chains                1,510 and 1,511          2,478, 2,478 and 70
 Floorplan check            32 rules pass           40 rules pass
 =========================  ======================  ======================
 
-The partition meets 960 ps with 48.9 ps to spare. At the top, 928 of the 953 failing
-endpoints are inside ``ctp_counters`` and 25 inside ``ctp_cancel_merge``. Their paths run
+The partition meets 960 ps with 40.7 ps to spare. At the top, 989 of the 1,019 failing
+endpoints are inside ``ctp_counters`` and 30 inside ``ctp_cancel_merge``. Their paths run
 through about 20 levels of logic within one strip, not along the band, so they are left to
-the RTL. The top's estimated drop is at its 2% share, at the east ends of the rows in the
+the RTL. Their slack moved between -143 and -318 ps from one netlist of the day to the next. The top's estimated drop is at its 2% share, at the east ends of the rows in the
 east strip, 17 um from the nearest M9 strap of their net.
 
 Not done yet
