@@ -121,3 +121,22 @@ check-floorplan-faults: $(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).odb
 	  else echo "check-floorplan-faults: FAIL missed $$fault"; exit 1; fi; \
 	done
 	@echo "check-floorplan-faults: PASS the check failed as expected"
+
+# Show that the stage checks stop on an unmatched query, untimed endpoints, an illegal macro
+# and an unconnected supply pin
+FLOW_FAULT_CASES := unmatched:tests/cases/flow_unmatched.sdc:matches.nothing \
+	untimed:tests/cases/flow_untimed.sdc:registers.untimed \
+	macro:$(LAYOUT_SDC_ctp_port):Illegal.macro \
+	supply:$(LAYOUT_SDC_ctp_port):Unconnected.supply
+.PHONY: check-flow-faults
+check-flow-faults: $(BUILD)/ctp_port/flow/2_pdn.odb
+	@for case in $(FLOW_FAULT_CASES); do \
+	  fault=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(BUILD)/ctp_port/flow/fault_$$fault.log; \
+	  echo "check-flow-faults: $$fault"; \
+	  if $(call flow_env,ctp_port) SDC_FILE=$$sdc FLOW_FAULT=$$fault $(PNR) tests/cases/flow_faults.tcl > $$log 2>&1; then \
+	    echo "check-flow-faults: FAIL $$fault passed, see $$log"; exit 1; fi; \
+	  grep -qE "$$expected" $$log || { echo "check-flow-faults: FAIL $$fault stopped for another reason, see $$log"; exit 1; }; \
+	  echo "check-flow-faults: caught $$fault: $$(grep -m1 -E "$$expected" $$log)"; \
+	done
+	@echo "check-flow-faults: PASS every fault stopped the flow"
