@@ -82,11 +82,11 @@ Layer   Base byte and presence
 ======  ===================================================================================================
 L2      Base 0. Always present.
 L3      The EtherType is at bytes 12 and 13. If it is 0x8100 or 0x88A8, a tag follows and the EtherType moves on
-        by four bytes. At most two tags are parsed. L3 is present when the final EtherType is 0x0800 (IPv4) or
+        by four bytes. At most two tags are parsed, so a third tag makes L3 absent. L3 is present when the final EtherType is 0x0800 (IPv4) or
         0x86DD (IPv6), and its base is 14, 18 or 22 bytes.
 L4      Present when L3 is IPv4 with protocol 6 or 17, or IPv6 with next header 6 or 17. Its base is the L3 base
         plus four times the IHL for IPv4, and plus 40 for IPv6. Extension headers are not followed. An IPv4
-        header with an IHL below 5 has no L4.
+        header with an IHL below 5 has no L4. The IP version field is not checked.
 ======  ===================================================================================================
 
 Extractor slots and the key
@@ -172,7 +172,7 @@ Which of the first three rows applies depends on internal timing, so a frame wit
 Resources
 ---------
 
-A frame takes a tracker slot (32 per port) and a key register (two per port) at its first beat, and its beats take space in the port's 128-beat holding buffer. A frame that finds no free slot or key register at its first beat is dropped whole, and counted as a drop for no resource. A beat that finds the holding buffer full overflows the frame. If the frame has not started to leave, it is dropped and counted as a drop for no resource, and a cancel follows as for a late error. If it has started, it is truncated: its last stored beat leaves with ``tx_end``, ``tx_error`` and ``tx_bytes`` = 0, its later beats are discarded, and it is counted as stomped. Slots and key registers free up in frame order.
+A frame takes a tracker slot (32 per port) and a key register (two per port) at its first beat, and its beats take space in the port's 128-beat holding buffer. A frame that finds no free slot or key register at its first beat is dropped whole, and counted as a drop for no resource. A beat that finds the holding buffer full overflows the frame. If the frame has not started to leave, it is dropped and counted as a drop for no resource, even if it also has an error, and a cancel follows as for a late error. If it has started, it is truncated: its last stored beat leaves with ``tx_end``, ``tx_error`` and ``tx_bytes`` = 0, its later beats are discarded, and it is counted as stomped. Slots and key registers free up in frame order.
 
 Registers
 ---------
