@@ -35,6 +35,7 @@ Target                          Result
 ``abstract-ctp_port``           the partition's LEF and its slow, typical and fast timing views
 ``check-floorplan-LEVEL``       the floorplan check on ``3_gpl`` (``FLOORPLAN_CHECK_STAGE=4_place`` for the placed design)
 ``check-floorplan-faults``      the same check on a partition with known faults, which it must report
+``check-flow-faults``           the stage checks on four faulty inputs, each of which must stop them
 ``image-LEVEL``                 ``doc/images/LEVEL_placed.png`` from ``4_place``
 ==============================  ===========================================================
 

@@ -8,8 +8,8 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc bterm_centre {bterm} {
-  set box [$bterm getBBox]
+proc pin_centre {pin} {
+  set box [$pin getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -189,7 +189,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
     set first [expr {$part * $count / $chains}]
     set last [expr {($part + 1) * $count / $chains - 1}]
     set members [lrange $sorted $first $last]
-    set start [bterm_centre [$block findBTerm "scan_in\[$index\]"]]
+    set start [pin_centre [$block findBTerm "scan_in\[$index\]"]]
     set ordered [order_chain $members $start [dbu $scan_band]]
     set falling {}
     set rising {}
@@ -211,7 +211,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set sinks {}
 foreach iterm [$scan_en_net getITerms] {
-  lappend sinks [concat [centre [$iterm getInst]] $iterm]
+  lappend sinks [concat [pin_centre $iterm] $iterm]
 }
 set level 0
 while {[llength $sinks] > $scan_fanout} {
