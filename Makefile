@@ -1,0 +1,45 @@
+# Cymbal-CTP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD := build
+LEVELS := ctp_port cymbal_ctp
+CI_THREADS ?= 8
+
+.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-scripts clean
+all: place-ctp_port abstract-ctp_port place-cymbal_ctp
+
+include tools/tools.mk
+include cells/cells.mk
+include flow/flow.mk
+include tb/bench.mk
+-include formal/model.mk
+
+# Function checks of both levels: lock, design description and bench
+ci-signoff:
+	signoff run signoff/cymbal_ctp.toml --only lock,design,bench --out $(BUILD)/signoff/ci_cymbal_ctp
+	signoff run signoff/ctp_port.toml --only lock,design --out $(BUILD)/signoff/ci_ctp_port
+
+# Partition through global placement, and the floorplan and flow checks
+ci-flow:
+	$(MAKE) TOOL_THREADS=$(CI_THREADS) gpl-ctp_port check-floorplan-ctp_port check-floorplan-faults check-flow-faults
+
+# Prove the partition's last layout netlist equal to the RTL
+ci-equiv: ci-flow
+	$(MAKE) TOOL_THREADS=$(CI_THREADS) equiv-flow FLOW_LEVEL=ctp_port FLOW_NETLIST=$(BUILD)/ctp_port/flow/3_gpl.v
+
+# Constraints and taps of each level before routing
+ci-early: ci-flow synth-cymbal_ctp
+	signoff run signoff/ctp_port.toml --early $(BUILD)/ctp_port/flow/3_gpl.def --out $(BUILD)/signoff/early_ctp_port
+	signoff run signoff/cymbal_ctp.toml --early $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v --out $(BUILD)/signoff/early_cymbal_ctp
+
+# The project's own scripts, on good and bad inputs and on every netlist built
+ci-scripts: ci-flow synth-cymbal_ctp
+	$(MAKE) test-scripts check-cell-list
+	$(MAKE) check-cells
+
+ci: ci-signoff ci-flow ci-equiv ci-early ci-scripts
+	@echo "ci: every step passed"
+
+clean:
+	rm -rf $(BUILD)/*
