@@ -7,6 +7,7 @@ package ctp_ref_pkg;
   localparam int NUM_SLOTS = ctp_pkg::NUM_SLOTS;
   localparam int BEAT_BYTES = 16;
   localparam int KEY_BITS = 192;
+  localparam int KEY_WORDS = 12;
   localparam int TAG_BITS = 8;
   localparam int VERDICT_BITS = 46;
   localparam int DESC_BITS = 45;
@@ -37,7 +38,7 @@ package ctp_ref_pkg;
 
   // register values
   localparam logic [31:0] ID_VALUE = 32'h4354_5001;
-  localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'd2, 8'd8, 8'd12};
+  localparam logic [31:0] PARAMS_VALUE = {8'd0, 8'd2, 8'd8, 8'(NUM_SLOTS)};
   localparam logic [31:0] PORT_ENABLE_RESET = 32'h0000_00FF;
   localparam logic [31:0] PORT_ENABLE_MASK = 32'h0000_00FF;
   localparam logic [31:0] MAX_LENGTH_MASK = 32'h0000_3FFF;
@@ -462,7 +463,7 @@ package ctp_ref_pkg;
         done_byte = (layer == LAYER_OFF) ? 0 : decision_byte;
       end else if (base + offset + 1 < n) begin
         done_byte = base + offset + 1;
-        result.key[16*k +: 16] = get16(frame, base + offset);
+        result.key[16*(k % KEY_WORDS) +: 16] ^= get16(frame, base + offset);
       end else begin
         done_byte = ended ? n - 1 : -1;
       end
