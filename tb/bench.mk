@@ -8,8 +8,8 @@ VERILATOR ?= verilator
 # Read a field of the design description
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')
 
-# sources, runs and clock period, as the sign-off bench check takes them
-BENCH_SOURCES = $(call bench_json,*(d["files"] + d["bench"]["files"]))
+# sources, runs and clock period, as the sign-off bench check takes them, with the project's macro models
+BENCH_SOURCES = $(call bench_json,*d["files"]) $(sort $(wildcard macros/*.sv)) $(call bench_json,*d["bench"]["files"])
 BENCH_NAMES = $(call bench_json,*[a.split("test=")[1].split()[0] for a in d["bench"]["plusargs"]])
 BENCH_PERIOD = $(call bench_json,d["clocks"][0]["period_ns"])
 BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module ctp_tb -Itb -Imodel
