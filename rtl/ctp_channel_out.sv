@@ -1,0 +1,143 @@
+// Lookup channel output stage
+module ctp_channel_out
+  import ctp_pkg::*;
+#(
+  parameter int CHANNEL_ENTRIES = 4
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // lane ends
+  input  logic [NUM_CHANNELS-1:0]               lane_valid,
+  input  logic [NUM_CHANNELS*TAG_BITS-1:0]      lane_tag,
+  input  logic [NUM_CHANNELS*KEY_BITS-1:0]      lane_key,
+
+  // lookup request pins
+  output logic [NUM_CHANNELS-1:0]               lkp_req_valid,
+  input  logic [NUM_CHANNELS-1:0]               lkp_req_ready,
+  output logic [NUM_CHANNELS*TAG_BITS-1:0]      lkp_req_tag,
+  output logic [NUM_CHANNELS*KEY_BITS-1:0]      lkp_req_key,
+
+  // requests that left at the last edge
+  output logic [NUM_CHANNELS-1:0]               sent_valid,
+  output logic [NUM_CHANNELS*PORT_BITS-1:0]     sent_port
+);
+
+  localparam int SKID_ENTRIES = CHANNEL_ENTRIES - 1;
+  localparam int ENTRY_BITS = TAG_BITS + KEY_BITS;
+  localparam int INDEX_BITS = 2;
+  localparam int COUNT_BITS = 2;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+
+    logic [ENTRY_BITS-1:0]  incoming;
+    logic [SKID_ENTRIES-1:0][ENTRY_BITS-1:0] skid_entry;
+    logic [SKID_ENTRIES-1:0] skid_clk;
+    logic [SKID_ENTRIES-1:0] skid_load;
+    logic [INDEX_BITS-1:0]  write_index;
+    logic [INDEX_BITS-1:0]  read_index;
+    logic [COUNT_BITS-1:0]  skid_count;
+    logic                   skid_empty;
+    logic                   out_valid;
+    logic [ENTRY_BITS-1:0]  out_entry;
+    logic                   out_clk;
+    logic                   transfer;
+    logic                   out_free;
+    logic                   out_load;
+    logic                   push;
+    logic                   pop;
+
+    assign incoming = {lane_tag[c*TAG_BITS +: TAG_BITS], lane_key[c*KEY_BITS +: KEY_BITS]};
+    assign transfer = out_valid && lkp_req_ready[c];
+    assign out_free = !out_valid || transfer;
+    assign skid_empty = skid_count == '0;
+
+    // Bypass the skid buffer when it is empty and the output register is free
+    assign pop = out_free && !skid_empty;
+    assign push = lane_valid[c] && !(out_free && skid_empty);
+    assign out_load = out_free && (lane_valid[c] || !skid_empty);
+
+    // Fill the skid buffer
+    for (genvar e = 0; e < SKID_ENTRIES; e++) begin : g_entry
+
+      logic [ENTRY_BITS-1:0] value;
+
+      assign skid_load[e] = push && (write_index == INDEX_BITS'(e));
+
+      ctp_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (skid_load[e]),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk[e])
+      );
+
+      always_ff @(posedge skid_clk[e]) begin
+        value <= incoming;
+      end
+
+      assign skid_entry[e] = value;
+
+    end
+
+    // Move the skid buffer pointers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_index <= '0;
+        read_index <= '0;
+        skid_count <= '0;
+      end else begin
+        if (push) begin
+          write_index <= (write_index == INDEX_BITS'(SKID_ENTRIES - 1)) ? '0 : write_index + 1'b1;
+        end
+        if (pop) begin
+          read_index <= (read_index == INDEX_BITS'(SKID_ENTRIES - 1)) ? '0 : read_index + 1'b1;
+        end
+        skid_count <= skid_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      end
+    end
+
+    // Load the output register
+    ctp_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_entry <= skid_empty ? incoming : skid_entry[read_index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else if (out_free) begin
+        out_valid <= lane_valid[c] || !skid_empty;
+      end
+    end
+
+    assign lkp_req_valid[c] = out_valid;
+    assign lkp_req_tag[c*TAG_BITS +: TAG_BITS] = out_entry[KEY_BITS +: TAG_BITS];
+    assign lkp_req_key[c*KEY_BITS +: KEY_BITS] = out_entry[KEY_BITS-1:0];
+
+    // Report each transfer to the arbiter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent_valid[c] <= 1'b0;
+      end else begin
+        sent_valid[c] <= transfer;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sent_port[c*PORT_BITS +: PORT_BITS] <= out_entry[KEY_BITS + SLOT_BITS +: PORT_BITS];
+    end
+
+    // Check that the arbiter's credits keep the skid buffer from overflowing
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(push && !pop && (skid_count == COUNT_BITS'(SKID_ENTRIES))));
+
+  end
+
+endmodule
