@@ -9,10 +9,13 @@ VERILATOR ?= verilator
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')
 
 # sources, runs and clock period, as the sign-off bench check takes them, with the project's macro models
-BENCH_SOURCES = $(call bench_json,*d["files"]) $(sort $(wildcard macros/*.sv)) $(call bench_json,*d["bench"]["files"])
+BENCH_SOURCES = $(call bench_json,*d["files"]) $(sort $(wildcard macros/*.sv)) $(BENCH_KIT_CELLS) $(call bench_json,*d["bench"]["files"])
 BENCH_NAMES = $(call bench_json,*[a.split("test=")[1].split()[0] for a in d["bench"]["plusargs"]])
 BENCH_PERIOD = $(call bench_json,d["clocks"][0]["period_ns"])
 BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module ctp_tb -Itb -Imodel
+
+# The clock-gate wrapper instantiates a kit cell, so the kit's sequential cell models join the build.
+BENCH_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Run one entry of the run list by its test name and judge it by its last BENCH line
 define BENCH_RUN
