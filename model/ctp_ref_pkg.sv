@@ -323,7 +323,7 @@ package ctp_ref_pkg;
 
   // ---------------------------------------------------------------- parser
 
-  // Parse the bytes received so far; ended says that no more will come
+  // Parse the bytes received so far, with ended set once no more will come
   function automatic parse_t parse_frame(const ref bytes_t frame, input bit ended);
     parse_t parse;
     int n = frame.size();
@@ -410,7 +410,7 @@ package ctp_ref_pkg;
     return slots;
   endfunction
 
-  // Key and completing beat of the bytes so far; complete is clear while a slot still waits
+  // Find the key and its completing beat from the bytes so far (complete stays clear while a slot waits)
   function automatic key_result_t frame_key(const ref bytes_t frame, input bit ended, input slot_set_t slots);
     key_result_t result;
     parse_t parse = parse_frame(frame, ended);
