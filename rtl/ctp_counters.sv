@@ -10,20 +10,23 @@ module ctp_counters
   input  logic [NUM_PORTS*NUM_EVENTS-1:0]       event_pulse,
 
   // register access, served in the addressed event's turn
-  output logic [2:0]                            turn,
+  output logic [NUM_EVENTS-1:0]                 turn,
   input  logic                                  clear,
   input  logic [PORT_BITS-1:0]                  access_port,
   output logic [31:0]                           read_data
 );
 
-  logic [NUM_PORTS-1:0][31:0] turn_value;
+  logic [NUM_EVENTS-1:0]      next_turn;
+  logic [NUM_PORTS-1:0][31:0] turn_count;
 
   // Visit one event of every port per cycle
+  assign next_turn = {turn[NUM_EVENTS-2:0], turn[NUM_EVENTS-1]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn <= '0;
+      turn <= NUM_EVENTS'(1);
     end else begin
-      turn <= turn + 1'b1;
+      turn <= next_turn;
     end
   end
 
@@ -35,18 +38,43 @@ module ctp_counters
     logic [NUM_EVENTS-1:0][2:0]   pending;
     logic [NUM_EVENTS-1:0][31:0]  count;
     logic                         turn_event;
+    logic [2:0]                   turn_pending;
+    logic [31:0]                  next_count;
     logic [3:0]                   addend;
+    logic [4:0]                   low_sum;
+    logic [27:0]                  high_next;
     logic [31:0]                  sum;
     logic                         port_clear;
     logic [31:0]                  write_value;
 
     assign events = event_pulse[p*NUM_EVENTS +: NUM_EVENTS];
-    assign turn_event = events[turn];
-    assign turn_value[p] = count[turn];
 
-    // Add the pending events and this cycle's event
-    assign addend = {1'b0, pending[turn]} + {3'b000, turn_event};
-    assign sum = count[turn] + 32'(addend);
+    // Select the counter whose turn it is, and the next one a cycle ahead
+    always_comb begin
+      turn_event = 1'b0;
+      turn_pending = '0;
+      next_count = '0;
+      for (int e = 0; e < NUM_EVENTS; e++) begin
+        turn_event = turn_event | (events[e] & turn[e]);
+        turn_pending = turn_pending | (pending[e] & {3{turn[e]}});
+        next_count = next_count | (count[e] & {32{next_turn[e]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        turn_count[p] <= '0;
+      end else begin
+        turn_count[p] <= next_count;
+      end
+    end
+
+    // Add the pending events and this cycle's event. Increment the upper
+    // bits apart from the addend so that the late event only picks the carry.
+    assign addend = {1'b0, turn_pending} + {3'b000, turn_event};
+    assign low_sum = {1'b0, turn_count[p][3:0]} + {1'b0, addend};
+    assign high_next = turn_count[p][31:4] + 1'b1;
+    assign sum = {low_sum[4] ? high_next : turn_count[p][31:4], low_sum[3:0]};
 
     // A clear in the same turn as an event leaves the counter at 1
     assign port_clear = clear && (access_port == PORT_BITS'(p));
@@ -63,7 +91,7 @@ module ctp_counters
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           waiting <= '0;
-        end else if (turn == 3'(e)) begin
+        end else if (turn[e]) begin
           waiting <= '0;
         end else begin
           waiting <= waiting + 3'(events[e]);
@@ -73,7 +101,7 @@ module ctp_counters
       assign pending[e] = waiting;
 
       // Write back in this counter's turn
-      assign load = ((turn == 3'(e)) && (port_clear || (addend != '0))) || !rst_n;
+      assign load = (turn[e] && (port_clear || (addend != '0))) || !rst_n;
 
       ctp_clock_gate u_gate (
         .clk         (clk),
@@ -96,6 +124,6 @@ module ctp_counters
 
   end
 
-  assign read_data = turn_value[access_port];
+  assign read_data = turn_count[access_port];
 
 endmodule

@@ -21,7 +21,7 @@ module ctp_regs
   output logic [NUM_SLOTS*SLOT_CFG_BITS-1:0]    cfg_slots,
 
   // event counters
-  input  logic [2:0]                            counter_turn,
+  input  logic [NUM_EVENTS-1:0]                 counter_turn,
   output logic                                  counter_clear,
   output logic [PORT_BITS-1:0]                  counter_port,
   input  logic [31:0]                           counter_data
@@ -151,7 +151,7 @@ module ctp_regs
 
   // A counter is read or cleared in its own turn
   assign counter_port = held_address[7:5];
-  assign in_turn = counter_turn == held_address[4:2];
+  assign in_turn = counter_turn[held_address[4:2]];
 
   // Select the read value
   always_comb begin

@@ -84,7 +84,7 @@ module cymbal_ctp
   logic [NUM_SLOTS*SLOT_CFG_BITS-1:0]     cfg_slots;
   logic [NUM_PORTS*NUM_EVENTS-1:0]        event_pulse;
 
-  logic [2:0]                             counter_turn;
+  logic [NUM_EVENTS-1:0]                  counter_turn;
   logic                                   counter_clear;
   logic [PORT_BITS-1:0]                   counter_port;
   logic [31:0]                            counter_data;
