@@ -26,7 +26,6 @@ module ctp_channel_out
 
   localparam int SKID_ENTRIES = CHANNEL_ENTRIES - 1;
   localparam int ENTRY_BITS = TAG_BITS + KEY_BITS;
-  localparam int INDEX_BITS = 2;
   localparam int COUNT_BITS = 2;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
@@ -35,8 +34,9 @@ module ctp_channel_out
     logic [SKID_ENTRIES-1:0][ENTRY_BITS-1:0] skid_entry;
     logic [SKID_ENTRIES-1:0] skid_clk;
     logic [SKID_ENTRIES-1:0] skid_load;
-    logic [INDEX_BITS-1:0]  write_index;
-    logic [INDEX_BITS-1:0]  read_index;
+    logic [SKID_ENTRIES-1:0] write_select;
+    logic [SKID_ENTRIES-1:0] read_select;
+    logic [ENTRY_BITS-1:0]  skid_head;
     logic [COUNT_BITS-1:0]  skid_count;
     logic                   skid_empty;
     logic                   out_valid;
@@ -63,7 +63,7 @@ module ctp_channel_out
 
       logic [ENTRY_BITS-1:0] value;
 
-      assign skid_load[e] = push && (write_index == INDEX_BITS'(e));
+      assign skid_load[e] = push && write_select[e];
 
       ctp_clock_gate u_entry_gate (
         .clk         (clk),
@@ -80,20 +80,27 @@ module ctp_channel_out
 
     end
 
-    // Move the skid buffer pointers
+    // Rotate the one-hot skid buffer pointers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_index <= '0;
-        read_index <= '0;
+        write_select <= SKID_ENTRIES'(1);
+        read_select <= SKID_ENTRIES'(1);
         skid_count <= '0;
       end else begin
         if (push) begin
-          write_index <= (write_index == INDEX_BITS'(SKID_ENTRIES - 1)) ? '0 : write_index + 1'b1;
+          write_select <= {write_select[SKID_ENTRIES-2:0], write_select[SKID_ENTRIES-1]};
         end
         if (pop) begin
-          read_index <= (read_index == INDEX_BITS'(SKID_ENTRIES - 1)) ? '0 : read_index + 1'b1;
+          read_select <= {read_select[SKID_ENTRIES-2:0], read_select[SKID_ENTRIES-1]};
         end
         skid_count <= skid_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      end
+    end
+
+    always_comb begin
+      skid_head = '0;
+      for (int e = 0; e < SKID_ENTRIES; e++) begin
+        skid_head = skid_head | (skid_entry[e] & {ENTRY_BITS{read_select[e]}});
       end
     end
 
@@ -106,7 +113,7 @@ module ctp_channel_out
     );
 
     always_ff @(posedge out_clk) begin
-      out_entry <= skid_empty ? incoming : skid_entry[read_index];
+      out_entry <= skid_empty ? incoming : skid_head;
     end
 
     always_ff @(posedge clk) begin
