@@ -52,6 +52,8 @@ module cymbal_ctp
   output logic [31:0]                            ahb_hrdata
 );
 
+  // Give each channel four entries, one per cycle of the loop from a grant to
+  // its returned credit, so that a channel can take a request every cycle
   localparam int CHANNEL_ENTRIES = 4;
 
   logic                                   port_rst_n;
@@ -520,7 +522,7 @@ module cymbal_ctp
     .access_error   (access_error)
   );
 
-  // A cancel never shares the pins with its own request
+  // Check that a cancel never shares the pins with its own request
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_cancel_check
     for (genvar d = 0; d < NUM_CHANNELS; d++) begin : g_request
       assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
