@@ -244,6 +244,7 @@ The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that 
 - From A to A+2 the block runs on. At every edge from A+3 to E+2 its core registers are cleared: frames in flight are lost, valid outputs are low, the configuration returns to its reset values and the counters to zero.
 - A ``mac_`` beat is accepted at edge E+3 or later; beats sampled from A+3 to E+2 are discarded. A frame cut by the reset is lost and counts nowhere, and a frame that was leaving on ``tx_`` stops without ``tx_end``.
 - ``lkp_rsp_ready`` is low after edge A+3 and first high after edge E+3, so the first response is taken at edge E+4.
-- An AHB access whose address phase falls while the core is in reset, or within four ``clk_fabric`` cycles after E+3, ends with ERROR. An access that was waiting on the core when the core reset began ends with ERROR. Accesses from the fifth ``clk_fabric`` cycle after E+3 complete normally.
+- An AHB access whose address phase falls while the core is in reset, or in the first two ``clk_fabric`` cycles after E+3, ends with ERROR. One in the third or fourth cycle may end either way, because the core's state crosses into ``clk_fabric`` through a synchronizer. Accesses from the fifth ``clk_fabric`` cycle after E+3 complete normally.
+- An access that was waiting on the core when the core reset began ends with ERROR, unless the core answered it before edge A+3, in which case it may end with OKAY.
 
 A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect.
