@@ -33,11 +33,20 @@
   "bench": {
     "top": "ctp_tb",
     "files": [
+      "rtl/ctp_ahb_bridge.sv",
+      "rtl/ctp_cancel_merge.sv",
+      "rtl/ctp_channel_out.sv",
+      "rtl/ctp_counters.sv",
+      "rtl/ctp_lookup_arbiter.sv",
+      "rtl/ctp_regs.sv",
+      "rtl/ctp_request_lanes.sv",
+      "rtl/ctp_reset.sv",
+      "rtl/ctp_response_router.sv",
       "rtl/ctp_sync.sv",
       "rtl/cymbal_ctp.sv",
       "model/ctp_ref_pkg.sv",
-      "tb/ctp_tb_pkg.sv",
       "tb/ctp_tb_if.sv",
+      "tb/ctp_tb_pkg.sv",
       "tb/ctp_tb.sv"
     ],
     "inc": [
@@ -45,8 +54,20 @@
       "model"
     ],
     "instance": "dut.u_port0",
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=verdicts",
+      "+test=stall",
+      "+test=errors",
+      "+test=overflow",
+      "+test=commit",
+      "+test=layers",
+      "+test=single",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,16 +48,28 @@
     "top": "ctp_tb",
     "files": [
       "model/ctp_ref_pkg.sv",
-      "tb/ctp_tb_pkg.sv",
       "tb/ctp_tb_if.sv",
+      "tb/ctp_tb_pkg.sv",
       "tb/ctp_tb.sv"
     ],
     "inc": [
       "tb",
       "model"
     ],
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=verdicts",
+      "+test=stall",
+      "+test=errors",
+      "+test=overflow",
+      "+test=commit",
+      "+test=layers",
+      "+test=single",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
