@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/ctp_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46"

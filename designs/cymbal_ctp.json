@@ -17,6 +17,15 @@
     "rtl/ctp_holdbuf.sv",
     "rtl/ctp_egress.sv",
     "rtl/ctp_port.sv",
+    "rtl/ctp_reset.sv",
+    "rtl/ctp_lookup_arbiter.sv",
+    "rtl/ctp_request_lanes.sv",
+    "rtl/ctp_channel_out.sv",
+    "rtl/ctp_cancel_merge.sv",
+    "rtl/ctp_response_router.sv",
+    "rtl/ctp_regs.sv",
+    "rtl/ctp_counters.sv",
+    "rtl/ctp_ahb_bridge.sv",
     "rtl/cymbal_ctp.sv"
   ],
   "inc": [],
@@ -73,7 +82,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/ctp_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46",
