@@ -60,6 +60,12 @@ EQUIV_BOXES_ctp_port :=
 EQUIV_BOXES_cymbal_ctp := --blackbox ctp_port
 EQUIV_WALL_S ?= 3600
 
+# The top's RTL reads arrays by indexes that can pass their ends (SV-276 in the synthesis
+# log), where the language leaves x. Its reference keeps those x, which the netlist may
+# then fill with any value; the partition has none and stays strict.
+EQUIV_GOLDEN_X_ctp_port := free
+EQUIV_GOLDEN_X_cymbal_ctp := dont_care
+
 # equiv_job(level, run folder, netlist, extra ref options, extra job lines, expected exit status)
 define equiv_job
 	@echo "equiv: $(1) against $(3) in $(2)"
@@ -77,7 +83,7 @@ define equiv_job
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS) $(if $(filter ctp_port,$(1)),$(EQUIV_MACRO_LIBS)),'$(lib)',)]" | sed 's/,]/]/'; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(EQUIV_GOLDEN_X_$(1))"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(foreach clock,$(EQUIV_CLOCKS_$(1)),'$(clock)',)]" | sed 's/,]/]/'; \
 	   $(if $(filter cymbal_ctp,$(1)),echo "control_rule: off";) \
@@ -88,7 +94,10 @@ define equiv_job
 	   echo "log_file: 'eqcheck.log'"; \
 	   $(5) } > $(2)/job.yaml
 	@echo "equiv: eqcheck running, log in $(2)/console.log"
-	@if (cd $(2) && eqcheck --config job.yaml > console.log 2>&1) ; then status=0 ; else status=$$? ; fi ; \
+	@# Pin the job to the thread budget, since its search was seen to keep six cores busy
+	@# with threads set to 4.
+	@if (cd $(2) && taskset -c 0-$$(($(TOOL_THREADS) - 1)) eqcheck --config job.yaml > console.log 2>&1) ; \
+	  then status=0 ; else status=$$? ; fi ; \
 	  grep -E 'Verdict|diagnosis' $(2)/console.log || tail -5 $(2)/console.log ; \
 	  if [ $$status -eq $(or $(6),0) ] ; then echo "equiv: PASS $(1) $(3), eqcheck exit $$status as expected" ; \
 	  else echo "equiv: FAIL $(1) $(3), eqcheck exit $$status where $(or $(6),0) was expected" ; exit 1 ; fi
