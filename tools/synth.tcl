@@ -71,7 +71,7 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist and the reports
 write_netlist -flat -paths $out_dir/$level.v
