@@ -60,12 +60,6 @@ EQUIV_BOXES_ctp_port :=
 EQUIV_BOXES_cymbal_ctp := --blackbox ctp_port
 EQUIV_WALL_S ?= 3600
 
-# The top's RTL reads arrays by indexes that can pass their ends (SV-276 in the synthesis
-# log), where the language leaves x. Its reference keeps those x, which the netlist may
-# then fill with any value; the partition has none and stays strict.
-EQUIV_GOLDEN_X_ctp_port := free
-EQUIV_GOLDEN_X_cymbal_ctp := dont_care
-
 # equiv_job(level, run folder, netlist, extra ref options, extra job lines, expected exit status)
 define equiv_job
 	@echo "equiv: $(1) against $(3) in $(2)"
@@ -83,7 +77,7 @@ define equiv_job
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: [$(foreach lib,$(EQUIV_LIBS) $(if $(filter ctp_port,$(1)),$(EQUIV_MACRO_LIBS)),'$(lib)',)]" | sed 's/,]/]/'; \
 	   echo "mode: replace"; \
-	   echo "golden_x: $(EQUIV_GOLDEN_X_$(1))"; \
+	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(foreach clock,$(EQUIV_CLOCKS_$(1)),'$(clock)',)]" | sed 's/,]/]/'; \
 	   $(if $(filter cymbal_ctp,$(1)),echo "control_rule: off";) \
