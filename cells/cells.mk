@@ -3,8 +3,9 @@
 PYTHON ?= python3
 CELL_LIST := cells/approved_cells.txt
 DONT_USE_LIST := cells/dont_use.txt
-CHECK_CELLS_NETLISTS ?= $(wildcard build/ctp_port/synth/ctp_port.v build/cymbal_ctp/synth/cymbal_ctp.v \
-	build/ctp_port/flow/*.def build/cymbal_ctp/flow/*.def)
+BUILD ?= build
+CHECK_CELLS_NETLISTS ?= $(wildcard $(BUILD)/ctp_port/synth/ctp_port.v $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v \
+	$(BUILD)/ctp_port/flow/[1-9]_*.def $(BUILD)/cymbal_ctp/flow/[1-9]_*.def)
 
 .PHONY: cell-list check-cell-list check-cells test-scripts
 
