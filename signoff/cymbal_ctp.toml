@@ -1,6 +1,7 @@
 # Cymbal-CTP top-level sign-off
 include = "signoff/cymbal_ctp.limits.toml"
 design = "designs/cymbal_ctp.json"
+# The top's layout holds eight partitions, so every tool gets four times its time
 patience = 4
 
 [files]
