@@ -219,7 +219,7 @@ while {[llength $sinks] > $scan_fanout} {
   set number 0
   foreach group [split_by_location $sinks $scan_fanout] {
     set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_en_tree_${level}_$number"]
-    set net [odb::dbNet_create $block "scan_en_tree_${level}_$number"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$number"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
