@@ -7,7 +7,7 @@ const
   BUFFER_DEPTH: 2;
 
   -- Seeded faults, selected by the make fragment: 0 is the design as specified.
-  -- 1 no grant mask, 2 no head-verdict bypass, 3 key bank freed when the request loads,
+  -- 1 no grant mask, 2 no head-verdict bypass, 3 request register without its own copy of the key,
   -- 4 retire of a failed frame without its verdict, 5 next request without a low cycle.
   FAULT: 0;
 
@@ -74,7 +74,10 @@ type
     count: SlotCount;
     released: SlotCount;
     bank: array [BankId] of Bank;
+    bankHead: BankId;
+    bankCount: BankCount;
     requestSlot: SlotId;
+    requestKey: Key;
     cancelValid: boolean;
     cancelSlot: SlotId;
     responseRegister: Response;
@@ -195,34 +198,14 @@ begin
   return s.cancelValid & (s.top[s.cancelSlot] = ABSENT | s.top[s.cancelSlot] = IN_ENGINE);
 end;
 
-procedure free_bank(b: BankId);
+-- Key banks are taken in turn and freed in frame order, so only the head bank is freed.
+procedure free_head_bank();
 begin
-  assert s.bank[b].busy "key bank freed twice";
-  s.bank[b].busy := false;
-  undefine s.bank[b].content;
-end;
-
--- Key banks are a pool: a suppressed frame frees its bank ahead of an older frame that waits for its grant.
-function free_bank_count(o: State): BankCount;
-var free: BankCount;
-begin
-  free := 0;
-  for b: BankId do
-    if !o.bank[b].busy then
-      free := free + 1;
-    endif;
-  endfor;
-  return free;
-end;
-
-function first_free_bank(o: State): BankId;
-begin
-  for b: BankId do
-    if !o.bank[b].busy then
-      return b;
-    endif;
-  endfor;
-  error "no free key bank";
+  assert s.bank[s.bankHead].busy "key bank freed twice";
+  s.bank[s.bankHead].busy := false;
+  undefine s.bank[s.bankHead].content;
+  s.bankHead := (s.bankHead + 1) % BANK_COUNT;
+  s.bankCount := s.bankCount - 1;
 end;
 
 procedure clear_entry(slot: SlotId);
@@ -252,8 +235,6 @@ ruleset event: Event; laneFree: boolean; pick: ChannelId;
   ==>
   var
     o: State;
-    loadable: boolean;
-    loadSlot: SlotCount;
     winner: boolean;
     head: SlotId;
     release: boolean;
@@ -261,6 +242,8 @@ ruleset event: Event; laneFree: boolean; pick: ChannelId;
     slot: SlotId;
     key: Key;
     bank: BankId;
+    owner: SlotId;
+    ready: boolean;
   begin
     -- inputs that arrive during the cycle: a failed check, a cancel sent by the merge
     if failure != 0 then
@@ -363,35 +346,24 @@ ruleset event: Event; laneFree: boolean; pick: ChannelId;
       end;
     endif;
 
-    -- request valid falls the edge after the grant is seen, and frees the key bank
+    -- request valid falls the edge after the grant is seen
     if o.grantSeen then
       assert o.requestValid "grant seen without a request";
-      alias e: o.entry[o.requestSlot] do
-        assert e.phase = LOADED "grant for a slot that is not requesting";
-        s.entry[o.requestSlot].phase := ISSUED;
-        if FAULT != 3 then
-          free_bank(e.bank);
-        endif;
-      end;
+      assert o.entry[o.requestSlot].phase = LOADED "grant for a slot that is not requesting";
+      s.entry[o.requestSlot].phase := ISSUED;
+      undefine s.entry[o.requestSlot].bank;
       s.requestValid := false;
       undefine s.requestSlot;
+      undefine s.requestKey;
     endif;
-
-    -- an error before request valid rises suppresses the request
-    for i: SlotId do
-      if o.entry[i].phase = WAITING & o.entry[i].failed then
-        s.entry[i].phase := SUPPRESSED;
-        free_bank(o.entry[i].bank);
-      endif;
-    endfor;
 
     -- ingress: frame start takes a slot and a key bank, or the frame is dropped whole
     if event = START then
       s.inFrame := true;
       s.frameSlot := SLOT_COUNT;
-      if o.count < SLOT_COUNT & free_bank_count(o) > 0 then
+      if o.count < SLOT_COUNT & o.bankCount < BANK_COUNT then
         slot := slot_after(o.retire, o.count);
-        bank := first_free_bank(o);
+        bank := (o.bankHead + o.bankCount) % BANK_COUNT;
         assert o.entry[slot].phase = FREE "slot allocated twice";
         assert !o.bank[bank].busy "key bank allocated twice";
         s.frameSlot := slot;
@@ -406,45 +378,38 @@ ruleset event: Event; laneFree: boolean; pick: ChannelId;
         s.bank[bank].busy := true;
         s.bank[bank].content.slot := slot;
         s.bank[bank].content.frame := s.entry[slot].frame;
-      endif;
-    endif;
-
-    -- request register loads when it has been low for a cycle
-    loadable := !o.requestValid | (FAULT = 5 & o.grantSeen);
-    loadSlot := SLOT_COUNT;
-    if loadable & oldest_in(o, WAITING) != SLOT_COUNT then
-      if !o.entry[oldest_in(o, WAITING)].failed then
-        loadSlot := oldest_in(o, WAITING);
+        s.bankCount := s.bankCount + 1;
       endif;
     endif;
 
     -- key completion
-    if event = KEY then
-      if o.frameSlot != SLOT_COUNT then
-        slot := o.frameSlot;
-        assert o.entry[slot].phase = OPEN "key completed for a slot that is not capturing";
-        if o.entry[slot].failed then
-          s.entry[slot].phase := SUPPRESSED;
-          free_bank(o.entry[slot].bank);
-        elsif loadable & loadSlot = SLOT_COUNT & oldest_in(o, WAITING) = SLOT_COUNT then
-          loadSlot := slot;
-        else
-          s.entry[slot].phase := WAITING;
-        endif;
-      endif;
+    if event = KEY & o.frameSlot != SLOT_COUNT then
+      assert o.entry[o.frameSlot].phase = OPEN "key completed for a slot that is not capturing";
+      s.entry[o.frameSlot].phase := WAITING;
     endif;
     if event = KEY then
       s.inFrame := false;
       undefine s.frameSlot;
     endif;
 
-    -- load the request register
-    if loadSlot != SLOT_COUNT then
-      s.entry[loadSlot].phase := LOADED;
-      s.requestValid := true;
-      s.requestSlot := loadSlot;
-      if FAULT = 3 then
-        free_bank(o.entry[loadSlot].bank);
+    -- head key bank: skip a failed frame, or load the request register once it has been low for a cycle
+    -- An error known in the loading cycle wins, so the request never rises.
+    if o.bank[o.bankHead].busy then
+      owner := o.bank[o.bankHead].content.slot;
+      ready := o.entry[owner].phase = WAITING | (event = KEY & o.frameSlot = owner);
+      if ready & o.entry[owner].failed then
+        s.entry[owner].phase := SUPPRESSED;
+        undefine s.entry[owner].bank;
+        free_head_bank();
+      elsif ready & (!o.requestValid | (FAULT = 5 & o.grantSeen)) then
+        s.entry[owner].phase := LOADED;
+        s.requestValid := true;
+        s.requestSlot := owner;
+        s.requestKey := o.bank[o.bankHead].content;
+        if FAULT != 3 then
+          undefine s.entry[owner].bank;
+        endif;
+        free_head_bank();
       endif;
     endif;
 
@@ -463,8 +428,12 @@ ruleset event: Event; laneFree: boolean; pick: ChannelId;
     if o.delayedGrant then
       assert o.requestValid "east request gone before the delayed grant read it";
       slot := o.requestSlot;
-      assert o.bank[o.entry[slot].bank].busy "east key read from a free bank";
-      key := o.bank[o.entry[slot].bank].content;
+      if FAULT = 3 then
+        assert o.bank[o.entry[slot].bank].busy "east key read from a free bank";
+        key := o.bank[o.entry[slot].bank].content;
+      else
+        key := o.requestKey;
+      endif;
       assert key.slot = slot & key.frame = o.entry[slot].frame "east key read from another frame's bank";
       assert o.top[slot] = ABSENT "second request for an outstanding tag";
       s.top[slot] := IN_CHANNEL;
@@ -515,6 +484,8 @@ begin
   for b: BankId do
     s.bank[b].busy := false;
   endfor;
+  s.bankHead := 0;
+  s.bankCount := 0;
   s.cancelValid := false;
   s.responseRegister.valid := false;
   s.headVerdict.valid := false;
@@ -549,10 +520,15 @@ invariant "every busy key bank holds the key of the one frame that owns it"
        & s.entry[s.bank[b].content.slot].frame = s.bank[b].content.frame)
   end;
 
-invariant "every capturing or requesting frame owns a busy key bank"
+invariant "every capturing or waiting frame owns a busy key bank"
   forall i: SlotId do
-    (s.entry[i].phase = OPEN | s.entry[i].phase = WAITING | s.entry[i].phase = LOADED)
+    (s.entry[i].phase = OPEN | s.entry[i].phase = WAITING)
     -> (s.bank[s.entry[i].bank].busy & s.bank[s.entry[i].bank].content.slot = i)
+  end;
+
+invariant "key banks are busy from the head on, in frame order"
+  forall b: 0..BANK_COUNT-1 do
+    s.bank[(s.bankHead + b) % BANK_COUNT].busy = (b < s.bankCount)
   end;
 
 invariant "a request in the top or engine belongs to the slot's current frame"
