@@ -1,7 +1,7 @@
 Lookup protocol models
 ======================
 
-A frame's lookup passes through three parties that each keep their own state. The partition holds the request, tracks the frame and later cancels or releases it. The top grants the request onto a lane, holds it in the lane register, channel output register and skid buffer, merges cancels and routes responses. The forwarding engine answers in any order. The ordering and tag-reuse rules between them are set out in the Cymbal-CTP design plan (Latency budget) and the Cymbal-CTP interface (Lookup, Errors, Where requests meet). Two Murphi models check these rules before the tracker RTL is written, at the smallest size where requests collide.
+A frame's lookup passes through three parties that each keep their own state. The partition holds the request, tracks the frame and later cancels or releases it. The top grants the request onto a lane, holds it in the lane register, channel output register and skid buffer, merges cancels and routes responses. The forwarding engine answers in any order. The ordering and tag-reuse rules between them are set out in the Cymbal-CTP design plan (Latency budget) and the Cymbal-CTP interface (Lookup, Errors, Where requests meet). Two Murphi models check these rules at the smallest size where requests collide.
 
 =============================  =====================================================================
 Model                          Scope
@@ -18,12 +18,12 @@ You check both models with ``make model``, which runs the message model twice. `
 ================================  =====================================  ==========  ========  ======
 Run                               Size                                   States      Time      Result
 ================================  =====================================  ==========  ========  ======
-``lookup_messages_west``          west port 3 slots, east port 1 slot    604,914     72 s      pass
+``lookup_messages_west``          west port 3 slots, east port 1 slot    604,914     76 s      pass
 ``lookup_messages_east``          east port 3 slots, west port 1 slot    463,512     58 s      pass
-``tracker_pipeline``              one east port, 3 slots, 2 key banks    282,318     87 s      pass
+``tracker_pipeline``              one east port, 3 slots, 2 key banks    125,478     32 s      pass
 ================================  =====================================  ==========  ========  ======
 
-The times are exploration and liveness proof together, measured on a shared machine. The whole of ``make model`` took 4 min 11 s, and ``make model-faults`` took 4 min 7 s.
+The times are exploration and liveness proof together, measured on a shared machine. The whole of ``make model`` took 3 min 17 s, and ``make model-faults`` took 3 min 8 s.
 
 Properties
 ----------
@@ -52,7 +52,7 @@ A new frame takes a generation that differs from every message still in flight f
 Message model
 -------------
 
-The message model has two ports, port 0 west of the band centre and port 1 east of it, and two channels. A west port's key is copied into the lane register in the cycle after its grant. An east port's key is read from its partition when its delayed grant moves into the channel output register. Each channel has a lane stage, an output register and a one-entry skid buffer, and each response channel has a two-entry input buffer. The engine takes a request from the head of a channel register whenever it likes, which models ``lkp_req_ready`` held low, and answers each request once, in any order, on either channel. Every step is a separate event, so the model explores every order of events that the timing rules below allow.
+The message model has two ports, port 0 west of the band centre and port 1 east of it, and two channels. A west port's key is copied into the lane register in the cycle after its grant. An east port's key is read from its partition when its delayed grant moves into the channel output register. Each channel has a lane stage, an output register and a one-entry skid buffer, and each response channel has a two-entry input buffer. One skid entry is enough for a request to wait behind another in its channel, which is the case that the cancel merge must hold for. The engine takes a request from the head of a channel register whenever it likes, which models ``lkp_req_ready`` held low, and answers each request once, in any order, on either channel. Every step is a separate event, so the model explores every order of events that the timing rules below allow.
 
 The message model takes three timing facts from the tracker model:
 
@@ -72,10 +72,10 @@ The tracker model is one partition of an east port, cycle by cycle, with its edg
 ====  ============================================================================================
 Edge  Event in the model
 ====  ============================================================================================
-1     key completion, request register loads if it has been low for a cycle
+1     key completion, request register loads the head bank's key if it has been low for a cycle
 2     arbiter grant, when a lane is free
 3     partition registers the grant, delayed grant
-4     request valid falls, key bank freed, request in the channel output register
+4     request valid falls, request in the channel output register
 5     earliest acceptance by the engine
 6     earliest response sampled into the input buffer
 7     router passes one verdict to the partition's response register
@@ -83,7 +83,7 @@ Edge  Event in the model
 9     release decision
 ====  ============================================================================================
 
-A frame takes a tracker slot and a key bank at its first beat, or it is dropped whole. The request register holds the tag, and the key is read from the frame's bank. The cancel register holds one cancel, and the merge sends it at some cycle after the request has been accepted. The verdict store is read at the slot that will be at the head after this cycle's release. Its output is replaced by the write data when that slot is written in the same cycle. The egress may still be streaming for any number of cycles, and when both response buffers hold a verdict either one may pass first.
+A frame takes a tracker slot and the next key bank at its first beat, or it is dropped whole. The request register loads its own copy of the key from the head bank, which is freed at that edge. The cancel register holds one cancel, and the merge sends it at some cycle after the request has been accepted. The verdict store is read at the slot that will be at the head after this cycle's release. Its output is replaced by the write data when that slot is written in the same cycle. The egress may still be streaming for any number of cycles, and when both response buffers hold a verdict either one may pass first.
 
 Each cycle's inputs are an ingress event (quiet, frame start or key completion), whether a lane is free, a failed check on one of the two youngest frames, whether the egress can start a frame, whether the merge sends the pending cancel, and which of two waiting verdicts passes. Between edges the engine may answer any request it holds on either channel.
 
@@ -104,8 +104,8 @@ The models needed the rules below, and they are part of the specification. The m
 
 #. The arbiter masks a granted port until it samples the port's request valid low (fault 4 in the message model, fault 1 in the tracker model).
 #. Request valid falls at the edge after the partition registers its grant (edge 4), and stays low for at least one cycle before the next request (fault 5 in the tracker model).
-#. The request tag and the key bank that holds the key stay unchanged until request valid falls, because an east port's key is sampled into the channel output register at edge 4.
-#. A port has two key banks. A frame takes either free bank at its first beat, and a frame that finds no free bank or tracker slot is dropped whole. A bank is freed when its frame's request valid falls, or at once when the request is suppressed, which can be ahead of an older frame (development counterexample). A bank is not freed when the request register loads (fault 3 in the tracker model).
+#. The request register holds its own copy of the key, and tag and key stay unchanged until request valid falls, because an east port's key is sampled into the channel output register at edge 4 (fault 3 in the tracker model).
+#. A port has two key banks, taken in turn at a frame's first beat and freed in frame order. A frame that finds the next bank or no tracker slot free is dropped whole. The head bank is freed when the request register loads its key, or when its frame is known to have failed once its key is complete. A frame that fails earlier keeps its bank until then (development counterexample).
 #. A slot freed by the retire pointer at an edge can be taken by a frame whose first beat is sampled at the next edge or later.
 #. An error known in the cycle in which the request register would load suppresses the request.
 #. An error found after request valid rose drops the frame at the head without waiting for its verdict. Its cancel is raised only after the grant has been seen.
@@ -121,9 +121,9 @@ The models needed the rules below, and they are part of the specification. The m
 What the models found
 ---------------------
 
-The design as specified passes both models. While the tracker model was being written it found one fault. The key banks were freed in ring order, and a frame that failed before its key completed freed its bank ahead of an older frame that was still waiting for its grant. Rule 4 fixes it by taking the banks from a pool. The interface specification says that key registers free up in frame order, and that sentence must change to match rule 4.
+The design as specified passes both models. While the tracker model was being written it found one fault. A frame that failed before its key completed freed its key bank at once, ahead of an older frame whose complete key was still waiting for the request register, and the banks, which are taken in turn, fell out of frame order. Rule 4 fixes it by freeing only the head bank, so a failed frame is skipped when its bank reaches the head.
 
-Each seeded fault gives a counterexample, which shows that the checks work.
+Each seeded fault gives a counterexample, which shows that the checks work. The verifier runs on two threads, so the first check to fail can differ from run to run. The table gives one run.
 
 =======  =====  =========================================  ==================================================================
 Model    Fault  Failing case                               Check that fails
@@ -137,9 +137,10 @@ message  5      retire of a cancelled frame without its    messages in flight be
                 verdict (DR-2)
 tracker  1      no grant mask (DR-1)                       request granted twice
 tracker  2      no head-verdict bypass                     verdict store word read in the cycle it was written
-tracker  3      key bank freed when the request loads      every capturing or requesting frame owns a busy key bank
-tracker  4      retire of a failed frame without its       every busy key bank holds the key of the one frame that owns it
-                verdict (DR-2)
+tracker  3      request register without its own copy of   east key read from a free bank
+                the key
+tracker  4      retire of a failed frame without its       slots between the retire pointer and the allocation pointer are
+                verdict (DR-2)                             live, the rest free
 tracker  5      next request without a low cycle           liveness, the partition can drain
 =======  =====  =========================================  ==================================================================
 
@@ -154,8 +155,8 @@ Each counterexample needs a test on the top-level testbench that reproduces its 
 
    * - Counterexample
      - Bench test
-   * - key banks in ring order
-     - With ``lkp_req_ready`` low, frame A waits for its grant, frame B has ``mac_error`` on its first beat and frame C follows. C must not be dropped for no resource, and A's key must leave intact.
+   * - key bank freed out of frame order
+     - With ``lkp_req_ready`` low so that one request is held, frame A completes its key and waits in its bank, and frame B has ``mac_error`` on its first beat. A's lookup must leave with A's key, B must be dropped without a lookup, and the frames after them must be accepted once both banks are free.
    * - message 1
      - With ``lkp_req_ready`` low for 25 cycles and a late FCS error on the waiting frame, no cancel leaves before the cycle after its request is accepted.
    * - message 2
