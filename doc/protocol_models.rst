@@ -105,7 +105,7 @@ The models needed the rules below, and they are part of the specification. The m
 #. The arbiter masks a granted port until it samples the port's request valid low (fault 4 in the message model, fault 1 in the tracker model).
 #. Request valid falls at the edge after the partition registers its grant (edge 4), and stays low for at least one cycle before the next request (fault 5 in the tracker model).
 #. The request register holds its own copy of the key, and tag and key stay unchanged until request valid falls, because an east port's key is sampled into the channel output register at edge 4 (fault 3 in the tracker model).
-#. A port has two key banks, taken in turn at a frame's first beat and freed in frame order. A frame that finds the next bank or no tracker slot free is dropped whole. The head bank is freed when the request register loads its key, or when its frame is known to have failed once its key is complete. A frame that fails earlier keeps its bank until then (development counterexample).
+#. A port has two key banks, taken in turn at a frame's first beat and freed in frame order. A frame that finds no free tracker slot, or finds the next key bank busy, is dropped whole. The head bank is freed when the request register loads its key, or when its frame is known to have failed once its key is complete. A frame that fails earlier keeps its bank until then (development counterexample).
 #. A slot freed by the retire pointer at an edge can be taken by a frame whose first beat is sampled at the next edge or later.
 #. An error known in the cycle in which the request register would load suppresses the request.
 #. An error found after request valid rose drops the frame at the head without waiting for its verdict. Its cancel is raised only after the grant has been seen.
