@@ -19,21 +19,30 @@ module ctp_cancel_merge
   output logic [NUM_CHANNELS*TAG_BITS-1:0]      lkp_cancel_tag
 );
 
+  localparam int ORDER_BITS = 2 * NUM_PORTS;
+
   logic [NUM_PORTS-1:0]           seen_valid;
   logic [NUM_PORTS*SLOT_BITS-1:0] seen_slot;
   logic [NUM_PORTS-1:0]           issued;
   logic [NUM_PORTS-1:0]           held;
   logic [NUM_PORTS-1:0]           eligible;
-  logic [NUM_PORTS-1:0]           rotated;
-  logic [PORT_BITS-1:0]           pointer;
+  logic [NUM_PORTS-1:0]           upper;
 
+  logic [ORDER_BITS-1:0]          order;
+  logic [ORDER_BITS-1:0]          one_before;
+  logic [ORDER_BITS-1:0]          two_before;
+  logic [ORDER_BITS-1:0]          first_order;
+  logic [ORDER_BITS-1:0]          second_order;
+  logic [NUM_PORTS-1:0]           first_pick;
+  logic [NUM_PORTS-1:0]           second_pick;
+  logic [NUM_PORTS-1:0]           last_pick;
+  logic [NUM_PORTS-1:0]           pick;
   logic                           first_found;
   logic                           second_found;
-  logic [PORT_BITS-1:0]           first_offset;
-  logic [PORT_BITS-1:0]           second_offset;
   logic [PORT_BITS-1:0]           first_port;
   logic [PORT_BITS-1:0]           second_port;
-  logic [NUM_PORTS-1:0]           pick;
+  logic [SLOT_BITS-1:0]           first_slot;
+  logic [SLOT_BITS-1:0]           second_slot;
 
   // Register the cancels at the east strip
   always_ff @(posedge clk) begin
@@ -48,50 +57,48 @@ module ctp_cancel_merge
     seen_slot <= cancel_slot;
   end
 
-  // Hold a cancel while its request is still inside the top
-  always_comb begin
+  // Compare the tags a cycle ahead, from the incoming slot. This is safe because a
+  // partition cancels only a request that it has seen granted, and reuses no tag
+  // before its cancel leaves, so in_flight never rises for the tag of a pending
+  // cancel. A hold that is one cycle stale can only delay a cancel by a cycle.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      held[p] = in_flight[p] && (in_flight_slot[p*SLOT_BITS +: SLOT_BITS] == seen_slot[p*SLOT_BITS +: SLOT_BITS]);
+      held[p] <= in_flight[p] && (in_flight_slot[p*SLOT_BITS +: SLOT_BITS] == cancel_slot[p*SLOT_BITS +: SLOT_BITS]);
     end
   end
 
   assign eligible = seen_valid & ~issued & ~held;
 
-  // Rotate so that the pointer comes first
+  // Order the ports from the pointer on, then the ports below it
+  assign order = {eligible & ~upper, eligible & upper};
+
   always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      rotated[i] = eligible[PORT_BITS'(pointer + PORT_BITS'(i))];
+    for (int i = 0; i < ORDER_BITS; i++) begin
+      one_before[i] = |(order & ((ORDER_BITS'(1) << i) - 1'b1));
+      two_before[i] = |(order & one_before & ((ORDER_BITS'(1) << i) - 1'b1));
     end
   end
 
-  // Pick up to two ports
-  always_comb begin
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first_offset = '0;
-    second_offset = '0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      if (rotated[i] && first_found && !second_found) begin
-        second_found = 1'b1;
-        second_offset = PORT_BITS'(i);
-      end
-      if (rotated[i] && !first_found) begin
-        first_found = 1'b1;
-        first_offset = PORT_BITS'(i);
-      end
-    end
-  end
+  // Pick the first two ports in that order
+  assign first_order = order & ~one_before;
+  assign second_order = order & one_before & ~two_before;
+  assign first_pick = first_order[NUM_PORTS-1:0] | first_order[ORDER_BITS-1:NUM_PORTS];
+  assign second_pick = second_order[NUM_PORTS-1:0] | second_order[ORDER_BITS-1:NUM_PORTS];
+  assign first_found = |first_pick;
+  assign second_found = |second_pick;
+  assign pick = first_pick | second_pick;
 
-  assign first_port = pointer + first_offset;
-  assign second_port = pointer + second_offset;
-
+  // Select each pick's tag
   always_comb begin
-    pick = '0;
-    if (first_found) begin
-      pick[first_port] = 1'b1;
-    end
-    if (second_found) begin
-      pick[second_port] = 1'b1;
+    first_port = '0;
+    second_port = '0;
+    first_slot = '0;
+    second_slot = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first_port = first_port | (PORT_BITS'(p) & {PORT_BITS{first_pick[p]}});
+      second_port = second_port | (PORT_BITS'(p) & {PORT_BITS{second_pick[p]}});
+      first_slot = first_slot | (seen_slot[p*SLOT_BITS +: SLOT_BITS] & {SLOT_BITS{first_pick[p]}});
+      second_slot = second_slot | (seen_slot[p*SLOT_BITS +: SLOT_BITS] & {SLOT_BITS{second_pick[p]}});
     end
   end
 
@@ -107,18 +114,19 @@ module ctp_cancel_merge
   end
 
   always_ff @(posedge clk) begin
-    lkp_cancel_tag <= {second_port, seen_slot[second_port*SLOT_BITS +: SLOT_BITS],
-                       first_port, seen_slot[first_port*SLOT_BITS +: SLOT_BITS]};
+    lkp_cancel_tag <= {second_port, second_slot, first_port, first_slot};
   end
 
-  // Advance the pointer past the last pick
+  // Move the pointer past the last pick
+  assign last_pick = second_found ? second_pick : first_pick;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else if (second_found) begin
-      pointer <= second_port + 1'b1;
+      upper <= '1;
     end else if (first_found) begin
-      pointer <= first_port + 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        upper[p] <= |(last_pick & ((NUM_PORTS'(1) << p) - 1'b1));
+      end
     end
   end
 
@@ -131,10 +139,21 @@ module ctp_cancel_merge
     end
   end
 
-  // Check that no cancel leaves ahead of its request
+  // Check that no cancel leaves ahead of its request, and that the early
+  // compare holds every waiting cancel that the exact compare would hold
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    logic exact_held;
+
+    assign exact_held = in_flight[p] && (in_flight_slot[p*SLOT_BITS +: SLOT_BITS] == seen_slot[p*SLOT_BITS +: SLOT_BITS]);
+
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      pick[p] |-> !(in_flight[p] && (in_flight_slot[p*SLOT_BITS +: SLOT_BITS] == seen_slot[p*SLOT_BITS +: SLOT_BITS])));
+      pick[p] |-> !exact_held);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      seen_valid[p] && !issued[p] && exact_held |-> held[p]);
   end
+
+  // Check that the pointer mask stays a run of ones up to the top port
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((~upper) & ((~upper) + 1'b1)) == '0);
 
 endmodule
