@@ -18,174 +18,138 @@ module ctp_response_router
   output logic [NUM_CHANNELS*VERDICT_BITS-1:0]  rsp_verdict
 );
 
-  localparam int ENTRY_BITS = TAG_BITS + VERDICT_BITS;
-  localparam int ENTRIES = 2 * NUM_CHANNELS;
-  localparam logic [1:0] AGE_LIMIT = 2'd3;
+  // entry: one-hot port, slot, verdict
+  localparam int ENTRY_BITS = NUM_PORTS + SLOT_BITS + VERDICT_BITS;
 
-  logic [ENTRIES-1:0]                 entry_valid;
-  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry;
-  logic [ENTRIES-1:0][1:0]            age;
-  logic [ENTRIES-1:0][1:0]            rank;
-  logic [ENTRIES-1:0][PORT_BITS-1:0]  entry_port;
-  logic [ENTRIES-1:0][ENTRIES-1:0]    ahead;
-  logic [ENTRIES-1:0]                 first_pick;
-  logic [ENTRIES-1:0]                 second_pick;
-  logic [ENTRIES-1:0]                 other_port;
-  logic [ENTRIES-1:0]                 pass;
-  logic [PORT_BITS-1:0]               first_port;
-  logic [PORT_BITS-1:0]               second_port;
-  logic [ENTRY_BITS-1:0]              first_entry;
-  logic [ENTRY_BITS-1:0]              second_entry;
+  logic [NUM_CHANNELS-1:0]                 head_valid;
+  logic [NUM_CHANNELS-1:0][ENTRY_BITS-1:0] head;
+  logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]  head_port;
+  logic [NUM_CHANNELS-1:0]                 wait_turn;
+  logic [NUM_CHANNELS-1:0]                 send;
+  logic                                    collision;
+  logic                                    second_first;
 
-  // Rank the entries: a response that has waited three cycles goes first,
-  // then responses that arrived at the last edge, then the others by age.
-  // Fresh responses pass at once unless two of them are for one port.
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_port[e] = entry[e][VERDICT_BITS + SLOT_BITS +: PORT_BITS];
-      case (age[e])
-        2'd0: rank[e] = 2'd1;
-        2'd1: rank[e] = 2'd3;
-        2'd2: rank[e] = 2'd2;
-        default: rank[e] = 2'd0;
-      endcase
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_head
+    assign head_port[c] = head[c][SLOT_BITS + VERDICT_BITS +: NUM_PORTS];
+  end
+
+  // Let one of two heads for one port wait a cycle, taking turns so that
+  // the one that waited goes first at the next collision
+  assign collision = head_valid[0] && head_valid[1] && ((head_port[0] & head_port[1]) != '0);
+  assign wait_turn[0] = collision && second_first;
+  assign wait_turn[1] = collision && !second_first;
+  assign send = head_valid & ~wait_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_first <= 1'b0;
+    end else if (collision) begin
+      second_first <= !second_first;
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        ahead[i][j] = (rank[i] < rank[j]) || ((rank[i] == rank[j]) && (i < j));
-      end
-    end
+  // Drive bus c from channel c's head
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_bus
+    assign rsp_slot[c*SLOT_BITS +: SLOT_BITS] = head[c][VERDICT_BITS +: SLOT_BITS];
+    assign rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS] = head[c][VERDICT_BITS-1:0];
   end
-
-  // Pick the first entry, then the first entry of another port
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      first_pick[i] = entry_valid[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && entry_valid[j] && !ahead[i][j]) begin
-          first_pick[i] = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    first_port = '0;
-    first_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      first_port = first_port | (entry_port[e] & {PORT_BITS{first_pick[e]}});
-      first_entry = first_entry | (entry[e] & {ENTRY_BITS{first_pick[e]}});
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      other_port[e] = entry_valid[e] && (first_pick != '0) && (entry_port[e] != first_port);
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      second_pick[i] = other_port[i];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && other_port[j] && !ahead[i][j]) begin
-          second_pick[i] = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    second_port = '0;
-    second_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      second_port = second_port | (entry_port[e] & {PORT_BITS{second_pick[e]}});
-      second_entry = second_entry | (entry[e] & {ENTRY_BITS{second_pick[e]}});
-    end
-  end
-
-  assign pass = first_pick | second_pick;
-
-  // Drive the first pick on bus 0 and the second on bus 1
-  assign rsp_slot = {second_entry[VERDICT_BITS +: SLOT_BITS], first_entry[VERDICT_BITS +: SLOT_BITS]};
-  assign rsp_verdict = {second_entry[VERDICT_BITS-1:0], first_entry[VERDICT_BITS-1:0]};
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    assign rsp_valid[p*NUM_CHANNELS] = (first_pick != '0) && (first_port == PORT_BITS'(p));
-    assign rsp_valid[p*NUM_CHANNELS + 1] = (second_pick != '0) && (second_port == PORT_BITS'(p));
+    for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+      assign rsp_valid[p*NUM_CHANNELS + c] = send[c] && head_port[c][p];
+    end
   end
 
-  // Two entries per channel, either of which can pass
+  // Two entries per channel in arrival order, the head and the one behind it
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
 
-    logic       push;
-    logic [1:0] free;
-    logic [1:0] load;
-    logic [1:0] next_valid;
+    logic                  push;
+    logic                  present;
+    logic                  ready;
+    logic [ENTRY_BITS-1:0] entry;
+    logic                  tail_valid;
+    logic [ENTRY_BITS-1:0] tail;
+    logic                  head_load;
+    logic                  tail_load;
+    logic                  next_head_valid;
+    logic                  next_tail_valid;
+    logic                  head_clk;
+    logic                  tail_clk;
 
-    assign push = lkp_rsp_valid[c] && lkp_rsp_ready[c];
+    assign push = lkp_rsp_valid[c] && ready;
 
-    // Fill the lower free entry
-    always_comb begin
-      for (int s = 0; s < 2; s++) begin
-        free[s] = !entry_valid[2*c + s] || pass[2*c + s];
-      end
-      load[0] = push && free[0];
-      load[1] = push && !free[0] && free[1];
-      for (int s = 0; s < 2; s++) begin
-        next_valid[s] = (entry_valid[2*c + s] && !pass[2*c + s]) || load[s];
+    // Refill the head from the entry behind it, else from the channel
+    assign head_load = (!head_valid[c] || send[c]) && (tail_valid || push);
+    assign tail_load = push && head_valid[c] && (tail_valid || !send[c]);
+    assign next_head_valid = (head_valid[c] && !send[c]) || tail_valid || push;
+    assign next_tail_valid = (tail_valid && !send[c]) || tail_load;
+
+    ctp_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    ctp_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_load),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    // Decode the port as a response enters. Read the ports inside the gated
+    // registers, because Verilator left a continuous assignment between them
+    // stale when a bench drove the ports.
+    always_ff @(posedge head_clk) begin
+      if (tail_valid) begin
+        entry <= tail;
+      end else begin
+        entry <= {NUM_PORTS'(1) << lkp_rsp_tag[c*TAG_BITS + SLOT_BITS +: PORT_BITS],
+                    lkp_rsp_tag[c*TAG_BITS +: SLOT_BITS],
+                    lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
       end
     end
 
-    for (genvar s = 0; s < 2; s++) begin : g_entry
-
-      logic                  entry_clk;
-      logic [ENTRY_BITS-1:0] value;
-
-      ctp_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load[s]),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      // Read the ports inside the gated register. Verilator left a continuous
-      // assignment between them stale when a bench drove the ports.
-      always_ff @(posedge entry_clk) begin
-        value <= {lkp_rsp_tag[c*TAG_BITS +: TAG_BITS], lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
-      end
-
-      assign entry[2*c + s] = value;
-
-      // Count the cycles a response waits
-      always_ff @(posedge clk) begin
-        if (load[s]) begin
-          age[2*c + s] <= '0;
-        end else if (entry_valid[2*c + s] && (age[2*c + s] != AGE_LIMIT)) begin
-          age[2*c + s] <= age[2*c + s] + 1'b1;
-        end
-      end
-
+    always_ff @(posedge tail_clk) begin
+      tail <= {NUM_PORTS'(1) << lkp_rsp_tag[c*TAG_BITS + SLOT_BITS +: PORT_BITS],
+               lkp_rsp_tag[c*TAG_BITS +: SLOT_BITS],
+               lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
     end
+
+    assign head[c] = entry;
 
     // Lower ready only when both entries will be full
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_valid[2*c +: 2] <= '0;
-        lkp_rsp_ready[c] <= 1'b0;
+        present <= 1'b0;
+        tail_valid <= 1'b0;
+        ready <= 1'b0;
       end else begin
-        entry_valid[2*c +: 2] <= next_valid;
-        lkp_rsp_ready[c] <= !(next_valid[0] && next_valid[1]);
+        present <= next_head_valid;
+        tail_valid <= next_tail_valid;
+        ready <= !(next_head_valid && next_tail_valid);
       end
     end
 
+    assign head_valid[c] = present;
+    assign lkp_rsp_ready[c] = ready;
+
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(push && free == 2'b00));
+      !(push && head_valid[c] && tail_valid && !send[c]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      tail_valid |-> head_valid[c]);
+
+    // Check that a head waits for a collision at most one cycle
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      wait_turn[c] |=> send[c]);
 
   end
 
   // Check one response per port per cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !((second_pick != '0) && (first_pick == '0 || second_port == first_port)));
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(rsp_valid[p*NUM_CHANNELS] && rsp_valid[p*NUM_CHANNELS + 1]));
+  end
 
 endmodule
