@@ -1,0 +1,141 @@
+# Project checks beside sign-off
+
+include tools/sim.mk
+
+CHECKS_DIR ?= $(BUILD)/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LEVELS := ctp_port cymbal_ctp
+
+.PHONY: checks test-checks report-levels check-flat-timing
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) report-$(level))
+.PHONY: test-scan-shift test-reset-xcheck test-flat-timing
+
+# Cell models at every threshold. The kit models RVT alone, and the LVT and SLVT cells
+# behave the same, so they get renamed copies. dff.v is left out because it redefines
+# the flops without their unknown-state tables.
+CHECK_KIT_MODELS := $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
+CHECK_CELL_MODELS := $(foreach flavor,R L SL,$(CHECKS_DIR)/cells/asap7_$(flavor).v)
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(CHECK_KIT_MODELS)
+	@test -n "$(CHECK_KIT_MODELS)" || { echo "checks: FAIL no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	@cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new && mv $@.new $@
+
+# Latest layout stage of a level: the routed one once it exists
+check_stage = $(if $(wildcard $(BUILD)/$(1)/flow/6_final.v),6_final,4_place)
+CHECK_NETLIST_ctp_port ?= $(BUILD)/ctp_port/flow/$(call check_stage,ctp_port).v
+CHECK_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/flow/$(call check_stage,cymbal_ctp).v
+SCAN_LOG_ctp_port ?= $(BUILD)/ctp_port/flow/3_gpl.log
+SCAN_LOG_cymbal_ctp ?= $(BUILD)/cymbal_ctp/flow/3_gpl.log
+
+# Shift a pattern through every chain
+check-scan-ctp_port: $(CHECK_CELL_MODELS)
+	@NETLIST_SIM=$(NETLIST_SIM) tclsh scripts/scan_shift.tcl -level ctp_port \
+	  -netlist $(CHECK_NETLIST_ctp_port) -log $(SCAN_LOG_ctp_port) \
+	  -work $(CHECKS_DIR)/scan_ctp_port -cells "$(CHECK_CELL_MODELS)"
+
+check-scan-cymbal_ctp: $(CHECK_CELL_MODELS)
+	@NETLIST_SIM=$(NETLIST_SIM) tclsh scripts/scan_shift.tcl -level cymbal_ctp \
+	  -netlist $(CHECK_NETLIST_cymbal_ctp) -log $(SCAN_LOG_cymbal_ctp) \
+	  -port-netlist $(CHECK_NETLIST_ctp_port) -port-log $(SCAN_LOG_ctp_port) \
+	  -work $(CHECKS_DIR)/scan_cymbal_ctp -cells "$(CHECK_CELL_MODELS)"
+
+# Reset the synthesized netlists from unknown state
+RESET_NETLIST_ctp_port ?= $(BUILD)/ctp_port/synth/ctp_port.v
+RESET_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v
+
+check-reset-ctp_port: $(CHECK_CELL_MODELS)
+	@NETLIST_SIM=$(NETLIST_SIM) tclsh scripts/reset_xcheck.tcl -level ctp_port \
+	  -netlist $(RESET_NETLIST_ctp_port) -work $(CHECKS_DIR)/reset_ctp_port -cells "$(CHECK_CELL_MODELS)"
+
+check-reset-cymbal_ctp: $(CHECK_CELL_MODELS)
+	@NETLIST_SIM=$(NETLIST_SIM) tclsh scripts/reset_xcheck.tcl -level cymbal_ctp \
+	  -netlist $(RESET_NETLIST_cymbal_ctp) -port-netlist $(RESET_NETLIST_ctp_port) \
+	  -work $(CHECKS_DIR)/reset_cymbal_ctp -cells "$(CHECK_CELL_MODELS)"
+
+# Time the top with all eight partitions flat, one corner and mode per session. Routed
+# netlists must come with their parasitics, so the paths are set even before the files exist.
+FLAT_TIMING_TOOL ?= $(PNR)
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_TOP_SPEF ?= $(if $(filter %/6_final.v,$(CHECK_NETLIST_cymbal_ctp)),$(CHECK_NETLIST_cymbal_ctp:.v=.spef))
+FLAT_PORT_SPEF ?= $(if $(filter %/6_final.v,$(CHECK_NETLIST_ctp_port)),$(CHECK_NETLIST_ctp_port:.v=.spef))
+FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
+
+flat_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(CHECK_NETLIST_cymbal_ctp) \
+	FLAT_PORT_NETLIST=$(CHECK_NETLIST_ctp_port) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF)
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(FLAT_DIR)/$${corner}_$$mode.log; \
+	    echo "check-flat-timing: $$corner $$mode, log in $$log"; \
+	    $(flat_timing_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	      $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	    grep '^flat_timing:' $$log | tail -n +2 | grep -v 'worst paths'; \
+	    grep -q '^flat_timing: \(PASS\|FAIL\) [a-z]* corner' $$log || \
+	      { echo "flat_timing: FAIL no verdict in $$log"; tail -5 $$log; failed=$$((failed + 1)); }; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-flat-timing: PASS every corner and mode"; \
+	else echo "check-flat-timing: FAIL $$failed of the sessions"; exit 1; fi
+
+# Utilization, clock insertion delay and skew of each level, from the latest stage that logged them
+define level_report_rules
+report-$(1):
+	@for section in 'Utilization:' 'Clock tree: [A-Z]*, [0-9]* registers' 'Clock tree: [A-Z]*, .* from the mean'; do \
+	  found=0; \
+	  for stage in 6_final 5_cts 4_place; do \
+	    log=$(BUILD)/$(1)/flow/$$$$stage.log; \
+	    if [ -s $$$$log ] && grep -q "^$$$$section" $$$$log; then \
+	      grep -h "^$$$$section" $$$$log | sed "s/^/report-$(1): $$$$stage /"; found=1; break; \
+	    fi; \
+	  done; \
+	  [ $$$$found -eq 1 ] || { echo "report-$(1): FAIL no stage of $(1) logged '$$$$section'"; exit 1; }; \
+	done
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call level_report_rules,$(level))))
+
+report-levels: $(foreach level,$(CHECK_LEVELS),report-$(level))
+
+# Show that each check fails on a bad input
+test-scan-shift: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	@tclsh tests/cases/scan_shift_broken.tcl $(CHECK_NETLIST_ctp_port) $(CHECKS_DIR)/cases/ctp_port_broken_chain.v
+	@if NETLIST_SIM=$(NETLIST_SIM) tclsh scripts/scan_shift.tcl -level ctp_port \
+	  -netlist $(CHECKS_DIR)/cases/ctp_port_broken_chain.v -log $(SCAN_LOG_ctp_port) \
+	  -work $(CHECKS_DIR)/cases/scan_broken -cells "$(CHECK_CELL_MODELS)" > $(CHECKS_DIR)/cases/scan_broken.log 2>&1; then \
+	  echo "test-scan-shift: FAIL the broken chain passed"; exit 1; fi
+	@grep -q '^scan_shift: chain [01] FAIL' $(CHECKS_DIR)/cases/scan_broken.log || \
+	  { echo "test-scan-shift: FAIL the check stopped for another reason"; tail -5 $(CHECKS_DIR)/cases/scan_broken.log; exit 1; }
+	@grep -h '^scan_shift: chain [01] FAIL\|^scan_shift: FAIL ctp_port' $(CHECKS_DIR)/cases/scan_broken.log
+	@echo "test-scan-shift: PASS the broken chain failed"
+
+test-reset-xcheck: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	@tclsh tests/cases/reset_xcheck_lost_reset.tcl $(RESET_NETLIST_ctp_port) $(CHECKS_DIR)/cases/ctp_port_lost_reset.v tx_valid
+	@if NETLIST_SIM=$(NETLIST_SIM) tclsh scripts/reset_xcheck.tcl -level ctp_port \
+	  -netlist $(CHECKS_DIR)/cases/ctp_port_lost_reset.v -work $(CHECKS_DIR)/cases/reset_lost \
+	  -cells "$(CHECK_CELL_MODELS)" > $(CHECKS_DIR)/cases/reset_lost.log 2>&1; then \
+	  echo "test-reset-xcheck: FAIL the register without reset passed"; exit 1; fi
+	@grep -q '^reset_xcheck: output tx_valid unknown' $(CHECKS_DIR)/cases/reset_lost.log || \
+	  { echo "test-reset-xcheck: FAIL the check stopped for another reason"; tail -5 $(CHECKS_DIR)/cases/reset_lost.log; exit 1; }
+	@grep -h '^reset_xcheck: output tx_valid unknown\|^reset_xcheck: FAIL ctp_port' $(CHECKS_DIR)/cases/reset_lost.log
+	@echo "test-reset-xcheck: PASS the register without reset failed"
+
+test-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@if $(flat_timing_env) FLAT_TOP_SPEF=$(CHECKS_DIR)/cases/absent/cymbal_ctp.spef \
+	  FLAT_PORT_SPEF=$(CHECKS_DIR)/cases/absent/ctp_port.spef FLAT_CORNER=SS FLAT_MODE=func \
+	  $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $(CHECKS_DIR)/cases/flat_absent.log 2>&1; then \
+	  echo "test-flat-timing: FAIL the session passed without its parasitics"; exit 1; fi
+	@grep -q '^flat_timing: FAIL missing parasitics' $(CHECKS_DIR)/cases/flat_absent.log || \
+	  { echo "test-flat-timing: FAIL the session stopped for another reason"; tail -5 $(CHECKS_DIR)/cases/flat_absent.log; exit 1; }
+	@grep -h '^flat_timing: FAIL' $(CHECKS_DIR)/cases/flat_absent.log | head -2
+	@echo "test-flat-timing: PASS the session failed without its parasitics"
+
+test-checks: test-scan-shift test-reset-xcheck test-flat-timing
+
+checks: check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp check-flat-timing report-levels
