@@ -22,20 +22,36 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
-# Read one corner, the slow one unless named
-set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+# Read the corners, the slow one alone unless named. A partition's timing views are
+# named by corner as its abstract writes them.
+if {[info exists ::env(LIB_CORNERS)]} {
+  set corners $::env(LIB_CORNERS)
+} elseif {[info exists ::env(LIB_CORNER)]} {
+  set corners $::env(LIB_CORNER)
+} else {
+  set corners SS
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform_dir/lib/NLDM
-foreach flavor $cell_flavors {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]] 0]
+set block_views {SS .lib TT _typical.lib FF _fast.lib}
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach flavor $cell_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${lib_corner}_nldm_*.lib*]] 0]
+    }
   }
-}
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty {*}$corner_option [regsub {\.lib$} $lib [dict get $block_views $lib_corner]]
+    }
   }
 }
 

@@ -1,11 +1,11 @@
-# Layout flow through placement
+# Layout flow
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?= $(error PNR, the place-and-route command line, must be set before flow/flow.mk is read)
 PNR_TOOL ?= $(error PNR_TOOL, the place-and-route program, must be set before flow/flow.mk is read)
 OPENROAD ?= openroad
 DONT_USE_LIST ?= cells/dont_use.txt
-FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place
+FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_final
 FLOORPLAN_CHECK_STAGE ?= 3_gpl
 
 # Netlists and constraints by level. Placement repairs setup in the functional
@@ -20,10 +20,20 @@ STAGE_MODE_1_floorplan := LAYOUT
 STAGE_MODE_2_pdn := LAYOUT
 STAGE_MODE_3_gpl := LAYOUT
 STAGE_MODE_4_place := FUNC
+STAGE_MODE_5_cts := FUNC
+STAGE_MODE_6_final := FUNC
 
-# The top reads the placed partition as a block
-PORT_ABSTRACT := $(BUILD)/ctp_port/flow/ctp_port.lef $(BUILD)/ctp_port/flow/ctp_port.lib \
-	$(BUILD)/ctp_port/flow/ctp_port_typical.lib $(BUILD)/ctp_port/flow/ctp_port_fast.lib
+# The tree and routing stages repair setup and hold at the slow and fast corners together
+STAGE_CORNERS_5_cts := SS FF
+STAGE_CORNERS_6_final := SS FF
+
+# The top reads the partition as a block. Its views come from the placed partition, so that
+# the top can be placed early, and from the routed one wherever the top gets its clock tree.
+ifneq ($(filter cts-cymbal_ctp route-cymbal_ctp gds-cymbal_ctp signoff views,$(MAKECMDGOALS)),)
+PORT_ABSTRACT_STAGE ?= 6_final
+endif
+PORT_ABSTRACT_STAGE ?= 4_place
+PORT_ABSTRACT = $(call level_views,ctp_port)
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
 FLOW_BLOCK_LIBS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lib
 
@@ -32,13 +42,19 @@ STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_2_pdn := flow/pdn.tcl
 STAGE_SCRIPT_3_gpl := flow/scan.tcl
 STAGE_SCRIPT_4_place := flow/place.tcl
+STAGE_SCRIPT_5_cts := flow/cts.tcl
+STAGE_SCRIPT_6_final := flow/route.tcl
 STAGE_FILES_1_floorplan = flow/$(1)/floorplan.tcl
 STAGE_FILES_2_pdn = flow/$(1)/grid.tcl
 STAGE_FILES_3_gpl = flow/scan_chains.tcl scripts/utilization.tcl
 STAGE_FILES_4_place = scripts/utilization.tcl
+STAGE_FILES_5_cts = scripts/utilization.tcl scripts/clock_report.tcl
+STAGE_FILES_6_final = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_BEFORE_2_pdn := 1_floorplan
 STAGE_BEFORE_3_gpl := 2_pdn
 STAGE_BEFORE_4_place := 3_gpl
+STAGE_BEFORE_5_cts := 4_place
+STAGE_BEFORE_6_final := 5_cts
 
 flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/flow/reports \
@@ -60,20 +76,24 @@ $(BUILD)/$(1)/flow/$(2).sha256: $(call stage_inputs,$(1),$(2)) FORCE
 $(BUILD)/$(1)/flow/$(2).odb: $(BUILD)/$(1)/flow/$(2).sha256
 	@echo "flow: $(1) $(2), log in $$(@D)/$(2).log"
 	@rm -f $$@
-	@$(call flow_env,$(1),$(STAGE_MODE_$(2))) $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
+	@$(call flow_env,$(1),$(STAGE_MODE_$(2))) $(if $(STAGE_CORNERS_$(2)),LIB_CORNERS="$(STAGE_CORNERS_$(2))") \
+	  $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
 	  { tail -25 $$(@D)/$(2).log; echo "flow: FAIL $(1) $(2)"; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
-	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
+	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
 endef
 $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
-.PHONY: floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) check-floorplan-$(1) image-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
 gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
 place-$(1): $(BUILD)/$(1)/flow/4_place.odb
+cts-$(1): $(BUILD)/$(1)/flow/5_cts.odb
+route-$(1): $(BUILD)/$(1)/flow/6_final.odb
+gds-$(1): $(BUILD)/$(1)/flow/6_final.gds
 
 
 check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).odb
@@ -89,20 +109,66 @@ image-$(1): $(BUILD)/$(1)/flow/4_place.odb
 endef
 $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 
-# Partition abstract for the top
-$(BUILD)/ctp_port/flow/ctp_port.sha256: $(BUILD)/ctp_port/flow/4_place.odb flow/abstract.tcl $(FUNC_SDC_ctp_port) FORCE
-	@{ sha256sum $(filter-out FORCE,$^); $(PNR_TOOL) --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Views of a level, one session a corner. They are timed from the functional constraints
+# without their input drivers, because the model would else count the clock port's driver
+# into every arc.
+VIEWS_STAGE_ctp_port = $(PORT_ABSTRACT_STAGE)
+VIEWS_STAGE_cymbal_ctp := 6_final
+level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
+	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib
 
-$(PORT_ABSTRACT) &: $(BUILD)/ctp_port/flow/ctp_port.sha256
+define views_rules
+$(BUILD)/$(1)/flow/$(1)_views.sdc: $(FUNC_SDC_$(1))
+	@mkdir -p $$(@D)
+	@grep -v '^set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/flow/$(1).sha256: $(BUILD)/$(1)/flow/$(VIEWS_STAGE_$(1)).odb flow/abstract.tcl \
+	$(BUILD)/$(1)/flow/$(1)_views.sdc FORCE
+	@{ sha256sum $$(filter-out FORCE,$$^); $(PNR_TOOL) --version; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call level_views,$(1)) &: $(BUILD)/$(1)/flow/$(1).sha256
 	@for corner in SS TT FF; do \
-	  echo "flow: ctp_port abstract at $$corner, log in $(@D)/abstract_$$corner.log"; \
-	  $(call flow_env,ctp_port,FUNC) LIB_CORNER=$$corner $(PNR) flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || \
-	    { tail -25 $(@D)/abstract_$$corner.log; echo "flow: FAIL ctp_port abstract at $$corner"; exit 1; }; \
+	  echo "flow: $(1) views at $$$$corner from $(VIEWS_STAGE_$(1)), log in $$(@D)/abstract_$$$$corner.log"; \
+	  $(call flow_env,$(1),FUNC) SDC_FILE=$(BUILD)/$(1)/flow/$(1)_views.sdc LIB_CORNER=$$$$corner \
+	    ABSTRACT_STAGE=$(VIEWS_STAGE_$(1)) $(PNR) flow/abstract.tcl > $$(@D)/abstract_$$$$corner.log 2>&1 || \
+	    { tail -25 $$(@D)/abstract_$$$$corner.log; echo "flow: FAIL $(1) views at $$$$corner"; exit 1; }; \
+	  grep -h '^Views:' $$(@D)/abstract_$$$$corner.log | sed 's/^/flow: $(1) /' || true; \
 	done
+endef
+$(foreach level,ctp_port cymbal_ctp,$(eval $(call views_rules,$(level))))
 
-.PHONY: abstract-ctp_port
+# GDS of a routed level: KLayout merges the kit's cells and, at the top, the partition's
+# own GDS into the DEF. The macros have no layout and stay empty.
+GDS_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_MERGE := $(FLOW_HOME)/util/def2stream.py
+GDS_CELLS := $(foreach flavor,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+GDS_LEFS_ctp_port := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_BLOCKS_cymbal_ctp := $(BUILD)/ctp_port/flow/6_final.gds
+gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(GDS_LEFS_$(1)) $(FLOW_BLOCK_LEFS_$(1))
+
+define gds_rules
+$(BUILD)/$(1)/flow/6_final.gds: $(BUILD)/$(1)/flow/6_final.odb $(GDS_BLOCKS_$(1))
+	@echo "flow: $(1) GDS, log in $$(@D)/6_gds.log"
+	@sed 's|<lef-files>.*</lef-files>|$$(foreach lef,$$(realpath $(call gds_lefs,$(1))),<lef-files>$$(lef)</lef-files>)|' \
+	  $(GDS_TEMPLATE) > $$(@D)/klayout.lyt
+	@rm -f $$@
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/6_final.def \
+	  -rd in_files="$(GDS_CELLS) $(GDS_BLOCKS_$(1))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$$(@D)/klayout.lyt -rd out_file=$$@ -r $(GDS_MERGE) > $$(@D)/6_gds.log 2>&1 || \
+	  { tail -20 $$(@D)/6_gds.log; echo "flow: FAIL $(1) GDS"; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "flow: FAIL $(1) GDS was not written"; exit 1; }
+	@grep -h '^\[ERROR\]' $$(@D)/6_gds.log && { echo "flow: FAIL $(1) GDS has cells without layout"; rm -f $$@; exit 1; } || true
+	@echo "flow: $(1) GDS $$@, $$$$(stat -c %s $$@) bytes"
+endef
+$(foreach level,ctp_port cymbal_ctp,$(eval $(call gds_rules,$(level))))
+
+.PHONY: abstract-ctp_port views-cymbal_ctp
 abstract-ctp_port: $(PORT_ABSTRACT)
+views-cymbal_ctp: $(call level_views,cymbal_ctp)
 
 # Show that the floorplan check fails on a partition with known faults
 FLOORPLAN_FAULTS := orientation pin.sides chain.0 pins.face.the.logic
@@ -140,3 +206,33 @@ check-flow-faults: $(BUILD)/ctp_port/flow/2_pdn.odb
 	  echo "check-flow-faults: caught $$fault: $$(grep -m1 -E "$$expected" $$log)"; \
 	done
 	@echo "check-flow-faults: PASS every fault stopped the flow"
+
+# Both levels to GDS, the top on the routed partition's views
+.PHONY: layouts signoff views
+layouts:
+	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-ctp_port abstract-ctp_port gds-cymbal_ctp views-cymbal_ctp
+
+# Whole sign-off of each level, one run at a time, partition first, then the cell check of
+# every netlist and layout built
+SIGNOFF_LEVELS := ctp_port cymbal_ctp
+signoff: layouts
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level, report in $(BUILD)/signoff/$$level"; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) check-cells || status=1; \
+	exit $$status
+
+# Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+views: layouts
+	@mkdir -p $(HANDOFF)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  flow=$(BUILD)/$$level/flow; \
+	  cp $$flow/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$flow/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$flow/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp $$flow/$$level.lef $$flow/$$level.lib $$flow/$${level}_typical.lib $$flow/$${level}_fast.lib $(HANDOFF)/; \
+	  for mode in func shift; do cp sdc/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	done
+	@ls -l $(HANDOFF) | sed 's/^/views: /'

@@ -49,5 +49,21 @@ set place_density 0.62
 set setup_margin 0
 set max_wire_length 100
 
+# Clock tree
+set macro_clock_names {wclk rclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 25
+set cts_setup_margin 10
+set cts_hold_margin 20
+
+# Routing
+set route_top_layer M6
+set route_adjustment 0.25
+set route_wns_limit -20
+set route_hold_margin 10
+set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
 # Picture
 set image_width 250

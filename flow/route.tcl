@@ -1,0 +1,85 @@
+# Routing stage
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage $results_dir/5_cts.odb
+set_propagated_clock [all_clocks]
+set_dont_touch [get_cells scan_en_tree_*]
+
+# Route globally, stopping on any overflow
+set_routing_layers -signal [lindex [split $signal_layers -] 0]-$route_top_layer \
+  -clock [lindex [split $clock_layers -] 0]-$route_top_layer
+set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-$route_top_layer $route_adjustment
+global_route -congestion_report_file $reports_dir/6_congestion.rpt
+puts "Routing: global route without overflow"
+
+# Judge timing on the global routes, and repair there
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts [format "Timing: global route before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/6_congestion_repair.rpt
+estimate_parasitics -global_routing
+set setup_wns [sta::worst_slack -max]
+puts [format "Timing: global route after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $setup_wns [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Stop here if setup is far from met, because detailed routing would not close it
+if {$setup_wns < $route_wns_limit} {
+  error [format "setup misses by %.1f ps at global route, beyond the %.1f ps that routing may take" \
+    $setup_wns $route_wns_limit]
+}
+
+# Fill the rows before detailed routing, so that the router sees the decaps' metal
+set fillers {}
+foreach flavor $cell_flavors {
+  foreach filler $filler_cells {
+    lappend fillers ${filler}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $reports_dir/6_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+set violations [finish_route]
+puts "Routing: $violations router violations left"
+
+# Check antennas and wiring
+set antenna_violations [check_antennas -report_file $reports_dir/6_antenna.rpt]
+puts "Routing: $antenna_violations antenna violations"
+set wiring_faults [check_wiring]
+puts "Routing: $wiring_faults wiring faults"
+check_macros
+check_supplies
+
+# Save before extraction, which drops the router's patches
+write_db $results_dir/6_final.odb
+write_def $results_dir/6_final.def
+write_verilog $results_dir/6_final.v
+
+# Report timing on extracted wires at every corner
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_final.spef
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set timing_report $reports_dir/6_final_timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+puts [format "Timing: routed, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+source $flow_dir/../scripts/clock_report.tcl
+source $flow_dir/../scripts/utilization.tcl
+if {$violations > 0} {
+  error "$violations router violations are left"
+}
