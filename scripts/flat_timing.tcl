@@ -89,10 +89,11 @@ if {[catch {
     read_liberty $lib_dir/$macro.lib
   }
 
-  # Link the top with every partition as its own netlist
+  # Link the top with every partition as its own netlist. Keep the hierarchy, because
+  # a partition's parasitics are read under its instance path.
   read_verilog $port_netlist
   read_verilog $top_netlist
-  link_design cymbal_ctp
+  link_design -hier cymbal_ctp
   set port_cells {}
   for {set port 0} {$port < 8} {incr port} {
     lappend port_cells [llength [get_cells -quiet u_port$port/*]]
