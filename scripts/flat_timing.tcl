@@ -35,8 +35,8 @@ set port_netlist [setting FLAT_PORT_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
 set port_spef [setting FLAT_PORT_SPEF]
 set report_file [setting FLAT_REPORT]
-set corner_name [dict get {SS slow TT typical FF fast} $corner]
-set session "$corner_name corner, $mode mode"
+set corner_names {SS slow TT typical FF fast}
+set session "[expr {[dict exists $corner_names $corner] ? [dict get $corner_names $corner] : $corner}] corner, $mode mode"
 note "$session: top [file tail $top_netlist], partitions [file tail $port_netlist]"
 
 # Check the inputs before reading any of them
@@ -53,6 +53,9 @@ foreach spef [list $top_spef $port_spef] {
 }
 if {($top_spef eq "") != ($port_spef eq "")} {
   fail "parasitics given for one level only"
+}
+if {![dict exists $corner_names $corner]} {
+  fail "unknown corner $corner"
 }
 if {![file isdirectory $platform_dir/lib/NLDM]} {
   fail "no Liberty folder under '$platform_dir'"
