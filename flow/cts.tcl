@@ -35,54 +35,72 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_inverters
 set_propagated_clock [all_clocks]
 
-# Hang each macro clock pin on the leaf net of the register tree whose driver sits
-# nearest to it, so that the macro is clocked with the registers around it
+# Give each macro a buffer of its own beside the leaf buffer of the register tree that sits
+# nearest to it, fed from the same net, so that the macro is clocked with the registers
+# around it and its pin load stays off their leaf
+set db [ord::get_db]
+set macro_buffers 0
+set pins_by_macro {}
 foreach {iterm root_name} $macro_clock_pins {
-  set root [$block findNet $root_name]
-  set pin_box [$iterm getBBox]
-  set best_net NULL
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm $root_name
+}
+dict for {macro_name pins} $pins_by_macro {
+  set root [$block findNet [lindex $pins 1]]
+  set pin_box [[lindex $pins 0] getBBox]
+
+  # Walk the tree from the root down to the leaf buffers and keep the nearest one
+  set best_leaf NULL
   set best_distance inf
   set pending [list $root]
-  set seen {}
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set feeds_registers 0
     foreach load [$net getITerms] {
-      if {![$load isInputSignal] && [[$load getMTerm] getIoType] ne "INPUT"} {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      set load_master [[$load getInst] getMaster]
-      if {[string match SDF* [$load_master getName]] || [string match DFF* [$load_master getName]]} {
-        set feeds_registers 1
-      } elseif {[regexp {^BUF} [$load_master getName]]} {
-        set out [[$load getInst] findITerm Y]
-        if {[$out getNet] ne "NULL" && [[$out getNet] getName] ni $seen} {
-          lappend seen [[$out getNet] getName]
-          lappend pending [$out getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net eq "NULL"} {
+        continue
+      }
+      lappend pending $out_net
+      set feeds_registers 0
+      foreach sink [$out_net getITerms] {
+        if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+          set feeds_registers 1
+          break
         }
       }
-    }
-    if {$feeds_registers && $net ne $root} {
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set box [[$driver getInst] getBBox]
-          set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set best_net $net
-          }
-        }
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+      if {$feeds_registers && $distance < $best_distance} {
+        set best_distance $distance
+        set best_leaf $inst
       }
     }
   }
-  if {$best_net eq "NULL"} {
-    error "no leaf of the $root_name tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best_leaf eq "NULL"} {
+    error "no leaf buffer of the [$root getName] tree for $macro_name"
   }
-  $iterm connect $best_net
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best_net getName] [microns $best_distance]]
+
+  # Add the buffer and move the macro's clock pins onto it
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clock_buffer_$macro_buffers]
+  set net [odb::dbNet_create $block macro_clock_net_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best_leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach {iterm root_name} $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {[$pin_box xCenter] + [dbu [expr {$macro_halo + 1.0}]]}] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+  incr macro_buffers
+  puts [format "Clock tree: %s on its own buffer beside %s, %.1f um from the pin" $macro_name \
+    [$best_leaf getName] [microns $best_distance]]
 }
+global_connect
+detailed_placement
 
 # Read the constraints again, now that the tree is built, so that port budgets count from
 # the registers' mean clock arrival at every corner

@@ -80,7 +80,7 @@ $(BUILD)/$(1)/flow/$(2).odb: $(BUILD)/$(1)/flow/$(2).sha256
 	  $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
 	  { tail -25 $$(@D)/$(2).log; echo "flow: FAIL $(1) $(2)"; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
-	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
+	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing|Placement):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
 endef
 $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 

@@ -20,9 +20,38 @@ set_propagated_clock [all_clocks]
 puts [format "Timing: global route before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
+
+# Buffer each input port that earlier repairs left driving logic directly, because sign-off
+# wants a buffer between every switching port and the logic. Setup repair then keeps every
+# buffer, so that it cannot take these out again.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![$master isBlock]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+      -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    incr port_buffers
+  }
+}
+puts "Routing: $port_buffers input ports buffered"
+
+# Repair
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
+
+# Legalize and route the changes
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/6_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -49,6 +78,11 @@ check_placement -verbose
 
 # Route in detail
 detailed_route -output_drc $reports_dir/6_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+
+# Repair on extracted wires, routing each round again
+repair_routed_timing -rounds $route_repair_rounds -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -top_routing_layer $route_top_layer]
 set violations [finish_route]
 puts "Routing: $violations router violations left"
 

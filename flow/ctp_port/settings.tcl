@@ -32,7 +32,7 @@ set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.5
-set macro_strap_pitch 2.4
+set macro_strap_pitch 1.2
 set macro_strap_offset 0.6
 
 # Scan
@@ -55,14 +55,18 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 25
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set cts_setup_margin 10
-set cts_hold_margin 20
+set cts_hold_margin 10
 
 # Routing
 set route_top_layer M6
 set route_adjustment 0.25
 set route_wns_limit -20
+set route_setup_margin 5
 set route_hold_margin 10
+set route_repair_rounds 3
+set port_buffer BUFx2_ASAP7_75t_R
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Picture
