@@ -87,7 +87,8 @@ module reset_xcheck_top_tb;
   // See that the run starts from unknown state, or the check proves nothing
   initial begin
     #1ps;
-    started_unknown = $isunknown({tx_valid, tx_start, tx_end, tx_error, lkp_req_valid, lkp_cancel_valid, lkp_rsp_ready, ahb_hreadyout, ahb_hresp});
+    started_unknown = $isunknown({tx_valid, tx_start, tx_end, tx_error, lkp_req_valid, lkp_cancel_valid,
+                                  lkp_rsp_ready, ahb_hreadyout, ahb_hresp});
     if (started_unknown) begin
       $display("XCHECK outputs unknown before the first edge");
     end else begin
@@ -175,7 +176,8 @@ module reset_xcheck_top_tb;
         $error("XCHECK output %s unknown at %0d edges, first at E+%0d", name, unknown_edges[name], first_unknown[name]);
       end
     end
-    $display("XCHECK %s", (started_unknown && fabric_checks > 0 && (unknown_edges.sum() with (int'(item != 0))) == 0) ? "PASS" : "FAIL");
+    $display("XCHECK %s",
+             (started_unknown && fabric_checks > 0 && (unknown_edges.sum() with (int'(item != 0))) == 0) ? "PASS" : "FAIL");
     $finish;
   end
 
