@@ -9,7 +9,9 @@ load_stage $results_dir/$stage.odb
 
 # Time the routed partition on extracted wires, the placed one on estimates
 if {$stage eq "6_final"} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/abstract_$corner.spef
+  read_spef $results_dir/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -8,6 +8,12 @@ set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 source $flow_dir/$design/settings.tcl
 
+# Read the tool's own options for the steps, where the tool set names a file for them
+set clock_tree_options {}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+  source $::env(PNR_OPTIONS)
+}
+
 # Read technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavor $cell_flavors {

@@ -31,8 +31,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Build the tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -no_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # Give each macro a buffer of its own beside the leaf buffer of the register tree that sits

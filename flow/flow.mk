@@ -4,6 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?= $(error PNR, the place-and-route command line, must be set before flow/flow.mk is read)
 PNR_TOOL ?= $(error PNR_TOOL, the place-and-route program, must be set before flow/flow.mk is read)
 OPENROAD ?= openroad
+PNR_OPTIONS ?=
 DONT_USE_LIST ?= cells/dont_use.txt
 FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_final
 FLOORPLAN_CHECK_STAGE ?= 3_gpl
@@ -56,13 +57,13 @@ STAGE_BEFORE_4_place := 3_gpl
 STAGE_BEFORE_5_cts := 4_place
 STAGE_BEFORE_6_final := 5_cts
 
-flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS=$(PNR_OPTIONS) \
 	RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/flow/reports \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST_$(1)) SDC_FILE=$($(or $(2),LAYOUT)_SDC_$(1)) DONT_USE_LIST=$(DONT_USE_LIST) \
 	BLOCK_LEFS="$(FLOW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$(1))"
 
 # stage_inputs(level, stage): what the stage's content stamp covers
-stage_inputs = flow/common.tcl flow/$(1)/settings.tcl $($(STAGE_MODE_$(2))_SDC_$(1)) $(DONT_USE_LIST) \
+stage_inputs = flow/common.tcl flow/$(1)/settings.tcl $(PNR_OPTIONS) $($(STAGE_MODE_$(2))_SDC_$(1)) $(DONT_USE_LIST) \
 	$(STAGE_SCRIPT_$(2)) $(call STAGE_FILES_$(2),$(1)) \
 	$(if $(STAGE_BEFORE_$(2)),$(BUILD)/$(1)/flow/$(STAGE_BEFORE_$(2)).odb,$(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEFS_$(1)) $(FLOW_BLOCK_LIBS_$(1)))
 

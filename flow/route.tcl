@@ -76,21 +76,22 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route in detail
-detailed_route -output_drc $reports_dir/6_route_drc.rpt -top_routing_layer $route_top_layer -verbose 1
-
-# Repair on extracted wires, routing each round again
-repair_routed_timing -rounds $route_repair_rounds -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -top_routing_layer $route_top_layer]
-set violations [finish_route]
+# Route in detail and count what the router left
+set drc_report $reports_dir/6_route_drc.rpt
+detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  }
+}
+close $report
 puts "Routing: $violations router violations left"
 
-# Check antennas and wiring
-set antenna_violations [check_antennas -report_file $reports_dir/6_antenna.rpt]
+# Check antennas
+set antenna_violations [check_antennas]
 puts "Routing: $antenna_violations antenna violations"
-set wiring_faults [check_wiring]
-puts "Routing: $wiring_faults wiring faults"
 check_macros
 check_supplies
 
@@ -100,8 +101,9 @@ write_def $results_dir/6_final.def
 write_verilog $results_dir/6_final.v
 
 # Report timing on extracted wires at every corner
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
+read_spef $results_dir/6_final.spef
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set timing_report $reports_dir/6_final_timing.rpt

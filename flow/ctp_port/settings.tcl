@@ -54,7 +54,7 @@ set macro_clock_names {wclk rclk}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_max_skew 25
+set clock_skew_limit 25
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set cts_setup_margin 10
 set cts_hold_margin 10
@@ -63,9 +63,7 @@ set cts_hold_margin 10
 set route_top_layer M6
 set route_adjustment 0.25
 set route_wns_limit -20
-set route_setup_margin 5
 set route_hold_margin 10
-set route_repair_rounds 3
 set port_buffer BUFx2_ASAP7_75t_R
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
