@@ -7,6 +7,7 @@ TOOLS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Place and route, simulation and their versions, for the other fragments
 PNR_TOOL := laypnr
 PNR := $(PNR_TOOL) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+PNR_OPTIONS := tools/pnr_options.tcl
 SIM_TOOL := poppy
 SIM := $(SIM_TOOL) sim
 TOOL_VERSIONS = gatesyn --version; $(PNR_TOOL) --version; $(SIM_TOOL) --version; eqcheck --version
