@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is setup at SS in the ``func`` mode, from the placement stage's own report with ideal clocks and estimated wires, so it is a placement figure, not a sign-off one. Hold, overflow and DRC come only after clock tree and routing, which no run has reached yet. Area is the standard-cell area of the level without its macros or partitions.
+Each row is one run of the flow that decided something. Timing is setup at SS and hold at FF in the ``func`` mode. For a routed run both come from sign-off. For a run that stopped earlier they come from the last stage's own report, with estimated wires, and ideal clocks before the clock tree, so they are not sign-off figures. Overflow is that of global routing, and DRC counts the router's violations and sign-off's DRC markers. Area is the standard-cell area of the level without its macros or partitions.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,36 @@ Each row is one run of the flow that decided something. Timing is setup at SS in
      - not run
      - 3,802
      - :doc:`003-sixteen-slots-placement`
+   * - 5
+     - ca11be5
+     - ctp_port
+     - 6_final, sign-off
+     - +3.2
+     - 0
+     - +8.8
+     - 0
+     - 0, 0
+     - 3,260
+     - :doc:`004-partition-first-route`
+   * - 6
+     - 8fdabf3
+     - ctp_port
+     - 6_final, sign-off
+     - +1.2
+     - 0
+     - +8.8
+     - 0
+     - 0, 0
+     - 3,203
+     - :doc:`004-partition-first-route`
+   * - 7
+     - 8fdabf3 (top RTL uncommitted)
+     - cymbal_ctp
+     - 5_cts, global route congested
+     - +0.2
+     - 0
+     - +0.8
+     - 24,740 gcell edges short
+     - not run
+     - 3,973
+     - :doc:`005-top-first-route`
