@@ -209,17 +209,25 @@ check-flow-faults: $(BUILD)/ctp_port/flow/2_pdn.odb
 	@echo "check-flow-faults: PASS every fault stopped the flow"
 
 # Both levels to GDS, the top on the routed partition's views
-.PHONY: layouts signoff views
-layouts:
-	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-ctp_port abstract-ctp_port gds-cymbal_ctp views-cymbal_ctp
+.PHONY: layout-ctp_port layout-cymbal_ctp layouts signoff views
+layout-ctp_port:
+	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-ctp_port abstract-ctp_port
+layout-cymbal_ctp: layout-ctp_port
+	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-cymbal_ctp views-cymbal_ctp
+layouts: layout-ctp_port layout-cymbal_ctp
 
 # Whole sign-off of each level, one run at a time, partition first, then the cell check of
-# every netlist and layout built
+# every netlist and layout built. A level whose layout did not build is not signed off, and
+# the target fails.
 SIGNOFF_LEVELS := ctp_port cymbal_ctp
-signoff: layouts
+signoff:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level, report in $(BUILD)/signoff/$$level"; \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  if $(MAKE) layout-$$level; then \
+	    echo "signoff: $$level, report in $(BUILD)/signoff/$$level"; \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  else \
+	    echo "signoff: FAIL $$level, its layout did not build"; status=1; \
+	  fi; \
 	done; \
 	$(MAKE) check-cells || status=1; \
 	exit $$status
