@@ -85,7 +85,7 @@ check-flat-timing:
 # Utilization, clock insertion delay and skew of each level, from the latest stage that logged them
 define level_report_rules
 report-$(1):
-	@for section in 'Utilization:' 'Clock tree: [A-Z]*, [0-9]* registers' 'Clock tree: [A-Z]*, .* from the mean'; do \
+	@for section in 'Utilization:' 'Clock tree: .*, [0-9]* registers' 'Clock tree: .* from the mean'; do \
 	  found=0; \
 	  for stage in 6_final 5_cts 4_place; do \
 	    log=$(BUILD)/$(1)/flow/$$$$stage.log; \
