@@ -1,5 +1,5 @@
-Runs 5 and 6: first routed partition and its sign-off
-=====================================================
+Runs 5, 6 and 8: first routed partition and its sign-off
+========================================================
 
 The partition was taken through the new clock tree and routing stages at commit ca11be5,
 from the same netlist as run 3. The tree was built from the ``clk_core`` pin at the middle
@@ -67,6 +67,14 @@ Cell area, sign-off                3,260 um2      3,203 um2
 Both runs also failed ``gatesim``, on an assertion in ``ctp_cancel_merge`` of the top's RTL,
 which the bench instantiates around the partition, and ``mutants`` at 83.3% against 85%.
 Run 6 also failed ``bench`` on a pending row of the bench that no longer fails at this level.
-None of these comes from the layout, and each stands in ``signoff/pending``. Setup at SS is
-left with only 1.2 ps, so a change anywhere in the partition can break it. Not checked in
-these runs: the top with the routed partition, which is run 7.
+None of these comes from the layout. Setup at SS is left with only 1.2 ps, so a change
+anywhere in the partition can break it.
+
+Run 8 rebuilt the layout at commit 50c3465, after the layout scripts were held to OpenROAD's
+commands. The routing stage no longer repairs on extracted wires, which had gained nothing in
+run 6, so hold at FF came out at +6.7 ps instead of +8.8 ps, and setup at +1.6 ps. Its
+figures are the ones in ``runs/signoff.csv``. Every layout, timing and deck check passed
+again, and so did ``mutants`` at 86.7%. The run still failed ``gatesim`` on the cancel
+merge's assertion in all 24 netlist runs, and ``bench`` on the bench's pending row for the
+``errors`` run, which the bench has since replaced. Not checked in these runs: the top with
+the routed partition, which is run 7.

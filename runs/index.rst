@@ -94,3 +94,14 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - not run
      - 3,973
      - :doc:`005-top-first-route`
+   * - 8
+     - 50c3465
+     - ctp_port
+     - 6_final, sign-off
+     - +1.6
+     - 0
+     - +6.7
+     - 0
+     - 0, 0
+     - 3,179
+     - :doc:`004-partition-first-route`
