@@ -21,8 +21,8 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(CHECK_KIT_MODELS)
 	@mkdir -p $(@D)
 	@cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new && mv $@.new $@
 
-# Latest layout stage of a level: the routed one once it exists
-check_stage = $(if $(wildcard $(BUILD)/$(1)/flow/6_final.v),6_final,4_place)
+# Latest layout stage of a level: the routed one once it is newer than the placed one
+check_stage = $(shell test $(BUILD)/$(1)/flow/6_final.v -nt $(BUILD)/$(1)/flow/4_place.v && echo 6_final || echo 4_place)
 CHECK_NETLIST_ctp_port ?= $(BUILD)/ctp_port/flow/$(call check_stage,ctp_port).v
 CHECK_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/flow/$(call check_stage,cymbal_ctp).v
 SCAN_LOG_ctp_port ?= $(BUILD)/ctp_port/flow/3_gpl.log
@@ -53,17 +53,21 @@ check-reset-cymbal_ctp: $(CHECK_CELL_MODELS)
 	  -netlist $(RESET_NETLIST_cymbal_ctp) -port-netlist $(RESET_NETLIST_ctp_port) \
 	  -work $(CHECKS_DIR)/reset_cymbal_ctp -cells "$(CHECK_CELL_MODELS)"
 
-# Time the top with all eight partitions flat, one corner and mode per session. Routed
-# netlists must come with their parasitics, so the paths are set even before the files exist.
+# Time the top with all eight partitions flat, one corner and mode per session. Both levels
+# come from the same stage, the routed one once both are routed. Routed netlists must come
+# with their parasitics, so the paths are set even before the files exist.
 FLAT_TIMING_TOOL ?= $(PNR)
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
-FLAT_TOP_SPEF ?= $(if $(filter %/6_final.v,$(CHECK_NETLIST_cymbal_ctp)),$(CHECK_NETLIST_cymbal_ctp:.v=.spef))
-FLAT_PORT_SPEF ?= $(if $(filter %/6_final.v,$(CHECK_NETLIST_ctp_port)),$(CHECK_NETLIST_ctp_port:.v=.spef))
+FLAT_STAGE ?= $(if $(filter 4_place,$(call check_stage,ctp_port) $(call check_stage,cymbal_ctp)),4_place,6_final)
+FLAT_TOP_NETLIST ?= $(BUILD)/cymbal_ctp/flow/$(FLAT_STAGE).v
+FLAT_PORT_NETLIST ?= $(BUILD)/ctp_port/flow/$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(if $(filter %/6_final.v,$(FLAT_TOP_NETLIST)),$(FLAT_TOP_NETLIST:.v=.spef))
+FLAT_PORT_SPEF ?= $(if $(filter %/6_final.v,$(FLAT_PORT_NETLIST)),$(FLAT_PORT_NETLIST:.v=.spef))
 FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
 
-flat_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(CHECK_NETLIST_cymbal_ctp) \
-	FLAT_PORT_NETLIST=$(CHECK_NETLIST_ctp_port) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF)
+flat_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF)
 
 check-flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -82,12 +86,19 @@ check-flat-timing:
 	if [ $$failed -eq 0 ]; then echo "check-flat-timing: PASS every corner and mode"; \
 	else echo "check-flat-timing: FAIL $$failed of the sessions"; exit 1; fi
 
-# Utilization, clock insertion delay and skew of each level, from the latest stage that logged them
+# Utilization, clock insertion delay and skew of each level, from the latest stage that logged
+# them. A stage counts only while its log is newer than the one before it.
 define level_report_rules
 report-$(1):
-	@for section in 'Utilization:' 'Clock tree: .*, [0-9]* registers' 'Clock tree: .* from the mean'; do \
+	@stages=""; previous=""; \
+	for stage in 4_place 5_cts 6_final; do \
+	  log=$(BUILD)/$(1)/flow/$$$$stage.log; \
+	  if [ -s $$$$log ] && { [ -z "$$$$previous" ] || [ $$$$log -nt $$$$previous ]; }; then \
+	    stages="$$$$stage $$$$stages"; previous=$$$$log; else break; fi; \
+	done; \
+	for section in 'Utilization:' 'Clock tree: .*, [0-9]* registers' 'Clock tree: .* from the mean'; do \
 	  found=0; \
-	  for stage in 6_final 5_cts 4_place; do \
+	  for stage in $$$$stages; do \
 	    log=$(BUILD)/$(1)/flow/$$$$stage.log; \
 	    if [ -s $$$$log ] && grep -q "^$$$$section" $$$$log; then \
 	      grep -h "^$$$$section" $$$$log | sed "s/^/report-$(1): $$$$stage /"; found=1; break; \
