@@ -10,33 +10,36 @@ CI_THREADS ?= 8
 all: place-ctp_port abstract-ctp_port place-cymbal_ctp
 
 include tools/tools.mk
+include scripts/checks.mk
 include cells/cells.mk
 include flow/flow.mk
 include tb/bench.mk
 -include formal/model.mk
 
-# Function checks of both levels: lock, design description and bench
+# Function checks of both levels: lock, design description, bench and mutants
 ci-signoff:
-	signoff run signoff/cymbal_ctp.toml --only lock,design,bench --out $(BUILD)/signoff/ci_cymbal_ctp
+	signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_cymbal_ctp
 	signoff run signoff/ctp_port.toml --only lock,design --out $(BUILD)/signoff/ci_ctp_port
 
-# Partition through global placement, and the floorplan and flow checks
+# Partition through placement and its timing views, and the floorplan and flow checks
 ci-flow:
 	$(MAKE) TOOL_THREADS=$(CI_THREADS) gpl-ctp_port check-floorplan-ctp_port check-floorplan-faults check-flow-faults
+	$(MAKE) TOOL_THREADS=$(CI_THREADS) place-ctp_port abstract-ctp_port
 
 # Prove the partition's last layout netlist equal to the RTL
 ci-equiv: ci-flow
-	$(MAKE) TOOL_THREADS=$(CI_THREADS) equiv-flow FLOW_LEVEL=ctp_port FLOW_NETLIST=$(BUILD)/ctp_port/flow/3_gpl.v
+	$(MAKE) TOOL_THREADS=$(CI_THREADS) equiv-flow FLOW_LEVEL=ctp_port FLOW_NETLIST=$(BUILD)/ctp_port/flow/4_place.v
 
-# Constraints and taps of each level before routing
+# Constraints and taps of each level before routing, the top with the placed partition's views
 ci-early: ci-flow synth-cymbal_ctp
-	signoff run signoff/ctp_port.toml --early $(BUILD)/ctp_port/flow/3_gpl.def --out $(BUILD)/signoff/early_ctp_port
+	signoff run signoff/ctp_port.toml --early $(BUILD)/ctp_port/flow/4_place.def --out $(BUILD)/signoff/early_ctp_port
 	signoff run signoff/cymbal_ctp.toml --early $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v --out $(BUILD)/signoff/early_cymbal_ctp
 
 # The project's own scripts, on good and bad inputs and on every netlist built
 ci-scripts: ci-flow synth-cymbal_ctp
 	$(MAKE) test-scripts check-cell-list
 	$(MAKE) check-cells
+	$(MAKE) test-checks check-scan-ctp_port check-reset-ctp_port check-reset-cymbal_ctp
 
 ci: ci-signoff ci-flow ci-equiv ci-early ci-scripts
 	@echo "ci: every step passed"
