@@ -9,15 +9,19 @@ module ctp_counters
   // events from the partitions
   input  logic [NUM_PORTS*NUM_EVENTS-1:0]       event_pulse,
 
-  // register access, served in the addressed event's turn
+  // register access: a clear in the addressed event's turn, and a read in
+  // the cycle after it
   output logic [NUM_EVENTS-1:0]                 turn,
   input  logic                                  clear,
   input  logic [PORT_BITS-1:0]                  access_port,
   output logic [31:0]                           read_data
 );
 
+  localparam int HIGH_BITS = 28;
+  localparam int HIGH_GROUPS = HIGH_BITS / 4;
+
   logic [NUM_EVENTS-1:0]      next_turn;
-  logic [NUM_PORTS-1:0][31:0] turn_count;
+  logic [NUM_PORTS-1:0][31:0] turn_value;
 
   // Visit one event of every port per cycle
   assign next_turn = {turn[NUM_EVENTS-2:0], turn[NUM_EVENTS-1]};
@@ -30,100 +34,154 @@ module ctp_counters
     end
   end
 
-  // Each port shares one adder among its counters. Events wait in a small
-  // pending count until their counter's turn, which comes every eight cycles.
+  // Each counter takes its events in its low four bits at once, and carries
+  // into its upper bits in its turn, which comes every eight cycles. Eight
+  // events at most arrive between turns, so at most one carry waits. The
+  // upper bits of each port share one incrementer.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
-    logic [NUM_EVENTS-1:0]        events;
-    logic [NUM_EVENTS-1:0][2:0]   pending;
-    logic [NUM_EVENTS-1:0][31:0]  count;
-    logic                         turn_event;
-    logic [2:0]                   turn_pending;
-    logic [31:0]                  next_count;
-    logic [3:0]                   addend;
-    logic [4:0]                   low_sum;
-    logic [27:0]                  high_next;
-    logic [31:0]                  sum;
-    logic                         port_clear;
-    logic [31:0]                  write_value;
+    logic [NUM_EVENTS-1:0]                events;
+    logic [NUM_EVENTS-1:0]                now;
+    logic [NUM_EVENTS-1:0]                ahead;
+    logic [NUM_EVENTS-1:0][3:0]           low;
+    logic [NUM_EVENTS-1:0]                carry;
+    logic [NUM_EVENTS-1:0][HIGH_BITS-1:0] high;
+    logic [HIGH_BITS-1:0]                 ahead_high;
+    logic [HIGH_BITS-1:0]                 turn_high;
+    logic [HIGH_GROUPS-1:0]               turn_full;
+    logic [HIGH_BITS-1:0]                 high_plus;
+    logic [3:0]                           turn_low;
+    logic                                 turn_carry;
+    logic                                 port_clear;
+    logic [HIGH_BITS-1:0]                 high_write;
 
     assign events = event_pulse[p*NUM_EVENTS +: NUM_EVENTS];
 
-    // Select the counter whose turn it is, and the next one a cycle ahead
+    // Keep copies of this turn and the next in each port, so that the selects
+    // of its counters stay local to them
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        now <= NUM_EVENTS'(1);
+        ahead <= NUM_EVENTS'(2);
+      end else begin
+        now <= {now[NUM_EVENTS-2:0], now[NUM_EVENTS-1]};
+        ahead <= {ahead[NUM_EVENTS-2:0], ahead[NUM_EVENTS-1]};
+      end
+    end
+
+    // Select the upper bits of the next counter a cycle ahead, and mark their
+    // 4-bit groups that are all ones, so that the increment needs no long
+    // carry chain
     always_comb begin
-      turn_event = 1'b0;
-      turn_pending = '0;
-      next_count = '0;
+      ahead_high = '0;
       for (int e = 0; e < NUM_EVENTS; e++) begin
-        turn_event = turn_event | (events[e] & turn[e]);
-        turn_pending = turn_pending | (pending[e] & {3{turn[e]}});
-        next_count = next_count | (count[e] & {32{next_turn[e]}});
+        ahead_high = ahead_high | (high[e] & {HIGH_BITS{ahead[e]}});
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        turn_count[p] <= '0;
+        turn_high <= '0;
+        turn_full <= '0;
       end else begin
-        turn_count[p] <= next_count;
+        turn_high <= ahead_high;
+        for (int g = 0; g < HIGH_GROUPS; g++) begin
+          turn_full[g] <= &ahead_high[4*g +: 4];
+        end
       end
     end
 
-    // Add the pending events and this cycle's event. Increment the upper
-    // bits apart from the addend so that the late event only picks the carry.
-    assign addend = {1'b0, turn_pending} + {3'b000, turn_event};
-    assign low_sum = {1'b0, turn_count[p][3:0]} + {1'b0, addend};
-    assign high_next = turn_count[p][31:4] + 1'b1;
-    assign sum = {low_sum[4] ? high_next : turn_count[p][31:4], low_sum[3:0]};
+    // Increment the upper bits by group
+    always_comb begin
+      for (int g = 0; g < HIGH_GROUPS; g++) begin
+        for (int j = 0; j < 4; j++) begin
+          high_plus[4*g + j] = turn_high[4*g + j]
+                               ^ (&(turn_full | ~((HIGH_GROUPS'(1) << g) - 1'b1))
+                                  && &(turn_high[4*g +: 4] | ~((4'(1) << j) - 1'b1)));
+        end
+      end
+    end
 
-    // A clear in the same turn as an event leaves the counter at 1
+    // Read the counter of this turn, its waiting carry included
+    always_comb begin
+      turn_low = '0;
+      for (int e = 0; e < NUM_EVENTS; e++) begin
+        turn_low = turn_low | (low[e] & {4{now[e]}});
+      end
+    end
+
+    assign turn_carry = (carry & now) != '0;
+    assign turn_value[p] = {turn_carry ? high_plus : turn_high, turn_low};
+
+    // A clear in the counter's turn empties its upper bits
     assign port_clear = clear && (access_port == PORT_BITS'(p));
-    assign write_value = port_clear ? 32'(turn_event) : sum;
+    assign high_write = (!rst_n || port_clear) ? '0 : high_plus;
 
     for (genvar e = 0; e < NUM_EVENTS; e++) begin : g_event
 
-      logic [2:0]  waiting;
-      logic        load;
-      logic        counter_clk;
-      logic [31:0] value;
+      logic                 clear_now;
+      logic                 wrap;
+      logic [3:0]           low_bits;
+      logic                 carry_waits;
+      logic                 high_load;
+      logic                 high_clk;
+      logic [HIGH_BITS-1:0] value;
 
-      // Count events between turns
+      assign clear_now = port_clear && now[e];
+      assign wrap = events[e] && (low_bits == 4'hF);
+
+      // Count the event in the low bits. A clear in the same turn as an event
+      // leaves the counter at 1.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          waiting <= '0;
-        end else if (turn[e]) begin
-          waiting <= '0;
+          low_bits <= '0;
+          carry_waits <= 1'b0;
+        end else if (clear_now) begin
+          low_bits <= 4'(events[e]);
+          carry_waits <= 1'b0;
         end else begin
-          waiting <= waiting + 3'(events[e]);
+          low_bits <= low_bits + 4'(events[e]);
+          carry_waits <= wrap || (carry_waits && !now[e]);
         end
       end
 
-      assign pending[e] = waiting;
+      assign low[e] = low_bits;
+      assign carry[e] = carry_waits;
 
-      // Write back in this counter's turn
-      assign load = (turn[e] && (port_clear || (addend != '0))) || !rst_n;
+      // Carry into the upper bits in the counter's turn
+      assign high_load = (now[e] && (carry[e] || clear_now)) || !rst_n;
 
       ctp_clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (high_load),
         .test_enable (scan_en),
-        .gated_clk   (counter_clk)
+        .gated_clk   (high_clk)
       );
 
-      always_ff @(posedge counter_clk) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else begin
-          value <= write_value;
-        end
+      always_ff @(posedge high_clk) begin
+        value <= high_write;
       end
 
-      assign count[e] = value;
+      assign high[e] = value;
 
     end
 
   end
 
-  assign read_data = turn_count[access_port];
+  // Register the addressed port's counter of this turn for a read
+  always_ff @(posedge clk) begin
+    read_data <= turn_value[access_port];
+  end
+
+  // Check that every port's copies follow the turn, and that no counter
+  // wraps its low bits twice between turns
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      g_port[p].now == turn && g_port[p].ahead == next_turn);
+    for (genvar e = 0; e < NUM_EVENTS; e++) begin : g_wrap_check
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        g_port[p].g_event[e].wrap |-> !g_port[p].g_event[e].carry_waits || g_port[p].now[e]);
+    end
+  end
 
 endmodule

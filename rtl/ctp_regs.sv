@@ -58,7 +58,13 @@ module ctp_regs
   logic                         hit_counter;
   logic [3:0]                   slot_index;
   logic                         mapped;
+  logic [2:0]                   next_event_index;
+  logic [NUM_EVENTS-1:0]        next_turn;
   logic                         in_turn;
+  logic                         read_ready;
+  logic                         executed;
+  logic                         file_clk;
+  logic [31:0]                  file_value;
   logic                         complete;
   logic [31:0]                  read_value;
 
@@ -92,7 +98,7 @@ module ctp_regs
 
   assign start = (state == IDLE) && request_seen && request_low_seen;
   assign execute = state == EXECUTE;
-  assign complete = execute && (!hit_counter || in_turn);
+  assign complete = execute && executed && (!hit_counter || (held_write ? in_turn : read_ready));
 
   // Step through one access
   always_ff @(posedge clk) begin
@@ -149,11 +155,22 @@ module ctp_regs
   assign mapped = hit_id || hit_params || hit_enable || hit_max_length || hit_commit
                   || hit_slot || hit_active || hit_counter;
 
-  // A counter is read or cleared in its own turn
+  // A counter is cleared in its own turn, and read in the cycle after it from
+  // the counters' read register. Look the turn up a cycle ahead, from the
+  // address that the access will hold, so that a clear starts from registers
+  // on its way to the counters.
   assign counter_port = held_address[7:5];
-  assign in_turn = counter_turn[held_address[4:2]];
+  assign next_event_index = start ? access_address[4:2] : held_address[4:2];
+  assign next_turn = {counter_turn[NUM_EVENTS-2:0], counter_turn[NUM_EVENTS-1]};
 
-  // Select the read value
+  always_ff @(posedge clk) begin
+    in_turn <= next_turn[next_event_index];
+    read_ready <= execute && in_turn;
+    executed <= execute;
+  end
+
+  // Select the read value of a register in the first cycle of the access, and
+  // answer from the second cycle on
   always_comb begin
     read_value = '0;
     if (hit_id) begin
@@ -174,9 +191,17 @@ module ctp_regs
     if (hit_active) begin
       read_value = 32'(active[slot_index]);
     end
-    if (hit_counter) begin
-      read_value = counter_data;
-    end
+  end
+
+  ctp_clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (execute && !executed),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
+  always_ff @(posedge file_clk) begin
+    file_value <= read_value;
   end
 
   // Register the answer
@@ -188,7 +213,7 @@ module ctp_regs
   );
 
   always_ff @(posedge answer_clk) begin
-    access_rdata <= read_value;
+    access_rdata <= hit_counter ? counter_data : file_value;
     access_error <= !mapped;
   end
 
