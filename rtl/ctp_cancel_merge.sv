@@ -35,7 +35,6 @@ module ctp_cancel_merge
   logic [ORDER_BITS-1:0]          second_order;
   logic [NUM_PORTS-1:0]           first_pick;
   logic [NUM_PORTS-1:0]           second_pick;
-  logic [NUM_PORTS-1:0]           last_pick;
   logic [NUM_PORTS-1:0]           pick;
   logic                           first_found;
   logic                           second_found;
@@ -72,9 +71,12 @@ module ctp_cancel_merge
   // Order the ports from the pointer on, then the ports below it
   assign order = {eligible & ~upper, eligible & upper};
 
+  // Mark the ports that have one, and two, eligible ports ahead of them
   always_comb begin
     for (int i = 0; i < ORDER_BITS; i++) begin
       one_before[i] = |(order & ((ORDER_BITS'(1) << i) - 1'b1));
+    end
+    for (int i = 0; i < ORDER_BITS; i++) begin
       two_before[i] = |(order & one_before & ((ORDER_BITS'(1) << i) - 1'b1));
     end
   end
@@ -117,16 +119,16 @@ module ctp_cancel_merge
     lkp_cancel_tag <= {second_port, second_slot, first_port, first_slot};
   end
 
-  // Move the pointer past the last pick
-  assign last_pick = second_found ? second_pick : first_pick;
-
+  // Move the pointer on by one port every cycle. Each port comes first once
+  // in eight cycles, which keeps the picks fair and the pointer off the path
+  // through them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upper <= '1;
-    end else if (first_found) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        upper[p] <= |(last_pick & ((NUM_PORTS'(1) << p) - 1'b1));
-      end
+    end else if (upper[NUM_PORTS-2:0] == '0) begin
+      upper <= '1;
+    end else begin
+      upper <= {upper[NUM_PORTS-2:0], 1'b0};
     end
   end
 
@@ -154,6 +156,6 @@ module ctp_cancel_merge
 
   // Check that the pointer mask stays a run of ones up to the top port
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((~upper) & ((~upper) + 1'b1)) == '0);
+    upper[NUM_PORTS-1] && ((~upper) & ((~upper) + 1'b1)) == '0);
 
 endmodule
