@@ -81,6 +81,9 @@ module cymbal_ctp
   logic [NUM_CHANNELS*SLOT_BITS-1:0]      rsp_slot;
   logic [NUM_CHANNELS*VERDICT_BITS-1:0]   rsp_verdict;
 
+  logic [NUM_PORTS-1:0]                   regs_enable;
+  logic [LEN_BITS-1:0]                    regs_max_len;
+  logic [NUM_SLOTS*SLOT_CFG_BITS-1:0]     regs_slots;
   logic [NUM_PORTS-1:0]                   cfg_enable;
   logic [LEN_BITS-1:0]                    cfg_max_len;
   logic [NUM_SLOTS*SLOT_CFG_BITS-1:0]     cfg_slots;
@@ -467,24 +470,42 @@ module cymbal_ctp
 
   // Registers and counters
   ctp_regs u_regs (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_wdata   (access_wdata),
-    .access_ack     (access_ack),
-    .access_rdata   (access_rdata),
-    .access_error   (access_error),
-    .cfg_enable     (cfg_enable),
-    .cfg_max_len    (cfg_max_len),
-    .cfg_slots      (cfg_slots),
-    .counter_turn   (counter_turn),
-    .counter_clear  (counter_clear),
-    .counter_port   (counter_port),
-    .counter_data   (counter_data)
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .access_request   (access_request),
+    .access_write     (access_write),
+    .access_address   (access_address),
+    .access_wdata     (access_wdata),
+    .access_ack       (access_ack),
+    .access_rdata     (access_rdata),
+    .access_error     (access_error),
+    .cfg_enable       (regs_enable),
+    .cfg_max_len      (regs_max_len),
+    .cfg_slots        (regs_slots),
+    .counter_turn     (counter_turn),
+    .counter_clear    (counter_clear),
+    .counter_port     (counter_port),
+    .counter_data     (counter_data)
   );
+
+  // Register the configuration once more on the band, because the partitions
+  // lie up to the die's width from the west strip. A change reaches them a
+  // cycle later. The stage takes the registers' own reset values with the
+  // same reset, so that a frame after even the shortest core reset finds them.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      cfg_enable <= '1;
+      cfg_max_len <= LEN_BITS'(1518);
+      for (int k = 0; k < NUM_SLOTS; k++) begin
+        cfg_slots[k*SLOT_CFG_BITS +: SLOT_CFG_BITS] <= {LAYER_L2, 6'(2 * k)};
+      end
+    end else begin
+      cfg_enable <= regs_enable;
+      cfg_max_len <= regs_max_len;
+      cfg_slots <= regs_slots;
+    end
+  end
 
   ctp_counters u_counters (
     .clk         (clk_core),
