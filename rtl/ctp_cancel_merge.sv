@@ -19,6 +19,19 @@ module ctp_cancel_merge
   output logic [NUM_CHANNELS*TAG_BITS-1:0]      lkp_cancel_tag
 );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ORDER_BITS = 2 * NUM_PORTS;
 
   logic [NUM_PORTS-1:0]           seen_valid;
@@ -148,14 +161,14 @@ module ctp_cancel_merge
 
     assign exact_held = in_flight[p] && (in_flight_slot[p*SLOT_BITS +: SLOT_BITS] == seen_slot[p*SLOT_BITS +: SLOT_BITS]);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       pick[p] |-> !exact_held);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       seen_valid[p] && !issued[p] && exact_held |-> held[p]);
   end
 
   // Check that the pointer mask stays a run of ones up to the top port
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     upper[NUM_PORTS-1] && ((~upper) & ((~upper) + 1'b1)) == '0);
 
 endmodule

@@ -24,6 +24,19 @@ module ctp_channel_out
   output logic [NUM_CHANNELS*PORT_BITS-1:0]     sent_port
 );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int SKID_ENTRIES = CHANNEL_ENTRIES - 1;
   localparam int ENTRY_BITS = TAG_BITS + KEY_BITS;
   localparam int COUNT_BITS = 2;
@@ -142,7 +155,7 @@ module ctp_channel_out
     end
 
     // Check that the arbiter's credits keep the skid buffer from overflowing
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(push && !pop && (skid_count == COUNT_BITS'(SKID_ENTRIES))));
 
   end

@@ -17,6 +17,19 @@ module ctp_counters
   output logic [31:0]                           read_data
 );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int HIGH_BITS = 28;
   localparam int HIGH_GROUPS = HIGH_BITS / 4;
 
@@ -176,10 +189,10 @@ module ctp_counters
   // Check that every port's copies follow the turn, and that no counter
   // wraps its low bits twice between turns
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       g_port[p].now == turn && g_port[p].ahead == next_turn);
     for (genvar e = 0; e < NUM_EVENTS; e++) begin : g_wrap_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         g_port[p].g_event[e].wrap |-> !g_port[p].g_event[e].carry_waits || g_port[p].now[e]);
     end
   end

@@ -347,9 +347,22 @@ module ctp_egress
   assign frame_out_event = send_end;
   assign stomp_event = send_error;
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the frame stream
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_start_after_end: assert (!start_now || !cur_busy);
       a_last_beat_held: assert (!cur_busy || cur_active || (out_valid && !out_first));
       a_prefetch_is_head: assert (!prefetch_ok || (out_valid && out_first && !cur_active));

@@ -137,9 +137,22 @@ module ctp_keygen
   assign current = allocate ? alloc_q : current_q;
   assign bank_free = !occupied_q[alloc_q];
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The ingress takes a first beat only while a bank is free
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!allocate || bank_free);
   end
 
@@ -253,7 +266,7 @@ module ctp_keygen
 
   // The arbiter grants only a request that is held
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!req_grant || req_valid_q);
   end
 

@@ -24,6 +24,19 @@ module ctp_lookup_arbiter
   output logic [NUM_PORTS*SLOT_BITS-1:0]        in_flight_slot
 );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS = 3;
 
   logic [NUM_PORTS-1:0]   granted;
@@ -175,17 +188,17 @@ module ctp_lookup_arbiter
 
   // Check one grant per request
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       req_grant[p] |-> req_valid[p]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       req_grant[p] && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
       |-> !$past(req_grant[p], 1) && !$past(req_grant[p], 2) && !$past(req_grant[p], 3));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       leaving[p] |-> in_flight[p]);
   end
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       credits[c] <= CREDIT_BITS'(CHANNEL_ENTRIES));
   end
 

@@ -457,9 +457,22 @@ module ctp_port
     end
   end
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], rst_q !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no two resource drops meet
   always_ff @(posedge clk_core) begin
-    if (rst_q) begin
+    if (rst_q && reset_seen) begin
       a_one_resource_drop: assert (!(ingress_drop_event && overflow_drop_event));
     end
   end

@@ -19,6 +19,19 @@ module ctp_request_lanes
   output logic [NUM_CHANNELS*KEY_BITS-1:0]      lane_key
 );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int WEST_PORTS = NUM_PORTS / 2;
   localparam int ENTRY_BITS = TAG_BITS + KEY_BITS;
 
@@ -89,7 +102,7 @@ module ctp_request_lanes
     assign lane_key[c*KEY_BITS +: KEY_BITS] = east_gather[KEY_BITS-1:0];
 
     // Check one key per lane
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(centre_valid && (delayed_grant != '0)));
 
   end

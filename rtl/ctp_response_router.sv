@@ -18,6 +18,19 @@ module ctp_response_router
   output logic [NUM_CHANNELS*VERDICT_BITS-1:0]  rsp_verdict
 );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // entry: one-hot port, slot, verdict
   localparam int ENTRY_BITS = NUM_PORTS + SLOT_BITS + VERDICT_BITS;
 
@@ -154,9 +167,9 @@ module ctp_response_router
     assign head_second[c] = second;
     assign lkp_rsp_ready[c] = ready;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(push && present && spare_valid));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       spare_valid |-> present);
 
   end
@@ -165,14 +178,14 @@ module ctp_response_router
   // first cycle only for another one for its port that came no earlier than
   // the edge before, and never twice after losing to one
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(rsp_valid[p*NUM_CHANNELS] && rsp_valid[p*NUM_CHANNELS + 1]));
   end
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_rank_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       wait_turn[c] && head_fresh[c] |-> head_fresh[NUM_CHANNELS - 1 - c] || head_second[NUM_CHANNELS - 1 - c]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       wait_turn[c] |-> !head_second[c]);
   end
 

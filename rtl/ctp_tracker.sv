@@ -359,9 +359,22 @@ module ctp_tracker
     end
   end
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the lookup protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_slot_free: assert (!(in_valid && in_start) || !entry_valid[in_slot]);
       a_one_request: assert (!issue_valid || (entry_valid[issue_slot] && !entry_issued[issue_slot] && !entry_skipped[issue_slot]));
       a_one_skip: assert (!skip_valid || (entry_valid[skip_slot] && !entry_issued[skip_slot] && !entry_skipped[skip_slot]));

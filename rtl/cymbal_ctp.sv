@@ -543,10 +543,23 @@ module cymbal_ctp
     .access_error   (access_error)
   );
 
+  // Judge assertions only after four reset cycles in a row. A netlist run
+  // starts from random register values, so the reset pipeline can show a
+  // false low for up to three cycles before the real reset arrives.
+  bit [3:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    reset_history <= {reset_history[2:0], core_rst_n !== 1'b1};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a cancel never shares the pins with its own request
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_cancel_check
     for (genvar d = 0; d < NUM_CHANNELS; d++) begin : g_request
-      assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+      assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1 || !reset_seen)
         lkp_cancel_valid[c] && lkp_req_valid[d] |-> lkp_cancel_tag[c*TAG_BITS +: TAG_BITS] != lkp_req_tag[d*TAG_BITS +: TAG_BITS]);
     end
   end
