@@ -105,3 +105,14 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - 0, 0
      - 3,179
      - :doc:`004-partition-first-route`
+   * - 9 to 14
+     - 056e7fa to 05fa97f
+     - cymbal_ctp
+     - 4_place
+     - +25.7 at 05fa97f
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`006-top-timing-in-rtl`
