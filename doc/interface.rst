@@ -219,7 +219,8 @@ Where requests meet
 ==============================================  =====================================================================
 Case                                            Outcome
 ==============================================  =====================================================================
-two verdicts for one port in one cycle          one is passed on a cycle after the other, in either order
+two verdicts for one port in one cycle          both are passed, one after the other, in either order; the second
+                                                waits longer while more verdicts for that port keep arriving
 a verdict and a late error in one cycle         the frame is dropped if it has not started, else stomped; a cancel
                                                 may or may not be sent
 a response and a cancel for one tag             the response is taken; the cancel is sent only after the request has
