@@ -87,12 +87,12 @@ A request is first sampled at the pins at cycle 5 without contention. Eight port
 Memories
 --------
 
-=========================  =============  ==========================================================  =====================
-Macro                      Per partition  Use                                                         Wrapper
-=========================  =============  ==========================================================  =====================
+=========================  =============  ============================================================  =====================
+Macro                      Per partition  Use                                                           Wrapper
+=========================  =============  ============================================================  =====================
 ``fakeregfile_128x64``     2              beats awaiting verdicts, one beat across both at one address  ``ctp_sram_128x64``
-``fakeregfile_32x46``      1              verdict per tracker slot                                    ``ctp_sram_32x46``
-=========================  =============  ==========================================================  =====================
+``fakeregfile_32x46``      1              verdict per tracker slot                                      ``ctp_sram_32x46``
+=========================  =============  ============================================================  =====================
 
 The kit's simulation models of these macros have the wrong ports, so the project has its own models written from the Liberty pins (``macros/``). Both are synchronous-read register files, and no word is read in the cycle it is written. Write masks are tied to all ones in the wrappers.
 
