@@ -2,38 +2,44 @@
 
 Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros.
 
-![Placed top level](doc/images/cymbal_ctp_placed.png)
+The design is **not signed off**. The partition is routed and passes every layout, timing and deck check of the sign-off command; its gate-level runs failed on an RTL assertion that has since been fixed and not yet re-run. The top is placed and meets timing at placement, but its global routing is congested and it has no routed layout, GDS or sign-off yet.
 
-The design is **not signed off**. Both levels are synthesized and placed; clock trees, routing, GDS and the sign-off command's layout checks have not been run yet.
+![Routed partition](doc/images/ctp_port_routed.png)
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 960 ps at SS with OCV | partition +34.2 ps, top -121.2 ps at placement | runs 3 and 4 |
-| Cells per partition (estimate) | about 25,000 | 18,585 at synthesis with `NUM_SLOTS` = 16, the most accepted | run 3 |
-| Cells at the top (estimate) | about 14,000 | 14,302 at synthesis, the eight partitions included | run 4 |
-| SLVT share | under 28% at each level | 0% at both levels at synthesis | runs 3 and 4 |
-| Partition utilization | 56% at placement | 55.3% | run 3 |
-| Static IR drop | 1% partition, 2% top | 0.52% and 3.19% estimated at placement (not sign-off) | runs 3 and 4 |
+| Core clock, partition | 960 ps at SS with OCV | setup +1.6 ps at SS, hold +6.7 ps at FF, sign-off on the routed partition | run 8, commit 50c3465 |
+| Core clock, top | 960 ps at SS with OCV | setup +25.7 ps at placement; not routed | run 14, commit 05fa97f |
+| Cells per partition (estimate) | about 25,000 | 18,585 at synthesis, 22,010 routed, with `NUM_SLOTS` = 16, the most accepted | runs 3 and 8 |
+| Cells at the top (estimate) | about 14,000 | 15,557 at synthesis, the eight partitions included | run 14 |
+| SLVT share | under 28% at each level | 0% at both levels, routed partition included | `make check-cells` |
+| Partition utilization | 56% at placement | 55.3% placed, 58.8% routed | runs 3 and 8 |
+| Static IR drop | 1% partition, 2% top | partition 0.66% in sign-off; top not run | run 8 |
 | Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | bench `workload` |
 | Lost frames | 0 | 0 | bench `workload` |
 | Lookup latency | at most 8 cycles | 8 cycles | bench `workload` |
 | Release latency | at most 10 cycles | 5 cycles | bench `workload` |
-| Sign-off | SIGNOFF PASS at both levels | not run past placement | |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | mutants check, commit 0d5b0f2 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (gatesim, bench); top not run | run 8 |
 
-The figures come from commit c163cf7 (runs 3 and 4 in `runs/`) and, for the bench, from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench` at commit 47fdf6f.
+Runs are listed in `runs/index.rst`. The bench figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench` at commit 5ad4ec4.
 
 ## Using the repository
 
-You need the tools of `tools/README.rst` (synthesis, place and route, simulation and equivalence), OpenROAD, Verilator, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+You need the tools named in `tools/README.rst` (synthesis, place and route, simulation and equivalence), OpenROAD, Verilator, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
 | `make` | both levels synthesized and placed, and the partition's LEF and timing views |
 | `make bench` | the twelve runs of the self-checking testbench |
 | `make model` | the Murphi models of the lookup protocol (outside CI) |
-| `make ci` | the test command: function checks, the partition through global placement with the floorplan and flow checks, equivalence, early sign-off of both levels, and the cell-list scripts |
+| `make ci` | the test command: function checks with mutants, the partition through placement with the floorplan and flow checks, equivalence, early sign-off of both levels, and the project's own scripts |
+| `make layouts` | both levels to routed layouts and GDS |
+| `make signoff` | every level rebuilt to GDS, with the sign-off command run on each |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make checks` | scan shift, four-state reset and flat timing checks, and the level reports |
 | `make check-cells` | every netlist built so far against the cell list and the SLVT cap |
 
 `make ci` is the test command, and `.ci/run` calls it.
@@ -50,11 +56,13 @@ You need the tools of `tools/README.rst` (synthesis, place and route, simulation
 
 ## Closed and open
 
-Closed: the specification, the full RTL of both levels, the reference model and the bench (twelve runs passing), the cell list and its check, constraints by mode, synthesis with `NUM_SLOTS` chosen, equivalence of the synthesized and placed netlists, and placement of both levels on a designed floorplan.
+Closed: the specification and its review, the Murphi models of the lookup protocol, the full RTL of both levels with `NUM_SLOTS` set from the first synthesis, the reference model and the bench (twelve runs passing), the cell list and its check, constraints by mode, synthesis and equivalence of both levels, placement of both levels within the timing target, and the partition's clock tree, routing, GDS and views. The scan shift and four-state reset checks pass on both levels.
 
 Open:
 
-- The top misses timing at placement by 121 ps in the cancel merge and the response router.
+- The top's global routing is congested (3,665 nets cross into the partition row through 2,129 tracks), so the band, strips and pin plan need a new floorplan.
+- The mutants check catches 25 of 30 against 26; the survivors are listed in `tb/pending`.
+- The partition's gate-level runs must be repeated after the assertion fix, and its setup margin is 1.6 ps.
+- Flat timing across the hierarchy has run only on placed netlists without parasitics, and misses hold by 10 to 12 ps on the partitions' scan inputs there.
 - The partition comes to 18,585 cells with sixteen slots, below the 25,000 estimate; no function is added to reach it.
-- The top's estimated IR drop at placement is over its 2% share.
-- Clock trees, routing, GDS, hand-off views and sign-off are not done.
+- The top, its sign-off, `make views` and the top's IR drop are not done.
