@@ -72,3 +72,43 @@ The plan was reviewed before any design work by working concrete cases through i
      - Medium
      - No register between the router and the partitions, so the release leaves at cycle 5 and has five cycles to spare for the collision and a streaming predecessor.
      - Release-latency figure of the workload run; bench run with two verdicts for one port in one cycle, in both orders.
+
+Changes after the first review
+------------------------------
+
+The top's response router, event counters, cancel merge and configuration path were changed to close placed timing, and the key banks were made to free in frame order after the protocol model showed them falling out of order. The changed plan was reviewed again in the same way, from the requirements and the plan alone. Each finding below was shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - Two verdicts for port p arrive together and the one on channel 1 loses. A verdict for port q then arrives on channel 1 and takes its bus at once, so the losing verdict reaches its partition two cycles late, and with a four-beat predecessor its release could take 11 cycles against the bound of 10.
+     - Medium
+     - Open. Keep a losing head on its bus with priority in the next cycle and put the new arrival in the spare entry.
+     - Not yet covered: a bench case with this arrival order and a streaming predecessor is needed.
+   * - DR-14
+     - A verdict for port q that waited behind another port's losing head meets a newer verdict for q on the other channel, and the newer one goes first, so q's verdict is two cycles late although q never had two verdicts in one cycle.
+     - Medium
+     - Open. A head that has waited for any reason goes before a newer head, and channel order breaks the remaining ties.
+     - Not yet covered: a bench case with this arrival order.
+   * - DR-15
+     - The plan did not say where a collision is resolved. If both buses showed a valid for one port, the partition could take the wrong one, deliver one verdict twice and lose the other.
+     - High
+     - The router gates each per-port valid with its own choice, so a port sees at most one valid in a cycle.
+     - Router assertion that no port sees two valids in one cycle; bench scoreboard that every response tag is taken exactly once.
+   * - DR-16
+     - The release bound of 5 cycles without a predecessor said nothing of a waiting verdict on the response channels.
+     - Low
+     - The interface now gives 5 cycles only with no other verdict for the port and no waiting verdict on either channel.
+     - Release-latency figure of the workload run.
+   * - DR-17
+     - The interface said nothing of more than two cancels in one cycle, or of a MAX_LENGTH write during a frame.
+     - Low
+     - Both cases are now in the interface's table of meeting requests, and MAX_LENGTH is sampled at the first beat.
+     - Bench runs that change MAX_LENGTH under traffic and raise cancels on all ports together.

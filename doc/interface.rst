@@ -104,7 +104,7 @@ A slot set to layer 3 (off) reads zero and is complete with the first beat. The 
 
 The key has twelve 16-bit words, word ``k`` in bits ``16k+15`` to ``16k``. Word ``k`` holds slot ``k`` for ``k < NUM_SLOTS``, and zero above that. With more than twelve slots, slot ``12 + k`` is XORed into word ``k``.
 
-Each port samples the active slot set at a frame's first beat and uses it for the whole frame.
+Each port samples the active slot set, ``PORT_ENABLE`` and ``MAX_LENGTH`` at a frame's first beat and uses them for the whole frame.
 
 Frame checks
 ------------
@@ -148,7 +148,7 @@ Release
 
 Each port releases its frames on ``tx_`` in the order in which they arrived, skipping dropped frames. A released frame carries the same bytes as it arrived with, except where it is stomped, and ``tx_desc`` holds bits 44 to 0 of its verdict with ``tx_start``. ``tx_valid`` may fall inside a frame while the port waits for its beats to arrive or for its checks to become final. No beat that carries FCS bytes leaves before the frame's checks are final.
 
-A frame's first beat leaves within 10 cycles of its verdict: counting the edge that samples the response as cycle 0, the first edge that samples ``tx_start`` high for the frame is at cycle 10 or earlier, when the frame's first beat has arrived and the port's earlier frames have left or have no more than four beats still to send. Without such a predecessor it is at cycle 5.
+A frame's first beat leaves within 10 cycles of its verdict: counting the edge that samples the response as cycle 0, the first edge that samples ``tx_start`` high for the frame is at cycle 10 or earlier, when the frame's first beat has arrived and the port's earlier frames have left or have no more than four beats still to send. Without such a predecessor, and with no other verdict for the port and no waiting verdict on either response channel, it is at cycle 5.
 
 Errors
 ------
@@ -228,6 +228,8 @@ a response and a cancel for one tag             the response is taken; the cance
 a counter event and a clear in one core cycle   the clear applies first, and the counter reads 1
 a COMMIT near a frame's first beat              the frame uses the old or the new active set, whole, never a mix
 two ports completing keys in one cycle          both are granted in one cycle, one on each channel
+more than two cancels in one cycle              two leave per cycle, and the order among ports is free
+a MAX_LENGTH or PORT_ENABLE write in a frame    the frame keeps the values sampled at its first beat
 ==============================================  =====================================================================
 
 AHB-Lite access
