@@ -101,7 +101,7 @@ The top's response router, event counters, cancel merge and configuration path w
      - The plan did not say where a collision is resolved. If both buses showed a valid for one port, the partition could take the wrong one, deliver one verdict twice and lose the other.
      - High
      - The router gates each per-port valid with its own choice, so a port sees at most one valid in a cycle.
-     - Router assertion that no port sees two valids in one cycle; bench scoreboard that every response tag is taken exactly once.
+     - Router assertion that no port sees two valids in one cycle; the bench scoreboard, which fails on a lost or doubled frame.
    * - DR-16
      - The release bound of 5 cycles without a predecessor said nothing of a waiting verdict on the response channels.
      - Low
@@ -111,4 +111,4 @@ The top's response router, event counters, cancel merge and configuration path w
      - The interface said nothing of more than two cancels in one cycle, or of a MAX_LENGTH write during a frame.
      - Low
      - Both cases are now in the interface's table of meeting requests, and MAX_LENGTH is sampled at the first beat.
-     - Bench runs that change MAX_LENGTH under traffic and raise cancels on all ports together.
+     - Bench run ``errors``, which writes a short MAX_LENGTH and raises cancels on every port. A MAX_LENGTH write inside a frame is not yet tested.
