@@ -116,3 +116,14 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - not run
      - not recorded
      - :doc:`006-top-timing-in-rtl`
+   * - 15
+     - 5ad4ec4
+     - ctp_port
+     - gate-level runs of run 8's netlists
+     - as run 8
+     - 0
+     - as run 8
+     - 0
+     - 0, 0
+     - 3,179
+     - :doc:`007-gate-level-assertions`

@@ -2,7 +2,7 @@
 
 Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros.
 
-The design is **not signed off**. The partition is routed and passes every layout, timing and deck check of the sign-off command; its gate-level runs failed on an RTL assertion that has since been fixed and not yet re-run. The top is placed and meets timing at placement, but its global routing is congested and it has no routed layout, GDS or sign-off yet.
+The design is **not signed off**. The partition is routed and passes every layout, timing and deck check of the sign-off command; its gate-level runs, which failed on RTL assertions in runs 5 to 8, pass since those assertions wait for a real reset (commit 5ad4ec4). The top is placed and meets timing at placement, but its global routing is congested and it has no routed layout, GDS or sign-off yet.
 
 ![Routed partition](doc/images/ctp_port_routed.png)
 
@@ -21,10 +21,10 @@ The design is **not signed off**. The partition is routed and passes every layou
 | Lost frames | 0 | 0 | bench `workload` |
 | Lookup latency | at most 8 cycles | 8 cycles | bench `workload` |
 | Release latency | at most 10 cycles | 5 cycles | bench `workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | mutants check, commit 0d5b0f2 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (gatesim, bench); top not run | run 8 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | mutants check, commit 5ad4ec4 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL in run 8 on gatesim, since passing, and on mutants; top not run | run 8, `runs/007-gate-level-assertions.rst` |
 
-Runs are listed in `runs/index.rst`. The bench figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench` at commit 5ad4ec4.
+Runs are listed in `runs/index.rst`. The bench and mutant figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants` in a clean clone at commit 5ad4ec4.
 
 ## Using the repository
 
@@ -62,7 +62,7 @@ Open:
 
 - The top's global routing is congested (3,665 nets cross into the partition row through 2,129 tracks), so the band, strips and pin plan need a new floorplan.
 - The mutants check catches 25 of 30 against 26; the survivors are listed in `tb/pending`.
-- The partition's gate-level runs must be repeated after the assertion fix, and its setup margin is 1.6 ps.
+- The partition's setup margin is 1.6 ps, and its whole sign-off has not been repeated since run 8.
 - Flat timing across the hierarchy has run only on placed netlists without parasitics, and misses hold by 10 to 12 ps on the partitions' scan inputs there.
 - The partition comes to 18,585 cells with sixteen slots, below the 25,000 estimate; no function is added to reach it.
 - The top, its sign-off, `make views` and the top's IR drop are not done.
