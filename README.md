@@ -22,7 +22,7 @@ The design is **not signed off**. The partition is routed and passes every layou
 | Lookup latency | at most 8 cycles | 8 cycles | bench `workload` |
 | Release latency | at most 10 cycles | 5 cycles | bench `workload` |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | mutants check, commit 5ad4ec4 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL in run 8 on gatesim, since passing, and on mutants; top not run | run 8, `runs/007-gate-level-assertions.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL in run 8 on gatesim, since passing, and on a bench pending row that no longer failed; top not run | run 8, `runs/007-gate-level-assertions.rst` |
 
 Runs are listed in `runs/index.rst`. The bench and mutant figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants` in a clean clone at commit 5ad4ec4.
 
