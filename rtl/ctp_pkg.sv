@@ -47,4 +47,13 @@ package ctp_pkg;
   localparam int PORT_CHAINS = 2;
   localparam int TOP_CHAINS = 19;
 
+  // configuration at reset
+  localparam logic [LEN_BITS-1:0] MAX_LENGTH_RESET = LEN_BITS'(1518);
+
+  function automatic logic [NUM_SLOTS*SLOT_CFG_BITS-1:0] slots_reset();
+    for (int k = 0; k < NUM_SLOTS; k++) begin
+      slots_reset[k*SLOT_CFG_BITS +: SLOT_CFG_BITS] = {LAYER_L2, 6'(2 * k)};
+    end
+  endfunction
+
 endpackage

@@ -151,12 +151,24 @@ module ctp_port
   logic                               cancel_event;
   logic [NUM_EVENTS-1:0]              event_next;
 
-  // Register the reset and the configuration at the boundary
+  // Register the reset at the boundary
   always_ff @(posedge clk_core) begin
     rst_q <= rst_core_n;
-    cfg_enable_q <= cfg_enable;
-    cfg_max_len_q <= cfg_max_len;
-    cfg_slots_q <= cfg_slots;
+  end
+
+  // Register the configuration at the boundary. It takes its reset values
+  // with the core, because after a one-cycle reset a frame at E+3 would
+  // otherwise be parsed with the set from before the reset.
+  always_ff @(posedge clk_core) begin
+    if (!rst_q) begin
+      cfg_enable_q <= 1'b1;
+      cfg_max_len_q <= MAX_LENGTH_RESET;
+      cfg_slots_q <= slots_reset();
+    end else begin
+      cfg_enable_q <= cfg_enable;
+      cfg_max_len_q <= cfg_max_len;
+      cfg_slots_q <= cfg_slots;
+    end
   end
 
   // Register the grant and the cancel handshake
