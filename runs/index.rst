@@ -127,3 +127,14 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - 0, 0
      - 3,179
      - :doc:`007-gate-level-assertions`
+   * - 16
+     - 30bb98f
+     - ctp_port
+     - 4_place
+     - +42.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,020
+     - :doc:`008-configuration-reset`

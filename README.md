@@ -10,7 +10,7 @@ The design is **not signed off**. The partition is routed and passes every layou
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 960 ps at SS with OCV | setup +1.6 ps at SS, hold +6.7 ps at FF, sign-off on the routed partition | run 8, commit 50c3465 |
+| Core clock, partition | 960 ps at SS with OCV | setup +1.6 ps at SS, hold +6.7 ps at FF, sign-off on the routed partition; +42.3 ps at placement after the last RTL change | runs 8 (50c3465) and 16 (30bb98f) |
 | Core clock, top | 960 ps at SS with OCV | setup +25.7 ps at placement; not routed | run 14, commit 05fa97f |
 | Cells per partition (estimate) | about 25,000 | 18,585 at synthesis, 22,010 routed, with `NUM_SLOTS` = 16, the most accepted | runs 3 and 8 |
 | Cells at the top (estimate) | about 14,000 | 15,557 at synthesis, the eight partitions included | run 14 |
@@ -62,7 +62,7 @@ Open:
 
 - The top's global routing is congested (3,665 nets cross into the partition row through 2,129 tracks), so the band, strips and pin plan need a new floorplan.
 - The mutants check catches 25 of 30 against 26; the survivors are listed in `tb/pending`.
-- The partition's setup margin is 1.6 ps, and its whole sign-off has not been repeated since run 8.
+- The routed partition and its sign-off (run 8) predate the configuration reset of commit 30bb98f and must be rebuilt; its setup margin there was 1.6 ps.
 - Flat timing across the hierarchy has run only on placed netlists without parasitics, and misses hold by 10 to 12 ps on the partitions' scan inputs there.
 - The partition comes to 18,585 cells with sixteen slots, below the 25,000 estimate; no function is added to reach it.
 - The top, its sign-off, `make views` and the top's IR drop are not done.
