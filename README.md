@@ -21,10 +21,10 @@ The design is **not signed off**. The partition is routed and passes every layou
 | Lost frames | 0 | 0 | bench `workload` |
 | Lookup latency | at most 8 cycles | 8 cycles | bench `workload` |
 | Release latency | at most 10 cycles | 5 cycles | bench `workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | mutants check, commit 5ad4ec4 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and the control draw passing | mutants check in CI, commit 93dabc4 |
 | Sign-off | SIGNOFF PASS at both levels | partition FAIL in run 8 on gatesim, since passing, and on a bench pending row that no longer failed; top not run | run 8, `runs/007-gate-level-assertions.rst` |
 
-Runs are listed in `runs/index.rst`. The bench and mutant figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants` in a clean clone at commit 5ad4ec4.
+Runs are listed in `runs/index.rst`. The bench and mutant figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants` in a clean clone at commit 93dabc4.
 
 ## Using the repository
 
@@ -61,7 +61,7 @@ Closed: the specification and its review, the Murphi models of the lookup protoc
 Open:
 
 - The top's global routing is congested (3,665 nets cross into the partition row through 2,129 tracks), so the band, strips and pin plan need a new floorplan.
-- The mutants check catches 25 of 30 against 26; the survivors are listed in `tb/pending`.
+- Four mutants survive (the egress FCS hold of port 5, a buffer tail on overflow in port 0, and the early-error flag of port 7, whose effect the specification leaves free); they need better tests.
 - The routed partition and its sign-off (run 8) predate the configuration reset of commit 30bb98f and must be rebuilt; its setup margin there was 1.6 ps.
 - Flat timing across the hierarchy has run only on placed netlists without parasitics, and misses hold by 10 to 12 ps on the partitions' scan inputs there.
 - The partition comes to 18,585 cells with sixteen slots, below the 25,000 estimate; no function is added to reach it.
