@@ -17,4 +17,4 @@ Partition WNS at SS, 4_place       +34.2 ps (run 3)     +42.3 ps
 Partition utilization, 4_place     55.3% (run 3)        55.8%
 =================================  ===================  ===================
 
-The routed partition of run 8 predates this change, so its layout and sign-off figures belong to commit 50c3465 and must be rebuilt.
+Run 17 placed the top with this partition's views at commit 3e07aeb, at +40.3 ps and TNS 0. The routed partition of run 8 predates this change, so its layout and sign-off figures belong to commit 50c3465 and must be rebuilt.

@@ -138,3 +138,14 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - not run
      - 3,020
      - :doc:`008-configuration-reset`
+   * - 17
+     - 3e07aeb
+     - cymbal_ctp
+     - 4_place
+     - +40.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`008-configuration-reset`

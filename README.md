@@ -11,7 +11,7 @@ The design is **not signed off**. The partition is routed and passes every layou
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 960 ps at SS with OCV | setup +1.6 ps at SS, hold +6.7 ps at FF, sign-off on the routed partition; +42.3 ps at placement after the last RTL change | runs 8 (50c3465) and 16 (30bb98f) |
-| Core clock, top | 960 ps at SS with OCV | setup +25.7 ps at placement; not routed | run 14, commit 05fa97f |
+| Core clock, top | 960 ps at SS with OCV | setup +40.3 ps at placement, TNS 0; not routed | run 17, commit 3e07aeb |
 | Cells per partition (estimate) | about 25,000 | 18,585 at synthesis, 22,010 routed, with `NUM_SLOTS` = 16, the most accepted | runs 3 and 8 |
 | Cells at the top (estimate) | about 14,000 | 15,557 at synthesis, the eight partitions included | run 14 |
 | SLVT share | under 28% at each level | 0% at both levels, routed partition included | `make check-cells` |
