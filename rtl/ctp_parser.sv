@@ -81,6 +81,7 @@ module ctp_parser
   logic [2:0][7:0]  base_next_header;
   logic [2:0][15:0] base_total_length;
   logic [2:0][15:0] base_payload_length;
+  logic [2:0]       base_first_fragment;
   logic [2:0]       base_match;
   logic             l4_match;
   logic [3:0]       ihl;
@@ -108,6 +109,7 @@ module ctp_parser
   assign base_payload_length[0] = {octet[2], octet[3]};
   assign base_next_header[0] = octet[4];
   assign base_protocol[0] = octet[7];
+  assign base_first_fragment[0] = {octet[4][4:0], octet[5]} == 13'd0;
 
   assign base_ipv4[1] = inner_type == TYPE_IPV4;
   assign base_ipv6[1] = inner_type == TYPE_IPV6;
@@ -116,6 +118,7 @@ module ctp_parser
   assign base_payload_length[1] = {octet[6], octet[7]};
   assign base_next_header[1] = octet[8];
   assign base_protocol[1] = octet[11];
+  assign base_first_fragment[1] = {octet[8][4:0], octet[9]} == 13'd0;
 
   assign base_ipv4[2] = last_type == TYPE_IPV4;
   assign base_ipv6[2] = last_type == TYPE_IPV6;
@@ -124,14 +127,17 @@ module ctp_parser
   assign base_payload_length[2] = {octet[10], octet[11]};
   assign base_next_header[2] = octet[12];
   assign base_protocol[2] = octet[15];
+  assign base_first_fragment[2] = {octet[12][4:0], octet[13]} == 13'd0;
 
-  // Match TCP or UDP behind each base
+  // Match TCP or UDP behind each base. An IPv4 fragment other than the
+  // first carries no L4 header, so a nonzero fragment offset makes L4 absent.
   always_comb begin
     for (int base = 0; base < 3; base++) begin
       logic [7:0] carried;
       carried = base_ipv4[base] ? base_protocol[base] : base_next_header[base];
       base_match[base] = (carried == PROTOCOL_TCP || carried == PROTOCOL_UDP)
-                      && (base_ipv4[base] ? base_ihl[base] >= 4'd5 : base_ipv6[base]);
+                      && (base_ipv4[base] ? base_ihl[base] >= 4'd5 && base_first_fragment[base]
+                                          : base_ipv6[base]);
     end
   end
 
