@@ -112,3 +112,43 @@ The top's response router, event counters, cancel merge and configuration path w
      - Low
      - Both cases are now in the interface's table of meeting requests, and MAX_LENGTH is sampled at the first beat.
      - Bench run ``errors``, which writes a short MAX_LENGTH and raises cancels on every port. A MAX_LENGTH write inside a frame is not yet tested.
+
+Second review of the plan
+-------------------------
+
+A second review worked five more cases through the plan. Two of them found faults in the design (DR-19, DR-21). The other three were already handled by the design, and the interface now states the rule that the bench checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - All eight ports complete 64-byte frames in one cycle. The last pair is granted at step 6, while the next frame's first beat arrives at cycle 3, so with one key register per port it would overwrite a key that still waits for its grant, and the request would carry one frame's tag with another's key.
+     - High
+     - Already handled. Each port has two key registers, taken at a frame's first beat, and a frame that finds neither free is dropped for no resource. The interface now says that a key holds until its request leaves.
+     - Bench run ``stall``: eight ports in step with ``lkp_req_ready`` held low, every key checked against its own frame.
+   * - DR-19
+     - ``rst_core_n`` is low for one cycle while an AHB access waits on the core. The fabric synchronizer can miss the reset, the bridge keeps its request high, and the core waits to see it low, so the bus hangs. A request that leaves between A and A+3 can also be answered by an engine that has already left reset.
+     - Medium
+     - A core reset must last at least 16 core cycles, for the block and the engine alike, which covers the reset pipeline, the synchronizer and the bridge.
+     - Bench run ``core_reset`` at the 16-cycle minimum with an access waiting on the core.
+   * - DR-20
+     - A one-cycle fabric reset cuts a register write that the core has not yet seen. If the reset cleared the bridge's address and data, the core would write zero to the wrong register, and its late acknowledge could complete the next access early with wrong data.
+     - Medium
+     - Already handled. The bridge's address and data registers have no reset, and after a fabric reset the bridge raises no request until the old acknowledge has cleared.
+     - Bench run ``fabric_reset``: a one-cycle reset during a write, then accesses from the first cycle after it.
+   * - DR-21
+     - A later IPv4 fragment with protocol 17 carries no UDP header, but the parser took its first payload bytes as the ports, so the key could match an unrelated flow.
+     - High
+     - The parser reads the fragment offset, and L4 is absent when it is not zero. The offset arrives before the protocol byte, so the key is not delayed.
+     - Bench run ``layers``: a datagram in two fragments with slots on the L4 ports.
+   * - DR-22
+     - A 9,216-byte frame is dropped at the head after 40 of its 576 beats. The plan did not say whether its remaining beats are stored, so they could overflow the buffer and be counted again, and a bad FCS could drop it a second time.
+     - Medium
+     - Already handled in the design. The interface now says that the later beats are discarded, that the slot is freed only after the end beat and the final checks, and that the frame is counted once.
+     - Bench run ``overflow``: the jumbo frame dropped at the head, with and without a bad FCS, and the frames behind it.

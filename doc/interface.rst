@@ -84,9 +84,11 @@ L2      Base 0. Always present.
 L3      The EtherType is at bytes 12 and 13. If it is 0x8100 or 0x88A8, a tag follows and the EtherType moves on
         by four bytes. At most two tags are parsed, so a third tag makes L3 absent. L3 is present when the final EtherType is 0x0800 (IPv4) or
         0x86DD (IPv6), and its base is 14, 18 or 22 bytes.
-L4      Present when L3 is IPv4 with protocol 6 or 17, or IPv6 with next header 6 or 17. Its base is the L3 base
-        plus four times the IHL for IPv4, and plus 40 for IPv6. Extension headers are not followed. An IPv4
-        header with an IHL below 5 has no L4. The IP version field is not checked.
+L4      Present when L3 is IPv4 with protocol 6 or 17 and a fragment offset of zero, or IPv6 with next header
+        6 or 17. Its base is the L3 base plus four times the IHL for IPv4, and plus 40 for IPv6. Extension
+        headers are not followed. An IPv4 header with an IHL below 5 has no L4, and neither has a later
+        fragment, whose offset (the low 13 bits of bytes L3 base + 6 and + 7) is not zero. A first fragment
+        keeps its L4. The IP version field is not checked.
 ======  ===================================================================================================
 
 Extractor slots and the key
@@ -97,7 +99,7 @@ The block has ``NUM_SLOTS`` extractor slots (16 in this build). Each slot is con
 A slot is complete with the first of these beats:
 
 - the beat that carries byte ``b + 1``;
-- the beat that shows its layer absent, which is the beat that carries the last byte of the final EtherType for L3, and the beat that carries the IPv4 protocol byte (L3 base + 9) or the IPv6 next-header byte (L3 base + 6) for L4; an absent L3 also makes L4 absent in the same beat;
+- the beat that shows its layer absent, which is the beat that carries the last byte of the final EtherType for L3, and the beat that carries the IPv4 protocol byte (L3 base + 9) or the IPv6 next-header byte (L3 base + 6) for L4, whether the protocol, the IHL or the fragment offset makes it absent; an absent L3 also makes L4 absent in the same beat;
 - the end beat.
 
 A slot set to layer 3 (off) reads zero and is complete with the first beat. The key is complete with the beat that completes its last slot, so it is complete by the end beat at the latest.
@@ -141,7 +143,7 @@ The engine must return exactly one response for every request it took, cancelled
 
 ``lkp_cancel_valid`` is high for one cycle for each cancel, with the tag of a request that has already left the block. A tag gets at most one cancel per request. The engine must accept every cancel, and ignore it when it has already answered the tag. The tag is not reused until the response has arrived and the cancel, if any, has left.
 
-A core reset does not reach the engine. You must clear the engine's state for this block whenever you reset its core, because a response that crosses a core reset would match a new frame.
+A core reset does not reach the engine. You must clear the engine's state for this block whenever you reset its core, as set out under Resets, because a response that crosses a core reset would match a new frame.
 
 Release
 -------
@@ -172,7 +174,9 @@ Which of the first three rows applies depends on internal timing, so a frame wit
 Resources
 ---------
 
-A frame takes a tracker slot (32 per port) and a key register (two per port) at its first beat, and its beats take space in the port's 128-beat holding buffer. A frame that finds no free slot or key register at its first beat is dropped whole, and counted as a drop for no resource. A beat that finds the holding buffer full overflows the frame. If the frame has not started to leave, it is dropped and counted as a drop for no resource, even if it also has an error, and a cancel follows as for a late error. If it has started, it is truncated: its last stored beat leaves with ``tx_end``, ``tx_error`` and ``tx_bytes`` = 0, its later beats are discarded, and it is counted as stomped. Slots and key registers free up in frame order.
+A frame takes a tracker slot (32 per port) and a key register (two per port) at its first beat. The key register holds the frame's key unchanged from the beat that completes it until its request leaves the partition, so a later frame never overwrites a key that waits for its grant. A frame's beats take space in the port's 128-beat holding buffer. A frame that finds no free slot or key register at its first beat is dropped whole, and counted as a drop for no resource. A beat that finds the holding buffer full overflows the frame. If the frame has not started to leave, it is dropped and counted as a drop for no resource, even if it also has an error, and a cancel follows as for a late error. If it has started, it is truncated: its last stored beat leaves with ``tx_end``, ``tx_error`` and ``tx_bytes`` = 0, its later beats are discarded, and it is counted as stomped. Slots and key registers free up in frame order.
+
+A frame can be dropped at the head, by an error or by its verdict, while its beats are still arriving. Its later beats are then discarded, so they take no buffer space and never overflow. Its slot is freed only after its end beat has arrived and its checks are final, its response has been taken if a request was issued, and its cancel, if any, has left. The frame is counted once: as a drop for no resource if it overflowed earlier, and otherwise as the drop decided at the head (``drop_error`` if an error was known then, else ``drop_verdict``). An error or an overflow found later adds no count.
 
 Registers
 ---------
@@ -240,14 +244,14 @@ The bridge is an AHB-Lite slave on ``clk_fabric``. It takes a transfer when ``ah
 Resets
 ------
 
-Both resets are asserted and released synchronously to their clocks.
+Both resets are asserted and released synchronously to their clocks. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and clear the engine's state for this block with the same reset, held as long. A shorter core reset is outside this specification, because the bridge can miss it and leave an AHB access waiting, and the engine can leave reset before a request that was already on its way to it. A fabric reset may be one cycle long.
 
 The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that samples ``rst_core_n`` low, and E the first edge that samples it high again.
 
-- From A to A+2 the block runs on. At every edge from A+3 to E+2 its core registers are cleared: frames in flight are lost, valid outputs are low, the configuration returns to its reset values and the counters to zero.
+- From A to A+2 the block runs on, and E is at A+16 or later. At every edge from A+3 to E+2 its core registers are cleared: frames in flight are lost, valid outputs are low, the configuration returns to its reset values and the counters to zero.
 - A ``mac_`` beat is accepted at edge E+3 or later; beats sampled from A+3 to E+2 are discarded. A frame cut by the reset is lost and counts nowhere, and a frame that was leaving on ``tx_`` stops without ``tx_end``.
 - ``lkp_rsp_ready`` is low after edge A+3 and first high after edge E+3, so the first response is taken at edge E+4.
 - An AHB access whose address phase falls while the core is in reset, or in the first two ``clk_fabric`` cycles after E+3, ends with ERROR. One in the third or fourth cycle may end either way, because the core's state crosses into ``clk_fabric`` through a synchronizer. Accesses from the fifth ``clk_fabric`` cycle after E+3 complete normally.
 - An access that was waiting on the core when the core reset began ends with ERROR, unless the core answered it before edge A+3, in which case it may end with OKAY.
 
-A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect.
+A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the bridge waits for the core's side of the old handshake to clear.
