@@ -64,6 +64,7 @@ module ctp_keygen
   logic                                      key_done_q;
   logic                                      frame_open_q;
   logic                                      req_valid_q;
+  logic                                      req_bank_q;
   logic                                      issue_q;
   logic                                      skip_q;
   logic [SLOT_BITS-1:0]                      skip_slot_q;
@@ -80,6 +81,7 @@ module ctp_keygen
   logic [NUM_BANKS-1:0]                      occupied_next;
   logic                                      skip;
   logic                                      load;
+  logic                                      head_waiting;
   logic [KEY_BITS-1:0]                       key_next;
   logic [7:0]                                l4_base;
   logic [15:0]                               pair_fits;
@@ -204,7 +206,7 @@ module ctp_keygen
     assign error_known[b] = error_q[b]
                          || (error_valid && occupied_q[b] && error_slot == bank_slot_q[b])
                          || (in_valid && current == b && in_error);
-    assign released[b] = (skip || load) && head_q == b;
+    assign released[b] = (skip && head_q == b) || (granted_valid && req_bank_q == b);
     assign occupied_next[b] = !released[b] && (occupied_q[b] || (allocate && alloc_q == b));
 
     always_ff @(posedge clk) begin
@@ -223,10 +225,19 @@ module ctp_keygen
       if (allocate && alloc_q == b)
         bank_slot_q[b] <= in_slot;
     end
+
+    // Check that a complete key stays unchanged until its bank is released
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen)
+        a_key_held: assert (!(occupied_q[b] && complete_q[b]) || bank_next[b] == bank_q[b]);
+    end
   end
 
-  // Move the oldest complete key on, or skip it after an error
-  assign skip = ready[head_q] && error_known[head_q];
+  // Move the oldest complete key on, or skip it after an error. A bank keeps
+  // its key until the request has been granted, and the head can come back
+  // to that bank after a skip, so a waiting bank is never skipped.
+  assign head_waiting = req_valid_q && req_bank_q == head_q;
+  assign skip = ready[head_q] && error_known[head_q] && !head_waiting;
   assign load = ready[head_q] && !error_known[head_q] && !req_valid_q;
 
   always_ff @(posedge clk) begin
@@ -262,12 +273,16 @@ module ctp_keygen
   always_ff @(posedge req_clk) begin
     req_key <= key_next;
     req_slot <= frame_slot[head_q];
+    req_bank_q <= head_q;
   end
 
-  // The arbiter grants only a request that is held
+  // Check that the arbiter grants only a request that is held, and that the
+  // request's bank stays taken until the grant
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen)
+    if (rst_n && reset_seen) begin
       assert (!req_grant || req_valid_q);
+      a_bank_waits: assert (!req_valid_q || occupied_q[req_bank_q]);
+    end
   end
 
   // Hold the request until its grant is seen
