@@ -116,7 +116,7 @@ The top's response router, event counters, cancel merge and configuration path w
 Second review of the plan
 -------------------------
 
-A second review worked five more cases through the plan. Two of them found faults in the design (DR-19, DR-21). The other three were already handled by the design, and the interface now states the rule that the bench checks.
+A second review worked five more cases through the plan. Two of them found faults in the design: later IPv4 fragments filled L4 slots (DR-21), and the key registers held three keys where the interface allows two (DR-18). The others were already handled, and the interface now states each rule that the bench checks, with a minimum core reset for the engine's sake (DR-19).
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +130,12 @@ A second review worked five more cases through the plan. Two of them found fault
    * - DR-18
      - All eight ports complete 64-byte frames in one cycle. The last pair is granted at step 6, while the next frame's first beat arrives at cycle 3, so with one key register per port it would overwrite a key that still waits for its grant, and the request would carry one frame's tag with another's key.
      - High
-     - Already handled. Each port has two key registers, taken at a frame's first beat, and a frame that finds neither free is dropped for no resource. The interface now says that a key holds until its request leaves.
+     - A waiting key was never overwritten, but a key register was freed when its key moved to the request register, so a port could hold three keys and accept a frame that the interface drops. A key register is now held until its grant is seen, and the interface says that a key holds until its request leaves.
      - Bench run ``stall``: eight ports in step with ``lkp_req_ready`` held low, every key checked against its own frame.
    * - DR-19
-     - ``rst_core_n`` is low for one cycle while an AHB access waits on the core. The fabric synchronizer can miss the reset, the bridge keeps its request high, and the core waits to see it low, so the bus hangs. A request that leaves between A and A+3 can also be answered by an engine that has already left reset.
+     - ``rst_core_n`` is low for one cycle while an AHB access waits on the core. If the fabric synchronizer missed the reset, the bridge would keep its request high while the core waits to see it low, and the bus would hang. A request that leaves between A and A+3 can also be answered by an engine that has already left reset, and the answer then matches a new frame.
      - Medium
-     - A core reset must last at least 16 core cycles, for the block and the engine alike, which covers the reset pipeline, the synchronizer and the bridge.
+     - The bridge part was already handled: the core's reset state is held low toward the bridge for the reset and three cycles more, at least 2.88 ns, which a 2 ns fabric synchronizer cannot miss. A core reset must now last at least 16 core cycles, for the block and the engine alike, so the engine is still in reset when the block's last request reaches it.
      - Bench run ``core_reset`` at the 16-cycle minimum with an access waiting on the core.
    * - DR-20
      - A one-cycle fabric reset cuts a register write that the core has not yet seen. If the reset cleared the bridge's address and data, the core would write zero to the wrong register, and its late acknowledge could complete the next access early with wrong data.

@@ -244,7 +244,7 @@ The bridge is an AHB-Lite slave on ``clk_fabric``. It takes a transfer when ``ah
 Resets
 ------
 
-Both resets are asserted and released synchronously to their clocks. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and clear the engine's state for this block with the same reset, held as long. A shorter core reset is outside this specification, because the bridge can miss it and leave an AHB access waiting, and the engine can leave reset before a request that was already on its way to it. A fabric reset may be one cycle long.
+Both resets are asserted and released synchronously to their clocks. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and clear the engine's state for this block with the same reset, held as long. A shorter core reset is outside this specification, because the engine could then leave reset before a request that was already on its way to it. A fabric reset may be one cycle long.
 
 The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that samples ``rst_core_n`` low, and E the first edge that samples it high again.
 

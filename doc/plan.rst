@@ -103,7 +103,7 @@ Both resets are asserted and released synchronously by the chip's reset controll
 
 The bridge uses a four-phase handshake in which each side's reset lowers only its own signal. The core side acts only on a request that it has seen low since its reset ended, and the fabric side learns the core's reset state through a synchronizer and answers ERROR while the core is in reset. The bridge therefore recovers when either side is reset alone.
 
-The core reset must last at least 16 ``clk_core`` cycles. The core is then in reset for at least 16 cycles (15.4 ns), which is seven ``clk_fabric`` cycles, against the three that the synchronizer and the bridge's state need to see it, so an access waiting on the core always ends with ERROR. The engine, reset by the same signal, is still in reset when the block's last request leaves, at edge A+3 at the latest, since E comes at A+16 or later. A one-cycle pulse met neither need. After a fabric reset the bridge raises no request for six fabric cycles and until it sees the core's acknowledge low, so the first access cannot take the acknowledge of the one that the reset cut. The address and data registers of an access have no reset, so an access that the core still completes after a fabric reset writes its own data to its own address.
+The core's reset state is held low toward the bridge for the reset and three core cycles more, at least 2.88 ns, so the fabric synchronizer sees even a one-cycle pulse and an access waiting on the core ends with ERROR. The core reset must still last at least 16 ``clk_core`` cycles for the engine's sake. The engine, reset by the same signal, is still in reset when the block's last request leaves, at edge A+3 at the latest, since E comes at A+16 or later. After a fabric reset the bridge raises no request for six fabric cycles and until it sees the core's acknowledge low, so the first access cannot take the acknowledge of the one that the reset cut. The address and data registers of an access have no reset, so an access that the core still completes after a fabric reset writes its own data to its own address.
 
 Design for test
 ---------------
