@@ -84,6 +84,8 @@ package ctp_ref_pkg;
     logic [15:0] ethertype;
     int          ip_length_delta;
     int          flaws;
+    int          fragment_offset;
+    bit          more_fragments;
   } frame_spec_t;
 
   typedef struct {
@@ -207,6 +209,8 @@ package ctp_ref_pkg;
     spec.ethertype = 16'h0806;
     spec.ip_length_delta = 0;
     spec.flaws = 0;
+    spec.fragment_offset = 0;
+    spec.more_fragments = 0;
     return spec;
   endfunction
 
@@ -233,14 +237,17 @@ package ctp_ref_pkg;
     return spec;
   endfunction
 
-  function automatic void push_ipv4_header(ref bytes_t frame, input int ihl, input int total_length, input int protocol);
+  // An unfragmented datagram carries don't-fragment, a fragment carries more-fragments and its offset in 8-byte units.
+  function automatic void push_ipv4_header(ref bytes_t frame, input int ihl, input int total_length, input int protocol,
+                                           input int fragment_offset = 0, input bit more_fragments = 0);
     int start = frame.size();
     int words = (ihl < 5) ? 5 : ihl;
+    bit fragment = more_fragments || fragment_offset != 0;
     frame.push_back({4'd4, 4'(ihl)});
     frame.push_back(random_byte());
     push16(frame, 16'(total_length));
     push16(frame, 16'(random32()));
-    push16(frame, 16'h4000);
+    push16(frame, {1'b0, !fragment, more_fragments, 13'(fragment_offset)});
     frame.push_back(8'(random_range(1, 255)));
     frame.push_back(8'(protocol));
     push16(frame, 16'h0000);
@@ -295,8 +302,9 @@ package ctp_ref_pkg;
     case (spec.kind)
       KIND_IPV4: begin
         push16(frame, 16'h0800);
-        push_ipv4_header(frame, spec.ihl, l3_bytes + spec.ip_length_delta, spec.protocol);
-        push_l4_header(frame, spec.protocol, l3_bytes - 4 * spec.ihl);
+        push_ipv4_header(frame, spec.ihl, l3_bytes + spec.ip_length_delta, spec.protocol, spec.fragment_offset,
+                         spec.more_fragments);
+        if (spec.fragment_offset == 0) push_l4_header(frame, spec.protocol, l3_bytes - 4 * spec.ihl);
         if ((spec.flaws & FLAW_CHECKSUM) != 0) frame[l3_base+10] ^= 8'h01;
       end
       KIND_IPV6: begin
@@ -371,6 +379,7 @@ package ctp_ref_pkg;
     if (parse.l3_is_ipv4) begin
       int ihl;
       int protocol;
+      int fragment_offset;
       if (n < parse.l3_base + 10) begin
         if (ended) begin
           parse.l4_decided = 1;
@@ -380,9 +389,10 @@ package ctp_ref_pkg;
       end
       ihl = int'(frame[parse.l3_base][3:0]);
       protocol = int'(frame[parse.l3_base+9]);
+      fragment_offset = int'(get16(frame, parse.l3_base + 6) & 16'h1FFF);
       parse.l4_decided = 1;
       parse.l4_decision_byte = parse.l3_base + 9;
-      parse.l4_present = (ihl >= 5) && (protocol == 6 || protocol == 17);
+      parse.l4_present = (ihl >= 5) && (protocol == 6 || protocol == 17) && fragment_offset == 0;
       parse.l4_base = parse.l3_base + 4 * ihl;
     end else begin
       int next_header;
@@ -400,6 +410,13 @@ package ctp_ref_pkg;
       parse.l4_base = parse.l3_base + 40;
     end
     return parse;
+  endfunction
+
+  // An IPv4 fragment other than the first, which has no L4
+  function automatic bit later_fragment(const ref bytes_t frame);
+    parse_t parse = parse_frame(frame, 1);
+    if (!parse.l3_present || !parse.l3_is_ipv4 || frame.size() < parse.l3_base + 8) return 0;
+    return (get16(frame, parse.l3_base + 6) & 16'h1FFF) != 0;
   endfunction
 
   // ---------------------------------------------------------------- extractor slots and key
