@@ -81,6 +81,9 @@ path:
 * A pin that meets a top-level register over one wire gets the period less
   240 ps, a quarter of the period, which the partition keeps for its own
   register, buffer and uncertainty. The top's wire and logic get the rest.
+  Outputs keep 260 ps, because the key registers sit with the capture
+  logic up to 100 um from the north edge, and the routed partition met
+  the 240 ps share by 1.6 ps only.
 
 ==========================  ========  ======  =========  ==========
 Partition ports             Top side  Top     Allowance  Partition
@@ -90,7 +93,7 @@ Partition ports             Top side  Top     Allowance  Partition
 ``scan_*`` in func          port      480     80         560 each
 ``scan_*`` in shift         port      5000    80         5080 each
 ``scan_en``, layout file    port      480     80         560 in
-outputs to the top          register                     720 out
+outputs to the top          register                     700 out
 inputs from the top         register                     720 in
 ==========================  ========  ======  =========  ==========
 
@@ -105,6 +108,12 @@ since every partition reaches the south die edge. The ``tx_*`` allowance
 covers the 28 um crossing of the top band and an output buffer. The
 partition's inputs are driven by a ``BUFx4_ASAP7_75t_R`` and its outputs
 carry 10 fF, the wire to the top's first buffer.
+
+Hold at ``mac_*`` and the chain inputs counts from 40 ps before the mean
+clock arrival, not from it. These pins meet the die's pins with no
+top-level logic between, so the top's tree cannot absorb the skew between
+its own registers and the partition's input registers, which were clocked
+up to 35 ps after the top's registers at FF when the top was first routed.
 
 A top-level path through a partition pin then closes if each side meets
 its own budget. For ``mac_*``, for example, the outside takes 420, the top

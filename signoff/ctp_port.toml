@@ -33,7 +33,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "mac_*"
-input_ns = [0.0, 0.50]
+input_ns = [-0.04, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -44,20 +44,20 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
+output_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cancel_*"
 input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.72]
+output_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "event_pulse*"
-output_ns = [0.0, 0.72]
+output_ns = [0.0, 0.70]
 load_ff = 10
 
 [[timing.port]]

@@ -78,12 +78,15 @@ foreach inst [concat $buffers $verdicts] {
 # Fix the clock pin at the middle of the north edge
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
-# Put the MAC and scan pins on the south edge and all others on the north edge
-set south_pins [get_ports {mac_* scan_*}]
+# Put the MAC pins and the chain ends on the south edge and all others on the north edge.
+# The scan enable goes north with the band's nets, because the top can reach a south pin
+# only from a die pin right below it.
+set south_pins [get_ports {mac_* scan_in* scan_out*}]
+set south_names [lmap port $south_pins {get_full_name $port}]
 set north_pins {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name ne "clk_core" && ![string match mac_* $name] && ![string match scan_* $name]} {
+  if {$name ne "clk_core" && $name ni $south_names} {
     lappend north_pins $port
   }
 }
