@@ -10,14 +10,6 @@ set_dont_touch [get_cells scan_en_tree_*]
 # Place again for timing
 global_placement -timing_driven -density $place_density
 
-# Lift the fences once the units sit in their strips, because buffers that repairs put on
-# wires leaving a strip would else stay in the strip, far from their loads
-foreach group [[ord::get_db_block] getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-}
-
 # Repair
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length

@@ -14,7 +14,7 @@ set targets(ctp_port) {
   chains {0 clk_core 1 clk_core}
   chain_balance 0.05
   scan_fanout 32
-  pin_sides {clk_core top mac_* bottom scan_* bottom * top}
+  pin_sides {clk_core top mac_* bottom scan_en top scan_* bottom * top}
   centred_pins {clk_core top}
   macro_count {fakeregfile_128x64 2 fakeregfile_32x46 1}
   placement_blockages 3
@@ -25,14 +25,14 @@ set targets(cymbal_ctp) {
   chains {16 clk_core 17 clk_core 18 clk_fabric}
   chain_balance 0.05
   scan_fanout 32
-  pin_sides {clk_core top mac_* bottom tx_* top lkp_* right ahb_* left clk_fabric left rst_fabric_n left}
+  pin_sides {clk_core top mac_* bottom tx_* top lkp_* right ahb_* left clk_fabric left rst_fabric_n left
+    scan_en left scan_in?1[678]? left scan_out?1[678]? left scan_* bottom}
   centred_pins {clk_core top}
   macro_count {ctp_port 8}
   partition_gap 4.0
   partition_gap_limit 10.0
-  band_height 28.0
-  west_strip 25.0
-  east_strip 15.0
+  band_height 40.0
+  end_gap 4.0
 }
 if {![info exists targets($design)]} {
   puts "check_floorplan: FAIL no targets for $design"
@@ -219,7 +219,7 @@ if {$design eq "ctp_port"} {
   }
 }
 
-# Top: partitions in one row from the south edge, port 0 at the west, the band and strips around them
+# Top: partitions in one row from the south edge, port 0 at the west, the band above them
 if {$design eq "cymbal_ctp"} {
   set row {}
   foreach inst $macros {
@@ -248,22 +248,38 @@ if {$design eq "cymbal_ctp"} {
   verdict "partition gaps" $gap_ok "[join $gaps { }] um, planned $target(partition_gap) um, limit $target(partition_gap_limit) um"
   set south_ok 1
   set band_bottom 0.0
+  set strip [expr {$south_strip_rows * 0.27}]
   foreach span $heights entry $row {
-    if {abs([lindex $span 0] - [um [$die yMin]]) > 0.001} {
+    if {abs([lindex $span 0] - [um [$die yMin]] - $strip) > 0.001} {
       set south_ok 0
     }
     set top_halo [um [[[lindex $entry 1] getHalo] yMax]]
     set band_bottom [tcl::mathfunc::max $band_bottom [expr {[lindex $span 1] + $top_halo}]]
   }
-  verdict "partitions on the south edge" $south_ok "bottoms at [lsort -unique [lmap span $heights {lindex $span 0}]] um"
+  verdict "partitions on the south strip" $south_ok "bottoms at [lsort -unique [lmap span $heights {lindex $span 0}]] um, strip $strip um"
   set band [expr {[um [$core yMax]] - $band_bottom}]
   verdict "band height" [expr {$band >= $target(band_height) - 0.001}] [format "%.2f um, planned %.1f um" $band $target(band_height)]
   set first [lindex $row 0 1]
   set last [lindex $row end 1]
-  set west [um [expr {[[$first getBBox] xMin] - [[$first getHalo] xMin] - [$core xMin]}]]
-  set east [um [expr {[$core xMax] - [[$last getBBox] xMax] - [[$last getHalo] xMax]}]]
-  verdict "west strip" [expr {$west >= $target(west_strip) - 0.001}] [format "%.2f um, planned %.1f um" $west $target(west_strip)]
-  verdict "east strip" [expr {$east >= $target(east_strip) - 0.001}] [format "%.2f um, planned %.1f um" $east $target(east_strip)]
+  set west [um [expr {[[$first getBBox] xMin] - [$core xMin]}]]
+  set east [um [expr {[$core xMax] - [[$last getBBox] xMax]}]]
+  foreach {side gap} [list west $west east $east] {
+    verdict "$side end" [expr {$gap >= $target(end_gap) - 0.001 && $gap <= $target(partition_gap_limit)}] \
+      [format "%.2f um from the core edge, planned %.1f um, limit %.1f um" $gap $target(end_gap) $target(partition_gap_limit)]
+  }
+
+  # Every top-level cell sits in the band, or in the south strip if it buffers a south pin
+  set outside 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set y [um [[$inst getBBox] yMin]]
+    if {$y < $band_bottom - 0.001 && !($y < $strip && ([string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"))} {
+      incr outside
+    }
+  }
+  verdict "cells in the band" [expr {$outside == 0}] "$outside cells below the band but for the south pins' buffers"
 }
 
 # Pins by edge, the clock at the middle of its edge
@@ -310,7 +326,8 @@ foreach {name side} $target(centred_pins) {
     [format "%.2f um off the middle" $offset]
 }
 
-# Top: each partition's MAC pins have their top-level pins right below them
+# Top: each partition's MAC and frame-stream pins have their top-level pins straight across
+# the die edge from them
 if {$design eq "cymbal_ctp"} {
   set unaligned 0
   set pairs 0
@@ -319,10 +336,21 @@ if {$design eq "cymbal_ctp"} {
     regexp {u_port([0-9]+)} [$inst getName] -> port
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![string match mac_* [[$iterm getMTerm] getName]]} {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || !([string match mac_* $pin_name] || [string match tx_* $pin_name])} {
         continue
       }
-      foreach bterm [$net getBTerms] {
+      set bterms [$net getBTerms]
+      foreach load [$net getITerms] {
+        if {[string match edge_buffer_* [[$load getInst] getName]]} {
+          foreach other [[$load getInst] getITerms] {
+            if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend bterms {*}[[$other getNet] getBTerms]
+            }
+          }
+        }
+      }
+      foreach bterm $bterms {
         set pin_box [$iterm getBBox]
         set port_box [$bterm getBBox]
         incr pairs
@@ -332,7 +360,7 @@ if {$design eq "cymbal_ctp"} {
       }
     }
   }
-  verdict "mac_ pins aligned with the partitions" [expr {$pairs > 0 && $unaligned == 0}] "$unaligned of $pairs out of line"
+  verdict "mac_ and tx_ pins aligned with the partitions" [expr {$pairs > 0 && $unaligned == 0}] "$unaligned of $pairs out of line"
 }
 
 # Routing layers: the setting, the pins, and the supply pins

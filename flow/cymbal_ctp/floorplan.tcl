@@ -1,16 +1,20 @@
 # Top level floorplan
 
-# Size the die round the partition row, the strips and the band
+# Size the die round the partition row and the band above it. Rows end on a whole site, so
+# allow one more site at the east end to keep the full gap there.
 set partitions [instances_of $partition_master]
 set master [[lindex $partitions 0] getMaster]
 set partition_width [microns [$master getWidth]]
 set partition_height [microns [$master getHeight]]
-set row_start [expr {ceil(($core_margin_x + $west_strip + $partition_gap) / $partition_grid) * $partition_grid}]
+set row_start [expr {ceil(($core_margin_x + $partition_gap) / $partition_grid) * $partition_grid}]
 set partition_pitch [expr {$partition_width + $partition_gap}]
 set row_end [expr {$row_start + [llength $partitions] * $partition_pitch - $partition_gap}]
-set die_width [expr {ceil(($row_end + $partition_gap + $east_strip + $core_margin_x) / $partition_grid) * $partition_grid}]
-set band_bottom [expr {$partition_height + $partition_gap}]
-set core_height [expr {ceil(($band_bottom + $band_height) / 0.27) * 0.27}]
+set site_width 0.054
+set die_width [expr {ceil(($row_end + $partition_gap + $site_width + $core_margin_x) / $partition_grid) * $partition_grid}]
+set row_height 0.27
+set partition_bottom [expr {$south_strip_rows * $row_height}]
+set band_bottom [expr {$partition_bottom + $partition_height + $partition_gap}]
+set core_height [expr {ceil(($band_bottom + $band_height) / $row_height) * $row_height}]
 set die_height [expr {$core_height + $core_margin_top}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -20,11 +24,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts [format "Floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.2f um" \
   $die_width $die_height $partition_width $partition_height [expr {$core_height - $band_bottom}]]
 
-# Stand the partitions in one row on the south edge, port 0 at the west
+# Stand the partitions in one row on the south strip, port 0 at the west. Their keep-outs
+# cut the rows beside and between them, so every top-level cell sits in the band or in the
+# strip, which holds the buffers of the south pins.
 set x $row_start
 foreach port [lsort -dictionary [lmap inst $partitions {$inst getName}]] {
   set inst [[ord::get_db_block] findInst $port]
-  place_macro -macro_name $port -location [list $x 0] \
+  place_macro -macro_name $port -location [list $x $partition_bottom] \
     -orientation [dict get $macro_orientations $partition_master] -exact
   $inst setPlacementStatus FIRM
   set halo [dbu $macro_halo]
@@ -32,59 +38,72 @@ foreach port [lsort -dictionary [lmap inst $partitions {$inst getName}]] {
   set x [expr {$x + $partition_pitch}]
 }
 
-# Fence the strip units into their strips, which leaves the band to the rest
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set areas [dict create \
-  west_strip [list [$core xMin] 0 [dbu [expr {$row_start - $partition_gap}]] [dbu $band_bottom]] \
-  east_strip [list [dbu [expr {$row_end + $partition_gap}]] 0 [$core xMax] [dbu $band_bottom]]]
-dict for {area units} $unit_regions {
-  set region [odb::dbRegion_create $block $area]
-  odb::dbBox_create $region {*}[dict get $areas $area]
-  set group [odb::dbGroup_create $region $area]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[lindex [split [$inst getName] .] 0] in $units} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "Floorplan: $members cells of [join $units {, }] fenced into the $area"
-}
 
 # Fix the clock pin at the middle of the north edge
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
-# Put each port that feeds a partition pin right below that pin, on its layer
+# Give each port that meets one partition pin on the south or north edge a pin of the same
+# shape and layer straight across the die edge from it. The pin placer would move these off
+# the partition's blockage, so draw them directly. Put a buffer between port and partition,
+# since the partition's pin counts as logic at this level, and keep repairs off the pair.
+set die_top [dbu $die_height]
+set strip_top [dbu $partition_bottom]
+set buffer_master [[ord::get_db] findMaster $edge_buffer]
 set aligned {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set targets {}
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-      lappend targets $iterm
-    }
-  }
-  if {[llength $targets] != 1} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
     continue
   }
-  set iterm [lindex $targets 0]
+  set iterm [lindex $iterms 0]
+  set partition [$iterm getInst]
+  if {[[$partition getMaster] getName] ne $partition_master} {
+    continue
+  }
   set pin_box [$iterm getBBox]
-  if {[$pin_box yMin] != 0} {
+  set x_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] == [[$partition getBBox] yMin]} {
+    set y_bottom 0
+    set buffer_y 0
+  } elseif {[$pin_box yMax] == [[$partition getBBox] yMax] && [string match tx_* [$bterm getName]]} {
+    set y_bottom [expr {$die_top - [$pin_box dy]}]
+    set buffer_y [expr {[dbu $core_height] - [dbu $row_height]}]
+  } else {
     continue
   }
   set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-  set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x 0] \
-    -pin_size [list [microns [$pin_box dx]] [microns [$pin_box dy]]]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [$pin_box xMin] $y_bottom [$pin_box xMax] [expr {$y_bottom + [$pin_box dy]}]
+  $bpin setPlacementStatus FIRM
+
+  # Insert the buffer on the port's side of the partition pin
+  set index [llength $aligned]
+  set buffer [odb::dbInst_create $block $buffer_master edge_buffer_$index]
+  set inner [odb::dbNet_create $block edge_net_$index]
+  $iterm disconnect
+  $iterm connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation $x_centre $buffer_y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  $inner setDoNotTouch 1
   lappend aligned [$bterm getName]
 }
-puts "Floorplan: [llength $aligned] ports aligned with partition pins"
+puts "Floorplan: [llength $aligned] ports aligned with partition pins, each with a $edge_buffer"
 
-# Put the other ports on their edges
+# Put the other ports on their edges, on the west and east edges beside the band only
 set edge_ports [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -99,6 +118,10 @@ foreach port [get_ports *] {
   }
 }
 dict for {edge ports} $edge_ports {
-  set_io_pin_constraint -pin_names $ports -region $edge:*
+  if {$edge in {left right}} {
+    set_io_pin_constraint -pin_names $ports -region $edge:[expr {$band_bottom + 1}]-[expr {$core_height - 1}]
+  } else {
+    set_io_pin_constraint -pin_names $ports -region $edge:*
+  }
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

@@ -9,9 +9,9 @@ set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set partition_master ctp_port
 set partition_gap 4.032
 set partition_grid 0.144
-set band_height 28.0
-set west_strip 25.0
-set east_strip 15.0
+set band_height 40.0
+set south_strip_rows 5
+set edge_buffer BUFx4f_ASAP7_75t_R
 set core_margin_x 0.432
 set core_margin_top 0.54
 set macro_halo $partition_gap
@@ -25,15 +25,14 @@ set pin_edges {
   clk_fabric left
   rst_fabric_n left
   ahb_* left
+  scan_en left
+  scan_in?1[678]? left
+  scan_out?1[678]? left
   lkp_* right
   tx_* top
   rst_core_n top
   mac_* bottom
   scan_* bottom
-}
-set unit_regions {
-  west_strip {u_ahb_bridge u_regs u_counters}
-  east_strip {u_channel_out u_cancel_merge u_response_router}
 }
 
 # Power grid
@@ -45,7 +44,8 @@ set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
-set m6_strap_offset 0.5
+set m6_strap_offset 0.2
+set m6_strap_spacing 0.3
 set m8_strap_width 1.6
 set m8_strap_pitch 20.0
 set m8_strap_offset 4.0
