@@ -36,36 +36,48 @@ module ctp_response_router
 
   logic [NUM_CHANNELS-1:0]                 head_valid;
   logic [NUM_CHANNELS-1:0]                 head_fresh;
-  logic [NUM_CHANNELS-1:0]                 head_second;
+  logic [NUM_CHANNELS-1:0]                 head_older;
+  logic [NUM_CHANNELS-1:0]                 next_older;
+  logic [NUM_CHANNELS-1:0]                 head_hold;
+  logic [NUM_CHANNELS-1:0]                 head_take;
+  logic [NUM_CHANNELS-1:0]                 spare_full;
   logic [NUM_CHANNELS-1:0][ENTRY_BITS-1:0] head;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]  head_port;
   logic [NUM_CHANNELS-1:0]                 wait_turn;
   logic [NUM_CHANNELS-1:0]                 send;
   logic                                    collision;
-  logic                                    even;
   logic                                    second_first;
-  logic                                    first_waits;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_head
     assign head_port[c] = head[c][SLOT_BITS + VERDICT_BITS +: NUM_PORTS];
   end
 
-  // Let one of two heads for one port wait. A head that lost at the last edge
-  // goes first, then one that arrived at the last edge, then older ones, and
-  // two of the same rank take turns. A response with no other one for its port
-  // at its own edge or the one before therefore never waits.
+  // Let one of two heads for one port wait. The older head goes first, so a
+  // head that has waited for any reason goes before a newer one. Of two heads
+  // taken at one edge, the one with a response parked behind it goes first,
+  // then channel 0. A head with a parked response is never the younger one,
+  // so the parked response moves up after exactly one cycle.
   assign collision = head_valid[0] && head_valid[1] && ((head_port[0] & head_port[1]) != '0);
-  assign even = (head_second[0] == head_second[1]) && (head_fresh[0] == head_fresh[1]);
-  assign first_waits = even ? second_first : head_second[1] || (head_fresh[1] && !head_second[0]);
-  assign wait_turn[0] = collision && first_waits;
-  assign wait_turn[1] = collision && !first_waits;
+  assign second_first = head_older[1] || (!head_older[0] && spare_full[1]);
+  assign wait_turn[0] = collision && second_first;
+  assign wait_turn[1] = collision && !second_first;
   assign send = head_valid & ~wait_turn;
+
+  // Track which head is older. A response that moves up from the spare was
+  // taken one edge before, so it ties with a fresh head that the other channel
+  // holds and is younger than an older one.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_age
+    localparam int OTHER = NUM_CHANNELS - 1 - c;
+    assign next_older[c] = (head_hold[c] && head_hold[OTHER] && head_older[c])
+                        || ((head_hold[c] || spare_full[c]) && head_take[OTHER])
+                        || (head_hold[c] && spare_full[OTHER] && !head_fresh[c]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_first <= 1'b0;
-    end else if (collision && even) begin
-      second_first <= !second_first;
+      head_older <= '0;
+    end else begin
+      head_older <= next_older;
     end
   end
 
@@ -81,36 +93,30 @@ module ctp_response_router
     end
   end
 
-  // Two entries per channel: the head, which drives the bus, and a spare that
-  // holds a response waiting behind it
+  // Two entries per channel in arrival order: the head, which drives the bus,
+  // and a spare that parks a response behind a head that has to wait
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
 
-    logic                  push;
-    logic                  ready;
-    logic                  present;
-    logic                  fresh;
-    logic                  second;
-    logic [ENTRY_BITS-1:0] entry;
-    logic                  spare_valid;
-    logic [ENTRY_BITS-1:0] spare;
-    logic                  head_free;
-    logic                  head_load;
-    logic                  spare_load;
-    logic                  next_head_valid;
-    logic                  next_spare_valid;
-    logic                  head_clk;
-    logic                  spare_clk;
+    logic                             push;
+    logic                             ready;
+    logic                             present;
+    logic                             fresh;
+    logic [ENTRY_BITS-1:0]            entry;
+    logic                             spare_valid;
+    logic [TAG_BITS+VERDICT_BITS-1:0] spare;
+    logic                             head_load;
+    logic                             spare_load;
+    logic                             head_clk;
+    logic                             spare_clk;
 
     assign push = lkp_rsp_valid[c] && ready;
 
-    // A new response takes the head at once, so that a waiting head never
-    // delays it. The waiting head moves to the spare, which the full buffer
-    // then empties first.
-    assign head_free = !present || send[c];
-    assign head_load = push || (head_free && spare_valid);
-    assign spare_load = push && !head_free;
-    assign next_head_valid = push || spare_valid || !head_free;
-    assign next_spare_valid = spare_load || (spare_valid && !head_free);
+    // Keep a waiting head on its bus and park a new response behind it. The
+    // parked response always moves up at the next edge.
+    assign head_hold[c] = present && !send[c];
+    assign head_take[c] = push && !head_hold[c];
+    assign spare_load = push && head_hold[c];
+    assign head_load = head_take[c] || spare_valid;
 
     ctp_clock_gate u_head_gate (
       .clk         (clk),
@@ -126,67 +132,69 @@ module ctp_response_router
       .gated_clk   (spare_clk)
     );
 
-    // Decode the port as a response enters. Read the ports inside the gated
-    // registers, because Verilator left a continuous assignment between them
-    // stale when a bench drove the ports.
+    // Decode the port as a response enters the head. Read the ports inside
+    // the gated registers, because Verilator left a continuous assignment
+    // between them stale when a bench drove the ports.
     always_ff @(posedge head_clk) begin
-      if (push) begin
+      if (spare_valid) begin
+        entry <= {NUM_PORTS'(1) << spare[SLOT_BITS + VERDICT_BITS +: PORT_BITS],
+                  spare[SLOT_BITS + VERDICT_BITS - 1:0]};
+      end else begin
         entry <= {NUM_PORTS'(1) << lkp_rsp_tag[c*TAG_BITS + SLOT_BITS +: PORT_BITS],
                   lkp_rsp_tag[c*TAG_BITS +: SLOT_BITS],
                   lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
-      end else begin
-        entry <= spare;
       end
     end
 
+    // Park the tag undecoded
     always_ff @(posedge spare_clk) begin
-      spare <= entry;
+      spare <= {lkp_rsp_tag[c*TAG_BITS +: TAG_BITS],
+                lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
     end
 
     assign head[c] = entry;
 
-    // Lower ready only when both entries will be full
+    // Lower ready while a response is parked
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present <= 1'b0;
         fresh <= 1'b0;
-        second <= 1'b0;
         spare_valid <= 1'b0;
         ready <= 1'b0;
       end else begin
-        present <= next_head_valid;
-        fresh <= push;
-        second <= fresh && !send[c] && !push;
-        spare_valid <= next_spare_valid;
-        ready <= !(next_head_valid && next_spare_valid);
+        present <= head_hold[c] || spare_valid || push;
+        fresh <= head_take[c];
+        spare_valid <= spare_load;
+        ready <= !spare_load;
       end
     end
 
     assign head_valid[c] = present;
     assign head_fresh[c] = fresh;
-    assign head_second[c] = second;
+    assign spare_full[c] = spare_valid;
     assign lkp_rsp_ready[c] = ready;
 
+    // Check that a waiting head keeps its bus and a parked response moves up next
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      !(push && present && spare_valid));
+      wait_turn[c] |-> !head_load);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      spare_valid |-> present);
+      spare_valid |-> present && send[c]);
 
   end
 
-  // Check one response per port per cycle, and that a response waits at its
-  // first cycle only for another one for its port that came no earlier than
-  // the edge before, and never twice after losing to one
+  // Check one response per port per cycle, at most one parked response, and
+  // that a head that has waited never waits for a fresh one
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(rsp_valid[p*NUM_CHANNELS] && rsp_valid[p*NUM_CHANNELS + 1]));
   end
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(spare_full[0] && spare_full[1]));
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_rank_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      wait_turn[c] && head_fresh[c] |-> head_fresh[NUM_CHANNELS - 1 - c] || head_second[NUM_CHANNELS - 1 - c]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      wait_turn[c] |-> !head_second[c]);
+      wait_turn[c] && head_fresh[NUM_CHANNELS - 1 - c] |-> head_fresh[c]);
   end
 
 endmodule
