@@ -90,13 +90,13 @@ The top's response router, event counters, cancel merge and configuration path w
    * - DR-13
      - Two verdicts for port p arrive together and the one on channel 1 loses. A verdict for port q then arrives on channel 1 and takes its bus at once, so the losing verdict reaches its partition two cycles late, and with a four-beat predecessor its release could take 11 cycles against the bound of 10.
      - Medium
-     - Open. Keep a losing head on its bus with priority in the next cycle and put the new arrival in the spare entry.
-     - Not yet covered: a bench case with this arrival order and a streaming predecessor is needed.
+     - A head that loses stays on its bus and goes first in the next cycle. A response that arrives behind it waits one cycle in the spare entry.
+     - Router assertions (a waiting head is not reloaded, a waiting response moves up at the next edge). A bench case with this arrival order and a streaming predecessor is still needed.
    * - DR-14
      - A verdict for port q that waited behind another port's losing head meets a newer verdict for q on the other channel, and the newer one goes first, so q's verdict is two cycles late although q never had two verdicts in one cycle.
      - Medium
-     - Open. A head that has waited for any reason goes before a newer head, and channel order breaks the remaining ties.
-     - Not yet covered: a bench case with this arrival order.
+     - The older head goes first on a collision. Of two heads taken at one edge, the one with a response waiting behind it goes first, then channel 0.
+     - Router assertion that a head that has waited never loses to a newer one. A bench case with this arrival order is still needed.
    * - DR-15
      - The plan did not say where a collision is resolved. If both buses showed a valid for one port, the partition could take the wrong one, deliver one verdict twice and lose the other.
      - High

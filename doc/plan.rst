@@ -63,7 +63,7 @@ Unit                       Place               Function
 
 The lanes carry a register at the band centre for ports 0 to 3, and the grant for ports 4 to 7 is delayed by one cycle to match, so no point of the band carries more than two keys. The arbiter grants only when the channel register and its skid buffer are sure to have room, so ``lkp_req_ready`` never reaches the arbiter combinationally.
 
-Each response bus is driven from its channel's buffer head straight from registers, with a per-port valid from a port field decoded when the response enters the buffer, because the bus runs about 450 um to port 0 with no register on the way. When both heads are for one port, one goes and the other moves to its channel's spare entry, and a newly arrived response takes its bus at once. The head that lost goes first in the next cycle.
+Each response bus is driven from its channel's buffer head straight from registers, with a per-port valid from a port field decoded when the response enters the buffer, because the bus runs about 450 um to port 0 with no register on the way. When both heads are for one port, the older goes, and of two heads taken at one edge the one with a response waiting behind it, then channel 0. The head that lost stays on its bus and goes first in the next cycle, and a response that arrives behind it waits one cycle in the spare entry.
 
 Each event pulse adds into the low four bits of its counter at once, and the upper 28 bits take the carry in the counter's turn, which comes once in eight cycles, so no adder chain lies behind the event pulses. A read returns the exact count. The cancel merge's round-robin pointer moves on by one port every cycle, which keeps it off the path through the picks, and its hold term is computed a cycle ahead from the incoming cancel. The configuration is registered once more in the band on its way to the partitions, about 500 um from the registers to port 7.
 
