@@ -29,10 +29,6 @@ module ctp_ahb_bridge (
   input  logic        access_error
 );
 
-  // Hold off the first request after a fabric reset for six cycles. The core
-  // can still answer a request that the reset cut, and that answer must clear
-  // the synchronizer before a new request rises.
-  localparam int SETTLE_CYCLES = 6;
   localparam logic [2:0] SIZE_WORD = 3'b010;
 
   typedef enum logic [2:0] {
@@ -45,14 +41,15 @@ module ctp_ahb_bridge (
 
   bridge_state_t state;
   logic          ack_seen;
-  logic [2:0]    settle;
   logic          address_phase;
   logic          bad_access;
-  logic          may_request;
-  logic          address_clk;
-  logic          data_clk;
-  logic          read_clk;
+  logic          launch;
   logic          answered;
+  logic          phase_clk;
+  logic          phase_write;
+  logic [11:2]   phase_address;
+  logic          launch_clk;
+  logic          read_clk;
 
   // Synchronize the acknowledge into the fabric clock
   ctp_sync #(.WIDTH(1)) u_ack_sync (
@@ -62,18 +59,12 @@ module ctp_ahb_bridge (
     .sync_out (ack_seen)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle <= 3'(SETTLE_CYCLES);
-    end else if (settle != '0) begin
-      settle <= settle - 1'b1;
-    end
-  end
-
   // Classify the address phase
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign bad_access = (ahb_hsize != SIZE_WORD) || (ahb_haddr[1:0] != 2'b00) || !core_ready;
-  assign may_request = (settle == '0) && !ack_seen;
+
+  // Launch only after the last handshake ends
+  assign launch = rst_n && ((state == DATA) || (state == HOLD)) && core_ready && !access_request && !ack_seen;
   assign answered = (state == WAIT) && core_ready && ack_seen;
 
   // Step through a transfer
@@ -82,7 +73,6 @@ module ctp_ahb_bridge (
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-      access_request <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -96,9 +86,8 @@ module ctp_ahb_bridge (
           if (!core_ready) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
-          end else if (may_request) begin
+          end else if (launch) begin
             state <= WAIT;
-            access_request <= 1'b1;
           end else begin
             state <= HOLD;
           end
@@ -107,9 +96,7 @@ module ctp_ahb_bridge (
           if (!core_ready) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
-            access_request <= 1'b0;
           end else if (ack_seen) begin
-            access_request <= 1'b0;
             if (access_error) begin
               state <= ERROR;
               ahb_hresp <= 1'b1;
@@ -127,28 +114,43 @@ module ctp_ahb_bridge (
     end
   end
 
+  // Drive the request. A fabric reset leaves a raised request up until the
+  // core answers it, because an answer to a dropped request could arrive
+  // after the next request has risen. A core reset drops it, and the core
+  // then acts only on a request that it has seen low.
+  always_ff @(posedge clk) begin
+    if (!core_ready || ack_seen) begin
+      access_request <= 1'b0;
+    end else if (launch) begin
+      access_request <= 1'b1;
+    end
+  end
+
   // Capture the address phase
-  ctp_clock_gate u_address_gate (
+  ctp_clock_gate u_phase_gate (
     .clk         (clk),
     .enable      ((state == IDLE) && address_phase),
     .test_enable (scan_en),
-    .gated_clk   (address_clk)
+    .gated_clk   (phase_clk)
   );
 
-  always_ff @(posedge address_clk) begin
-    access_write <= ahb_hwrite;
-    access_address <= ahb_haddr[11:2];
+  always_ff @(posedge phase_clk) begin
+    phase_write <= ahb_hwrite;
+    phase_address <= ahb_haddr[11:2];
   end
 
-  // Capture write data in the first data-phase cycle
-  ctp_clock_gate u_data_gate (
+  // Load the crossing registers as the request rises. The write data comes
+  // straight from the bus, which the master holds through the wait states.
+  ctp_clock_gate u_launch_gate (
     .clk         (clk),
-    .enable      ((state == DATA) && access_write),
+    .enable      (launch),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (launch_clk)
   );
 
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge launch_clk) begin
+    access_write <= phase_write;
+    access_address <= phase_address;
     access_wdata <= ahb_hwdata;
   end
 
@@ -164,8 +166,8 @@ module ctp_ahb_bridge (
     ahb_hrdata <= access_rdata;
   end
 
-  // Check that the crossing's data hold while the request is high
+  // Check that the crossing registers change only as the request rises
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    access_request && $past(access_request) |-> $stable(access_address) && $stable(access_write) && $stable(access_wdata));
+    !$rose(access_request) |-> $stable(access_address) && $stable(access_write) && $stable(access_wdata));
 
 endmodule
