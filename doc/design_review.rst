@@ -35,7 +35,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - DR-5
      - A core reset alone after a completed write leaves the fabric toggle at 1 and the core toggle at 0, so the write is replayed into the reset registers. An access started during the reset is reported complete, and an access in the first cycle after the fabric reset is lost behind a synchronizer.
      - High
-     - A four-phase handshake in which each reset lowers only its own side, ERROR while the core is in reset, resets released synchronously, and the bridge reset taken straight from ``rst_fabric_n``.
+     - A four-phase handshake that every fabric reset lets complete and a core reset drops, ERROR while the core is in reset, resets released synchronously, and the bridge reset taken straight from ``rst_fabric_n``.
      - Bench runs of each reset alone in mid-traffic, with an AHB access during the core reset and in the first cycle after each reset ends.
    * - DR-6
      - A 9,216-byte frame meets a slow verdict. The verdict and the buffer overflow land in the same cycles, so the frame can be started and then dropped, leaving ``tx_`` mid-frame.
@@ -131,7 +131,7 @@ A second review worked five more cases through the plan. Two of them found fault
      - All eight ports complete 64-byte frames in one cycle. The last pair is granted at step 6, while the next frame's first beat arrives at cycle 3, so with one key register per port it would overwrite a key that still waits for its grant, and the request would carry one frame's tag with another's key.
      - High
      - A waiting key was never overwritten, but a key register was freed when its key moved to the request register, so a port could hold three keys and accept a frame that the interface drops. A key register is now held until its grant is seen, and the interface says that a key holds until its request leaves.
-     - Bench run ``stall``: eight ports in step with ``lkp_req_ready`` held low, every key checked against its own frame.
+     - Bench run ``stall``: eight ports in step with ``lkp_req_ready`` held low, every key checked against its own frame, and drops for no key register counted. The bench does not bound the number of waiting keys per port, because the interface does not state how many granted requests the top holds while ``lkp_req_ready`` is low, so it passes with three keys as well as two.
    * - DR-19
      - ``rst_core_n`` is low for one cycle while an AHB access waits on the core. If the fabric synchronizer missed the reset, the bridge would keep its request high while the core waits to see it low, and the bus would hang. A request that leaves between A and A+3 can also be answered by an engine that has already left reset, and the answer then matches a new frame.
      - Medium

@@ -257,4 +257,4 @@ The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that 
 - An AHB access whose address phase falls while the core is in reset, or in the first two ``clk_fabric`` cycles after E+3, ends with ERROR. One in the third or fourth cycle may end either way, because the core's state crosses into ``clk_fabric`` through a synchronizer. Accesses from the fifth ``clk_fabric`` cycle after E+3 complete normally.
 - An access that was waiting on the core when the core reset began ends with ERROR, unless the core answered it before edge A+3, in which case it may end with OKAY.
 
-A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the bridge waits for the core's side of the old handshake to clear.
+A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the old handshake completes.

@@ -101,9 +101,9 @@ Resets
 
 Both resets are asserted and released synchronously by the chip's reset controller, so the block has no reset synchronizers and the cycle in which each port accepts again is exact. ``rst_core_n`` is registered at its input, registered again at the band centre, and registered a third time at each partition's boundary. The top's own core logic uses a third stage of its own, so every unit leaves reset at the same edge. The bridge takes ``rst_fabric_n`` directly as its synchronous reset, so that a transfer in the first cycle after HRESETn rises is taken as AHB-Lite requires.
 
-The bridge uses a four-phase handshake in which each side's reset lowers only its own signal. The core side acts only on a request that it has seen low since its reset ended, and the fabric side learns the core's reset state through a synchronizer and answers ERROR while the core is in reset. The bridge therefore recovers when either side is reset alone.
+The bridge uses a four-phase handshake. A core reset drops the request at once, and the core side acts only on a request that it has seen low since its reset ended. A fabric reset leaves a raised request up until its acknowledge arrives, so every handshake completes. The fabric side learns the core's reset state through a synchronizer and answers ERROR while the core is in reset. The bridge therefore recovers when either side is reset alone.
 
-The core's reset state is held low toward the bridge for the reset and three core cycles more, at least 2.88 ns, so the fabric synchronizer sees even a one-cycle pulse and an access waiting on the core ends with ERROR. The core reset must still last at least 16 ``clk_core`` cycles for the engine's sake. The engine, reset by the same signal, is still in reset when the block's last request leaves, at edge A+3 at the latest, since E comes at A+16 or later. After a fabric reset the bridge raises no request for six fabric cycles and until it sees the core's acknowledge low, so the first access cannot take the acknowledge of the one that the reset cut. The address and data registers of an access have no reset, so an access that the core still completes after a fabric reset writes its own data to its own address.
+The core's reset state is held low toward the bridge for the reset and three core cycles more, at least 2.88 ns, so the fabric synchronizer sees even a one-cycle pulse and an access waiting on the core ends with ERROR. The core reset must still last at least 16 ``clk_core`` cycles for the engine's sake. The engine, reset by the same signal, is still in reset when the block's last request leaves, at edge A+3 at the latest, since E comes at A+16 or later. After a fabric reset the bridge raises a new request only when its old request has fallen and it sees the core's acknowledge low, so the first access cannot take the acknowledge of the one that the reset cut. The address phase is captured in registers of the fabric side alone, and the registers that cross to the core load only as a request rises, so a cut write that the core completes writes its own data to its own address.
 
 Design for test
 ---------------
