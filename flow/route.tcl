@@ -77,16 +77,38 @@ global_connect
 check_placement -verbose
 
 # Route in detail and count what the router left
+proc count_violations {drc_report} {
+  set violations 0
+  set nets {}
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+    foreach {-> net} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets $net
+    }
+  }
+  close $report
+  return [list $violations [lsort -unique $nets]]
+}
 set drc_report $reports_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
-set violations 0
-set report [open $drc_report]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type*" $line]} {
-    incr violations
+lassign [count_violations $drc_report] violations nets
+
+# Route the nets of any violation again from their guides, since the router's last passes
+# can leave a few markers that a fresh start on those nets clears
+for {set round 1} {$violations > 0 && $round <= $reroute_rounds} {incr round} {
+  puts "Routing: round $round, $violations violations on [llength $nets] nets routed again"
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+  lassign [count_violations $drc_report] violations nets
 }
-close $report
 puts "Routing: $violations router violations left"
 
 # Check antennas

@@ -137,13 +137,15 @@ foreach inst $macros {
     set widths [list [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]]]
     set edges [list [expr {[$box xMin] == [$die xMin]}] [expr {[$box yMin] == [$die yMin]}] \
       [expr {[$box xMax] == [$die xMax]}] [expr {[$box yMax] == [$die yMax]}]]
+    set planned_widths [list $macro_halo [expr {[info exists macro_halo_south] ? $macro_halo_south : $macro_halo}] \
+      $macro_halo $macro_halo]
     set short 0
-    foreach width $widths on_edge $edges {
-      if {!$on_edge && abs($width - $macro_halo) > 0.001} {
+    foreach width $widths on_edge $edges planned_width $planned_widths {
+      if {!$on_edge && abs($width - $planned_width) > 0.001} {
         incr short
       }
     }
-    verdict "keep-out $name" [expr {$short == 0}] "[join $widths { }] um (left bottom right top), setting $macro_halo um"
+    verdict "keep-out $name" [expr {$short == 0}] "[join $widths { }] um (left bottom right top), setting [join $planned_widths { }] um"
   }
 
   # Signal pins sit on the side of the macro that faces the middle of the core
@@ -250,7 +252,7 @@ if {$design eq "cymbal_ctp"} {
   set band_bottom 0.0
   set strip [expr {$south_strip_rows * 0.27}]
   foreach span $heights entry $row {
-    if {abs([lindex $span 0] - [um [$die yMin]] - $strip) > 0.001} {
+    if {abs([lindex $span 0] - [um [$core yMin]] - $strip - $macro_halo_south) > 0.001} {
       set south_ok 0
     }
     set top_halo [um [[[lindex $entry 1] getHalo] yMax]]
@@ -275,7 +277,7 @@ if {$design eq "cymbal_ctp"} {
       continue
     }
     set y [um [[$inst getBBox] yMin]]
-    if {$y < $band_bottom - 0.001 && !($y < $strip && ([string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"))} {
+    if {$y < $band_bottom - 0.001 && !($y < [um [$core yMin]] + $strip && ([string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"))} {
       incr outside
     }
   }

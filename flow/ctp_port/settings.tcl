@@ -64,6 +64,7 @@ set route_top_layer M6
 set route_adjustment 0.25
 set route_wns_limit -20
 set route_hold_margin 10
+set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 

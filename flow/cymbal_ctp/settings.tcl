@@ -12,9 +12,13 @@ set partition_grid 0.144
 set band_height 40.0
 set south_strip_rows 5
 set edge_buffer BUFx4f_ASAP7_75t_R
+set edge_pin_depth 0.2
+set deep_pin_layers {M3}
 set core_margin_x 0.432
 set core_margin_top 0.54
+set core_margin_bottom 0.54
 set macro_halo $partition_gap
+set macro_halo_south 0.27
 set macro_orientations {ctp_port R0}
 set tap_distance 25
 set signal_layers M2-M7
@@ -83,6 +87,7 @@ set route_top_layer M7
 set route_adjustment 0.25
 set route_wns_limit -30
 set route_hold_margin 10
+set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
