@@ -1,14 +1,14 @@
 Floorplan
 =========
 
-Cymbal-CTP is laid out as eight hardened ``ctp_port`` partitions standing in one row on the
-south edge of the ``cymbal_ctp`` die, with a band of top-level logic along the north edge and
-a strip at each end of the row. Frame data enters every partition from the MAC pins on its
-south edge, flows north through the parser, the holding buffer and the tracker, and leaves
-at its north edge, where the band carries the lookup lanes east and the frame streams north
-to their pins. The plan's Floorplan section gives the intent, and this document gives the
-sizes that the flow derives from the netlists, the rules the floorplan check holds them to,
-and the results of the last run.
+Cymbal-CTP is laid out as eight hardened ``ctp_port`` partitions standing in one row near
+the south edge of the ``cymbal_ctp`` die, with a band of top-level logic above them along
+the north edge. Frame data enters every partition from the MAC pins on its south edge,
+flows north through the parser, the holding buffer and the tracker, and leaves at its north
+edge, where the band carries the lookup lanes east and the frame streams north to their
+pins. The plan's Floorplan section gives the intent, and this document gives the sizes that
+the flow derives from the netlists, the rules the floorplan check holds them to, and the
+results of the last run.
 
 .. image:: images/ctp_port_placed.png
    :alt: Placed port partition
@@ -33,7 +33,7 @@ Target                          Result
 ``gpl-LEVEL``                   ``3_gpl``: scan flops, first global placement, chains, scan_en tree
 ``place-LEVEL``                 ``4_place``: timing-driven placement, repairs, legal placement
 ``abstract-ctp_port``           the partition's LEF and its slow, typical and fast timing views
-``check-floorplan-LEVEL``       the floorplan check on ``3_gpl`` (``FLOORPLAN_CHECK_STAGE=4_place`` for the placed design)
+``check-floorplan-LEVEL``       the floorplan check, on the partition's ``3_gpl`` and on the top's ``4_place``
 ``check-floorplan-faults``      the same check on a partition with known faults, which it must report
 ``check-flow-faults``           the stage checks on four faulty inputs, each of which must stop them
 ``image-LEVEL``                 ``doc/images/LEVEL_placed.png`` from ``4_place``
@@ -81,17 +81,16 @@ on M6 only. The 5% growth was measured on the first runs, from the scan netlist 
 =====================================================  ================
 Quantity                                               Last run
 =====================================================  ================
-Synthesized cells (3,021 flops)                         2,285 um2
-Cells with scan flops, ``A_cells``                      2,536 um2
+Cells with scan flops (3,290 flops), ``A_cells``        2,881 um2
 Macros, 2 x 8.36 x 33.6 + 6.08 x 16.8 um               663.9 um2
-Core area at 56%                                       5,941 um2
-Core, rounded                                          50.544 x 117.990 um (5,964 um2)
-Die                                                    51.408 x 119.070 um
+Core area at 56%                                       6,588 um2
+Core, rounded                                          53.136 x 124.200 um (6,599 um2)
+Die                                                    54.000 x 125.280 um
 =====================================================  ================
 
 The plan's first size of 60 x 140 um came from an estimate of 4,000 um2 of cells. The
-synthesized partition has about 2,500 um2 with its scan flops, so the core is smaller, and
-the outline follows the netlist until the RTL is frozen.
+synthesized partition has about 2,900 um2 with its scan flops, so the core is smaller. The
+outline above is the one frozen with the RTL.
 
 Macros and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -116,13 +115,16 @@ Pins
 
 Pins are placed by ``place_pins`` within the edge that each group is given, two tracks
 apart. The partition routes on M2 to M6 (clock M4 to M6), so its pins stay on layers that
-the top reaches from outside.
+the top reaches from outside. ``scan_en`` is on the north edge, because it reaches all
+eight partitions from the band, and the top can reach a south pin only from a die pin
+right below it.
 
 =============  ======================================================  =============
 Edge           Ports                                                   Layers
 =============  ======================================================  =============
-south          ``mac_*``, ``scan_*``                                   M3, M5
-north          all others, ``clk_core`` fixed at the middle             M3, M5
+south          ``mac_*``, ``scan_in``, ``scan_out``                    M3, M5
+north          all others, ``scan_en`` and ``clk_core`` (fixed at the   M3, M5
+               middle) included
 =============  ======================================================  =============
 
 Power grid
@@ -162,68 +164,95 @@ Top level
 Outline
 ~~~~~~~
 
-The top takes the partition's size from its abstract. The row starts after the core
-margin, the west strip and one gap, rounded up to 0.144 um, and the partitions follow
-4.032 um apart, which is 28 tracks of 0.144 um and the nearest such gap to the planned 4 um.
-The east strip and the margin close the row. In height, the band sits one gap above the
-partitions, and it is 28 um for the plan's 730 horizontal signals at its centre.
+The top takes the partition's size from its abstract. The partitions stand in one row,
+4.032 um apart (28 tracks of 0.144 um, the nearest such gap to the planned 4 um), with one
+gap between the row and each core edge. Every top-level cell sits in the band above the
+row, except the buffers of the MAC pins, which sit in a strip of five rows under it. A
+row of keep-out separates the strip from the partitions, because the rail on a row's top
+edge would touch the partition's own metal, and the strip starts 0.54 um above the die
+edge, which keeps its M5 straps clear of the MAC pins.
+
+The band is 40 um high. The plan's 28 um counted about 730 horizontal signals at the band's
+centre. The first routed top needed more, because the side strips of the plan held four
+fifths of the top's cells and all of their nets to the partitions had to cross the band
+(3,665 nets against 2,129 tracks, run 7). With every cell in the band, the centre carries
+the two lanes, the response buses, the configuration, the cancels and the counter reads,
+about 800 signals, which take about 24 um at the 33 usable horizontal tracks a micron of
+M4 and M6 with a third of M2. The cells' own wiring takes about as much again.
 
 =====================================  ==============================================
 Quantity                               Last run
 =====================================  ==============================================
-Row start                              0.432 + 25 + 4.032, rounded up: 29.520 um
-Row                                    8 x 51.408 + 7 x 4.032 = 439.488 um
-Die width                              row end + 4.032 + 15 + 0.432, rounded up: 488.592 um
-Die height                             119.070 + 4.032 + 28, in rows, + 0.54: 151.740 um
-Die                                    488.592 x 151.740 um, 3.2 to 1
+Row start                              0.432 + 4.032, rounded up to 0.144: 4.608 um
+Row                                    8 x 54.000 + 7 x 4.032 = 460.224 um
+Die width                              row end + 4.032 + one site + 0.432, rounded up: 469.440 um
+Partition bottom                       0.54 + 5 x 0.27 + 0.27 = 2.160 um
+Die height                             2.160 + 125.280 + 4.032 + 40, in rows, + 0.54: 172.260 um
+Die                                    469.440 x 172.260 um, 2.73 to 1
 =====================================  ==============================================
+
+The outline is about three times as wide as tall, as the specification asks. A taller
+ratio would need a lower band, which the routing above does not allow, or strips at the
+ends of the row, which brought the congestion of run 7.
 
 Placement
 ~~~~~~~~~
 
-The partitions are ``R0`` and have a keep-out of one gap on every side but the south one,
-so no rows lie between them or between the row and the band. ``ctp_ahb_bridge``,
-``ctp_regs`` and ``ctp_counters`` are fenced into the west strip, and ``ctp_channel_out``,
-``ctp_cancel_merge`` and ``ctp_response_router`` into the east strip. The band, which no
-fence covers, takes the arbiter, the request lanes, the reset logic and the buffers. The
-fences are lifted after timing-driven global placement. Repairs would otherwise keep the
-buffers of a net that leaves a strip inside that strip, far from their loads (the response
-broadcast to port 0 read -393 ps that way).
+The partitions are ``R0`` and have a keep-out of one gap on their west, east and north
+sides, and of one row on the south side. No rows lie between them, beside them or between
+the row and the band. Nothing is fenced: the timing-driven placement puts the arbiter, the
+lanes and the counters along the band near the partitions that they serve, and the channel
+registers and response router near the east pins.
 
 Pins
 ~~~~
 
-A top-level port that feeds exactly one partition pin on the south edge is placed right
-below that pin, on its layer and with its size, so the ``mac_`` buses and the partition
-scan chains enter their partitions straight from the die edge. The others go to their
-edges by prefix, on M5 and M7 on the north and south edges and on M4 and M6 on the east and
-west edges.
+A top-level port that meets exactly one partition pin on that pin's south or north edge
+gets a pin of the same width and layer straight across the die edge from it, drawn
+directly, because the pin placer moves pins off the partition's blockage. These are the
+``mac_*`` buses and the partition scan chains on the south edge, and the ``tx_*`` buses
+on the north edge. Each gets a ``BUFx4f_ASAP7_75t_R`` between port and partition, since
+sign-off wants a buffer at every port and counts the partition pin as logic. Those nets
+and buffers are kept from repairs. M3 pins are made 0.2 um deep, so that the router
+reaches them on their own layer.
+
+The other ports go to their edges by prefix, on M5 and M7 on the north and south edges and
+on M4 and M6 on the east and west edges, where they stay beside the band.
 
 ============  =============================================================================
 Edge          Ports
 ============  =============================================================================
-south         ``mac_*`` and ``scan_in``/``scan_out`` of chains 0 to 15 (aligned), ``scan_en``, chains 16 to 18
-north         ``tx_*``, ``rst_core_n``, and ``clk_core`` fixed at the middle
-east          ``lkp_*``
-west          ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``
+south         ``mac_*`` and ``scan_in``/``scan_out`` of chains 0 to 15 (aligned)
+north         ``tx_*`` (aligned), ``rst_core_n``, and ``clk_core`` fixed at the middle
+east          ``lkp_*``, beside the band
+west          ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``, ``scan_en``, chains 16 to 18, beside the band
 ============  =============================================================================
 
 Power grid
 ~~~~~~~~~~
 
-The band and strips have the partition's rails and M5 and M6 straps. M8 and M9 straps of
-1.6 um at a 20 um pitch cover the whole die and carry the supply pins on M9. The M9 straps
-are joined by via stacks to the top's own M6 straps and to the M6 supply pins of every
-partition that they cross. M8 and M9 carry power only, and the top routes signals on M2 to M7.
-Note that M8 straps lie over M6 straps of the other net, where no stack can pass, so a denser
-M8 mesh cuts M6 off from M9 (at a 10 um pitch the estimated drop rose from 2.0% to 6.5%).
+The band and the strip have the partition's rails and M5 straps. The M6 straps come in
+pairs 0.3 um apart at a 5.4 um pitch, so that the first pair lies in the strip, which has
+no other way up. M8 and M9 straps of 1.6 um at a 20 um pitch cover the whole die and carry
+the supply pins on M9. The M9 straps are joined by via stacks to the top's own M6 straps
+and to the M6 supply pins of every partition that they cross. M8 and M9 carry power only,
+and the top routes signals on M2 to M7. Note that M8 straps lie over M6 straps of the other
+net, where no stack can pass, so a denser M8 mesh cuts M6 off from M9 (at a 10 um pitch the
+estimated drop rose from 2.0% to 6.5%).
+
+The chip feeds the top through bumps on a 40 um grid, VDD and VSS alternating along each
+row and from one row to the next, so each rail has a bump every 80 um along a row and
+every 40 um across rows. ``scripts/bump_sources.py`` finds the M9 strap of each bump's net
+under its 16 um pad and writes four feed points along it into the sign-off configuration
+(``make bump-sources``, after routing).
 
 Scan
 ~~~~
 
 The top's own flops are swapped as in the partition. Chains 16 and 17 share the
 ``clk_core`` flops by location, and chain 18 takes the ``clk_fabric`` flops of the bridge,
-so no chain mixes clocks. The ``scan_en`` tree also drives the partitions' ``scan_en`` pins.
+so no chain mixes clocks. The ``scan_en`` tree also drives the partitions' ``scan_en`` pins,
+which are on their north edges.
 
 Floorplan check
 ---------------
@@ -238,9 +267,10 @@ Utilization of the partition core      56% +- 3 points, cells, taps and macros o
 Macros and partitions                  planned count, orientation, keep-out on every side off the die edge
 Partition macros                       on the west core edge, pins facing the core, buffers centred within 0.5 um, verdict store in the north third
 Partition blockages                    one in front of each macro
-Top row                                port 0 at the west, gaps of 4 um to 4.25 um (limit 10 um), on the south edge
-Band and strips                        at least 28, 25 and 15 um
-Pins                                   every port on its edge, ``clk_core`` within 1 um of the middle, top ``mac_`` pins within 0.05 um of their partition pins
+Top row                                port 0 at the west, gaps of 4 um to 4.25 um (limit 10 um), one keep-out row above the south strip
+Band and ends                          band at least 40 um, 4 um to 10 um from each end of the row to the core edge
+Top cells                              in the band, but for the MAC pins' buffers and physical cells in the south strip
+Pins                                   every port on its edge, ``clk_core`` within 1 um of the middle, top ``mac_`` and ``tx_`` pins within 0.05 um of their partition pins
 Routing layers                         signal setting and pins up to M6 (partition) or M7 (top), supply pins on M6 or M9
 Scan                                   no flop without scan, the planned chains traced from ``scan_in`` to ``scan_out``, each on its one clock, every scan flop on one chain, lengths within 5% of the longest
 Scan enable                            port fanout of 32 at most, every ``SE`` pin joined
@@ -253,37 +283,19 @@ these faults.
 Results
 -------
 
-Both levels were placed with flow commit ``a2e257e`` and the RTL as it then stood, at the
-slow corner (SS) in the functional mode, with ideal clocks and estimated wires. The drops are
-those of the cells, with the grid fed at all of its pins. The macros have a typical view
-only, so every figure that depends on them is an estimate.
+Both levels were built to GDS in one pass from the committed scripts, at the slow corner
+(SS) and the fast one (FF) in the functional mode. The figures are the flow's own reports;
+sign-off's are in ``runs/``. The macros have a typical view only, so every figure that
+depends on them is an estimate.
 
 =========================  ======================  ======================
 Figure                     ``ctp_port``            ``cymbal_ctp``
 =========================  ======================  ======================
-Die                        51.408 x 119.070 um     488.592 x 151.740 um
-Utilization at ``3_gpl``   54.5%                   18.8% of the band and strips
-Utilization at placement   55.8%                   23.5% of the band and strips
-Placed WNS                 +40.7 ps                -318.2 ps
-Placed TNS                 0 ps                    -65,461 ps
-Static drop, VDD and VSS   0.51% and 0.52%         2.06% and 1.50%
-Scan chains                1,510 and 1,511          2,478, 2,478 and 70
-Floorplan check            32 rules pass           40 rules pass
+Die                        54.000 x 125.280 um     469.440 x 172.260 um
+Utilization at ``3_gpl``   54.5%                   21.7% of the band and strip
+Utilization at placement   55.7%                   24.9% of the band and strip
+Placed WNS                 +50.6 ps                +85.2 ps
+Routed setup, hold         +3.8 ps, +7.8 ps        +17.2 ps, +12.9 ps
+Router violations          0                       0
+Scan chains                1,645 and 1,645         2,772, 2,772 and 78
 =========================  ======================  ======================
-
-The partition meets 960 ps with 40.7 ps to spare. At the top, 989 of the 1,019 failing
-endpoints are inside ``ctp_counters`` and 30 inside ``ctp_cancel_merge``. Their paths run
-through about 20 levels of logic within one strip, not along the band, so they are left to
-the RTL. Their slack moved between -143 and -318 ps from one netlist of the day to the next. The top's estimated drop is at its 2% share, at the east ends of the rows in the
-east strip, 17 um from the nearest M9 strap of their net.
-
-Not done yet
-------------
-
-- Clock tree, routing, and the drop with the workload's power and the chip's bumps.
-- The top's ``mac_`` pins lie on the partition pins, inside the abstract's obstruction of
-  M1 to M6. How the router and sign-off read these pins is untried.
-- The layout-mode constraints time ``scan_en`` at the core clock with a 480 ps input
-  delay at the top, which its tree across the die cannot meet (-67 ps in that mode). The
-  functional mode, which placement repairs, holds ``scan_en`` at 0.
-- Nothing keeps signal wires out of the gaps between partitions yet.

@@ -8,6 +8,9 @@ PNR_OPTIONS ?=
 DONT_USE_LIST ?= cells/dont_use.txt
 FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_final
 FLOORPLAN_CHECK_STAGE ?= 3_gpl
+# The top's check reads the legal placement, since it also finds cells that stray below the band
+FLOORPLAN_CHECK_STAGE_cymbal_ctp ?= 4_place
+FLOORPLAN_CHECK_STAGE_ctp_port ?= $(FLOORPLAN_CHECK_STAGE)
 
 # Netlists and constraints by level. Placement repairs setup in the functional
 # mode, which sign-off judges; the stages before it take the layout mode.
@@ -97,8 +100,8 @@ route-$(1): $(BUILD)/$(1)/flow/6_final.odb
 gds-$(1): $(BUILD)/$(1)/flow/6_final.gds
 
 
-check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).odb
-	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE).def \
+check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).odb
+	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).def \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
 image-$(1): $(BUILD)/$(1)/flow/4_place.odb
@@ -245,3 +248,8 @@ views: layouts
 	  for mode in func shift; do cp sdc/$${level}_$$mode.sdc $(HANDOFF)/; done; \
 	done
 	@ls -l $(HANDOFF) | sed 's/^/views: /'
+
+# Bump feed points of the top for the drop analysis, from its routed grid
+.PHONY: bump-sources
+bump-sources: $(BUILD)/cymbal_ctp/flow/6_final.odb
+	@python3 scripts/bump_sources.py $(BUILD)/cymbal_ctp/flow/6_final.def signoff/cymbal_ctp.toml

@@ -270,14 +270,19 @@ if {$design eq "cymbal_ctp"} {
       [format "%.2f um from the core edge, planned %.1f um, limit %.1f um" $gap $target(end_gap) $target(partition_gap_limit)]
   }
 
-  # Every top-level cell sits in the band, or in the south strip if it buffers a south pin
+  # Every top-level cell sits above the partition row, or in the south strip if it buffers a
+  # south pin. Global placement may still leave cells across the keep-out above the row, so
+  # only a cell wholly below the row's top counts.
+  set row_top [expr {$band_bottom - $macro_halo}]
   set outside 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
-    set y [um [[$inst getBBox] yMin]]
-    if {$y < $band_bottom - 0.001 && !($y < [um [$core yMin]] + $strip && ([string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"))} {
+    set box [$inst getBBox]
+    set in_strip [expr {[um [$box yMax]] <= [um [$core yMin]] + $strip + 0.001}]
+    set strip_cell [expr {[string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"}]
+    if {[um [$box yMax]] <= $row_top && !($in_strip && $strip_cell)} {
       incr outside
     }
   }
