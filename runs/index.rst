@@ -149,3 +149,58 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - not run
      - not recorded
      - :doc:`008-configuration-reset`
+   * - 18
+     - afa7ff0 scripts, RTL uncommitted
+     - cymbal_ctp
+     - 6_final, sign-off timing
+     - -19.5
+     - -26.7
+     - +14.0
+     - 0
+     - 0, not run
+     - not recorded
+     - :doc:`009-top-band-floorplan`
+   * - 19
+     - afa7ff0 scripts with a fence
+     - cymbal_ctp
+     - 6_final, global route congested
+     - not reached
+     - not reached
+     - not reached
+     - 9,119 gcell edges short
+     - not run
+     - not recorded
+     - :doc:`009-top-band-floorplan`
+   * - 20
+     - afa7ff0 scripts, registers moved
+     - cymbal_ctp
+     - 6_final, stopped at global route
+     - -68.3 at global route
+     - -2,075.9
+     - not reached
+     - 0
+     - not run
+     - not recorded
+     - :doc:`009-top-band-floorplan`
+   * - 21 to 23
+     - afa7ff0 to 4f36457
+     - cymbal_ctp
+     - 6_final, router violations
+     - -37.6 to -68.3
+     - -1,042.6 to -3,166.8
+     - +4.8 to +9.4
+     - 0
+     - 18, 2 and 3
+     - not recorded
+     - :doc:`009-top-band-floorplan`
+   * - 24
+     - 0db5e3b
+     - cymbal_ctp
+     - 6_final and GDS
+     - +17.2
+     - 0
+     - +12.9
+     - 0
+     - 0, not run
+     - 5,177
+     - :doc:`009-top-band-floorplan`

@@ -3,15 +3,15 @@ ctp_port,bench_lookup_latency_max_cycles,8
 ctp_port,bench_lost_frames,0
 ctp_port,bench_port_rate_min_mbps,100000
 ctp_port,bench_release_latency_max_cycles,5
-ctp_port,cell_area_um2,3179.27
+ctp_port,cell_area_um2,3242.4
 ctp_port,core_area_um2,6599.49
 ctp_port,die_area_um2,6765.12
 ctp_port,excepted_endpoints,0
 ctp_port,exceptions,2
-ctp_port,hold_slack_ns,0.006675
+ctp_port,hold_slack_ns,0.009403
 ctp_port,period_ns,0.96
-ctp_port,power_mw,25.2898
-ctp_port,setup_slack_ns,0.001564
-ctp_port,synth_cells,18582
-ctp_port,timed_endpoints,14532
-ctp_port,wire_length_um,150365
+ctp_port,power_mw,25.364
+ctp_port,setup_slack_ns,0.007444
+ctp_port,synth_cells,18959
+ctp_port,timed_endpoints,14536
+ctp_port,wire_length_um,152782
