@@ -137,13 +137,15 @@ foreach inst $macros {
     set widths [list [um [$halo xMin]] [um [$halo yMin]] [um [$halo xMax]] [um [$halo yMax]]]
     set edges [list [expr {[$box xMin] == [$die xMin]}] [expr {[$box yMin] == [$die yMin]}] \
       [expr {[$box xMax] == [$die xMax]}] [expr {[$box yMax] == [$die yMax]}]]
+    set planned_widths [list $macro_halo [expr {[info exists macro_halo_south] ? $macro_halo_south : $macro_halo}] \
+      $macro_halo $macro_halo]
     set short 0
-    foreach width $widths on_edge $edges {
-      if {!$on_edge && abs($width - $macro_halo) > 0.001} {
+    foreach width $widths on_edge $edges planned_width $planned_widths {
+      if {!$on_edge && abs($width - $planned_width) > 0.001} {
         incr short
       }
     }
-    verdict "keep-out $name" [expr {$short == 0}] "[join $widths { }] um (left bottom right top), setting $macro_halo um"
+    verdict "keep-out $name" [expr {$short == 0}] "[join $widths { }] um (left bottom right top), setting [join $planned_widths { }] um"
   }
 
   # Signal pins sit on the side of the macro that faces the middle of the core
@@ -250,7 +252,7 @@ if {$design eq "cymbal_ctp"} {
   set band_bottom 0.0
   set strip [expr {$south_strip_rows * 0.27}]
   foreach span $heights entry $row {
-    if {abs([lindex $span 0] - [um [$die yMin]] - $strip) > 0.001} {
+    if {abs([lindex $span 0] - [um [$core yMin]] - $strip - $macro_halo_south) > 0.001} {
       set south_ok 0
     }
     set top_halo [um [[[lindex $entry 1] getHalo] yMax]]
@@ -268,14 +270,19 @@ if {$design eq "cymbal_ctp"} {
       [format "%.2f um from the core edge, planned %.1f um, limit %.1f um" $gap $target(end_gap) $target(partition_gap_limit)]
   }
 
-  # Every top-level cell sits in the band, or in the south strip if it buffers a south pin
+  # Every top-level cell sits above the partition row, or in the south strip if it buffers a
+  # south pin. Global placement may still leave cells across the keep-out above the row, so
+  # only a cell wholly below the row's top counts.
+  set row_top [expr {$band_bottom - $macro_halo}]
   set outside 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
-    set y [um [[$inst getBBox] yMin]]
-    if {$y < $band_bottom - 0.001 && !($y < $strip && ([string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"))} {
+    set box [$inst getBBox]
+    set in_strip [expr {[um [$box yMax]] <= [um [$core yMin]] + $strip + 0.001}]
+    set strip_cell [expr {[string match edge_buffer_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"}]
+    if {[um [$box yMax]] <= $row_top && !($in_strip && $strip_cell)} {
       incr outside
     }
   }
