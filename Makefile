@@ -7,7 +7,7 @@ LEVELS := ctp_port cymbal_ctp
 CI_THREADS ?= 8
 
 .PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-scripts clean
-all: place-ctp_port abstract-ctp_port place-cymbal_ctp
+all: views
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -16,9 +16,9 @@ include flow/flow.mk
 include tb/bench.mk
 -include formal/model.mk
 
-# Function checks of both levels: lock, design description, bench and mutants
+# Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
-	signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_cymbal_ctp
+	signoff run signoff/cymbal_ctp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cymbal_ctp
 	signoff run signoff/ctp_port.toml --only lock,design --out $(BUILD)/signoff/ci_ctp_port
 
 # Partition through placement and its timing views, and the floorplan and flow checks

@@ -220,7 +220,7 @@ layout-cymbal_ctp: layout-ctp_port
 layouts: layout-ctp_port layout-cymbal_ctp
 
 # Whole sign-off of each level, one run at a time, partition first, then the cell check of
-# every netlist and layout built. A level whose layout did not build is not signed off, and
+# every netlist and layout built and the project's own checks on the routed levels. A level whose layout did not build is not signed off, and
 # the target fails.
 SIGNOFF_LEVELS := ctp_port cymbal_ctp
 signoff:
@@ -233,6 +233,7 @@ signoff:
 	  fi; \
 	done; \
 	$(MAKE) check-cells || status=1; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC

@@ -125,7 +125,15 @@ write_verilog $results_dir/6_final.v
 # Report timing on extracted wires at every corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
-read_spef $results_dir/6_final.spef
+
+# Read the parasitics into each corner, since a single read left the fast corner off sign-off's figures
+if {[llength $corners] > 1} {
+  foreach lib_corner $corners {
+    read_spef -corner $lib_corner $results_dir/6_final.spef
+  }
+} else {
+  read_spef $results_dir/6_final.spef
+}
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set timing_report $reports_dir/6_final_timing.rpt
