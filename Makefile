@@ -24,7 +24,7 @@ ci-signoff:
 # Partition through placement and its timing views, and the floorplan and flow checks
 ci-flow:
 	$(MAKE) TOOL_THREADS=$(CI_THREADS) gpl-ctp_port check-floorplan-ctp_port check-floorplan-faults check-flow-faults
-	$(MAKE) TOOL_THREADS=$(CI_THREADS) place-ctp_port abstract-ctp_port
+	$(MAKE) TOOL_THREADS=$(CI_THREADS) PORT_ABSTRACT_STAGE=4_place place-ctp_port abstract-ctp_port
 
 # Prove the partition's last layout netlist equal to the RTL
 ci-equiv: ci-flow

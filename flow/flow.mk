@@ -31,12 +31,9 @@ STAGE_MODE_6_final := FUNC
 STAGE_CORNERS_5_cts := SS FF
 STAGE_CORNERS_6_final := SS FF
 
-# The top reads the partition as a block. Its views come from the placed partition, so that
-# the top can be placed early, and from the routed one wherever the top gets its clock tree.
-ifneq ($(filter cts-cymbal_ctp route-cymbal_ctp gds-cymbal_ctp signoff views,$(MAKECMDGOALS)),)
+# The top reads the partition as a block, through views of the routed partition. CI asks
+# for views of the placed partition, so that it stops at placement.
 PORT_ABSTRACT_STAGE ?= 6_final
-endif
-PORT_ABSTRACT_STAGE ?= 4_place
 PORT_ABSTRACT = $(call level_views,ctp_port)
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
 FLOW_BLOCK_LIBS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lib
