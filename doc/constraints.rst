@@ -105,7 +105,7 @@ edge.
 
 The ``mac_*`` allowance covers the input buffer and a few microns of wire,
 since every partition reaches the south die edge. The ``tx_*`` allowance
-covers the 28 um crossing of the top band and an output buffer. The
+covers the 45 um crossing of the top band and an output buffer. The
 partition's inputs are driven by a ``BUFx4_ASAP7_75t_R`` and its outputs
 carry 10 fF, the wire to the top's first buffer.
 

@@ -55,7 +55,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - DR-9
      - With the channel registers at the band centre, the band carries both lanes westward and both channel buses eastward, about 1,130 signals, which needs a 40 um band.
      - High
-     - One-way lanes that run east with a register at the band centre, channel registers in the east strip, and about 730 signals in a 28 um band.
+     - One-way lanes that run east with a register at the band centre, channel registers at the east end, and about 730 signals in a band first sized at 28 um. The band is now 40 um high and holds every top-level cell (DR-23).
      - Global-route overflow and congestion map of the top after its first placement; track count in the floorplan document.
    * - DR-10
      - 5,000 scan flops at 0.36 um2 take half of a 3,600 um2 cell estimate, leaving 0.089 um2 per gate, so the partition would start near 61% rather than 56%.
@@ -65,7 +65,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - DR-11
      - The top's own flops come to about 4,000, so a single top core chain would be 60% longer than a partition chain, and the west strip would be 79% full.
      - Medium
-     - 64 counters (eight per port), two top core chains and one fabric chain (19 chains in all), and a 25 um west strip.
+     - 64 counters (eight per port), two top core chains and one fabric chain (19 chains in all). The west strip was later removed (DR-23).
      - Cell count of the top at the first synthesis; chain lengths in the placement check.
    * - DR-12
      - Two verdicts for one port in one cycle: the router passes one and the other waits, and with a register stage on the broadcast the release took 11 cycles.
@@ -152,3 +152,41 @@ A second review worked five more cases through the plan. Two of them found fault
      - Medium
      - Already handled in the design. The interface now says that the later beats are discarded, that the slot is freed only after the end beat and the final checks, and that the frame is counted once.
      - Bench run ``overflow``: the jumbo frame dropped at the head, with and without a bad FCS, and the frames behind it.
+
+Review of the top's floorplan
+-----------------------------
+
+The top's first floorplan, with side strips, did not route, so the top was laid out again
+with every cell in the band above the partitions. That change was reviewed in the same way,
+from the requirements and the changed plan. Besides the faults below, the review found the
+plan and this table still describing the strips, which has been corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The side strips held four fifths of the top's cells, and every net between a strip and a partition had to cross the band, since the partitions block M1 to M6. Global routing found 3,665 nets crossing into the partition row against 2,129 tracks.
+     - High
+     - No side strips. Every top-level cell sits in a 40 um band above the row, the MAC and frame-stream pins stand straight across the die edge from their partition pins with a buffer each, and the MAC buffers sit in a strip of five rows under the partitions.
+     - Global route without overflow and detailed route without violations (run 24); the floorplan check's rule that top cells stay in the band.
+   * - DR-24
+     - The M8 and M9 mesh, 1.6 um straps at a 20 um pitch, is fed at 22 bumps a rail. A resistor model of the mesh alone gives 0.9% to 1.3% of drop at about 78 mA, the macros' and the clock trees' share, before any data activity or the lower layers, against the top's 2%.
+     - High
+     - Open until sign-off measures the drop at the bumps. If it is over, the M9 straps are widened, which blocks no M6 via stack.
+     - Sign-off's drop analysis of the top, fed at the bumps.
+   * - DR-25
+     - The top's two core chains hold 2,772 flops each against 1,645 in a partition chain, so a scan load takes 27.7 us at 100 MHz instead of 16.5 us.
+     - Medium
+     - None. The plan fixes 19 chains and their ports, and four top chains would need ports that the specification does not have. The test time is set by the top's chains.
+     - Chain lengths in the floorplan check.
+   * - DR-26
+     - The floorplan document derived a row start of 4.464 um, while the script's rounding gave 4.608 um, and its track count for the band added up to more than the 40 um chosen.
+     - Low
+     - The rounding allows for floating-point error, so both ends keep one gap, and the band's height rests on the routed result.
+     - Floorplan check of the end gaps; global route of the top.

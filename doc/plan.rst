@@ -52,13 +52,13 @@ Unit                       Place               Function
 =========================  ==================  ===============================================================
 ``ctp_lookup_arbiter``     band centre         round-robin grant of up to two requests a cycle among eight ports
 ``ctp_request_lanes``      band                two AND-OR lanes of 201 bits that gather the granted keys eastward
-``ctp_channel_out``        east strip          output register and skid buffer per channel
-``ctp_cancel_merge``       east strip          up to two cancels a cycle, each held while its request is in the top
-``ctp_response_router``    east strip          two-entry input buffer per channel, two broadcast buses westward
-``ctp_regs``               west strip          configuration registers
-``ctp_counters``           west strip          64 event counters of 32 bits
-``ctp_ahb_bridge``         west strip          AHB-Lite slave on ``clk_fabric``, four-phase handshake to the core
-``ctp_reset``              centre, west strip  input registers of both resets and the core reset pipeline
+``ctp_channel_out``        band, east end      output register and skid buffer per channel
+``ctp_cancel_merge``       band, east end      up to two cancels a cycle, each held while its request is in the top
+``ctp_response_router``    band, east end      two-entry input buffer per channel, two broadcast buses westward
+``ctp_regs``               band                configuration registers
+``ctp_counters``           band                64 event counters of 32 bits
+``ctp_ahb_bridge``         band, west end      AHB-Lite slave on ``clk_fabric``, four-phase handshake to the core
+``ctp_reset``              band                input registers of both resets and the core reset pipeline
 =========================  ==================  ===============================================================
 
 The lanes carry a register at the band centre for ports 0 to 3, and the grant for ports 4 to 7 is delayed by one cycle to match, so no point of the band carries more than two keys. The arbiter grants only when the channel register and its skid buffer are sure to have room, so ``lkp_req_ready`` never reaches the arbiter combinationally.
@@ -75,11 +75,11 @@ Cycle 0 is the edge that samples the key-completing beat at ``mac_``, or the ver
 ====  ==============================================  ====  =============================================
 Edge  Lookup request                                  Edge  Release
 ====  ==============================================  ====  =============================================
-0     ingress register (partition, south)             0     response input buffer (east strip)
+0     ingress register (partition, south)             0     response input buffer (band, east end)
 1     slot capture into the request register          1     partition response register
 2     arbiter grant (band centre)                     2     tracker update, head verdict
 3     lane register, ports 0 to 3; delayed grant       3     release decision, first beat from prefetch
-4     channel output register (east strip)            4     ``tx_`` output register
+4     channel output register (band, east end)      4     ``tx_`` output register
 ====  ==============================================  ====  =============================================
 
 A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the same port in the same cycle adds one cycle, and a 64-byte predecessor that is still streaming adds up to four, which gives the bound of 10.
@@ -113,7 +113,7 @@ Every register is a scan flop with a synchronous reset. A partition has two chai
 Power
 -----
 
-A partition's grid has M1 and M2 rails under the rows, M5 and M6 straps, and M5 straps over the macros' M4 pins, with its supply pins on M6. The top has M8 and M9 straps over the whole die, tied down to the partitions' M6 pins and to its own M5 and M6 straps in the band and strips, and is fed at the chip's bump points. The specification allows 3% static IR drop per rail. Because the drops of the two levels add, the budget is split into 1% for the partition, fed at its M6 pins, and 2% for the top, fed at the bumps. The IR analysis takes 1.5 mW for each 128x64 macro and 0.6 mW for each 32x46 macro, which are estimates.
+A partition's grid has M1 and M2 rails under the rows, M5 and M6 straps, and M5 straps over the macros' M4 pins, with its supply pins on M6. The top has M8 and M9 straps over the whole die, tied down to the partitions' M6 pins and to its own M5 and M6 straps in the band and the south strip, and is fed at the chip's bump points on a 40 um grid. The specification allows 3% static IR drop per rail. Because the drops of the two levels add, the budget is split into 1% for the partition, fed at its M6 pins, and 2% for the top, fed at the bumps. The IR analysis takes 1.5 mW for each 128x64 macro and 0.6 mW for each 32x46 macro, which are estimates.
 
 Budgets
 -------
@@ -122,7 +122,7 @@ Budgets
 Budget                             Partition                     Top
 =================================  ============================  ============================
 cells (estimate)                   25,000                        14,000
-utilization at placement           56%                           set by the strips and band
+utilization at placement           56%                           set by the band
 IR drop per rail                   1%                            2%
 SLVT share of cells                under 28%                     under 28%
 routing layers                     M1 to M6                      M1 to M7, M8 and M9 for power
