@@ -2,7 +2,7 @@
 
 Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros.
 
-The design is **not signed off**. The partition is routed and passes every layout, timing and deck check of the sign-off command; its gate-level runs, which failed on RTL assertions in runs 5 to 8, pass since those assertions wait for a real reset (commit 5ad4ec4). The top is placed and meets timing at placement, but its global routing is congested and it has no routed layout, GDS or sign-off yet.
+The design is **not signed off** yet. The partition passes every check of the sign-off command (SIGNOFF PASS, run 25). The top is routed with no router violations and meets timing in the flow's own report; its first whole sign-off run is open.
 
 ![Routed partition](doc/images/ctp_port_routed.png)
 
@@ -10,21 +10,22 @@ The design is **not signed off**. The partition is routed and passes every layou
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 960 ps at SS with OCV | setup +1.6 ps at SS, hold +6.7 ps at FF, sign-off on the routed partition; +42.3 ps at placement after the last RTL change | runs 8 (50c3465) and 16 (30bb98f) |
-| Core clock, top | 960 ps at SS with OCV | setup +40.3 ps at placement, TNS 0; not routed | run 17, commit 3e07aeb |
-| Cells per partition (estimate) | about 25,000 | 18,585 at synthesis, 22,010 routed, with `NUM_SLOTS` = 16, the most accepted | runs 3 and 8 |
-| Cells at the top (estimate) | about 14,000 | 15,557 at synthesis, the eight partitions included | run 14 |
-| SLVT share | under 28% at each level | 0% at both levels, routed partition included | `make check-cells` |
-| Partition utilization | 56% at placement | 55.3% placed, 58.8% routed | runs 3 and 8 |
-| Static IR drop | 1% partition, 2% top | partition 0.66% in sign-off; top not run | run 8 |
+| Core clock, partition | 960 ps at SS with OCV | setup +7.4 ps at SS, hold +9.4 ps at FF, sign-off | run 25 |
+| Core clock, top | 960 ps at SS with OCV | setup +17.2 ps, hold +12.9 ps in the flow's routed report; flat across both levels with their parasitics, setup -8.7 ps at SS on `scan_out[17]` in the functional mode, hold +9.5 ps at FF | run 24, `make checks` |
+| Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 22,807 placed, with `NUM_SLOTS` = 16, the most accepted | run 25 |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis | run 24 |
+| SLVT share | under 28% at each level | 0% at both levels, routed netlists included | `make check-cells` |
+| Partition utilization | 56% at placement | 55.7% placed, 59.7% routed | runs 24 and 25 |
+| Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1, partitions 54.000 x 125.280 um | run 24 |
+| Static IR drop | 1% partition, 2% top | partition 0.66% in sign-off; top open | run 25 |
 | Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | bench `workload` |
 | Lost frames | 0 | 0 | bench `workload` |
 | Lookup latency | at most 8 cycles | 8 cycles | bench `workload` |
 | Release latency | at most 10 cycles | 5 cycles | bench `workload` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and the control draw passing | mutants check in CI, commit 93dabc4 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL in run 8 on gatesim, since passing, and on a bench pending row that no longer failed; top not run | run 8, `runs/007-gate-level-assertions.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and the control draw passing | sign-off mutants check, commit afa7ff0 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top open | run 25 |
 
-Runs are listed in `runs/index.rst`. The bench and mutant figures come from `signoff run signoff/cymbal_ctp.toml --only lock,design,bench,mutants` in a clean clone at commit 93dabc4.
+Runs are listed in `runs/index.rst`. The partition's figures come from `signoff run signoff/ctp_port.toml --record` at commit f8c881b, whose partition RTL and scripts are those of 0db5e3b. The top's come from the flow's reports at 0db5e3b and `make checks` at 3e84782.
 
 ## Using the repository
 
@@ -56,13 +57,12 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 ## Closed and open
 
-Closed: the specification and its review, the Murphi models of the lookup protocol, the full RTL of both levels with `NUM_SLOTS` set from the first synthesis, the reference model and the bench (twelve runs passing), the cell list and its check, constraints by mode, synthesis and equivalence of both levels, placement of both levels within the timing target, and the partition's clock tree, routing, GDS and views. The scan shift and four-state reset checks pass on both levels.
+Closed: the specification and two reviews of the plan, the Murphi models of the lookup protocol, the RTL of both levels with `NUM_SLOTS` set from the first synthesis, the reference model and the bench (twelve runs passing), the cell list and its check, constraints by mode, synthesis and equivalence of both levels, the partition to GDS and its passing sign-off, the top to GDS with a floorplan that routes (every top-level cell in a band above the partitions), the scan shift, four-state reset and flat timing checks on the routed levels.
 
 Open:
 
-- The top's global routing is congested (3,665 nets cross into the partition row through 2,129 tracks), so the band, strips and pin plan need a new floorplan.
-- Four mutants survive (the egress FCS hold of port 5, a buffer tail on overflow in port 0, and the early-error flag of port 7, whose effect the specification leaves free); they need better tests.
-- The routed partition and its sign-off (run 8) predate the configuration reset of commit 30bb98f and must be rebuilt; its setup margin there was 1.6 ps.
-- Flat timing across the hierarchy has run only on placed netlists without parasitics, and misses hold by 10 to 12 ps on the partitions' scan inputs there.
-- The partition comes to 18,585 cells with sixteen slots, below the 25,000 estimate; no function is added to reach it.
-- The top, its sign-off, `make views` and the top's IR drop are not done.
+- The top's whole sign-off run, with its drop at the bumps.
+- Flat timing misses setup by 8.7 ps at SS on the functional path from the last flop of chain 17 to `scan_out[17]`, which the flow's own report does not show.
+- RTL freeze is not yet declared.
+- The partition comes to 18,959 cells with sixteen slots, below the 25,000 estimate; no function is added to reach it.
+- Two mutants survive whose changed behaviour the specification leaves free: the length check's early-error flag, and the reset of the top's configuration stage, which a core reset of the specified 16 cycles or more refills anyway.
