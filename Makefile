@@ -19,7 +19,7 @@ include tb/bench.mk
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
 	signoff run signoff/cymbal_ctp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cymbal_ctp
-	signoff run signoff/ctp_port.toml --only lock,design --out $(BUILD)/signoff/ci_ctp_port
+	signoff run signoff/ctp_port.toml --only lock,design,coverage --out $(BUILD)/signoff/ci_ctp_port
 
 # Partition through placement and its timing views, and the floorplan and flow checks
 ci-flow:

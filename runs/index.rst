@@ -204,3 +204,14 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - 0, not run
      - 5,177
      - :doc:`009-top-band-floorplan`
+   * - 25
+     - f8c881b (partition of 0db5e3b)
+     - ctp_port
+     - 6_final, sign-off PASS
+     - +7.4
+     - 0
+     - +9.4
+     - 0
+     - 0, 0
+     - 3,242
+     - :doc:`010-sign-off`

@@ -1,0 +1,30 @@
+Runs 25 and 26: sign-off of both levels
+=======================================
+
+Run 25 was a whole sign-off run of the partition, recorded with ``--record`` at commit
+f8c881b, whose partition RTL and scripts are those of 0db5e3b. It ended with every check
+passing:
+
+::
+
+   SIGNOFF PASS ctp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run before it (same database, without ``--record``) failed only the record check,
+because the partition had grown from 18,582 to 18,959 cells at synthesis since run 8 with
+the parser and key-register fixes of the second plan review.
+
+=====================================  ====================  ====================
+Figure                                 Run 8 (50c3465)       Run 25 (f8c881b)
+=====================================  ====================  ====================
+Setup slack at SS                      +1.6 ps               +7.4 ps
+Hold slack at FF                       +6.7 ps               +9.4 ps
+Clock skew, port skew                  15.9 ps, not kept     12.8 ps, 7.3 ps
+Clock slew at the pins                 30.3 ps               30.7 ps
+Static drop                            0.66%                 0.66%
+Power at TT, workload                  not kept              25.4 mW, 20.8 mW of it in the macros' views
+Cells at synthesis, placed             18,582, 22,010        18,959, 22,807
+Gate-level runs                        failed                24 of 24
+=====================================  ====================  ====================
+
+The macros' Liberty power, with the specification's 1.5 mW and 0.6 mW added to each
+macro, is most of the figure, so the power and the drop are estimates.
