@@ -188,5 +188,5 @@ plan and this table still describing the strips, which has been corrected.
    * - DR-26
      - The floorplan document derived a row start of 4.464 um, while the script's rounding gave 4.608 um, and its track count for the band added up to more than the 40 um chosen.
      - Low
-     - The rounding allows for floating-point error, so both ends keep one gap, and the band's height rests on the routed result.
-     - Floorplan check of the end gaps; global route of the top.
+     - The floorplan document now gives the rounding as the script does it, and the band's height rests on the routed result. The extra 0.144 um is kept: a trial of the top at 469.296 um, which also changed a repair setting, routed at -9.5 ps with four router violations (run 28), so the top of run 24 stands.
+     - Floorplan check of the end gaps (4.176 um, within 4 to 10 um); global route of the top.

@@ -173,12 +173,13 @@ edge would touch the partition's own metal, and the strip starts 0.54 um above t
 edge, which keeps its M5 straps clear of the MAC pins.
 
 The band is 40 um high. The plan's 28 um counted about 730 horizontal signals at the band's
-centre. The first routed top needed more, because the side strips of the plan held four
+centre, and the first routed top needed more, because the side strips of the plan held four
 fifths of the top's cells and all of their nets to the partitions had to cross the band
-(3,665 nets against 2,129 tracks, run 7). With every cell in the band, the centre carries
-the two lanes, the response buses, the configuration, the cancels and the counter reads,
-about 800 signals, which take about 24 um at the 33 usable horizontal tracks a micron of
-M4 and M6 with a third of M2. The cells' own wiring takes about as much again.
+(3,665 nets against 2,129 tracks, run 7). With every cell in the band, its busiest cut
+carries about 720 through signals (the two lanes, the response buses, the configuration,
+the cancels and the counter reads), about half of the 1,367 tracks that M4, M6 and a third
+of M2 give over the band and the gap below it at the router's derating. The rest is the
+wiring of the band's own cells, and a 40 um band routes with no overflow (run 24).
 
 =====================================  ==============================================
 Quantity                               Last run
@@ -191,7 +192,10 @@ Die height                             2.160 + 125.280 + 4.032 + 40, in rows, + 
 Die                                    469.440 x 172.260 um, 2.73 to 1
 =====================================  ==============================================
 
-The outline is about three times as wide as tall, as the specification asks. A taller
+The sum 4.464 um is already a multiple of 0.144 um, but the script's rounding takes it one
+step up through floating-point error, so both ends of the row keep 4.176 um and the die is
+0.144 um wider than needed. This is the outline frozen with the RTL. The outline is about
+three times as wide as tall, as the specification asks. A taller
 ratio would need a lower band, which the routing above does not allow, or strips at the
 ends of the row, which brought the congestion of run 7.
 

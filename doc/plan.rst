@@ -128,3 +128,32 @@ SLVT share of cells                under 28%                     under 28%
 routing layers                     M1 to M6                      M1 to M7, M8 and M9 for power
 placed setup slack at SS           within 5% of 960 ps           within 5% of 960 ps
 =================================  ============================  ============================
+
+Outline
+-------
+
+The outline is derived from the measured areas of the netlists at RTL freeze. A
+partition's core holds its cells, with every flop counted as its scan flop and 5% more for
+taps, the scan enable tree and placement repairs, plus its three macros, at the
+specification's 56% utilization:
+
+.. math::
+
+   A_{core} = \frac{1.05 \times 2{,}881 + 664}{0.56} = 6{,}588\ \mu m^2
+
+At the plan's 7:3 shape this gives a core of 53.136 x 124.200 um, rounded to the track and
+row grids, and a partition of 54.000 x 125.280 um with its margins. The partition placed at
+55.7%.
+
+The top stands the eight partitions in one row, 4.032 um apart, which is 460.224 um, with
+about 4 um at each end. Above the row lie one gap and a band of 40 um, which the routed top
+needs for the signals at its centre and the band's own cells, and below it a strip of five
+rows for the MAC pins' buffers, one row of keep-out and a 0.54 um margin. The floorplan
+document gives each term.
+
+=====================  ==========================  ======================
+Level                  Die                          Ratio
+=====================  ==========================  ======================
+``ctp_port``           54.000 x 125.280 um          partition, 7:3 core
+``cymbal_ctp``         469.440 x 172.260 um         2.73 to 1
+=====================  ==========================  ======================

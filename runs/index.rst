@@ -215,3 +215,36 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
      - 0, 0
      - 3,242
      - :doc:`010-sign-off`
+   * - 26
+     - 3e84782
+     - cymbal_ctp
+     - 6_final, sign-off
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0, see record
+     - 5,177
+     - :doc:`010-sign-off`
+   * - 27
+     - 3e84782 with split chains
+     - cymbal_ctp
+     - 6_final, stopped at global route
+     - -612.2 at global route
+     - -159,119
+     - -3.7 at global route
+     - 0
+     - not run
+     - not recorded
+     - :doc:`011-top-trials`
+   * - 28
+     - 3e84782 with two settings changed
+     - cymbal_ctp
+     - 6_final, router violations
+     - -9.5
+     - -38.8
+     - +4.8
+     - 0
+     - 4, not run
+     - 5,029
+     - :doc:`011-top-trials`
