@@ -50,10 +50,14 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.2
 set m6_strap_spacing 0.3
+set m7_strap_width 0.544
+set m7_strap_pitch 20.0
+set m7_strap_offset 4.0
+set m6_m7_cut_pitch 0.078
 set m8_strap_width 1.6
 set m8_strap_pitch 20.0
 set m8_strap_offset 4.0
-set m9_strap_width 1.6
+set m9_strap_width 4.0
 set m9_strap_pitch 20.0
 set m9_strap_offset 4.0
 
