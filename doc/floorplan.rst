@@ -237,12 +237,14 @@ Power grid
 
 The band and the strip have the partition's rails and M5 straps. The M6 straps come in
 pairs 0.3 um apart at a 5.4 um pitch, so that the first pair lies in the strip, which has
-no other way up. M8 and M9 straps of 1.6 um at a 20 um pitch cover the whole die and carry
-the supply pins on M9. The M9 straps are joined by via stacks to the top's own M6 straps
-and to the M6 supply pins of every partition that they cross. M8 and M9 carry power only,
-and the top routes signals on M2 to M7. Note that M8 straps lie over M6 straps of the other
-net, where no stack can pass, so a denser M8 mesh cuts M6 off from M9 (at a 10 um pitch the
-estimated drop rose from 2.0% to 6.5%).
+no other way up. Straps on M7 (0.544 um), M8 (1.6 um) and M9 (4 um), each at a 20 um pitch, cover the whole
+die, and the supply pins are on M9. Each layer is joined to the next one at the crossings,
+M6 to M7 with cuts 78 nm apart, which the deck's V6 spacing needs, and M7 reaches the top's
+own M6 straps and the M6 supply pins of every partition that it crosses. M8 and M9 carry
+power only, and the top routes signals on M2 to M7. The M7 straps stay under the deck's
+0.64 um maximum width. Note that M8 straps lie over M6 straps of the other net, so a denser
+M8 mesh cuts M6 off (at a 10 um pitch the estimated drop rose from 2.0% to 6.5% in an
+earlier grid).
 
 The chip feeds the top through bumps on a 40 um grid, VDD and VSS alternating along each
 row and from one row to the next, so each rail has a bump every 80 um along a row and
