@@ -150,3 +150,27 @@ test-flat-timing:
 test-checks: test-scan-shift test-reset-xcheck test-flat-timing
 
 checks: check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp check-flat-timing report-levels
+
+# Static IR drop of the routed top, fed at the bump feed points of its sign-off configuration.
+# Sign-off judges the top's drop only at the power of a workload run on the final netlist, so
+# this check takes the partitions' sign-off power instead. IR_TREE names the build folder
+# that holds the routed top and the partition's views.
+IR_TREE ?= $(BUILD)
+IR_DIR ?= $(BUILD)/ir_top
+IR_TOOL ?= $(PNR)
+IR_TIMEOUT ?= 1800
+ir_top_env = PLATFORM_DIR=$(PLATFORM_DIR) IR_TREE=$(IR_TREE)
+
+.PHONY: check-ir-top
+
+check-ir-top:
+	@mkdir -p $(IR_DIR)
+	@echo "check-ir-top: routed top in $(IR_TREE), log in $(IR_DIR)/ir_bumps.log"
+	@set -o pipefail; status=0; \
+	$(ir_top_env) IR_DIR=$(IR_DIR) timeout $(IR_TIMEOUT) $(IR_TOOL) scripts/ir_bumps.tcl 2>&1 | \
+	  tee $(IR_DIR)/ir_bumps.log | grep --line-buffered '^ir_bumps:' || status=$$?; \
+	if ! grep -q '^ir_bumps: \(PASS\|FAIL\) ' $(IR_DIR)/ir_bumps.log; then \
+	  echo "check-ir-top: FAIL no verdict, exit $$status"; tail -5 $(IR_DIR)/ir_bumps.log; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^ir_bumps: PASS ' $(IR_DIR)/ir_bumps.log; then \
+	  echo "check-ir-top: FAIL"; exit 1; fi
+	@echo "check-ir-top: PASS"
