@@ -161,7 +161,7 @@ IR_TOOL ?= $(PNR)
 IR_TIMEOUT ?= 1800
 ir_top_env = PLATFORM_DIR=$(PLATFORM_DIR) IR_TREE=$(IR_TREE)
 
-.PHONY: check-ir-top
+.PHONY: check-ir-top test-ir-top
 
 check-ir-top:
 	@mkdir -p $(IR_DIR)
@@ -174,3 +174,16 @@ check-ir-top:
 	if [ $$status -ne 0 ] || ! grep -q '^ir_bumps: PASS ' $(IR_DIR)/ir_bumps.log; then \
 	  echo "check-ir-top: FAIL"; exit 1; fi
 	@echo "check-ir-top: PASS"
+
+# Feed each net at its first bump alone, which must fail on the drop
+test-ir-top:
+	@mkdir -p $(IR_DIR)/cases
+	@tclsh tests/cases/ir_single_bump.tcl signoff/cymbal_ctp.toml $(IR_DIR)/cases/single_bump.toml
+	@echo "test-ir-top: check running, log in $(IR_DIR)/cases/single_bump.log"
+	@if $(ir_top_env) IR_DIR=$(IR_DIR)/cases/single_bump IR_CONFIG=$(IR_DIR)/cases/single_bump.toml \
+	  timeout $(IR_TIMEOUT) $(IR_TOOL) scripts/ir_bumps.tcl > $(IR_DIR)/cases/single_bump.log 2>&1; then \
+	  echo "test-ir-top: FAIL the check passed with one bump a net"; exit 1; fi
+	@grep -q '^ir_bumps: FAIL V\(DD\|SS\) drop .* over the limit' $(IR_DIR)/cases/single_bump.log || \
+	  { echo "test-ir-top: FAIL the check stopped for another reason"; tail -5 $(IR_DIR)/cases/single_bump.log; exit 1; }
+	@grep -h '^ir_bumps: V\(DD\|SS\): \|^ir_bumps: FAIL' $(IR_DIR)/cases/single_bump.log
+	@echo "test-ir-top: PASS one bump a net failed"
