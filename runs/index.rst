@@ -3,6 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is setup at SS and hold at FF in the ``func`` mode. For a routed run both come from sign-off. For a run that stopped earlier they come from the last stage's own report, with estimated wires, and ideal clocks before the clock tree, so they are not sign-off figures. Overflow is that of global routing, and DRC counts the router's violations and sign-off's DRC markers. Area is the standard-cell area of the level without its macros or partitions.
 
+The RTL was frozen at commit 8f3fa14, the last change under ``rtl/``, with the outline of
+469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
+plan. Runs 24 and later are of the frozen RTL.
+
 .. list-table::
    :header-rows: 1
 
