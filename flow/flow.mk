@@ -87,7 +87,7 @@ $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call
 
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
-.PHONY: floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
 gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
@@ -100,6 +100,13 @@ gds-$(1): $(BUILD)/$(1)/flow/6_final.gds
 check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).odb
 	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).def \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+image-routed-$(1): $(BUILD)/$(1)/flow/6_final.odb
+	@mkdir -p doc/images
+	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/6_final.def IMAGE_FILE=doc/images/$(1)_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image_routed.log 2>&1
+	@size=$$$$(stat -c %s doc/images/$(1)_routed.png); echo "flow: $(1) picture in doc/images/$(1)_routed.png, $$$$size bytes"; \
+	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
 
 image-$(1): $(BUILD)/$(1)/flow/4_place.odb
 	@mkdir -p doc/images
