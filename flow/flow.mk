@@ -7,6 +7,9 @@ OPENROAD ?= openroad
 PNR_OPTIONS ?=
 DONT_USE_LIST ?= cells/dont_use.txt
 FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_final
+# The top ends in an ECO on its routed layout, the partition at routing
+FINAL_STAGE_ctp_port := 6_final
+FINAL_STAGE_cymbal_ctp := 7_eco
 FLOORPLAN_CHECK_STAGE ?= 3_gpl
 # The top's check reads the legal placement, since it also finds cells that stray below the band
 FLOORPLAN_CHECK_STAGE_cymbal_ctp ?= 4_place
@@ -26,10 +29,12 @@ STAGE_MODE_3_gpl := LAYOUT
 STAGE_MODE_4_place := FUNC
 STAGE_MODE_5_cts := FUNC
 STAGE_MODE_6_final := FUNC
+STAGE_MODE_7_eco := FUNC
 
 # The tree and routing stages repair setup and hold at the slow and fast corners together
 STAGE_CORNERS_5_cts := SS FF
 STAGE_CORNERS_6_final := SS FF
+STAGE_CORNERS_7_eco := SS FF
 
 # The top reads the partition as a block, through views of the routed partition. CI asks
 # for views of the placed partition, so that it stops at placement.
@@ -45,17 +50,20 @@ STAGE_SCRIPT_3_gpl := flow/scan.tcl
 STAGE_SCRIPT_4_place := flow/place.tcl
 STAGE_SCRIPT_5_cts := flow/cts.tcl
 STAGE_SCRIPT_6_final := flow/route.tcl
+STAGE_SCRIPT_7_eco := flow/eco.tcl
 STAGE_FILES_1_floorplan = flow/$(1)/floorplan.tcl
 STAGE_FILES_2_pdn = flow/$(1)/grid.tcl
 STAGE_FILES_3_gpl = flow/scan_chains.tcl scripts/utilization.tcl
 STAGE_FILES_4_place = scripts/utilization.tcl
 STAGE_FILES_5_cts = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_FILES_6_final = scripts/utilization.tcl scripts/clock_report.tcl
+STAGE_FILES_7_eco = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_BEFORE_2_pdn := 1_floorplan
 STAGE_BEFORE_3_gpl := 2_pdn
 STAGE_BEFORE_4_place := 3_gpl
 STAGE_BEFORE_5_cts := 4_place
 STAGE_BEFORE_6_final := 5_cts
+STAGE_BEFORE_7_eco := 6_final
 
 flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS=$(PNR_OPTIONS) \
 	RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/flow/reports \
@@ -84,6 +92,9 @@ $(BUILD)/$(1)/flow/$(2).odb: $(BUILD)/$(1)/flow/$(2).sha256
 	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing|Placement):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
 endef
 $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(eval $(call stage_rules,cymbal_ctp,7_eco))
+.PHONY: eco-cymbal_ctp
+eco-cymbal_ctp: $(BUILD)/cymbal_ctp/flow/7_eco.odb
 
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
@@ -94,16 +105,16 @@ gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
 place-$(1): $(BUILD)/$(1)/flow/4_place.odb
 cts-$(1): $(BUILD)/$(1)/flow/5_cts.odb
 route-$(1): $(BUILD)/$(1)/flow/6_final.odb
-gds-$(1): $(BUILD)/$(1)/flow/6_final.gds
+gds-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).gds
 
 
 check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).odb
 	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).def \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
-image-routed-$(1): $(BUILD)/$(1)/flow/6_final.odb
+image-routed-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb
 	@mkdir -p doc/images
-	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/6_final.def IMAGE_FILE=doc/images/$(1)_routed.png \
+	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).def IMAGE_FILE=doc/images/$(1)_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image_routed.log 2>&1
 	@size=$$$$(stat -c %s doc/images/$(1)_routed.png); echo "flow: $(1) picture in doc/images/$(1)_routed.png, $$$$size bytes"; \
 	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
@@ -121,7 +132,7 @@ $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 # without their input drivers, because the model would else count the clock port's driver
 # into every arc.
 VIEWS_STAGE_ctp_port = $(PORT_ABSTRACT_STAGE)
-VIEWS_STAGE_cymbal_ctp := 6_final
+VIEWS_STAGE_cymbal_ctp := $(FINAL_STAGE_cymbal_ctp)
 level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
 	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib
 
@@ -159,12 +170,12 @@ gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(GDS_LEFS_$(1)) $(FLOW_BLOCK_LEFS_$(1))
 
 define gds_rules
-$(BUILD)/$(1)/flow/6_final.gds: $(BUILD)/$(1)/flow/6_final.odb $(GDS_BLOCKS_$(1))
+$(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).gds: $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb $(GDS_BLOCKS_$(1))
 	@echo "flow: $(1) GDS, log in $$(@D)/6_gds.log"
 	@sed 's|<lef-files>.*</lef-files>|$$(foreach lef,$$(realpath $(call gds_lefs,$(1))),<lef-files>$$(lef)</lef-files>)|' \
 	  $(GDS_TEMPLATE) > $$(@D)/klayout.lyt
 	@rm -f $$@
-	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/6_final.def \
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(FINAL_STAGE_$(1)).def \
 	  -rd in_files="$(GDS_CELLS) $(GDS_BLOCKS_$(1))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$$(@D)/klayout.lyt -rd out_file=$$@ -r $(GDS_MERGE) > $$(@D)/6_gds.log 2>&1 || \
 	  { tail -20 $$(@D)/6_gds.log; echo "flow: FAIL $(1) GDS"; rm -f $$@; exit 1; }
@@ -246,9 +257,10 @@ views: layouts
 	@mkdir -p $(HANDOFF)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  flow=$(BUILD)/$$level/flow; \
-	  cp $$flow/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$flow/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $$flow/6_final.spef $(HANDOFF)/$$level.spef; \
+	  final=$$(case $$level in ctp_port) echo $(FINAL_STAGE_ctp_port);; *) echo $(FINAL_STAGE_cymbal_ctp);; esac); \
+	  cp $$flow/$$final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$flow/$$final.v $(HANDOFF)/$$level.v; \
+	  cp $$flow/$$final.spef $(HANDOFF)/$$level.spef; \
 	  cp $$flow/$$level.lef $$flow/$$level.lib $$flow/$${level}_typical.lib $$flow/$${level}_fast.lib $(HANDOFF)/; \
 	  for mode in func shift; do cp sdc/$${level}_$$mode.sdc $(HANDOFF)/; done; \
 	done
@@ -256,5 +268,5 @@ views: layouts
 
 # Bump feed points of the top for the drop analysis, from its routed grid
 .PHONY: bump-sources
-bump-sources: $(BUILD)/cymbal_ctp/flow/6_final.odb
-	@python3 scripts/bump_sources.py $(BUILD)/cymbal_ctp/flow/6_final.def signoff/cymbal_ctp.toml
+bump-sources: $(BUILD)/cymbal_ctp/flow/$(FINAL_STAGE_cymbal_ctp).odb
+	@python3 scripts/bump_sources.py $(BUILD)/cymbal_ctp/flow/$(FINAL_STAGE_cymbal_ctp).def signoff/cymbal_ctp.toml

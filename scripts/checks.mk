@@ -22,7 +22,7 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(CHECK_KIT_MODELS)
 	@cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new && mv $@.new $@
 
 # Latest layout stage of a level: the routed one once it is newer than the placed one
-check_stage = $(shell test $(BUILD)/$(1)/flow/6_final.v -nt $(BUILD)/$(1)/flow/4_place.v && echo 6_final || echo 4_place)
+check_stage = $(shell test $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).v -nt $(BUILD)/$(1)/flow/4_place.v && echo $(FINAL_STAGE_$(1)) || echo 4_place)
 CHECK_NETLIST_ctp_port ?= $(BUILD)/ctp_port/flow/$(call check_stage,ctp_port).v
 CHECK_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/flow/$(call check_stage,cymbal_ctp).v
 SCAN_LOG_ctp_port ?= $(BUILD)/ctp_port/flow/3_gpl.log
@@ -59,11 +59,11 @@ check-reset-cymbal_ctp: $(CHECK_CELL_MODELS)
 FLAT_TIMING_TOOL ?= $(PNR)
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
-FLAT_STAGE ?= $(if $(filter 4_place,$(call check_stage,ctp_port) $(call check_stage,cymbal_ctp)),4_place,6_final)
-FLAT_TOP_NETLIST ?= $(BUILD)/cymbal_ctp/flow/$(FLAT_STAGE).v
-FLAT_PORT_NETLIST ?= $(BUILD)/ctp_port/flow/$(FLAT_STAGE).v
-FLAT_TOP_SPEF ?= $(if $(filter %/6_final.v,$(FLAT_TOP_NETLIST)),$(FLAT_TOP_NETLIST:.v=.spef))
-FLAT_PORT_SPEF ?= $(if $(filter %/6_final.v,$(FLAT_PORT_NETLIST)),$(FLAT_PORT_NETLIST:.v=.spef))
+FLAT_ROUTED = $(if $(filter 4_place,$(call check_stage,ctp_port) $(call check_stage,cymbal_ctp)),,routed)
+FLAT_TOP_NETLIST ?= $(BUILD)/cymbal_ctp/flow/$(if $(FLAT_ROUTED),$(FINAL_STAGE_cymbal_ctp),4_place).v
+FLAT_PORT_NETLIST ?= $(BUILD)/ctp_port/flow/$(if $(FLAT_ROUTED),$(FINAL_STAGE_ctp_port),4_place).v
+FLAT_TOP_SPEF ?= $(if $(FLAT_ROUTED),$(FLAT_TOP_NETLIST:.v=.spef))
+FLAT_PORT_SPEF ?= $(if $(FLAT_ROUTED),$(FLAT_PORT_NETLIST:.v=.spef))
 FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
 
 flat_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -91,7 +91,7 @@ check-flat-timing:
 define level_report_rules
 report-$(1):
 	@stages=""; previous=""; \
-	for stage in 4_place 5_cts 6_final; do \
+	for stage in 4_place 5_cts 6_final 7_eco; do \
 	  log=$(BUILD)/$(1)/flow/$$$$stage.log; \
 	  if [ -s $$$$log ] && { [ -z "$$$$previous" ] || [ $$$$log -nt $$$$previous ]; }; then \
 	    stages="$$$$stage $$$$stages"; previous=$$$$log; else break; fi; \

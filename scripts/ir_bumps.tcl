@@ -34,8 +34,9 @@ set config_file [setting IR_CONFIG $root/signoff/cymbal_ctp.toml]
 set record_file [setting IR_RECORD $root/runs/signoff.csv]
 set sdc_file [setting IR_SDC $root/sdc/cymbal_ctp_func.sdc]
 set settings_file $root/flow/cymbal_ctp/settings.tcl
-set odb_file $tree/cymbal_ctp/flow/6_final.odb
-set spef_file $tree/cymbal_ctp/flow/6_final.spef
+set final_stage [expr {[info exists ::env(IR_STAGE)] && $::env(IR_STAGE) ne "" ? $::env(IR_STAGE) : "7_eco"}]
+set odb_file $tree/cymbal_ctp/flow/$final_stage.odb
+set spef_file $tree/cymbal_ctp/flow/$final_stage.spef
 set partition_lib $tree/ctp_port/flow/ctp_port_typical.lib
 note "routed top [file normalize $odb_file], feed points from [file tail $config_file]"
 

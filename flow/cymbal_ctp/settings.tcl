@@ -95,5 +95,9 @@ set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
+# ECO on the routed layout
+set eco_setup_margin 5
+set eco_scan_leaf_buffer BUFx12f_ASAP7_75t_R
+
 # Picture
 set image_width 900

@@ -1,0 +1,125 @@
+# ECO stage
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage $results_dir/6_final.odb
+set block [ord::get_db_block]
+
+# Time the routed layout on its own parasitics, read into each corner
+foreach lib_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $results_dir/6_final.spef
+}
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts [format "Timing: before the ECO, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Note each cell's master and place, to find what the ECO touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Give each buffer of the scan enable tree that drives a partition pin the stronger drive of
+# the settings, since the partition's view allows less slew than the tree's other loads
+remove_fillers
+global_route -start_incremental
+set db [ord::get_db]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst findITerm scan_en] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm scan_en] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match scan_en_tree_* [$driver getName]] \
+      && [[$driver getMaster] getName] ne $eco_scan_leaf_buffer} {
+      $driver swapMaster [$db findMaster $eco_scan_leaf_buffer]
+      incr upsized
+    }
+  }
+}
+puts "Routing: ECO gave $upsized scan enable buffers at partition pins a $eco_scan_leaf_buffer"
+
+# Repair slew and capacitance, then setup, by resizing cells in place, then hold
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -skip_cell_moves
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -skip_buffer_removal
+detailed_placement
+
+# Route again the nets of every cell that changed its master or place
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Routing: ECO changed $changed cells, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports_dir/7_eco_congestion.rpt
+set drc_report $reports_dir/7_eco_drc.rpt
+detailed_route -output_drc $drc_report -top_routing_layer $route_top_layer -verbose 1
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  }
+}
+close $report
+puts "Routing: $violations router violations left after the ECO"
+
+# Fill the rows again
+set fillers {}
+foreach flavor $cell_flavors {
+  foreach filler $filler_cells {
+    lappend fillers ${filler}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+# Save before extraction, which drops the router's patches
+write_db $results_dir/7_eco.odb
+write_def $results_dir/7_eco.def
+write_verilog $results_dir/7_eco.v
+
+# Report timing on extracted wires at every corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/7_eco.spef
+foreach lib_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $results_dir/7_eco.spef
+}
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set timing_report $reports_dir/7_eco_timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+puts [format "Timing: after the ECO, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+source $flow_dir/../scripts/clock_report.tcl
+source $flow_dir/../scripts/utilization.tcl
+if {$violations > 0} {
+  error "$violations router violations are left after the ECO"
+}
