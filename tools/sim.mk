@@ -9,7 +9,7 @@ export SIM_THREADS
 # Every run of the design description starts from three random states and from all ones.
 GATESIM_TOP_DIR ?= $(BUILD)/gatesim_poppy
 GATESIM_TOP_SYNTH ?= $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v
-GATESIM_TOP_FINAL ?= $(BUILD)/cymbal_ctp/flow/6_final.v
+GATESIM_TOP_FINAL ?= $(BUILD)/cymbal_ctp/flow/$(FINAL_STAGE_cymbal_ctp).v
 GATESIM_TOP_JOBS ?= 4
 GATESIM_TOP_RUN = GATESIM_JOBS=$(GATESIM_TOP_JOBS) tools/gatesim_top.sh
 
