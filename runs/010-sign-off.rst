@@ -28,3 +28,23 @@ Gate-level runs                        failed                24 of 24
 
 The macros' Liberty power, with the specification's 1.5 mW and 0.6 mW added to each
 macro, is most of the figure, so the power and the drop are estimates.
+
+Run 26 was the first whole sign-off run of the top, on the layout of run 24 with the grid
+of commit e4ee3f9, recorded with ``--record``. An earlier attempt on the same layout had
+failed the deck on the grid's via stacks (6,832 V6 spacing and 215 M7 width markers), which
+the M7 straps of e4ee3f9 removed. Timing, the deck, LVS, routing, levels and the goals
+passed, with setup +21.2 ps, hold +12.1 ps, clock skew 17.4 ps and port skew 8.9 ps. It
+failed four checks:
+
+::
+
+   fail slew/func/SS: 9 pins over; worst u_port5/scan_en 0.3316 ns (at most 0.2312), ...
+   fail synth/test=workload: ... carried descriptor 016f21f325be, verdict gave 06f80adeb1f7
+   error run: the workload test=workload fails on the final netlist: ... started 6 cycles after its verdict, bound 5
+
+The slew miss is real: the scan enable tree's leaf buffers drive the partitions' pins,
+whose views allow 231 ps. The ECO stage now gives those buffers a stronger drive. The
+gate-level, power and drop checks fail in the command's Verilator model, which never
+recomputes eight nets of the response router's port decode. The same netlists pass all 48
+runs each in the project's simulator, and these three items stand in ``signoff/pending``
+as faults of the tool.
