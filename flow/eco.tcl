@@ -19,8 +19,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Give each buffer of the scan enable tree that drives a partition pin the stronger drive of
-# the settings, since the partition's view allows less slew than the tree's other loads
+# Give each buffer that drives a partition's scan enable pin the stronger drive of the
+# settings, since the partition's view allows less slew than the tree's other loads. The
+# functional constraints hold scan_en constant, so the repairs never see this slew.
 remove_fillers
 global_route -start_incremental
 set db [ord::get_db]
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm scan_en] getNet]
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match scan_en_tree_* [$driver getName]] \
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] \
       && [[$driver getMaster] getName] ne $eco_scan_leaf_buffer} {
       $driver swapMaster [$db findMaster $eco_scan_leaf_buffer]
       incr upsized
