@@ -248,7 +248,7 @@ signoff:
 	  fi; \
 	done; \
 	$(MAKE) check-cells || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks check-ir-top check-gatesim-top || status=1; \
 	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
