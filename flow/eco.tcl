@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 
 # Give each buffer that drives a partition's scan enable pin the stronger drive of the
 # settings, since the partition's view allows less slew than the tree's other loads. The
-# functional constraints hold scan_en constant, so the repairs never see this slew.
+# functional constraints hold scan_en constant, so the repairs never see this slew, and
+# would size the buffers down again unless they are kept.
 remove_fillers
 global_route -start_incremental
 set db [ord::get_db]
@@ -36,6 +37,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] \
       && [[$driver getMaster] getName] ne $eco_scan_leaf_buffer} {
       $driver swapMaster [$db findMaster $eco_scan_leaf_buffer]
+      $driver setDoNotTouch 1
       incr upsized
     }
   }
