@@ -36,6 +36,8 @@ Target                          Result
 ``check-floorplan-LEVEL``       the floorplan check, on the partition's ``3_gpl`` and on the top's ``4_place``
 ``check-floorplan-faults``      the same check on a partition with known faults, which it must report
 ``check-flow-faults``           the stage checks on four faulty inputs, each of which must stop them
+``route-LEVEL``, ``gds-LEVEL``  ``5_cts`` and ``6_final``: clock tree, routing and GDS
+``eco-cymbal_ctp``              ``7_eco``: the top's ECO on its routed layout
 ``image-LEVEL``                 ``doc/images/LEVEL_placed.png`` from ``4_place``
 ==============================  ===========================================================
 
@@ -288,6 +290,12 @@ these faults.
 
 Results
 -------
+
+The top ends in an ECO stage on its routed layout. It gives every buffer that drives a
+partition's ``scan_en`` pin a ``BUFx12f_ASAP7_75t_R`` and keeps it there, since the
+partition's view allows 231 ps of slew and the functional constraints hold ``scan_en``
+constant, so that no repair sees it. It then repairs slew and setup by resizing cells in
+place, repairs hold, and routes the nets of every changed cell again.
 
 Both levels were built to GDS in one pass from the committed scripts, at the slow corner
 (SS) and the fast one (FF) in the functional mode. The figures are the flow's own reports;
