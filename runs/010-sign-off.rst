@@ -48,3 +48,32 @@ gate-level, power and drop checks fail in the command's Verilator model, which n
 recomputes eight nets of the response router's port decode. The same netlists pass all 48
 runs each in the project's simulator, and these three items stand in ``signoff/pending``
 as faults of the tool.
+
+Run 29 is the top's sign-off of record, at commit aa69c41, on the layout after the ECO
+stage. The ECO gave the eight buffers that drive the partitions' ``scan_en`` pins a
+``BUFx12f_ASAP7_75t_R`` and kept them from the repairs that follow, which had sized them
+down again in a first try. A clean checkout rebuilt both levels with ``make`` to the same
+DEF files, byte for byte, in 9.5 minutes on four threads.
+
+::
+
+   SIGNOFF OPEN cymbal_ctp (not signed off): 26 passed; open: gatesim, power, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ====================  ====================
+Figure                                 Run 26 (e4ee3f9)      Run 29 (aa69c41)
+=====================================  ====================  ====================
+Setup slack at SS                      +21.2 ps              +20.1 ps
+Hold slack at FF                       +12.1 ps              +17.9 ps
+Clock skew, port skew                  17.4 ps, 8.9 ps       17.4 ps, 8.9 ps
+Clock slew at the pins                 not kept              32.4 ps
+Slew at the partitions' scan_en        0.332 ns, limit 0.231 within the limit
+Deck, LVS, routing                     pass                  pass
+Gate-level, power, drop                fail in the tool      fail in the tool
+=====================================  ====================  ====================
+
+The project's own checks ran on the same build. Flat timing across both levels with their
+parasitics passes at every corner and mode (setup +1.9 ps at SS, hold +9.5 ps at FF). The
+bench passes all 48 runs on each of the synthesized and ECO netlists in the project's
+simulator, and fails on a netlist with one gate of the router's decode inverted. The drop
+estimate at the bumps misses the top's 2% share, with 3.36% on VDD and 4.59% on VSS at
+262 mW, which stays open.

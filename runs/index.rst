@@ -220,14 +220,14 @@ plan. Runs 24 and later are of the frozen RTL.
      - 3,242
      - :doc:`010-sign-off`
    * - 26
-     - 3e84782
+     - e4ee3f9
      - cymbal_ctp
-     - 6_final, sign-off
-     - see record
+     - 6_final, sign-off FAIL
+     - +21.2
      - 0
-     - see record
+     - +12.1
      - 0
-     - 0, see record
+     - 0, 0
      - 5,177
      - :doc:`010-sign-off`
    * - 27
@@ -252,3 +252,14 @@ plan. Runs 24 and later are of the frozen RTL.
      - 4, not run
      - 5,029
      - :doc:`011-top-trials`
+   * - 29
+     - aa69c41
+     - cymbal_ctp
+     - 7_eco, sign-off OPEN
+     - +20.1
+     - 0
+     - +17.9
+     - 0
+     - 0, 0
+     - 5,107
+     - :doc:`010-sign-off`

@@ -11,10 +11,10 @@ The design is **not signed off**. The partition passes every check of the sign-o
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock, partition | 960 ps at SS with OCV | setup +7.4 ps at SS, hold +9.4 ps at FF, sign-off | run 25 |
-| Core clock, top | 960 ps at SS with OCV | setup TOP_SETUP at SS, hold TOP_HOLD at FF, sign-off; flat across both levels with their parasitics, setup +1.9 ps at SS and hold +9.5 ps at FF | run 29, `make checks` |
-| Clock skew at the top | port registers within 30 ps of the mean | skew TOP_SKEW, port skew TOP_PORT_SKEW | run 29 |
+| Core clock, top | 960 ps at SS with OCV | setup +20.1 ps at SS, hold +17.9 ps at FF, sign-off; flat across both levels with their parasitics, setup +1.9 ps at SS and hold +9.5 ps at FF | run 29, `make checks` |
+| Clock skew at the top | port registers within 30 ps of the mean | skew 17.4 ps, port skew 8.9 ps | run 29 |
 | Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 22,807 placed, with `NUM_SLOTS` = 16, the most accepted | run 25 |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis | run 29 |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis; 167,106 over both levels | run 29 |
 | SLVT share | under 28% at each level | 0% at both levels, routed netlists included | `make check-cells` |
 | Partition utilization | 56% at placement | 55.7% placed, 59.7% routed | run 25 |
 | Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1, partitions 54.000 x 125.280 um | run 24 |
@@ -27,7 +27,7 @@ The design is **not signed off**. The partition passes every check of the sign-o
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants check |
 | Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL on gate-level, power and drop, faults of the tool | runs 25 and 29 |
 
-Runs are listed in `runs/index.rst`. The partition's figures come from `signoff run signoff/ctp_port.toml --record` at commit f8c881b (partition RTL and scripts of 0db5e3b), repeated with every check passing at 3e84782. The top's come from `signoff run signoff/cymbal_ctp.toml --record` at commit TOP_COMMIT, and the flat timing, drop and gate-level checks from `make checks check-ir-top check-gatesim-top` on the same build. The bench, coverage and mutant figures come from CI.
+Runs are listed in `runs/index.rst`. The partition's figures come from `signoff run signoff/ctp_port.toml --record` at commit f8c881b (partition RTL and scripts of 0db5e3b), repeated with every check passing at 3e84782. The top's come from `signoff run signoff/cymbal_ctp.toml --record` at commit aa69c41, and the flat timing, drop and gate-level checks from `make checks check-ir-top check-gatesim-top` on the same build. The bench, coverage and mutant figures come from CI.
 
 ## Using the repository
 
