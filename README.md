@@ -14,7 +14,7 @@ The design is **not signed off**. The partition passes every check of the sign-o
 | Core clock, top | 960 ps at SS with OCV | setup +20.1 ps at SS, hold +17.9 ps at FF, sign-off; flat across both levels with their parasitics, setup +1.9 ps at SS and hold +9.5 ps at FF | run 29, `make checks` |
 | Clock skew at the top | port registers within 30 ps of the mean | skew 17.4 ps, port skew 8.9 ps | run 29 |
 | Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 22,807 placed, with `NUM_SLOTS` = 16, the most accepted | run 25 |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis; 167,106 over both levels | run 29 |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 36,882 placed; 219,338 placed over both levels | run 29 |
 | SLVT share | under 28% at each level | 0% at both levels, routed netlists included | `make check-cells` |
 | Partition utilization | 56% at placement | 55.7% placed, 59.7% routed | run 25 |
 | Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1, partitions 54.000 x 125.280 um | run 24 |
