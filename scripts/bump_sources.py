@@ -48,12 +48,13 @@ def main():
     args = parser.parse_args()
 
     # Lay the bumps on a square grid, the nets alternating along each row and each row
-    # shifted by one bump, centred on the die
+    # shifted by one bump, centred on the die, with as many columns and rows as the die
+    # holds to the nearest whole pitch, so that no edge is more than about a pitch away
     die, straps = read_straps(args.def_path, args.layer)
     x0, y0, x1, y1 = die
     nets = args.nets.split(',')
-    columns = int((x1 - x0) // args.pitch)
-    rows = int((y1 - y0) // args.pitch)
+    columns = int(round((x1 - x0) / args.pitch))
+    rows = int(round((y1 - y0) / args.pitch))
     left = x0 + ((x1 - x0) - (columns - 1) * args.pitch) / 2
 
     # Move the grid sideways to the nearest place where a pad covers a strap of every net,

@@ -51,11 +51,11 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 0.2
 set m6_strap_spacing 0.3
 set m7_strap_width 0.544
-set m7_strap_pitch 20.0
+set m7_strap_pitch 10.0
 set m7_strap_offset 4.0
 set m6_m7_cut_pitch 0.078
-set m8_strap_width 1.6
-set m8_strap_pitch 20.0
+set m8_strap_width 1.0
+set m8_strap_pitch 5.0
 set m8_strap_offset 4.0
 set m9_strap_width 4.0
 set m9_strap_pitch 20.0
@@ -89,7 +89,9 @@ set cts_hold_margin 20
 # Routing
 set route_top_layer M7
 set route_adjustment 0.25
-set route_wns_limit -30
+# The top's global-route estimate has read 20 to 30 ps worse than its routed result, and
+# the ECO stage closes what routing leaves
+set route_wns_limit -40
 set route_hold_margin 10
 set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
