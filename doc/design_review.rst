@@ -178,8 +178,8 @@ plan and this table still describing the strips, which has been corrected.
    * - DR-24
      - The M8 and M9 mesh, 1.6 um straps at a 20 um pitch, is fed at 22 bumps a rail. A resistor model of the mesh alone gives 0.9% to 1.3% of drop at about 78 mA, the macros' and the clock trees' share, before any data activity or the lower layers, against the top's 2%.
      - High
-     - Partly done and still open. The M9 straps were widened to 4 um and M7 straps added, but the project's own estimate at the bumps gives 3.36% on VDD and 4.59% on VSS at 262 mW, and the band's cells alone give 3.0%, so the grid between the band's rails and M9 needs more straps and vias. A trial with M7 at 10 um and M8 at 5 um left 66 router violations. Sign-off could not measure the drop (its power run fails in its simulator).
-     - The project's drop estimate at the bumps (``make check-ir-top``), listed as a miss in the sign-off pending list.
+     - The project's estimate at the bumps read 3.36% and 4.59% at 262 mW with M7 and M8 at 20 um. M7 straps every 10 um, M8 straps of 1 um every 5 um (1.6 um at 5 um broke M8 spacing) and bumps laid to the die's edges bring it to 1.46% on VDD and 1.50% on VSS. Sign-off could not measure the drop, since its power run fails in its simulator.
+     - The project's drop estimate at the bumps (``make check-ir-top``), runs 30 and 31.
    * - DR-25
      - The top's two core chains hold 2,772 flops each against 1,645 in a partition chain, so a scan load takes 27.7 us at 100 MHz instead of 16.5 us.
      - Medium

@@ -239,8 +239,9 @@ Power grid
 
 The band and the strip have the partition's rails and M5 straps. The M6 straps come in
 pairs 0.3 um apart at a 5.4 um pitch, so that the first pair lies in the strip, which has
-no other way up. Straps on M7 (0.544 um), M8 (1.6 um) and M9 (4 um), each at a 20 um pitch, cover the whole
-die, and the supply pins are on M9. Each layer is joined to the next one at the crossings,
+no other way up. Straps on M7 (0.544 um every 10 um), M8 (1 um every 5 um) and M9 (4 um every 20 um) cover
+the whole die, and the supply pins are on M9. The dense M8 mesh gives the band's M7 straps
+many ways up; with M7 and M8 at 20 um, the drop at the bumps was 3.4% and 4.6%. Each layer is joined to the next one at the crossings,
 M6 to M7 with cuts 78 nm apart, which the deck's V6 spacing needs, and M7 reaches the top's
 own M6 straps and the M6 supply pins of every partition that it crosses. M8 and M9 carry
 power only, and the top routes signals on M2 to M7. The M7 straps stay under the deck's
@@ -248,9 +249,10 @@ power only, and the top routes signals on M2 to M7. The M7 straps stay under the
 M8 mesh cuts M6 off (at a 10 um pitch the estimated drop rose from 2.0% to 6.5% in an
 earlier grid).
 
-The chip feeds the top through bumps on a 40 um grid, VDD and VSS alternating along each
-row and from one row to the next, so each rail has a bump every 80 um along a row and
-every 40 um across rows. ``scripts/bump_sources.py`` finds the M9 strap of each bump's net
+The chip feeds the top through bumps on a 40 um grid of 12 columns and 4 rows that reaches
+within about 20 um of the die's edges, VDD and VSS alternating along each row and from one
+row to the next, so each rail has a bump every 80 um along a row and every 40 um across
+rows. ``scripts/bump_sources.py`` finds the M9 strap of each bump's net
 under its 16 um pad and writes four feed points along it into the sign-off configuration
 (``make bump-sources``, after routing).
 

@@ -39,12 +39,12 @@ Power
 -----
 
 Supply the macro on its M9 straps, VDD and VSS alternating every 10 um. The sign-off drop
-analysis feeds them at bumps on a 40 um grid, VDD and VSS alternating along each row and
+analysis feeds them at bumps on a 40 um grid of 12 columns and 4 rows, VDD and VSS alternating along each row and
 from one row to the next, with four feed points on the strap under each 16 um pad. A
 sparser bump grid raises the drop. The specification shares the 3% static drop between the
 levels: 2% in the top's grid and 1% in a partition's. The partition meets its share
-(0.66% in sign-off). The top's grid does not yet: the project's estimate at these bumps is
-3.36% on VDD and 4.59% on VSS.
+(0.66% in sign-off), and the project's estimate for the top at these bumps is 1.46% on VDD
+and 1.50% on VSS.
 
 The macro draws about 262 mW at the typical corner, an estimate: 25.4 mW for each
 partition from its sign-off workload, most of it in the SRAM views, and 59 mW for the

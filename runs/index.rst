@@ -263,3 +263,25 @@ plan. Runs 24 and later are of the frozen RTL.
      - 0, 0
      - 5,107
      - :doc:`010-sign-off`
+   * - 30
+     - d04251e with grid trials
+     - cymbal_ctp
+     - 7_eco, drop estimates
+     - -29.4 to +2.9
+     - see record
+     - +9.7 to +16.3
+     - 0
+     - 66 or 0
+     - not recorded
+     - :doc:`012-top-grid`
+   * - 31
+     - d5022b0
+     - cymbal_ctp
+     - 7_eco, sign-off OPEN
+     - +8.1 ps
+     - 0
+     - +17.4 ps
+     - 0
+     - 0, 0
+     - 5,098
+     - :doc:`012-top-grid`

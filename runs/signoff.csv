@@ -19,15 +19,15 @@ cymbal_ctp,bench_lookup_latency_max_cycles,8
 cymbal_ctp,bench_lost_frames,0
 cymbal_ctp,bench_port_rate_min_mbps,100000
 cymbal_ctp,bench_release_latency_max_cycles,5
-cymbal_ctp,cell_area_um2,5106.57
+cymbal_ctp,cell_area_um2,5097.9
 cymbal_ctp,core_area_um2,80207.8
 cymbal_ctp,die_area_um2,80865.7
 cymbal_ctp,excepted_endpoints,256
 cymbal_ctp,exceptions,10
-cymbal_ctp,hold_slack_ns,0.017877
+cymbal_ctp,hold_slack_ns,0.017358
 cymbal_ctp,max_delays_ns,0.96
 cymbal_ctp,period_ns,0.96
-cymbal_ctp,setup_slack_ns,0.020097
+cymbal_ctp,setup_slack_ns,0.008126
 cymbal_ctp,synth_cells,15470
 cymbal_ctp,timed_endpoints,32724
-cymbal_ctp,wire_length_um,598928
+cymbal_ctp,wire_length_um,602578
