@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage $results_dir/4_place.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Keep the scan enable tree as built
 set_dont_touch [get_cells scan_en_tree_*]
@@ -34,10 +35,85 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# Rising clock arrival at a pin at one corner, midway between early and late, in ps
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Delay each partition's clock pin until its registers, at the mean insertion that its
+# views report, meet the top's registers on average. The tree builder balances a block to
+# the latest sink of its view, which leaves the partitions' registers ahead of the top's.
+if {[info exists partition_master]} {
+  set insertion {}
+  set insertion_file [file rootname [lindex $::env(BLOCK_LIBS) 0]]_insertion.txt
+  foreach line [split [string trim [read [set channel [open $insertion_file]]]] \n] {
+    dict set insertion [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  set partitions [instances_of $partition_master]
+  set delay_buffers 0
+  dict for {clock_name internal} $insertion {
+    set steps {}
+    for {set round 0} {$round < $partition_clock_rounds} {incr round} {
+      estimate_parasitics -placement
+      set arrivals {}
+      foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+        set master [get_name [get_lib_cells -of_objects [$pin instance]]]
+        if {![string match ICG* $master] && $master ne $partition_master} {
+          lappend arrivals [clock_arrival $pin $clock_name $corner]
+        }
+      }
+      set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+      set added 0
+      foreach inst $partitions {
+        set name [$inst getName]
+        set arrival [clock_arrival [get_pins $name/$clock_name] $clock_name $corner]
+        if {[dict exists $steps $name last]} {
+          dict set steps $name step [expr {$arrival - [dict get $steps $name last]}]
+        }
+        set gap [expr {$top_mean - $arrival - $internal}]
+        set step [expr {[dict exists $steps $name step] ? [dict get $steps $name step] : 2.0 * $partition_clock_tolerance}]
+        puts [format "Clock tree: %s at %s, %s registers %+.1f ps from the top's mean of %.1f ps" \
+          $clock_name $corner $name [expr {-$gap}] $top_mean]
+        if {$gap <= $step / 2.0} {
+          continue
+        }
+
+        # Put one more buffer between the pin and its net, beside the pin
+        set iterm [$inst findITerm $clock_name]
+        set pin_box [$iterm getBBox]
+        set buffer [odb::dbInst_create $block [$db findMaster $partition_clock_buffer] partition_clock_delay_$delay_buffers]
+        set net [odb::dbNet_create $block partition_clock_delay_net_$delay_buffers]
+        $net setSigType CLOCK
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + [dbu [expr {$macro_halo + 1.0}]]}]
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [get_cells [$buffer getName]]
+        dict set steps $name last $arrival
+        incr delay_buffers
+        incr added
+      }
+      if {!$added} {
+        break
+      }
+    }
+  }
+  puts "Clock tree: $delay_buffers delay buffers at partition clock pins"
+  global_connect
+  detailed_placement
+}
+
 # Give each macro a buffer of its own beside the leaf buffer of the register tree that sits
 # nearest to it, fed from the same net, so that the macro is clocked with the registers
 # around it and its pin load stays off their leaf
-set db [ord::get_db]
 set macro_buffers 0
 set pins_by_macro {}
 foreach {iterm root_name} $macro_clock_pins {

@@ -42,6 +42,7 @@ PORT_ABSTRACT_STAGE ?= 6_final
 PORT_ABSTRACT = $(call level_views,ctp_port)
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
 FLOW_BLOCK_LIBS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lib
+FLOW_BLOCK_VIEWS_cymbal_ctp = $(PORT_ABSTRACT)
 
 # Scripts and settings that each stage reads
 STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
@@ -70,10 +71,11 @@ flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS=$(PNR_OPTIO
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST_$(1)) SDC_FILE=$($(or $(2),LAYOUT)_SDC_$(1)) DONT_USE_LIST=$(DONT_USE_LIST) \
 	BLOCK_LEFS="$(FLOW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$(1))"
 
-# stage_inputs(level, stage): what the stage's content stamp covers
+# stage_inputs(level, stage): what the stage's content stamp covers. Every stage of the top
+# reads the partition's views, which the databases do not hold.
 stage_inputs = flow/common.tcl flow/$(1)/settings.tcl $(PNR_OPTIONS) $($(STAGE_MODE_$(2))_SDC_$(1)) $(DONT_USE_LIST) \
-	$(STAGE_SCRIPT_$(2)) $(call STAGE_FILES_$(2),$(1)) \
-	$(if $(STAGE_BEFORE_$(2)),$(BUILD)/$(1)/flow/$(STAGE_BEFORE_$(2)).odb,$(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEFS_$(1)) $(FLOW_BLOCK_LIBS_$(1)))
+	$(STAGE_SCRIPT_$(2)) $(call STAGE_FILES_$(2),$(1)) $(FLOW_BLOCK_VIEWS_$(1)) \
+	$(if $(STAGE_BEFORE_$(2)),$(BUILD)/$(1)/flow/$(STAGE_BEFORE_$(2)).odb,$(FLOW_NETLIST_$(1)))
 
 # stage_rules(level, stage): the stamp follows the inputs' content, and the database follows the stamp
 define stage_rules
@@ -134,7 +136,9 @@ $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 VIEWS_STAGE_ctp_port = $(PORT_ABSTRACT_STAGE)
 VIEWS_STAGE_cymbal_ctp := $(FINAL_STAGE_cymbal_ctp)
 level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
-	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib
+	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib \
+	$(BUILD)/$(1)/flow/$(1)_insertion.txt $(BUILD)/$(1)/flow/$(1)_typical_insertion.txt \
+	$(BUILD)/$(1)/flow/$(1)_fast_insertion.txt
 
 define views_rules
 $(BUILD)/$(1)/flow/$(1)_views.sdc: $(FUNC_SDC_$(1))

@@ -26,6 +26,60 @@ proc finish {verdict} {
   exit [expr {[llength $::failures] ? 1 : 0}]
 }
 
+# Rising clock arrival at a register's clock pin, midway between early and late, in ps
+proc clock_pin_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+# Print the mean and spread of one clock's arrivals at the registers of the top, of each
+# partition and at the macros, and the mean over every register
+proc report_register_arrivals {clock report_file} {
+  set groups {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set master [get_name [get_lib_cells -of_objects [$pin instance]]]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set arrival [clock_pin_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[string match fakeregfile* $master]} {
+      set group macros
+    } elseif {[regexp {^(u_port[0-9]+)/} $name -> partition]} {
+      set group "$partition registers"
+    } else {
+      set group "top registers"
+    }
+    dict lappend groups $group $arrival
+    if {$group ne "macros"} {
+      dict lappend groups "all registers" $arrival
+    }
+  }
+  set lines {}
+  foreach group [lsort [dict keys $groups]] {
+    set arrivals [dict get $groups $group]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    lappend lines [format "clock arrival %s, %s: %d pins, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+      $clock $group [llength $arrivals] $mean $least $most [expr {$most - $least}]]
+  }
+  foreach line $lines {
+    note $line
+  }
+  if {$report_file ne ""} {
+    set report [open $report_file a]
+    puts $report [join $lines \n]
+    close $report
+  }
+}
+
 # Session settings: one corner and one mode
 set platform_dir [setting PLATFORM_DIR]
 set corner [setting FLAT_CORNER SS]
@@ -154,6 +208,7 @@ if {[catch {
 
   # Report clock insertion delay and skew across both levels once the trees exist
   if {$clock_tree_built} {
+    report_register_arrivals clk_core $report_file
     report_clock_latency
     report_clock_skew -setup
     report_clock_skew -hold

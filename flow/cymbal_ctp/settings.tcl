@@ -83,6 +83,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew_limit 30
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set partition_clock_buffer BUFx4f_ASAP7_75t_R
+set partition_clock_tolerance 5.0
+set partition_clock_rounds 6
 set cts_setup_margin 10
 set cts_hold_margin 20
 
