@@ -216,20 +216,22 @@ Pins
 A top-level port that meets exactly one partition pin on that pin's south or north edge
 gets a pin of the same width and layer straight across the die edge from it, drawn
 directly, because the pin placer moves pins off the partition's blockage. These are the
-``mac_*`` buses and the partition scan chains on the south edge, and the ``tx_*`` buses
-on the north edge. Each gets a ``BUFx4f_ASAP7_75t_R`` between port and partition, since
+``mac_*`` buses and the partition chains' ``scan_out`` on the south edge, and the ``tx_*``
+buses on the north edge. Each gets a ``BUFx4f_ASAP7_75t_R`` between port and partition, since
 sign-off wants a buffer at every port and counts the partition pin as logic. Those nets
 and buffers are kept from repairs. M3 pins are made 0.2 um deep, so that the router
 reaches them on their own layer.
 
-The other ports go to their edges by prefix, on M5 and M7 on the north and south edges and
-on M4 and M6 on the east and west edges, where they stay beside the band.
+The ``scan_in`` ports of chains 0 to 15 go to the north edge, each above its partition,
+because each chain starts with a segment of the band's flops (see Scan). The other ports
+go to their edges by prefix, on M5 and M7 on the north and south edges and on M4 and M6 on
+the east and west edges, where they stay beside the band.
 
 ============  =============================================================================
 Edge          Ports
 ============  =============================================================================
-south         ``mac_*`` and ``scan_in``/``scan_out`` of chains 0 to 15 (aligned)
-north         ``tx_*`` (aligned), ``rst_core_n``, and ``clk_core`` fixed at the middle
+south         ``mac_*`` and ``scan_out`` of chains 0 to 15 (aligned)
+north         ``tx_*`` (aligned), ``scan_in`` of chains 0 to 15 above their partitions, ``rst_core_n``, and ``clk_core`` fixed at the middle
 east          ``lkp_*``, beside the band
 west          ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``, ``scan_en``, chains 16 to 18, beside the band
 ============  =============================================================================
@@ -259,10 +261,44 @@ under its 16 um pad and writes four feed points along it into the sign-off confi
 Scan
 ~~~~
 
-The top's own flops are swapped as in the partition. Chains 16 and 17 share the
-``clk_core`` flops by location, and chain 18 takes the ``clk_fabric`` flops of the bridge,
-so no chain mixes clocks. The ``scan_en`` tree also drives the partitions' ``scan_en`` pins,
-which are on their north edges.
+The top's own flops are swapped as in the partition. The 5,544 ``clk_core`` flops are
+shared out so that all 18 core chains come out near one length. The total, the top's
+flops and the sixteen partition chains that the partition's scan stage writes out
+(``scan_chains.txt``, 1,645 flops each), is divided by 18, which gives 1,770. Each
+partition chain gets a segment of 1,770 - 1,645 = 125 flops ahead of it, taken from the
+band above its half of the partition. The segment runs from its ``scan_in`` port on the
+north edge through the flops, ordered as a U from the port, to a ``BUFx12f_ASAP7_75t_R``
+after the last flop. That buffer drives an M7 wire over the partition to a
+``BUFx4f_ASAP7_75t_R`` in the south strip beside the partition's ``scan_in`` pin, and both
+buffers and both nets are kept from repairs. Each driver is fixed on a site of the row
+under the last flop, since the placer would otherwise pull it over the partition toward
+the strip.
+Chains 16 and 17 share the remaining 3,544 flops by location (1,772 each), and chain 18
+takes the 78 ``clk_fabric`` flops of the bridge, so no chain mixes clocks.
+
+A scan load then takes 1,772 cycles, 17.7 us at 100 MHz, where it took 2,772 cycles
+(27.7 us) with the top's flops in chains 16 and 17 alone. The ``scan_en`` tree also drives
+the partitions' ``scan_en`` pins, which are on their north edges.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder puts the partitions' clock pins on a tree of their own and balances each
+to the latest register of its view (the view's ``max_clock_tree_path``, about 265 ps at
+SS), while the partition's registers are clocked 225 to 232 ps after its pin on average.
+Left so, the partitions' registers ran about 35 ps ahead of the top's, and flat timing,
+which counts the port budgets from the mean over every register, missed by 34.7 ps on the
+``lkp_`` outputs (run 31).
+
+The partition's views therefore come with its registers' mean insertion at each corner
+(``ctp_port_insertion.txt`` and its ``_typical`` and ``_fast`` twins), counted from the
+clock port with a ``BUFx4_ASAP7_75t_R`` driving it, as the top does. After the tree is built, the
+top's tree stage puts a delay buffer beside each partition's clock pin that is more than
+3 ps ahead of the top's mean, tries each cell of ``partition_clock_buffers`` there, and
+keeps the one, or none, that leaves the smallest gap, for up to four rounds. Routing brings
+the clock to the western partitions later than the placement's estimate, so the ECO stage
+does the same once more on the routed parasitics, swapping or removing the buffer at each
+pin. The buffers are kept from repairs.
 
 Floorplan check
 ---------------
@@ -279,10 +315,10 @@ Partition macros                       on the west core edge, pins facing the co
 Partition blockages                    one in front of each macro
 Top row                                port 0 at the west, gaps of 4 um to 4.25 um (limit 10 um), one keep-out row above the south strip
 Band and ends                          band at least 40 um, 4 um to 10 um from each end of the row to the core edge
-Top cells                              in the band, but for the MAC pins' buffers and physical cells in the south strip
+Top cells                              in the band, but for the south pins' buffers (``edge_buffer_*``) and physical cells in the south strip
 Pins                                   every port on its edge, ``clk_core`` within 1 um of the middle, top ``mac_`` and ``tx_`` pins within 0.05 um of their partition pins
 Routing layers                         signal setting and pins up to M6 (partition) or M7 (top), supply pins on M6 or M9
-Scan                                   no flop without scan, the planned chains traced from ``scan_in`` to ``scan_out``, each on its one clock, every scan flop on one chain, lengths within 5% of the longest
+Scan                                   no flop without scan, the planned chains traced from ``scan_in`` to ``scan_out`` (at the top through a partition chain, counted at the length that the partition's scan stage wrote), each on its one clock, every scan flop on one chain, lengths on each clock within 5% of the longest
 Scan enable                            port fanout of 32 at most, every ``SE`` pin joined
 =====================================  ==========================================================
 
@@ -296,8 +332,9 @@ Results
 The top ends in an ECO stage on its routed layout. It gives every buffer that drives a
 partition's ``scan_en`` pin a ``BUFx12f_ASAP7_75t_R`` and keeps it there, since the
 partition's view allows 231 ps of slew and the functional constraints hold ``scan_en``
-constant, so that no repair sees it. It then repairs slew and setup by resizing cells in
-place, repairs hold, and routes the nets of every changed cell again.
+constant, so that no repair sees it. It trims the partitions' clock delay buffers (see
+Clock tree), repairs slew and setup by resizing cells in place, repairs hold, and routes
+the nets of every changed cell again.
 
 Both levels were built to GDS in one pass from the committed scripts, at the slow corner
 (SS) and the fast one (FF) in the functional mode. The figures are the flow's own reports;

@@ -32,12 +32,24 @@ set view $results_dir/$design[dict get $views $corner].lib
 write_timing_model -library_name ${design}[dict get $views $corner] $view
 
 # Write the mean clock arrival at the registers behind each clock port, which the view
-# gives only as its earliest and latest sink. The top balances its tree to the mean.
+# gives only as its earliest and latest sink. The top balances its tree to the mean. Give
+# the clock ports the slew of the buffer that drives them from beside the pin at the level
+# above, because an ideal edge reaches the registers about 8 ps sooner, and a driving cell
+# would add its own delay.
+set_input_transition $clock_port_transition [get_ports [lmap clock [all_clocks] {get_name $clock}]]
 set insertion_file $results_dir/$design[dict get $views $corner]_insertion.txt
 set insertion [open $insertion_file w]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set arrivals {}
+  set port_arrival 0.0
+  if {[info exists ::clock_tree_built]} {
+    with_output_to_variable text {report_arrival -digits 3 [get_ports $clock_name]}
+    if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no arrival of $clock_name at its port"
+    }
+    set port_arrival [expr {($early + $late) / 2.0}]
+  }
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set master [get_name [get_lib_cells -of_objects [$pin instance]]]
     if {[string match ICG* $master] || $master in $macro_masters
@@ -46,7 +58,7 @@ foreach clock [all_clocks] {
     }
     with_output_to_variable text {report_arrival -digits 3 $pin}
     if {[regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      lappend arrivals [expr {($early + $late) / 2.0}]
+      lappend arrivals [expr {($early + $late) / 2.0 - $port_arrival}]
     }
   }
   if {![llength $arrivals]} {

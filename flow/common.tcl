@@ -199,3 +199,84 @@ proc check_constraints {} {
   }
   puts "Constraints: every endpoint is timed"
 }
+
+# Rising clock arrival at a pin at one corner, midway between early and late, in ps
+proc clock_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Read the mean clock insertion of the partition's registers, by clock, from its views
+proc read_insertion {} {
+  set insertion {}
+  set channel [open [file rootname [lindex $::env(BLOCK_LIBS) 0]]_insertion.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set insertion [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  return $insertion
+}
+
+# Gap of each partition's registers behind the top's mean, on the placement's wire estimate
+# unless the parasitics are already read
+proc partition_gaps {partitions clock_name internal scene {parasitics placement}} {
+  global partition_master
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set master [get_name [get_lib_cells -of_objects [$pin instance]]]
+    if {![string match ICG* $master] && $master ne $partition_master} {
+      lappend arrivals [clock_arrival $pin $clock_name $scene]
+    }
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set gaps {}
+  foreach inst $partitions {
+    set arrival [clock_arrival [get_pins [$inst getName]/$clock_name] $clock_name $scene]
+    dict set gaps [$inst getName] [expr {$top_mean - $arrival - $internal}]
+  }
+  dict set gaps top_mean $top_mean
+  return $gaps
+}
+
+# Put a buffer between a partition's clock pin and its net, beside the pin
+proc add_delay_buffer {inst clock_name index {master ""}} {
+  global partition_clock_buffers macro_halo
+  if {$master eq ""} {
+    set master [lindex $partition_clock_buffers 0]
+  }
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm $clock_name]
+  set pin_box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
+    partition_clock_delay_$index]
+  set net [odb::dbNet_create $block partition_clock_delay_net_$index]
+  $net setSigType CLOCK
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + [dbu [expr {$macro_halo + 1.0}]]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take a buffer out again and join the pin to the buffer's input net
+proc remove_delay_buffer {buffer} {
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  set loads [$out_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  return $in_net
+}

@@ -35,78 +35,70 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# Rising clock arrival at a pin at one corner, midway between early and late, in ps
-proc clock_arrival {pin clock scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no arrival of $clock at $pin"
-  }
-  expr {($early + $late) / 2.0}
-}
-
 # Delay each partition's clock pin until its registers, at the mean insertion that its
 # views report, meet the top's registers on average. The tree builder balances a block to
 # the latest sink of its view, which leaves the partitions' registers ahead of the top's.
 if {[info exists partition_master]} {
-  set insertion {}
-  set insertion_file [file rootname [lindex $::env(BLOCK_LIBS) 0]]_insertion.txt
-  foreach line [split [string trim [read [set channel [open $insertion_file]]]] \n] {
-    dict set insertion [lindex $line 0] [lindex $line 1]
-  }
-  close $channel
+  set insertion [read_insertion]
   set partitions [instances_of $partition_master]
+
+  # In each round, give every partition that is still ahead a buffer, time each delay cell
+  # of the settings in it, and keep the cell, or none, that leaves the smallest gap
   set delay_buffers 0
   dict for {clock_name internal} $insertion {
-    set steps {}
     for {set round 0} {$round < $partition_clock_rounds} {incr round} {
-      estimate_parasitics -placement
-      set arrivals {}
-      foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
-        set master [get_name [get_lib_cells -of_objects [$pin instance]]]
-        if {![string match ICG* $master] && $master ne $partition_master} {
-          lappend arrivals [clock_arrival $pin $clock_name $corner]
-        }
-      }
-      set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-      set added 0
+      set gaps [partition_gaps $partitions $clock_name $internal $corner]
+      set trial {}
+      set best {}
       foreach inst $partitions {
         set name [$inst getName]
-        set arrival [clock_arrival [get_pins $name/$clock_name] $clock_name $corner]
-        if {[dict exists $steps $name last]} {
-          dict set steps $name step [expr {$arrival - [dict get $steps $name last]}]
-        }
-        set gap [expr {$top_mean - $arrival - $internal}]
-        set step [expr {[dict exists $steps $name step] ? [dict get $steps $name step] : 2.0 * $partition_clock_tolerance}]
+        set gap [dict get $gaps $name]
         puts [format "Clock tree: %s at %s, %s registers %+.1f ps from the top's mean of %.1f ps" \
-          $clock_name $corner $name [expr {-$gap}] $top_mean]
-        if {$gap <= $step / 2.0} {
-          continue
+          $clock_name $corner $name [expr {-$gap}] [dict get $gaps top_mean]]
+        if {$gap > $partition_clock_tolerance} {
+          dict set trial $name [add_delay_buffer $inst $clock_name $delay_buffers]
+          dict set best $name [list {} [expr {abs($gap)}]]
+          incr delay_buffers
         }
-
-        # Put one more buffer between the pin and its net, beside the pin
-        set iterm [$inst findITerm $clock_name]
-        set pin_box [$iterm getBBox]
-        set buffer [odb::dbInst_create $block [$db findMaster $partition_clock_buffer] partition_clock_delay_$delay_buffers]
-        set net [odb::dbNet_create $block partition_clock_delay_net_$delay_buffers]
-        $net setSigType CLOCK
-        set old_net [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $old_net
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        $buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + [dbu [expr {$macro_halo + 1.0}]]}]
-        $buffer setPlacementStatus PLACED
-        set_dont_touch [get_cells [$buffer getName]]
-        dict set steps $name last $arrival
-        incr delay_buffers
-        incr added
       }
-      if {!$added} {
+      if {![dict size $trial]} {
+        break
+      }
+      foreach master $partition_clock_buffers {
+        dict for {name buffer} $trial {
+          $buffer swapMaster [$db findMaster $master]
+        }
+        set trial_gaps [partition_gaps $partitions $clock_name $internal $corner]
+        dict for {name buffer} $trial {
+          set gap [expr {abs([dict get $trial_gaps $name])}]
+          if {$gap < [lindex [dict get $best $name] 1]} {
+            dict set best $name [list $master $gap]
+          }
+        }
+      }
+      set kept 0
+      dict for {name buffer} $trial {
+        set master [lindex [dict get $best $name] 0]
+        if {$master eq ""} {
+          remove_delay_buffer $buffer
+        } else {
+          $buffer swapMaster [$db findMaster $master]
+          set_dont_touch [get_cells [$buffer getName]]
+          incr kept
+        }
+      }
+      if {!$kept} {
         break
       }
     }
   }
-  puts "Clock tree: $delay_buffers delay buffers at partition clock pins"
+  set delay_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match partition_clock_delay_* [$inst getName]]} {
+      lappend delay_cells [[$inst getMaster] getName]
+    }
+  }
+  puts "Clock tree: [llength $delay_cells] delay buffers at partition clock pins, [lsort $delay_cells]"
   global_connect
   detailed_placement
 }

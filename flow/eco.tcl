@@ -44,6 +44,75 @@ foreach inst [$block getInsts] {
 }
 puts "Routing: ECO gave $upsized scan enable buffers at partition pins a $eco_scan_leaf_buffer"
 
+# Trim each partition's clock delay on the routed parasitics, since routing brings the clock
+# to some partition pins later than the placement's estimate that the tree stage balanced.
+# Try every delay cell of the settings, and taking out the buffer at the pin, and keep
+# whatever leaves the partition's registers nearest the top's mean.
+set rejoined_nets {}
+if {[info exists partition_master]} {
+  set partitions [instances_of $partition_master]
+  set added 0
+  dict for {clock_name internal} [read_insertion] {
+    set gaps [partition_gaps $partitions $clock_name $internal $corner routed]
+    set top_mean [dict get $gaps top_mean]
+    foreach inst $partitions {
+      set name [$inst getName]
+      set pin [get_pins $name/$clock_name]
+      set gap [dict get $gaps $name]
+      set before_gap $gap
+      if {abs($gap) <= $partition_clock_tolerance} {
+        continue
+      }
+      set driver {}
+      foreach iterm [[[$inst findITerm $clock_name] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match partition_clock_delay_* [[$iterm getInst] getName]]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" && $gap > 0} {
+        set driver [add_delay_buffer $inst $clock_name eco_$added]
+        incr added
+        set best [list {} $gap]
+      } elseif {$driver eq ""} {
+        continue
+      } else {
+        $driver setDoNotTouch 0
+        set best [list [[$driver getMaster] getName] $gap]
+      }
+      foreach master $partition_clock_buffers {
+        $driver swapMaster [$db findMaster $master]
+        set trial_gap [expr {$top_mean - [clock_arrival $pin $clock_name $corner] - $internal}]
+        if {abs($trial_gap) < abs([lindex $best 1])} {
+          set best [list $master $trial_gap]
+        }
+      }
+      if {[lindex $best 0] eq ""} {
+        lappend rejoined_nets [remove_delay_buffer $driver]
+        set best [list none [expr {$top_mean - [clock_arrival $pin $clock_name $corner] - $internal}]]
+      } else {
+        $driver swapMaster [$db findMaster [lindex $best 0]]
+        if {$gap < 0} {
+          set master_name [lindex $best 0]
+          set rejoined [remove_delay_buffer $driver]
+          set removed_gap [expr {$top_mean - [clock_arrival $pin $clock_name $corner] - $internal}]
+          if {abs($removed_gap) < abs([lindex $best 1])} {
+            lappend rejoined_nets $rejoined
+            set best [list none $removed_gap]
+          } else {
+            set driver [add_delay_buffer $inst $clock_name eco_$added $master_name]
+            incr added
+          }
+        }
+        if {[lindex $best 0] ne "none"} {
+          $driver setDoNotTouch 1
+        }
+      }
+      puts [format "Clock tree: %s registers %+.1f ps from the top's mean, %+.1f ps with %s at the pin" \
+        $name [expr {-$before_gap}] [expr {-[lindex $best 1]}] [lindex $best 0]]
+    }
+  }
+}
+
 # Repair slew and capacitance, then setup, by resizing cells in place, then hold
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
@@ -67,6 +136,9 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $rejoined_nets {
+  dict set nets [$net getName] $net
 }
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {

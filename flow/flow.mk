@@ -42,7 +42,12 @@ PORT_ABSTRACT_STAGE ?= 6_final
 PORT_ABSTRACT = $(call level_views,ctp_port)
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
 FLOW_BLOCK_LIBS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lib
-FLOW_BLOCK_VIEWS_cymbal_ctp = $(PORT_ABSTRACT)
+FLOW_BLOCK_VIEWS_cymbal_ctp = $(PORT_ABSTRACT) $(BUILD)/ctp_port/flow/scan_chains.txt
+FLOW_BLOCK_CHAINS_cymbal_ctp := $(BUILD)/ctp_port/flow/scan_chains.txt
+
+# The scan stage writes the level's chains beside its database
+$(BUILD)/ctp_port/flow/scan_chains.txt: $(BUILD)/ctp_port/flow/3_gpl.odb
+	@test -s $@ || { echo "flow: FAIL $@ was not written"; exit 1; }
 
 # Scripts and settings that each stage reads
 STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
@@ -69,7 +74,7 @@ STAGE_BEFORE_7_eco := 6_final
 flow_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS=$(PNR_OPTIONS) \
 	RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/flow/reports \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST_$(1)) SDC_FILE=$($(or $(2),LAYOUT)_SDC_$(1)) DONT_USE_LIST=$(DONT_USE_LIST) \
-	BLOCK_LEFS="$(FLOW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$(1))"
+	BLOCK_LEFS="$(FLOW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(FLOW_BLOCK_LIBS_$(1))" BLOCK_SCAN_CHAINS="$(FLOW_BLOCK_CHAINS_$(1))"
 
 # stage_inputs(level, stage): what the stage's content stamp covers. Every stage of the top
 # reads the partition's views, which the databases do not hold.
@@ -242,11 +247,12 @@ layouts: layout-ctp_port layout-cymbal_ctp
 # every netlist and layout built and the project's own checks on the routed levels. A level whose layout did not build is not signed off, and
 # the target fails.
 SIGNOFF_LEVELS := ctp_port cymbal_ctp
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  if $(MAKE) layout-$$level; then \
 	    echo "signoff: $$level, report in $(BUILD)/signoff/$$level"; \
-	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
 	  else \
 	    echo "signoff: FAIL $$level, its layout did not build"; status=1; \
 	  fi; \

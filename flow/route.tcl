@@ -61,6 +61,7 @@ puts [format "Timing: global route after repair, setup WNS %.1f ps, TNS %.1f ps,
 
 # Stop here if setup is far from met, because detailed routing would not close it
 if {$setup_wns < $route_wns_limit} {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports_dir/6_global_route_timing.rpt
   error [format "setup misses by %.1f ps at global route, beyond the %.1f ps that routing may take" \
     $setup_wns $route_wns_limit]
 }

@@ -160,6 +160,75 @@ proc stitch_chain {index flops} {
   }
 }
 
+# Take a chain's top-level segment from the input port to the partition pin that it fed. The
+# partition's scan inputs are on its south edge, across the partition from the band, so a
+# strong buffer after the segment's last flop drives the wire over the partition to a buffer
+# in the south strip beside the pin, and repairs are kept off the pair.
+proc stitch_segment {index flops iterm} {
+  global scan_segment_driver edge_buffer core_margin_bottom
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  $iterm disconnect
+  set previous_net $net
+  set position 0
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous_net
+    set output [$inst findITerm QN]
+    set previous_net [$output getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_chain${index}_$position"]
+      $output connect $previous_net
+    }
+    incr position
+  }
+
+  # Drive the wire over the partition and buffer it at the pin
+  set driver [odb::dbInst_create $block [$db findMaster $scan_segment_driver] "scan_segment_driver_$index"]
+  set edge [odb::dbInst_create $block [$db findMaster $edge_buffer] "edge_buffer_scan_$index"]
+  set long_net [odb::dbNet_create $block "scan_segment_$index"]
+  set pin_net [odb::dbNet_create $block "scan_segment_pin_$index"]
+  [$driver findITerm A] connect $previous_net
+  [$driver findITerm Y] connect $long_net
+  [$edge findITerm A] connect $long_net
+  [$edge findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  set pin_box [$iterm getBBox]
+  $edge setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [dbu $core_margin_bottom]
+  $edge setPlacementStatus PLACED
+
+  # Fix the driver on a site of the row under the last flop, because the placer would pull
+  # it over the partition toward the buffer that it drives
+  lassign [centre [lindex $flops end]] x y
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      $driver setOrient [$row getOrient]
+      $driver setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+      break
+    }
+  }
+  $driver setPlacementStatus FIRM
+  foreach inst [list $driver $edge] {
+    $inst setDoNotTouch 1
+  }
+  $long_net setDoNotTouch 1
+  $pin_net setDoNotTouch 1
+}
+
+# Read the partition's chains, as its scan stage wrote them
+set port_chains {}
+set partition_master_pattern {}
+if {[info exists partition_master]} {
+  set partition_master_pattern $partition_master
+  set chain_file [open $::env(BLOCK_SCAN_CHAINS)]
+  foreach line [split [string trim [read $chain_file]] \n] {
+    dict set port_chains [lindex $line 0] [lrange $line 1 2]
+  }
+  close $chain_file
+}
+
 # Gather the scan flops of each clock, falling-edge flops first
 set chain_length {}
 foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
@@ -175,6 +244,47 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       lappend items [concat [centre $inst] $inst]
     }
+  }
+
+  # Set aside a segment of the top's flops ahead of each partition chain on this clock, taken
+  # from above the chain's half of its partition, so that all the clock's chains come out
+  # near one length
+  set segments {}
+  set total [llength $items]
+  foreach partition [instances_of $partition_master_pattern] {
+    set box [$partition getBBox]
+    set pins {}
+    foreach iterm [$partition getITerms] {
+      if {[regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> port_chain]
+          && [dict exists $port_chains $port_chain] && [lindex [dict get $port_chains $port_chain] 0] eq $clock} {
+        lappend pins $port_chain $iterm
+      }
+    }
+    set pin_count [expr {[llength $pins] / 2}]
+    foreach {port_chain iterm} $pins {
+      set bterms [[$iterm getNet] getBTerms]
+      if {[llength $bterms] != 1 || ![regexp {^scan_in\[([0-9]+)\]$} [[lindex $bterms 0] getName] -> index]} {
+        error "[$partition getName]/scan_in\[$port_chain\] does not meet a scan_in port"
+      }
+      set length [lindex [dict get $port_chains $port_chain] 1]
+      set x_centre [expr {[$box xMin] + ($port_chain + 0.5) * [$box dx] / $pin_count}]
+      lappend segments [list $index $iterm $length $x_centre]
+      incr total $length
+    }
+  }
+  set target [expr {double($total) / ([llength $segments] + [llength $indexes])}]
+
+  foreach segment [lsort -integer -index 0 $segments] {
+    lassign $segment index iterm length x_centre
+    set size [expr {max(0, round($target - $length))}]
+    set nearest [lsort -real -index 0 [lmap item $items {list [expr {abs([lindex $item 0] - $x_centre)}] $item}]]
+    set members [lmap entry [lrange $nearest 0 [expr {$size - 1}]] {lindex $entry 1}]
+    set items [lmap entry [lrange $nearest $size end] {lindex $entry 1}]
+    set start [pin_centre [$block findBTerm "scan_in\[$index\]"]]
+    set ordered [lmap item [order_chain $members $start [dbu $scan_band]] {lindex $item 2}]
+    stitch_segment $index $ordered $iterm
+    lappend chain_length $index [expr {$length + $size}]
+    puts "Scan: chain $index on $clock stitched through $size flops ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName], [expr {$length + $size}] with the partition's"
   }
 
   # Share the flops out among the clock's chains by location, in near equal parts
@@ -206,6 +316,14 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
     puts "Scan: chain $index on $clock stitched through [llength $ordered] flops"
   }
 }
+
+# Write the chains for the level above
+set chain_file [open $results_dir/scan_chains.txt w]
+foreach chain $scan_chains {
+  set index [lindex $chain 0]
+  puts $chain_file "$index [lindex $chain 1] [dict get $chain_length $index]"
+}
+close $chain_file
 
 # Buffer scan_en as a tree, each buffer at the middle of the pins it drives
 set scan_en_net [[$block findBTerm scan_en] getNet]

@@ -22,11 +22,13 @@ set targets(ctp_port) {
 set targets(cymbal_ctp) {
   top_layer M7
   supply_pin_layer M9
-  chains {16 clk_core 17 clk_core 18 clk_fabric}
+  chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_core
+    8 clk_core 9 clk_core 10 clk_core 11 clk_core 12 clk_core 13 clk_core 14 clk_core 15 clk_core
+    16 clk_core 17 clk_core 18 clk_fabric}
   chain_balance 0.05
   scan_fanout 32
   pin_sides {clk_core top mac_* bottom tx_* top lkp_* right ahb_* left clk_fabric left rst_fabric_n left
-    scan_en left scan_in?1[678]? left scan_out?1[678]? left scan_* bottom}
+    scan_en left scan_in?1[678]? left scan_out?1[678]? left scan_in* top scan_* bottom}
   centred_pins {clk_core top}
   macro_count {ctp_port 8}
   partition_gap 4.0
@@ -404,7 +406,7 @@ proc scan_sinks {net} {
   foreach iterm [$net getITerms] {
     set pin [[$iterm getMTerm] getName]
     set master_name [[[$iterm getInst] getMaster] getName]
-    if {$pin eq "SI"} {
+    if {$pin eq "SI" || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin])} {
       lappend found $iterm
     } elseif {[regexp {^(BUF|HB|INV)} $master_name] && [$iterm isInputSignal]} {
       set output [[$iterm getInst] findITerm Y]
@@ -465,9 +467,30 @@ proc clock_source {iterm} {
   return none
 }
 
-# Scan: trace each chain from its input to its output
+# Read the partition's chains, as its scan stage wrote them
+set port_chains {}
+if {[info exists ::env(BLOCK_SCAN_CHAINS)] && $::env(BLOCK_SCAN_CHAINS) ne ""} {
+  set chain_file [open $::env(BLOCK_SCAN_CHAINS)]
+  foreach line [split [string trim [read $chain_file]] \n] {
+    dict set port_chains [lindex $line 0] [lrange $line 1 2]
+  }
+  close $chain_file
+}
+
+# Follow a partition's scan output to the port that it reaches
+proc partition_scan_out {iterm} {
+  set output [[$iterm getInst] findITerm [regsub {scan_in} [[$iterm getMTerm] getName] scan_out]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+# Scan: trace each chain from its input to its output, through a partition's own chain where
+# the top's segment ends on a partition pin
 set chained {}
 set lengths {}
+set traced 0
 foreach {index clock} $target(chains) {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -489,6 +512,18 @@ foreach {index clock} $target(chains) {
       break
     }
     set inst [[lindex $sinks 0] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set pin [[[lindex $sinks 0] getMTerm] getName]
+      if {![regexp {^scan_in\[([0-9]+)\]$} $pin -> port_chain] || ![dict exists $port_chains $port_chain]} {
+        set fault "[$inst getName]/$pin has no chain length"
+        break
+      }
+      lassign [dict get $port_chains $port_chain] port_clock port_length
+      incr length $port_length
+      dict set domains $port_clock 1
+      set net [partition_scan_out [lindex $sinks 0]]
+      continue
+    }
     if {[dict exists $chained [$inst getName]]} {
       set fault "[$inst getName] is reached twice"
       break
@@ -505,9 +540,12 @@ foreach {index clock} $target(chains) {
   verdict "chain $index" [expr {$fault eq "" && $domains eq $clock}] \
     "$length flops on [expr {[llength $domains] ? [join $domains { and }] : {no clock}}], planned $clock[expr {$fault ne "" ? ", $fault" : ""}]"
   dict lappend lengths $clock $length
+  if {$fault eq ""} {
+    incr traced
+  }
 }
-verdict "chain count" [expr {[llength $scan_chains] == [llength $target(chains)] / 2}] \
-  "[llength $scan_chains] chains set, [expr {[llength $target(chains)] / 2}] planned"
+verdict "chain count" [expr {$traced == [llength $target(chains)] / 2}] \
+  "$traced chains from scan_in to scan_out, [expr {[llength $target(chains)] / 2}] planned"
 verdict "every scan flop on a chain" [expr {[dict size $chained] == [llength $flops]}] \
   "[dict size $chained] of [llength $flops]"
 dict for {clock list} $lengths {

@@ -94,6 +94,7 @@ proc expect_chains {lengths chains what} {
 
 set level_lengths [chain_lengths $option(-log)]
 set expected {}
+set segments {}
 if {$level eq "ctp_port"} {
   expect_chains $level_lengths {0 1} "the partition's scan log"
   set chain_count 2
@@ -105,14 +106,21 @@ if {$level eq "ctp_port"} {
   expect_chains $level_lengths {16 17 18} "the top's scan log"
   set chain_count 19
   set own_chains {16 17 18}
+  # A partition chain may follow a segment of the top's flops, which the top's log gives
   for {set port 0} {$port < 8} {incr port} {
     foreach chain {0 1} {
+      set index [expr {2 * $port + $chain}]
+      if {[dict exists $level_lengths $index]} {
+        lappend own_chains $index
+      }
       if {[dict exists $port_lengths $chain]} {
-        dict set expected [expr {2 * $port + $chain}] [dict get $port_lengths $chain]
+        set segment [expr {[dict exists $level_lengths $index] ? [dict get $level_lengths $index] : 0}]
+        dict set expected $index [expr {[dict get $port_lengths $chain] + $segment}]
+        dict set segments $index $segment
       }
     }
   }
-  foreach chain $own_chains {
+  foreach chain {16 17 18} {
     if {[dict exists $level_lengths $chain]} {
       dict set expected $chain [dict get $level_lengths $chain]
     }
@@ -127,7 +135,7 @@ if {[llength $failures]} {
 # Hold the stitched chains to the netlist, so that no scan flop is left out
 set own_flops 0
 foreach chain $own_chains {
-  incr own_flops [dict get $expected $chain]
+  incr own_flops [expr {[dict exists $segments $chain] ? [dict get $segments $chain] : [dict get $expected $chain]}]
 }
 set netlist_flops [scan_flops $netlist]
 note "$level: $netlist_flops scan flops in [file tail $netlist], $own_flops in its logged chains"

@@ -50,6 +50,7 @@ set setup_margin 0
 set max_wire_length 100
 
 # Clock tree
+set clock_port_transition 20
 set macro_clock_names {wclk rclk}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R

@@ -54,6 +54,7 @@ set die_top [dbu $die_height]
 set strip_top [dbu $partition_bottom]
 set buffer_master [[ord::get_db] findMaster $edge_buffer]
 set aligned {}
+set north_scan_inputs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
@@ -66,6 +67,14 @@ foreach bterm [$block getBTerms] {
   set iterm [lindex $iterms 0]
   set partition [$iterm getInst]
   if {[[$partition getMaster] getName] ne $partition_master} {
+    continue
+  }
+
+  # Keep a partition chain's input for the north edge above the partition, since the scan
+  # stage puts a segment of the band's flops between the two
+  if {[string match scan_in* [$bterm getName]]} {
+    set box [$partition getBBox]
+    dict set north_scan_inputs [$bterm getName] [list [microns [$box xMin]] [microns [$box xMax]]]
     continue
   }
   set pin_box [$iterm getBBox]
@@ -114,7 +123,7 @@ puts "Floorplan: [llength $aligned] ports aligned with partition pins, each with
 set edge_ports [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name eq "clk_core" || $name in $aligned} {
+  if {$name eq "clk_core" || $name in $aligned || [dict exists $north_scan_inputs $name]} {
     continue
   }
   foreach {pattern edge} $pin_edges {
@@ -123,6 +132,9 @@ foreach port [get_ports *] {
       break
     }
   }
+}
+dict for {name span} $north_scan_inputs {
+  set_io_pin_constraint -pin_names [get_ports $name] -region top:[join $span -]
 }
 dict for {edge ports} $edge_ports {
   if {$edge in {left right}} {

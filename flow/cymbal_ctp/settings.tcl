@@ -70,31 +70,33 @@ set scan_chains {
 set scan_band 2.16
 set scan_fanout 24
 set scan_buffer BUFx4f_ASAP7_75t_R
+set scan_segment_driver BUFx12f_ASAP7_75t_R
 
 # Placement
 set place_density 0.6
 set setup_margin 0
-set max_wire_length 50
+set max_wire_length 100
 
 # Clock tree
+set clock_port_transition 20
 set macro_clock_names {}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew_limit 30
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set partition_clock_buffer BUFx4f_ASAP7_75t_R
-set partition_clock_tolerance 5.0
-set partition_clock_rounds 6
+set partition_clock_buffers {BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set partition_clock_tolerance 3.0
+set partition_clock_rounds 4
 set cts_setup_margin 10
 set cts_hold_margin 20
 
 # Routing
 set route_top_layer M7
 set route_adjustment 0.25
-# The top's global-route estimate has read 20 to 30 ps worse than its routed result, and
+# The top's global-route estimate has read 15 to 35 ps worse than its routed result, and
 # the ECO stage closes what routing leaves
-set route_wns_limit -40
+set route_wns_limit -60
 set route_hold_margin 10
 set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
