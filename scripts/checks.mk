@@ -149,7 +149,8 @@ test-flat-timing:
 
 test-checks: test-scan-shift test-reset-xcheck test-flat-timing
 
-checks: check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp check-flat-timing report-levels
+checks: check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp check-flat-timing check-views \
+	report-levels
 
 # Static IR drop of the routed top, fed at the bump feed points of its sign-off configuration.
 # Sign-off judges the top's drop only at the power of a workload run on the final netlist, so
@@ -187,3 +188,94 @@ test-ir-top:
 	  { echo "test-ir-top: FAIL the check stopped for another reason"; tail -5 $(IR_DIR)/cases/single_bump.log; exit 1; }
 	@grep -h '^ir_bumps: V\(DD\|SS\): \|^ir_bumps: FAIL' $(IR_DIR)/cases/single_bump.log
 	@echo "test-ir-top: PASS one bump a net failed"
+
+# Time each level's Liberty views against its own routed netlist and parasitics at the ports,
+# setup at SS and hold at FF, under one small set of constraints, and compare the worst slack
+# at each port. The top's netlist session links all eight partitions. A third session times
+# the top's netlist with the partitions as their views, which splits a difference at the top
+# into the partitions' share and the top view's own.
+VIEW_TOOL ?= $(PNR)
+VIEW_DIR ?= $(CHECKS_DIR)/view_timing
+VIEW_LEVELS ?= ctp_port cymbal_ctp
+VIEW_CORNERS ?= SS FF
+# Hold the difference under half the 8 ps hold uncertainty, the only margin that the top keeps
+# against an error in a partition's view.
+VIEW_TOLERANCE ?= 3.0
+VIEW_SUFFIX_SS :=
+VIEW_SUFFIX_FF := _fast
+view_netlist = $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).v
+view_env = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_WORK=$(VIEW_DIR) \
+	VIEW_NETLIST=$(call view_netlist,$(1)) VIEW_SPEF=$(basename $(call view_netlist,$(1))).spef \
+	VIEW_PORT_NETLIST=$(call view_netlist,ctp_port) VIEW_PORT_SPEF=$(basename $(call view_netlist,ctp_port)).spef \
+	VIEW_PORT_LIB=$(BUILD)/ctp_port/flow/ctp_port$(VIEW_SUFFIX_$(2)).lib VIEW_PORT_LEF=$(BUILD)/ctp_port/flow/ctp_port.lef \
+	VIEW_LIB=$(BUILD)/$(1)/flow/$(1)$(VIEW_SUFFIX_$(2)).lib VIEW_LEF=$(BUILD)/$(1)/flow/$(1).lef
+
+# view_stamp(level): the views must come from the level's routed database as it stands
+define view_stamp
+grep -s ' $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb$$' $(BUILD)/$(1)/flow/$(1).sha256 | sha256sum --check --status - 2>/dev/null || \
+  { echo "check-views: FAIL the views of $(1) were not written from $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb as it stands"; \
+    failed=$$((failed + 1)); };
+endef
+
+# view_session(level, corner, source): one timing session, its verdict echoed
+define view_session
+echo "check-views: $(1) $(3) at $(2), log in $(VIEW_DIR)/$(1)_$(2).$(3).log"; \
+$(call view_env,$(1),$(2)) VIEW_SOURCE=$(3) VIEW_TABLE=$(VIEW_DIR)/$(1)_$(2).$(3) \
+  $(VIEW_TOOL) scripts/view_timing.tcl > $(VIEW_DIR)/$(1)_$(2).$(3).log 2>&1 || failed=$$((failed + 1)); \
+grep -h '^view_timing: \(PASS\|FAIL\)' $(VIEW_DIR)/$(1)_$(2).$(3).log || \
+  { echo "view_timing: FAIL no verdict in $(VIEW_DIR)/$(1)_$(2).$(3).log"; failed=$$((failed + 1)); };
+endef
+
+# view_compare(level, corner, reference, compared, label, judged): two tables of one level and
+# corner, the judged comparison counting towards the verdict
+define view_compare
+VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_SOURCE=compare VIEW_TOLERANCE=$(VIEW_TOLERANCE) VIEW_LABEL="$(5)" \
+  VIEW_LAYOUT_TABLE=$(VIEW_DIR)/$(1)_$(2).$(3) VIEW_VIEW_TABLE=$(VIEW_DIR)/$(1)_$(2).$(4) \
+  VIEW_REPORT=$(VIEW_DIR)/$(1)_$(2).$(4)_$(3).rpt \
+  tclsh scripts/view_timing.tcl > $(VIEW_DIR)/$(1)_$(2).$(4)_$(3).log 2>&1 \
+  $(if $(6),|| failed=$$((failed + 1)),|| true); \
+grep -h '^view_timing: ' $(VIEW_DIR)/$(1)_$(2).$(4)_$(3).log | tail -n +4 $(if $(6),,| grep -v '^view_timing: \(PASS\|FAIL\)');
+endef
+
+# view_level(level, corner): the sessions and comparisons of one level and corner
+define view_level
+rm -f $(VIEW_DIR)/$(1)_$(2).*; \
+$(call view_session,$(1),$(2),layout) \
+$(call view_session,$(1),$(2),view) \
+$(call view_compare,$(1),$(2),layout,view,view against layout,judged) \
+$(if $(filter cymbal_ctp,$(1)),\
+  $(call view_session,$(1),$(2),blocks) \
+  $(call view_compare,$(1),$(2),layout,blocks,partition views in the top against layout) \
+  $(call view_compare,$(1),$(2),blocks,view,top view against partition views in the top))
+endef
+
+.PHONY: check-views test-views
+check-views:
+	@mkdir -p $(VIEW_DIR)
+	@failed=0; \
+	$(foreach level,$(VIEW_LEVELS),$(call view_stamp,$(level))) \
+	$(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(call view_level,$(level),$(corner)))) \
+	if [ $$failed -eq 0 ]; then echo "check-views: PASS every level and corner within $(VIEW_TOLERANCE) ps"; \
+	else echo "check-views: FAIL $$failed of the stamps, sessions and comparisons"; exit 1; fi
+
+# Slow one output arc of the partition's slow view by 20 ps, which must fail at that port
+VIEW_CASE_PIN ?= tx_valid
+VIEW_CASE_DIR = $(VIEW_DIR)/cases
+test-views:
+	@mkdir -p $(VIEW_CASE_DIR)
+	@tclsh tests/cases/view_slow_arc.tcl $(BUILD)/ctp_port/flow/ctp_port.lib $(VIEW_CASE_DIR)/ctp_port_slow.lib $(VIEW_CASE_PIN) 20
+	@failed=0; \
+	$(call view_session,ctp_port,SS,layout) \
+	echo "test-views: ctp_port view with the slow arc at SS, log in $(VIEW_CASE_DIR)/slow.view.log"; \
+	$(call view_env,ctp_port,SS) VIEW_LIB=$(VIEW_CASE_DIR)/ctp_port_slow.lib VIEW_SOURCE=view \
+	  VIEW_TABLE=$(VIEW_CASE_DIR)/slow.view $(VIEW_TOOL) scripts/view_timing.tcl > $(VIEW_CASE_DIR)/slow.view.log 2>&1 || failed=1; \
+	grep -h '^view_timing: \(PASS\|FAIL\)' $(VIEW_CASE_DIR)/slow.view.log; \
+	[ $$failed -eq 0 ] || { echo "test-views: FAIL a session could not run"; exit 1; }; \
+	if VIEW_LEVEL=ctp_port VIEW_CORNER=SS VIEW_SOURCE=compare VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+	  VIEW_LAYOUT_TABLE=$(VIEW_DIR)/ctp_port_SS.layout VIEW_VIEW_TABLE=$(VIEW_CASE_DIR)/slow.view \
+	  tclsh scripts/view_timing.tcl > $(VIEW_CASE_DIR)/slow.log 2>&1; then \
+	  echo "test-views: FAIL the slow arc passed"; exit 1; fi; \
+	grep -h '^view_timing: worst port\|^view_timing: FAIL' $(VIEW_CASE_DIR)/slow.log | head -3; \
+	grep -m1 '^view_timing: worst port' $(VIEW_CASE_DIR)/slow.log | grep -q 'worst port $(VIEW_CASE_PIN): .* difference -2[0-9]\.' || \
+	  { echo "test-views: FAIL the check failed, but not first at $(VIEW_CASE_PIN) by 20 ps or more"; exit 1; }
+	@echo "test-views: PASS the slow arc at $(VIEW_CASE_PIN) failed"
