@@ -329,8 +329,9 @@ if {[catch {
     set paths_file $table_file.paths
     set paths [open $paths_file w]
     close $paths
+    set traced [get_ports -quiet $traced]
     foreach port $traced {
-      report_checks -path_delay $side -through [get_ports $port] -format full_clock_expanded -digits 2 >> $paths_file
+      report_checks -path_delay $side -through $port -format full_clock_expanded -digits 2 >> $paths_file
     }
     note "paths through [llength $traced] ports in $paths_file"
   }
