@@ -150,7 +150,7 @@ test-flat-timing:
 test-checks: test-scan-shift test-reset-xcheck test-flat-timing
 
 checks: check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp check-flat-timing check-views \
-	report-levels
+	check-lef-gds report-levels
 
 # Static IR drop of the routed top, fed at the bump feed points of its sign-off configuration.
 # Sign-off judges the top's drop only at the power of a workload run on the final netlist, so
@@ -279,3 +279,42 @@ test-views:
 	grep -m1 '^view_timing: worst port' $(VIEW_CASE_DIR)/slow.log | grep -q 'worst port $(VIEW_CASE_PIN): .* difference -2[0-9]\.' || \
 	  { echo "test-views: FAIL the check failed, but not first at $(VIEW_CASE_PIN) by 20 ps or more"; exit 1; }
 	@echo "test-views: PASS the slow arc at $(VIEW_CASE_PIN) failed"
+
+# Each level's LEF against its routed DEF (pins, directions, layers, shapes and sides), and its
+# GDS against every cell master that the DEF and, at the top, the partition's DEF place. The
+# macros have no layout in the kit.
+LEF_GDS_DIR ?= $(CHECKS_DIR)/lef_gds
+LEF_GDS_BLOCKS_cymbal_ctp = --block-def $(BUILD)/ctp_port/flow/$(FINAL_STAGE_ctp_port).def
+lef_gds_run = $(PYTHON_EXE) scripts/lef_gds.py --level $(1) --lef $(2) --def $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).def \
+	--gds $(3) $(LEF_GDS_BLOCKS_$(1)) --no-layout 'fakeregfile_*'
+
+.PHONY: check-lef-gds test-lef-gds
+check-lef-gds:
+	@test -x "$(PYTHON_EXE)" || { echo "check-lef-gds: FAIL PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
+	@mkdir -p $(LEF_GDS_DIR)
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  echo "check-lef-gds: $(level), log in $(LEF_GDS_DIR)/$(level).log"; \
+	  $(call lef_gds_run,$(level),$(BUILD)/$(level)/flow/$(level).lef,$(BUILD)/$(level)/flow/$(FINAL_STAGE_$(level)).gds) \
+	    > $(LEF_GDS_DIR)/$(level).log 2>&1 || failed=$$((failed + 1)); \
+	  cat $(LEF_GDS_DIR)/$(level).log; \
+	  grep -q '^lef_gds: \(PASS\|FAIL\) ' $(LEF_GDS_DIR)/$(level).log || \
+	    { echo "check-lef-gds: FAIL no verdict for $(level)"; failed=$$((failed + 1)); };) \
+	if [ $$failed -eq 0 ]; then echo "check-lef-gds: PASS both levels"; \
+	else echo "check-lef-gds: FAIL $$failed of the levels"; exit 1; fi
+
+# Move one pin a layer down, leave another out and empty one cell of the partition's GDS
+LEF_GDS_CASE = $(LEF_GDS_DIR)/cases
+test-lef-gds:
+	@test -x "$(PYTHON_EXE)" || { echo "test-lef-gds: FAIL PYTHON_EXE, the Python with the klayout module, is not set"; exit 1; }
+	@mkdir -p $(LEF_GDS_CASE)
+	@$(PYTHON_EXE) tests/cases/lef_gds_faults.py $(BUILD)/ctp_port/flow/ctp_port.lef $(LEF_GDS_CASE)/ctp_port.lef \
+	  $(BUILD)/ctp_port/flow/$(FINAL_STAGE_ctp_port).gds $(LEF_GDS_CASE)/ctp_port.gds mac_valid tx_valid TAPCELL_ASAP7_75t_R
+	@if $(call lef_gds_run,ctp_port,$(LEF_GDS_CASE)/ctp_port.lef,$(LEF_GDS_CASE)/ctp_port.gds) > $(LEF_GDS_CASE)/faults.log 2>&1; then \
+	  cat $(LEF_GDS_CASE)/faults.log; echo "test-lef-gds: FAIL the faulty views passed"; exit 1; fi
+	@grep '^lef_gds: FAIL' $(LEF_GDS_CASE)/faults.log
+	@for fault in 'pin mac_valid shapes differ' 'in the DEF only: tx_valid' 'master TAPCELL_ASAP7_75t_R .* is empty'; do \
+	  grep -q "^lef_gds: FAIL .*$$fault" $(LEF_GDS_CASE)/faults.log || \
+	    { echo "test-lef-gds: FAIL missed '$$fault'"; exit 1; }; \
+	done
+	@echo "test-lef-gds: PASS the moved pin, the missing pin and the empty cell failed"
