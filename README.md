@@ -42,7 +42,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 | `make layouts` | both levels to routed layouts and GDS |
 | `make signoff` | every level rebuilt to GDS, the sign-off command run on each, and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
-| `make checks` | scan shift, four-state reset and flat timing checks, and the level reports |
+| `make checks` | scan shift, four-state reset and flat timing checks, the views against their layouts, LEF and GDS against the routed DEF, and the level reports |
 | `make check-ir-top` | the top's static drop fed at the bumps, an estimate |
 | `make check-gatesim-top` | the top's bench on its synthesized and routed netlists in the simulator |
 | `make check-cells` | every netlist built so far against the cell list and the SLVT cap |
