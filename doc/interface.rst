@@ -150,7 +150,7 @@ Release
 
 Each port releases its frames on ``tx_`` in the order in which they arrived, skipping dropped frames. A released frame carries the same bytes as it arrived with, except where it is stomped, and ``tx_desc`` holds bits 44 to 0 of its verdict with ``tx_start``. ``tx_valid`` may fall inside a frame while the port waits for its beats to arrive or for its checks to become final. No beat that carries FCS bytes leaves before the frame's checks are final.
 
-A frame's first beat leaves within 10 cycles of its verdict: counting the edge that samples the response as cycle 0, the first edge that samples ``tx_start`` high for the frame is at cycle 10 or earlier, when the frame's first beat has arrived and the port's earlier frames have left or have no more than four beats still to send. Without such a predecessor, and when no two verdicts for one port (this one or any other) were taken in cycles -3 to 0, it is at cycle 5.
+A frame's first beat leaves within 10 cycles of its verdict: counting the edge that samples the response as cycle 0, the first edge that samples ``tx_start`` high for the frame is at cycle 10 or earlier, when the frame's first beat has arrived and the port's earlier frames have left, or have their verdicts and no more than four beats still to send. Without such a predecessor, and when no two verdicts for one port (this one or any other) were taken in cycles -3 to 0, it is at cycle 5.
 
 Errors
 ------
