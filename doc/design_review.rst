@@ -91,12 +91,12 @@ The top's response router, event counters, cancel merge and configuration path w
      - Two verdicts for port p arrive together and the one on channel 1 loses. A verdict for port q then arrives on channel 1 and takes its bus at once, so the losing verdict reaches its partition two cycles late, and with a four-beat predecessor its release could take 11 cycles against the bound of 10.
      - Medium
      - A head that loses stays on its bus and goes first in the next cycle. A response that arrives behind it waits one cycle in the spare entry.
-     - Router assertions (a waiting head is not reloaded, a waiting response moves up at the next edge). A bench case with this arrival order and a streaming predecessor is still needed.
+     - Router assertions (a waiting head is not reloaded, a waiting response moves up at the next edge). Bench run ``verdicts``, whose DR-13 order answers two 64-byte frames of one port together, the older on channel 1, then another port's frame on channel 1, and holds the newer frame of the pair to 10 cycles.
    * - DR-14
      - A verdict for port q that waited behind another port's losing head meets a newer verdict for q on the other channel, and the newer one goes first, so q's verdict is two cycles late although q never had two verdicts in one cycle.
      - Medium
      - The older head goes first on a collision. Of two heads taken at one edge, the one with a response waiting behind it goes first, then channel 0.
-     - Router assertion that a head that has waited never loses to a newer one. A bench case with this arrival order is still needed.
+     - Router assertion that a head that has waited never loses to a newer one. Bench run ``verdicts``, whose DR-14 orders add a newer verdict on channel 0 at the next edge to the DR-13 order, once for the waiting verdict's port and once for the pair's port. A second cycle of delay for the waiting verdict alone stays within the release bounds, so only the assertion catches it.
    * - DR-15
      - The plan did not say where a collision is resolved. If both buses showed a valid for one port, the partition could take the wrong one, deliver one verdict twice and lose the other.
      - High
