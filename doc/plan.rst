@@ -82,7 +82,7 @@ Edge  Lookup request                                  Edge  Release
 4     channel output register (band, east end)      4     ``tx_`` output register
 ====  ==============================================  ====  =============================================
 
-A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the same port in the same cycle adds one cycle, and a 64-byte predecessor that is still streaming adds up to four, which gives the bound of 10.
+A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the same port in the same cycle adds one cycle, and a 64-byte predecessor that has its verdict but has not yet left adds up to four, which gives the bound of 10.
 
 Memories
 --------
