@@ -144,7 +144,7 @@ if {$netlist_flops != $own_flops} {
 }
 if {$level eq "cymbal_ctp"} {
   set port_flops [scan_flops $option(-port-netlist)]
-  set port_chained [expr {[dict get $expected 0] + [dict get $expected 1]}]
+  set port_chained [expr {[dict get $port_lengths 0] + [dict get $port_lengths 1]}]
   note "ctp_port: $port_flops scan flops in [file tail $option(-port-netlist)], $port_chained in its logged chains"
   if {$port_flops != $port_chained} {
     fail "ctp_port has $port_flops scan flops but its chains hold $port_chained"
