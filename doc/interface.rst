@@ -161,15 +161,15 @@ Error becomes known                                Outcome
 before the lookup request would be issued          No request. The frame is dropped when it reaches the head.
 after the request, before its response             One cancel once the request has left the block. The frame is
                                                    dropped when it reaches the head. Its response is still taken.
-after the response, before the first beat leaves   The frame is dropped.
-after the first beat has left                      The frame is stomped: its FCS bytes are replaced by the bitwise
+after the response, before release is decided     The frame is dropped.
+after release is decided                           The frame is stomped: its FCS bytes are replaced by the bitwise
                                                    inverse of the correct FCS, and ``tx_error`` is set with
                                                    ``tx_end``.
 =================================================  ==============================================================
 
 A frame whose verdict has bit 45 set is dropped and never reaches ``tx_``. A frame with both an error and a dropping verdict is counted once, as either drop.
 
-Which of the first three rows applies depends on internal timing, so a frame with an error may or may not have issued a request, and may or may not be cancelled when its response is already in the block. It is never forwarded without ``tx_error``.
+Which row applies depends on internal timing, so a frame with an error may or may not have issued a request, and may or may not be cancelled when its response is already in the block. The port decides to release a frame about one cycle after the frame has its verdict at the head, which can be several cycles before its first beat leaves, so an error that becomes known in between stomps the frame rather than dropping it. A frame with an error is never forwarded without ``tx_error``.
 
 Resources
 ---------
