@@ -209,10 +209,12 @@ proc clock_arrival {pin clock scene} {
   expr {($early + $late) / 2.0}
 }
 
-# Read the mean clock insertion of the partition's registers, by clock, from its views
-proc read_insertion {} {
+# Read the mean clock insertion of the partition's registers, by clock, from its views at
+# one corner
+proc read_insertion {{corner SS}} {
   set insertion {}
-  set channel [open [file rootname [lindex $::env(BLOCK_LIBS) 0]]_insertion.txt]
+  set suffix [dict get {SS {} TT _typical FF _fast} $corner]
+  set channel [open [file rootname [lindex $::env(BLOCK_LIBS) 0]]${suffix}_insertion.txt]
   foreach line [split [string trim [read $channel]] \n] {
     dict set insertion [lindex $line 0] [lindex $line 1]
   }

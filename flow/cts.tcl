@@ -31,6 +31,22 @@ puts "Clock tree: [expr {[llength $macro_clock_pins] / 2}] macro clock pins set 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# Drive each clock port from a buffer at its pin, because the level's timing view would
+# give the wire from the pin to the tree's root as one lumped load, which the view's user
+# then drives more slowly than the layout does
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [dbu 0.27])}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_root_buffer \
+      -buffer_name clock_pin_buffer_[get_full_name $source] -location [list [microns $x] [microns $y]]
+  }
+}
+set_dont_touch [get_cells clock_pin_buffer_*]
+
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]

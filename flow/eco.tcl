@@ -46,69 +46,119 @@ puts "Routing: ECO gave $upsized scan enable buffers at partition pins a $eco_sc
 
 # Trim each partition's clock delay on the routed parasitics, since routing brings the clock
 # to some partition pins later than the placement's estimate that the tree stage balanced.
-# Try every delay cell of the settings, and taking out the buffer at the pin, and keep
-# whatever leaves the partition's registers nearest the top's mean.
+# Try every delay cell of the settings in the buffer at the pin, and taking that buffer out
+# with every cell in the one before it, and keep whatever leaves the partition's registers
+# nearest the top's mean.
 set rejoined_nets {}
 if {[info exists partition_master]} {
   set partitions [instances_of $partition_master]
   set added 0
+
+  # Gap of a partition's registers behind the top's mean, the larger of the two corners
+  proc corner_gap {pin clock_name bases} {
+    set worst 0.0
+    dict for {scene base} $bases {
+      set gap [expr {$base - [clock_arrival $pin $clock_name $scene]}]
+      if {abs($gap) > abs($worst)} {
+        set worst $gap
+      }
+    }
+    return $worst
+  }
+
+  # Try each delay cell in one buffer and return the best with its gap, the buffer left so
+  proc best_delay_cell {buffer pin clock_name bases} {
+    global partition_clock_buffers db
+    set best [list [[$buffer getMaster] getName] [corner_gap $pin $clock_name $bases]]
+    foreach master $partition_clock_buffers {
+      $buffer swapMaster [$db findMaster $master]
+      set gap [corner_gap $pin $clock_name $bases]
+      if {abs($gap) < abs([lindex $best 1])} {
+        set best [list $master $gap]
+      }
+    }
+    $buffer swapMaster [$db findMaster [lindex $best 0]]
+    return $best
+  }
+
+  # Balance at every corner loaded, by the larger gap of the two
   dict for {clock_name internal} [read_insertion] {
-    set gaps [partition_gaps $partitions $clock_name $internal $corner routed]
-    set top_mean [dict get $gaps top_mean]
+    set bases {}
+    set internals [dict create $corner $internal]
+    foreach scene $corners {
+      if {$scene ne $corner} {
+        dict set internals $scene [dict get [read_insertion $scene] $clock_name]
+      }
+    }
+    foreach scene $corners {
+      set scene_gaps [partition_gaps $partitions $clock_name [dict get $internals $scene] $scene routed]
+      dict set bases $scene [expr {[dict get $scene_gaps top_mean] - [dict get $internals $scene]}]
+    }
     foreach inst $partitions {
       set name [$inst getName]
       set pin [get_pins $name/$clock_name]
-      set gap [dict get $gaps $name]
-      set before_gap $gap
+      set gap [corner_gap $pin $clock_name $bases]
       if {abs($gap) <= $partition_clock_tolerance} {
         continue
       }
-      set driver {}
-      foreach iterm [[[$inst findITerm $clock_name] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match partition_clock_delay_* [[$iterm getInst] getName]]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" && $gap > 0} {
-        set driver [add_delay_buffer $inst $clock_name eco_$added]
-        incr added
-        set best [list {} $gap]
-      } elseif {$driver eq ""} {
-        continue
-      } else {
-        $driver setDoNotTouch 0
-        set best [list [[$driver getMaster] getName] $gap]
-      }
-      foreach master $partition_clock_buffers {
-        $driver swapMaster [$db findMaster $master]
-        set trial_gap [expr {$top_mean - [clock_arrival $pin $clock_name $corner] - $internal}]
-        if {abs($trial_gap) < abs([lindex $best 1])} {
-          set best [list $master $trial_gap]
-        }
-      }
-      if {[lindex $best 0] eq ""} {
-        lappend rejoined_nets [remove_delay_buffer $driver]
-        set best [list none [expr {$top_mean - [clock_arrival $pin $clock_name $corner] - $internal}]]
-      } else {
-        $driver swapMaster [$db findMaster [lindex $best 0]]
-        if {$gap < 0} {
-          set master_name [lindex $best 0]
-          set rejoined [remove_delay_buffer $driver]
-          set removed_gap [expr {$top_mean - [clock_arrival $pin $clock_name $corner] - $internal}]
-          if {abs($removed_gap) < abs([lindex $best 1])} {
-            lappend rejoined_nets $rejoined
-            set best [list none $removed_gap]
-          } else {
-            set driver [add_delay_buffer $inst $clock_name eco_$added $master_name]
-            incr added
+
+      # Find the delay buffers ahead of the pin, the nearest first
+      set chain {}
+      set net [[$inst findITerm $clock_name] getNet]
+      while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match partition_clock_delay_* [[$iterm getInst] getName]]} {
+            set driver [$iterm getInst]
           }
         }
-        if {[lindex $best 0] ne "none"} {
-          $driver setDoNotTouch 1
+        if {$driver eq ""} {
+          break
+        }
+        $driver setDoNotTouch 0
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      if {![llength $chain]} {
+        if {$gap <= 0} {
+          continue
+        }
+        lappend chain [add_delay_buffer $inst $clock_name eco_$added]
+        incr added
+      }
+
+      # Keep the buffer at the pin with its best cell, or take it out and size the next one
+      set pin_buffer [lindex $chain 0]
+      set keep [best_delay_cell $pin_buffer $pin $clock_name $bases]
+      set choice "[lindex $keep 0] at the pin"
+      set result [lindex $keep 1]
+      if {[llength $chain] > 1 || $gap < 0} {
+        set next [lindex $chain 1]
+        set next_master [expr {$next eq "" ? "" : [[$next getMaster] getName]}]
+        set rejoined [remove_delay_buffer $pin_buffer]
+        if {$next eq ""} {
+          set removed [list none [corner_gap $pin $clock_name $bases]]
+        } else {
+          set removed [best_delay_cell $next $pin $clock_name $bases]
+        }
+        if {abs([lindex $removed 1]) < abs($result)} {
+          lappend rejoined_nets $rejoined
+          set chain [lrange $chain 1 end]
+          set choice "[lindex $removed 0] at the pin, one buffer taken out"
+          set result [lindex $removed 1]
+        } else {
+          if {$next ne ""} {
+            $next swapMaster [$db findMaster $next_master]
+          }
+          lset chain 0 [add_delay_buffer $inst $clock_name eco_$added [lindex $keep 0]]
+          incr added
         }
       }
-      puts [format "Clock tree: %s registers %+.1f ps from the top's mean, %+.1f ps with %s at the pin" \
-        $name [expr {-$before_gap}] [expr {-[lindex $best 1]}] [lindex $best 0]]
+      foreach buffer $chain {
+        $buffer setDoNotTouch 1
+      }
+      puts [format "Clock tree: %s registers %+.1f ps from the top's mean, %+.1f ps with %s" \
+        $name [expr {-$gap}] [expr {-$result}] $choice]
     }
   }
 }

@@ -22,18 +22,30 @@ puts [format "Timing: global route before repair, setup WNS %.1f ps, hold WNS %.
 global_route -start_incremental
 
 # Buffer each input port that earlier repairs left driving logic directly, because sign-off
-# wants a buffer between every switching port and the logic. Setup repair then keeps every
-# buffer, so that it cannot take these out again.
+# wants a buffer between every switching port and the logic. Buffer it too where a load lies
+# farther from the pin than the reach of the settings, since the level's timing view would
+# give that wire to the driver outside as one lumped load, slower than it is. Setup repair
+# then keeps every buffer, so that it cannot take these out again.
 set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+      || [$bterm getName] in $clock_ports} {
     continue
   }
+  set pin_box [$bterm getBBox]
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![$master isBlock]} {
+    set load_box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$load_box xCenter] - [$pin_box xCenter]) + abs([$load_box yCenter] - [$pin_box yCenter])}]
+    if {![$master isBlock] && (![string match BUF* [$master getName]] || $distance > [dbu $port_buffer_reach])} {
       set bare 1
     }
   }

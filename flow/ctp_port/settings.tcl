@@ -67,6 +67,7 @@ set route_wns_limit -20
 set route_hold_margin 10
 set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_reach 10.0
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # Picture

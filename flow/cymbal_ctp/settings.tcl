@@ -75,6 +75,8 @@ set scan_segment_driver BUFx12f_ASAP7_75t_R
 # Placement
 set place_density 0.6
 set setup_margin 0
+# Leave wires up to 100 um unbuffered, because buffers every 50 um slowed the buses from the
+# western partitions to the band's middle by about 30 ps
 set max_wire_length 100
 
 # Clock tree
@@ -100,6 +102,7 @@ set route_wns_limit -60
 set route_hold_margin 10
 set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_reach 10.0
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # ECO on the routed layout
