@@ -183,10 +183,56 @@ plan and this table still describing the strips, which has been corrected.
    * - DR-25
      - The top's two core chains hold 2,772 flops each against 1,645 in a partition chain, so a scan load takes 27.7 us at 100 MHz instead of 16.5 us.
      - Medium
-     - None. The plan fixes 19 chains and their ports, and four top chains would need ports that the specification does not have. The test time is set by the top's chains.
-     - Chain lengths in the floorplan check.
+     - A segment of 125 of the band's flops goes ahead of each partition chain, from a ``scan_in`` port on the north edge above the partition, so the 18 core chains hold 1,770 flops, or 1,772 for chains 16 and 17. A scan load takes 17.7 us at 100 MHz. The chain ports and their budgets are unchanged.
+     - Chain lengths within 5% in the floorplan check, and the scan shift simulation through all 19 chains.
    * - DR-26
      - The floorplan document derived a row start of 4.464 um, while the script's rounding gave 4.608 um, and its track count for the band added up to more than the 40 um chosen.
      - Low
      - The floorplan document now gives the rounding as the script does it, and the band's height rests on the routed result. The extra 0.144 um is kept: a trial of the top at 469.296 um, which also changed a repair setting, routed at -9.5 ps with four router violations (run 28), so the top of run 24 stands.
      - Floorplan check of the end gaps (4.176 um, within 4 to 10 um); global route of the top.
+
+Review of the closure changes
+-----------------------------
+
+Three changes closed the top: the testbench drives the block's inputs from a process of its interface, the top's tree balances the partitions' registers to its own, and the top's flops are stitched ahead of the partition chains. Each was reviewed from the plan and the changed scripts, with concrete cases worked through the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - The tree builder balanced each partition's clock pin to the latest register of its view, about 265 ps behind the pin at SS, while the partition's registers sit 225 to 232 ps behind it on average. The partitions' registers led the top's by about 35 ps, so flat timing, which counts the port budgets from the mean over all registers, missed setup by 34.7 ps on the ``lkp_`` outputs.
+     - High
+     - The views carry the registers' mean insertion, and the tree stage puts a delay cell at each partition pin until the means meet. The ECO stage trims the cells on the routed parasitics.
+     - Flat timing's arrival report by partition; ``make check-flat-timing`` at SS and FF in both modes.
+   * - DR-28
+     - The mean insertion was first timed with an ideal edge at the partition's clock port (224.7 ps at SS), then with the functional driving cell, whose own delay it counted (255.6 ps). In the top the partition's registers sit 231 to 232 ps behind the pin, so the balance was off by 7 and by 24 ps.
+     - Medium
+     - The insertion is timed with a 20 ps edge at the port, as a buffer beside the pin gives (231.4 ps at SS).
+     - Flat timing's arrival report: every partition's mean within a few ps of the top's.
+   * - DR-29
+     - Routing brings the clock to the western partitions later than the placement's estimate (a partition pin 25 ps later against 20 ps for the top's registers), so a balance made at the tree stage left ``u_port0`` 18 ps late, and the paths from ``u_port0`` to the lookup arbiter missed by 34 ps at the ECO.
+     - Medium
+     - The ECO stage times the routed layout and swaps or removes the delay cell at each partition pin.
+     - The ECO stage's log of each partition's gap before and after; flat timing.
+   * - DR-30
+     - A segment's last flop sits in the band, and the partition's ``scan_in`` pin is on its south edge, 130 um away over the partition. Repairs buffered that wire, and the placer pulled its driver over the partition, so 7 to 18 cells landed in the south strip below the band.
+     - Low
+     - A ``BUFx12f_ASAP7_75t_R`` fixed on a site under the last flop drives the wire to a ``BUFx4f_ASAP7_75t_R`` beside the pin, and repairs are kept off both.
+     - The floorplan check's rule that top cells stay in the band; hold on the segment paths at FF in shift mode (run record).
+   * - DR-31
+     - The timing views gave an input pin's wire to its first cell as one lumped load, so a driver outside was slower through the view than through the layout: up to 6.2 ps at the partition's ``mac_start`` and at the top's ``tx_`` ports, whose partition clock pin had 70 um of wire behind it.
+     - Medium
+     - Input ports whose loads lie more than 10 um from the pin get a buffer at the pin, and every clock port gets a ``BUFx12f_ASAP7_75t_R`` at its pin ahead of the tree.
+     - ``make check-views``, views against their layouts within 3 ps at SS and FF.
+   * - DR-32
+     - Chain order and clocks after stitching: a segment joins a rising-edge chain ahead of the partition's, and a rising flop followed by a falling one would lose a bit. The design has no falling-edge flop at either level, so no chain mixes edges.
+     - Low
+     - None needed. The chains stay on one clock each.
+     - Scan shift simulation of all 19 chains at their logged lengths; floorplan check of one clock per chain.
+

@@ -2,62 +2,154 @@ Integration notes
 =================
 
 Cymbal-CTP is delivered as one hard macro, ``cymbal_ctp``, with eight ``ctp_port``
-partitions inside it. This document tells you what the chip must provide around it and
-what you get from the repository. The ports and their behaviour are specified in the
-interface document, and the plan gives the clocks, resets and budgets.
+partitions inside it. This guide tells you what the macro needs from the chip around it
+and what you get from the repository. The ports and their behaviour are specified in the
+interface document, and the plan gives the clocks, resets and budgets. The figures below
+come from the release build; ``runs/`` names the run behind each of them.
 
 Hand-off views
 --------------
 
-``make views`` builds every level to GDS and writes the views into ``build/handoff``.
+``make views`` builds both levels to GDS and writes the views into ``build/handoff``.
 
-=====================  ========================================================================
-File                   Content
-=====================  ========================================================================
-``LEVEL.gds``          layout, merged with the kit's cells (the SRAM macros have no layout)
-``LEVEL.lef``          abstract, with pins and obstructions up to M7 and supply pins on M9
-``LEVEL*.lib``         timing views at the slow, typical and fast corners, each written alone
-``LEVEL.v``            routed netlist
-``LEVEL.spef``         extracted parasitics of the routed layout
-``LEVEL_*.sdc``        constraints of the functional and shift modes
-=====================  ========================================================================
+==========================  ====================================================================
+File                        Content
+==========================  ====================================================================
+``LEVEL.gds``               layout, merged with the kit's cells
+``LEVEL.lef``               abstract, with pins and obstructions up to M7 and supply pins on M9
+``LEVEL*.lib``              timing views at the slow, typical and fast corners, each written alone
+``LEVEL*_insertion.txt``    mean, earliest and latest clock insertion of the level's own registers
+``LEVEL.v``                 routed netlist
+``LEVEL.spef``              extracted parasitics of the routed layout
+``LEVEL_*.sdc``             constraints of the functional and shift modes
+==========================  ====================================================================
 
-The SRAM macros have a typical timing view only, so every figure that depends on them is
-an estimate.
+The SRAM macros (``fakeregfile_128x64`` and ``fakeregfile_32x46``) have no layout in the
+kit, so the GDS holds every cell but those, and you must merge their layout when it exists.
+They also have a typical timing view only. Every figure that depends on them, the
+partition's timing through them, its power and its drop, is an estimate.
+
+The views are written one corner to a session, from the functional constraints without
+their input drivers. Each input pin whose loads lie more than 10 um away, and each clock
+pin, has a buffer at the pin, so the views time a port within 3 ps of the routed layout at
+SS (setup) and FF (hold) (``make check-views``). The LEF pins, their layers and shapes are
+those of the routed layout (``make check-lef-gds``).
 
 Placement and pins
 ------------------
 
-The macro is 469.440 x 172.260 um. ``mac_*`` pins are on the south edge, ``tx_*`` and
-``rst_core_n`` on the north edge with ``clk_core`` at its middle, ``lkp_*`` on the east edge
-and ``ahb_*``, ``clk_fabric``, ``rst_fabric_n`` and the scan controls on the west edge. The
-east and west pins lie within the top 40 um of their edges. Each ``mac_*`` and ``tx_*`` pin
-sits straight across the die edge from the partition that it serves, so the MAC and fabric
-buses of port ``p`` leave the macro within its partition's 54 um column.
+The macro is 469.440 x 172.260 um. Supply it on its M9 straps.
 
-Power
------
+=========  ===================================================================================
+Edge       Pins
+=========  ===================================================================================
+south      ``mac_*`` and ``scan_out`` of chains 0 to 15
+north      ``tx_*``, ``rst_core_n``, ``scan_in`` of chains 0 to 15, and ``clk_core`` at the middle
+east       ``lkp_*``, within the top 40 um of the edge
+west       ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``, ``scan_en`` and chains 16 to 18, within the top 40 um
+=========  ===================================================================================
 
-Supply the macro on its M9 straps, VDD and VSS alternating every 10 um. The sign-off drop
-analysis feeds them at bumps on a 40 um grid of 12 columns and 4 rows, VDD and VSS alternating along each row and
-from one row to the next, with four feed points on the strap under each 16 um pad. A
-sparser bump grid raises the drop. The specification shares the 3% static drop between the
-levels: 2% in the top's grid and 1% in a partition's. The partition meets its share
-(0.66% in sign-off), and the project's estimate for the top at these bumps is 1.46% on VDD
-and 1.50% on VSS.
+Each ``mac_*`` and ``tx_*`` pin sits straight across the die edge from the partition that
+it serves, so the MAC and fabric buses of port ``p`` leave the macro within its
+partition's 54 um column, port 0 at the west. The ``scan_in`` pins of chains ``2p`` and
+``2p+1`` lie on the north edge above partition ``p``.
 
-The macro draws about 262 mW at the typical corner, an estimate: 25.4 mW for each
-partition from its sign-off workload, most of it in the SRAM views, and 59 mW for the
-top's own cells at an assumed activity of 0.2.
+Clocks
+------
 
-Clocks and resets
------------------
+``clk_core`` (960 ps) and ``clk_fabric`` (2 ns) are asynchronous to each other. The
+macro's tree balances the partitions' registers to the top's own, so one insertion delay
+describes the whole macro. The figures are flat timing of the routed macro, with both
+levels' parasitics and a ``BUFx4_ASAP7_75t_R`` driving each clock pin:
 
-``clk_core`` (960 ps) and ``clk_fabric`` (2 ns) are asynchronous. The macro's trees take
-the insertion delay given by its timing views. Drive each reset synchronously to its clock.
-Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and reset the forwarding
-engine's state for this block with the same signal for as long, because a response that
-crosses a core reset would match a new frame.
+========  ======================  =====================  ====================
+Corner    Mean, all registers     Spread                 Mean, top registers
+========  ======================  =====================  ====================
+SS        @SS_ALL@ ps             @SS_SPREAD@ ps         @SS_TOP@ ps
+TT        @TT_ALL@ ps             @TT_SPREAD@ ps         @TT_TOP@ ps
+FF        @FF_ALL@ ps             @FF_SPREAD@ ps         @FF_TOP@ ps
+========  ======================  =====================  ====================
+
+The mean over all 31,864 ``clk_core`` registers, the partitions' included, is the
+reference of every port budget. The timing views carry the insertion in their arcs, so
+you need no clock latency of your own for the macro.
+
+Port budgets
+------------
+
+Each budget is the share of the 960 ps ``clk_core`` cycle (2 ns for ``clk_fabric``) that
+the macro leaves to the chip outside its pin, counted from the clock edge at the mean
+register arrival above. An input budget is the latest arrival at the pin after that edge,
+and an output budget the time that the chip needs after the pin before its capturing edge.
+
+=================================================  ========  ==========  ===========================
+Ports                                              Clock     Budget      Load or driver
+=================================================  ========  ==========  ===========================
+``mac_*`` (in)                                     core      420 ps      ``BUFx4_ASAP7_75t_R``
+``tx_*`` (out)                                     core      380 ps      5 fF
+``lkp_*`` (in and out)                             core      500 ps      ``BUFx4_ASAP7_75t_R``, 10 fF
+``rst_core_n``, ``scan_in`` and ``scan_out`` 0-17  core      480 ps      ``BUFx4_ASAP7_75t_R``, 5 fF
+``ahb_*`` (in and out)                             fabric    900 ps      ``BUFx4_ASAP7_75t_R``, 5 fF
+``rst_fabric_n``, ``scan_in`` and ``scan_out`` 18  fabric    1,000 ps    ``BUFx4_ASAP7_75t_R``, 5 fF
+=================================================  ========  ==========  ===========================
+
+The forwarding engine sits across the die, so the lookup channels get the largest budget.
+Every hold budget is 0 ps.
+
+Power and drop
+--------------
+
+The chip feeds the macro through bumps on a 40 um grid of 12 columns and 4 rows, VDD and VSS
+alternating along each row and from one row to the next, with four feed points on the M9
+strap under each 16 um pad. The sign-off drop analysis uses these points, and a sparser
+bump grid raises the drop. The specification shares the 3% static drop per rail between
+the levels: 2% in the top's grid and 1% in a partition's.
+
+=====================================  ================================================
+Figure                                 Release build
+=====================================  ================================================
+Power of the top's own cells           @TOP_POWER@ mW, sign-off's workload run
+Power of one partition                 @PORT_POWER@ mW, sign-off's workload run
+Static drop, top                       @TOP_IR@
+Static drop, partition                 @PORT_IR@
+=====================================  ================================================
+
+Test
+----
+
+The macro has 19 scan chains, shifted at 100 MHz with ``scan_en`` high in the shift mode
+(``sdc/cymbal_ctp_shift.sdc``). Hold ``scan_en`` low in functional use.
+
+========================  ============================================================  ======
+Chains                    Path                                                          Flops
+========================  ============================================================  ======
+0 to 15 (``clk_core``)    ``scan_in[k]`` on the north edge, 125 of the band's flops,    1,770
+                          chain ``k mod 2`` of partition ``k/2``, ``scan_out[k]``
+                          on the south edge
+16, 17 (``clk_core``)     the top's other core flops                                    1,772
+18 (``clk_fabric``)       the AHB bridge                                                78
+========================  ============================================================  ======
+
+A full load or unload takes 1,772 cycles, 17.7 us at 100 MHz. The scan flops have only an
+inverting output, so the data is inverted at every flop: a bit comes out of a chain
+inverted when the chain's length is odd. No chain mixes clocks or edges, so no lock-up
+latch is needed. ``scan_en`` reaches every flop through a buffer tree and must settle
+within the shift mode's 10 ns cycle.
+
+Resets
+------
+
+Drive each reset synchronously to its clock. Hold ``rst_core_n`` low for at least 16
+``clk_core`` cycles, and reset the forwarding engine's state for this block with the same
+signal for as long, because a response that crosses a core reset would match a new frame.
+The core acts on the reset three cycles late, loses the frames in flight, clears its
+registers and counters, and accepts the first ``mac_`` beat three cycles after the reset
+ends. A core reset alone ends any AHB access to the core with ERROR until the core is out
+of reset.
+
+A fabric reset may be one cycle long and touches the AHB bridge alone: traffic, registers
+and counters run on, and a write cut by it either takes effect whole or not at all. The
+interface document gives the exact cycles of both.
 
 Forwarding engine
 -----------------
@@ -65,12 +157,5 @@ Forwarding engine
 The engine must take every request that ``lkp_req_valid`` shows once it raises
 ``lkp_req_ready``, return exactly one response for each taken request, cancelled or not,
 on either response channel and in any order, and accept every cancel, ignoring one for a
-tag that it has already answered. The lookup channels have a 500 ps budget each way at the
-east pins, since the engine sits across the die.
-
-Test
-----
-
-The macro has 19 scan chains, 2 per partition and 3 of its own (16 and 17 on
-``clk_core``, 18 on ``clk_fabric``), shifted at 100 MHz with ``scan_en`` high. The scan
-flops have only an inverting output, so the data is inverted at every flop of a chain.
+tag that it has already answered. It must not reuse state across a core reset of the
+block, as above.

@@ -161,7 +161,7 @@ Error becomes known                                Outcome
 before the lookup request would be issued          No request. The frame is dropped when it reaches the head.
 after the request, before its response             One cancel once the request has left the block. The frame is
                                                    dropped when it reaches the head. Its response is still taken.
-after the response, before release is decided     The frame is dropped.
+after the response, before release is decided      The frame is dropped.
 after release is decided                           The frame is stomped: its FCS bytes are replaced by the bitwise
                                                    inverse of the correct FCS, and ``tx_error`` is set with
                                                    ``tx_end``.

@@ -108,7 +108,7 @@ The core's reset state is held low toward the bridge for the reset and three cor
 Design for test
 ---------------
 
-Every register is a scan flop with a synchronous reset. A partition has two chains and the top has three, two on ``clk_core`` and one on ``clk_fabric``, so no chain mixes clock domains and no lock-up latch is needed. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. Register banks loaded under an enable are clocked through the clock-gate wrapper, whose test enable is ``scan_en``.
+Every register is a scan flop with a synchronous reset. A partition has two chains and the top has three, two on ``clk_core`` and one on ``clk_fabric``, so no chain mixes clock domains and no lock-up latch is needed. The top's ``clk_core`` flops are shared out so that the 18 core chains come out near one length: a segment of them goes ahead of each partition chain, from its ``scan_in`` port, and the rest form chains 16 and 17. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. Register banks loaded under an enable are clocked through the clock-gate wrapper, whose test enable is ``scan_en``.
 
 Power
 -----
