@@ -59,3 +59,30 @@ bench: $(BENCH_DIR)/ctp_tb
 
 bench-%: $(BENCH_DIR)/ctp_tb
 	@$(BENCH_RUN); bench_run $*
+
+# Build the stale decode case as the sign-off's gate-level check builds a bench, and pass
+# when the class's writes through the virtual interface leave heads stale and the copies
+# of the interface's own process leave none
+STALE_DIR ?= $(BENCH_DIR)/stale_decode
+STALE_CASE ?= tests/cases/stale_decode.sv
+STALE_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+
+.PHONY: test-bench-drive
+test-bench-drive:
+	@rm -rf $(STALE_DIR) && mkdir -p $(STALE_DIR)
+	@echo "test-bench-drive: building $(STALE_CASE) with Verilator"
+	@$(VERILATOR) $(STALE_FLAGS) --Mdir $(STALE_DIR)/obj --top-module stale_decode_tb -o bench \
+	  $(STALE_CASE) > $(STALE_DIR)/build.log 2>&1 || { tail -20 $(STALE_DIR)/build.log; exit 1; }
+	@$(MAKE) -s -C $(STALE_DIR)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  >> $(STALE_DIR)/build.log 2>&1 || { tail -20 $(STALE_DIR)/build.log; exit 1; }
+	@echo "test-bench-drive: running at +period_ns=$(BENCH_PERIOD)"
+	@$(STALE_DIR)/obj/bench +period_ns=$(BENCH_PERIOD) > $(STALE_DIR)/run.log 2>&1 || { tail -5 $(STALE_DIR)/run.log; exit 1; }
+	@grep '^stale_decode:' $(STALE_DIR)/run.log
+	@direct=$$(sed -n 's/^stale_decode: written through .*, \([0-9]*\) of .*/\1/p' $(STALE_DIR)/run.log); \
+	  copy=$$(sed -n 's/^stale_decode: copied by .*, \([0-9]*\) of .*/\1/p' $(STALE_DIR)/run.log); \
+	  if [ -z "$$direct" ] || [ -z "$$copy" ]; then echo "test-bench-drive: FAIL the case printed no counts"; exit 1; fi; \
+	  if [ "$$copy" -ne 0 ]; then echo "test-bench-drive: FAIL $$copy heads stale with the interface's copies"; exit 1; fi; \
+	  if [ "$$direct" -eq 0 ]; then echo "test-bench-drive: FAIL the virtual interface writes left no head stale, so the case no longer shows the fault"; exit 1; fi; \
+	  echo "test-bench-drive: PASS $$direct heads stale with the virtual interface writes, none with the interface's copies"
