@@ -73,12 +73,12 @@ interface stale_decode_if;
   logic       valid_copy;
   logic [2:0] port_copy;
 
-  // Copy in a process with an event control. A continuous assignment would be one
-  // more net that reads class writes alone, and it goes stale in the same way.
+  // Copy in a process with an event control, as the block's testbench does. A continuous
+  // assignment would be one more net that reads class writes alone, and goes stale too.
   initial forever begin
-    @(valid or port);
     valid_copy = valid;
     port_copy = port;
+    @(valid or port);
   end
 
 endinterface
