@@ -132,9 +132,7 @@ module ctp_response_router
       .gated_clk   (spare_clk)
     );
 
-    // Decode the port as a response enters the head. Read the ports inside
-    // the gated registers, because Verilator left a continuous assignment
-    // between them stale when a bench drove the ports.
+    // Decode the port as a response enters the head
     always_ff @(posedge head_clk) begin
       if (spare_valid) begin
         entry <= {NUM_PORTS'(1) << spare[SLOT_BITS + VERDICT_BITS +: PORT_BITS],
