@@ -1,8 +1,8 @@
-Views against their layouts
-===========================
+Runs 35 and 36: views against their layouts
+============================================
 
 The hand-off views of both levels were checked against the routed layouts they were written
-from. The build is the routed partition (``6_final``) and the ECO'd top (``7_eco``, whose
+from. The first build, run 35's first trial (the scripts of 039ebd5 with the first scan segments), is the routed partition (``6_final``) and the ECO'd top (``7_eco``, whose
 database has SHA-256 ``89b2255c``), with views stamped with ``flow/abstract.tcl`` of commit
 039ebd5. ``make check-views`` confirms from each level's stamp that its views were written
 from the database as it stands.
@@ -107,7 +107,7 @@ later than the layout's.
 
 No fault was found in ``flow/abstract.tcl`` or the SDC. The views are written one corner a
 session, without driving cells, and the derates fall where the top applies them. The fix
-belongs to the layout and was not made here:
+belongs to the layout:
 
 - The routing stage buffers only the inputs that drive logic directly, and leaves an input
   whose first cell is a buffer as it is, however far away. Buffering each input at its pin
@@ -127,6 +127,32 @@ view, and the check then fails first at that port:
 
    view_timing: worst port tx_valid: layout 530.2 ps, view 509.2 ps, difference -21.1 ps
    test-views: PASS the slow arc at tx_valid failed
+
+After the fix
+-------------
+
+The routing stage now buffers, at its pin, every input whose loads lie more than 10 um
+away (208 at the partition, 152 at the top), and the tree stage puts a
+``BUFx12f_ASAP7_75t_R`` at every clock pin ahead of the tree (commit c0ae859, run 36). The
+partition's registers then sit 256.7 ps behind its pin at SS, where they sat 231.4 ps, and
+the top balances to that. Both levels pass:
+
+::
+
+   view_timing: PASS ctp_port at SS, setup, view against layout, 783 ports within 3.0 ps, largest difference 0.5 ps
+   view_timing: PASS ctp_port at FF, hold, view against layout, 783 ports within 3.0 ps, largest difference 1.7 ps
+   view_timing: PASS cymbal_ctp at SS, setup, view against layout, 3070 ports within 3.0 ps, largest difference 2.4 ps
+   view_timing: PASS cymbal_ctp at FF, hold, view against layout, 3070 ports within 3.0 ps, largest difference 0.7 ps
+   check-views: PASS every level and corner within 3.0 ps
+
+====================  ==================  ==================
+Largest difference    Run 35, first       Run 36 (c0ae859)
+====================  ==================  ==================
+ctp_port, SS setup    6.2 ps              0.5 ps
+ctp_port, FF hold     4.0 ps              1.7 ps
+cymbal_ctp, SS setup  6.0 ps              2.4 ps
+cymbal_ctp, FF hold   3.2 ps              0.7 ps
+====================  ==================  ==================
 
 LEF and GDS
 -----------
