@@ -1,5 +1,5 @@
 Runs 32 to 36: one clock arrival across the hierarchy, balanced chains, exact views
-=================================================================================
+===================================================================================
 
 Run 31 left the top with flat timing 34.7 ps short at SS on the ``lkp_`` outputs, its two
 core chains 68% longer than a partition's, and its sign-off open on the gate-level, power
@@ -111,6 +111,14 @@ Scan load at 100 MHz          27.7 us                 17.7 us
 Views against the layouts     up to 6.2 ps            up to 2.4 ps
 ============================  ======================  ======================
 
-The flow's figures above are its own reports; sign-off's are in the next record. Not
-checked here: flat timing at TT, and the shift mode's hold on the scan segments apart from
-the flat check's worst path.
+At TT, flat timing put all registers at 356.1 ps on average (spread 26.6 ps) and the top's
+at 351.0 ps. The hold on the scan segments, timed through the 16 buffers beside the
+partitions' ``scan_in`` pins in the flat session at FF in the shift mode (a one-off copy of
+``scripts/flat_timing.tcl``), was 135.2 ps at worst:
+
+::
+
+   flat_timing: segment pins 16
+   flat_timing: scan segment wires: worst hold slack 135.2 ps, worst setup slack 9634.6 ps
+
+The flow's figures above are its own reports; sign-off's are in the next record.

@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is setup at SS and hold at FF in the ``func`` mode. For a routed run both come from sign-off. For a run that stopped earlier they come from the last stage's own report, with estimated wires, and ideal clocks before the clock tree, so they are not sign-off figures. Overflow is that of global routing, and DRC counts the router's violations and sign-off's DRC markers. Area is the standard-cell area of the level without its macros or partitions.
 
-The RTL was frozen at commit 8f3fa14, the last change under ``rtl/``, with the outline of
+The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,58 @@ plan. Runs 24 and later are of the frozen RTL.
      - 0, 0
      - 5,098
      - :doc:`012-top-grid`
+   * - 32
+     - 8282694
+     - cymbal_ctp
+     - 7_eco, flat timing
+     - +2.9 (flow)
+     - 0
+     - +16.3 (flow)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`013-closure`
+   * - 33
+     - 039ebd5
+     - cymbal_ctp
+     - 7_eco, flat timing
+     - +16.2 (flow)
+     - 0
+     - +16.6 (flow)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`013-closure`
+   * - 34
+     - 039ebd5 with run 29's grid
+     - cymbal_ctp
+     - 6_final, clock tree only
+     - -33.0 (flow)
+     - see record
+     - +9.5 (flow)
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`013-closure`
+   * - 35
+     - trials after 039ebd5
+     - cymbal_ctp
+     - 7_eco or 6_final
+     - -34.0 to +24.8 (flow)
+     - see record
+     - see record
+     - 0
+     - 0
+     - not recorded
+     - :doc:`013-closure`, :doc:`014-views`
+   * - 36
+     - c0ae859
+     - both
+     - 6_final and 7_eco, own checks
+     - +4.8 and +26.9 (flow)
+     - 0
+     - +7.3 and +16.4 (flow)
+     - 0
+     - 0
+     - 3,258 (partition)
+     - :doc:`013-closure`, :doc:`014-views`
