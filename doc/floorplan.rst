@@ -336,7 +336,8 @@ constant, so that no repair sees it. It trims the partitions' clock delay buffer
 Clock tree), repairs slew and setup by resizing cells in place, repairs hold, and routes
 the nets of every changed cell again.
 
-Both levels were built to GDS in one pass from the committed scripts, at the slow corner
+Both levels were built to GDS in one pass from the committed scripts (the release build of
+commit 66b635c), at the slow corner
 (SS) and the fast one (FF) in the functional mode. The figures are the flow's own reports;
 sign-off's are in ``runs/``. The macros have a typical view only, so every figure that
 depends on them is an estimate.
@@ -346,9 +347,9 @@ Figure                     ``ctp_port``            ``cymbal_ctp``
 =========================  ======================  ======================
 Die                        54.000 x 125.280 um     469.440 x 172.260 um
 Utilization at ``3_gpl``   54.5%                   21.7% of the band and strip
-Utilization at placement   55.7%                   24.9% of the band and strip
-Placed WNS                 +50.6 ps                +85.2 ps
-Routed setup, hold         +3.8 ps, +7.8 ps        +17.2 ps, +12.9 ps
+Utilization at placement   55.7%                   24.3% of the band and strip
+Placed WNS                 +50.6 ps                +69.9 ps
+Routed setup, hold         +4.8 ps, +7.3 ps        +26.9 ps, +16.4 ps after the ECO
 Router violations          0                       0
-Scan chains                1,645 and 1,645         2,772, 2,772 and 78
+Scan chains                1,645 and 1,645         16 segments of 125, 1,772, 1,772 and 78
 =========================  ======================  ======================

@@ -60,14 +60,15 @@ Clocks
 ``clk_core`` (960 ps) and ``clk_fabric`` (2 ns) are asynchronous to each other. The
 macro's tree balances the partitions' registers to the top's own, so one insertion delay
 describes the whole macro. The figures are flat timing of the routed macro, with both
-levels' parasitics and a ``BUFx4_ASAP7_75t_R`` driving each clock pin:
+levels' parasitics and a ``BUFx4_ASAP7_75t_R`` driving each clock pin (the release build of
+runs 37 to 40 at SS and FF, run 36 at TT):
 
 ========  ======================  =====================  ====================
 Corner    Mean, all registers     Spread                 Mean, top registers
 ========  ======================  =====================  ====================
-SS        @SS_ALL@ ps             @SS_SPREAD@ ps         @SS_TOP@ ps
-TT        @TT_ALL@ ps             @TT_SPREAD@ ps         @TT_TOP@ ps
-FF        @FF_ALL@ ps             @FF_SPREAD@ ps         @FF_TOP@ ps
+SS        496.5 ps                27.7 ps                498.1 ps
+TT        356.1 ps                26.6 ps                351.0 ps
+FF        276.9 ps                30.2 ps                268.7 ps
 ========  ======================  =====================  ====================
 
 The mean over all 31,864 ``clk_core`` registers, the partitions' included, is the
@@ -108,10 +109,11 @@ the levels: 2% in the top's grid and 1% in a partition's.
 =====================================  ================================================
 Figure                                 Release build
 =====================================  ================================================
-Power of the top's own cells           @TOP_POWER@ mW, sign-off's workload run
-Power of one partition                 @PORT_POWER@ mW, sign-off's workload run
-Static drop, top                       @TOP_IR@
-Static drop, partition                 @PORT_IR@
+Power of the top's own cells           5.6 mW, sign-off's workload run (run 38)
+Power of one partition                 25.4 mW, sign-off's workload run (run 37)
+Power of the macro                     209 mW at TT, the top's run with each partition's (run 38)
+Static drop, top                       1.52% on VDD, 1.56% on VSS, limit 2% (run 38)
+Static drop, partition                 0.66% on VDD, 0.57% on VSS, limit 1% (run 37)
 =====================================  ================================================
 
 Test

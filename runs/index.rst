@@ -340,3 +340,47 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0
      - 3,258 (partition)
      - :doc:`013-closure`, :doc:`014-views`
+   * - 37
+     - 66b635c, fresh clone
+     - ctp_port
+     - 6_final, sign-off PASS, recorded
+     - +4.0
+     - 0
+     - +5.0
+     - 0
+     - 0, 0
+     - 3,258
+     - :doc:`015-release`
+   * - 38
+     - 66b635c, fresh clone
+     - cymbal_ctp
+     - 7_eco, sign-off PASS, recorded
+     - +27.1
+     - 0
+     - +17.4
+     - 0
+     - 0, 0
+     - 4,869
+     - :doc:`015-release`
+   * - 39
+     - 66b635c, fresh clone
+     - ctp_port
+     - 6_final, release, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +5.0
+     - 0
+     - 0, 0
+     - 3,258
+     - :doc:`015-release`
+   * - 40
+     - 66b635c, fresh clone
+     - cymbal_ctp
+     - 7_eco, release, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +17.4
+     - 0
+     - 0, 0
+     - 4,869
+     - :doc:`015-release`
