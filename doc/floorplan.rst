@@ -39,6 +39,7 @@ Target                          Result
 ``route-LEVEL``, ``gds-LEVEL``  ``5_cts`` and ``6_final``: clock tree, routing and GDS
 ``eco-cymbal_ctp``              ``7_eco``: the top's ECO on its routed layout
 ``image-LEVEL``                 ``doc/images/LEVEL_placed.png`` from ``4_place``
+``image-routed-LEVEL``          ``doc/images/LEVEL_routed.png`` from ``6_final`` (``7_eco`` at the top)
 ==============================  ===========================================================
 
 A stage reruns only when the content of one of its inputs changes: its script, the

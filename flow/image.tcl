@@ -14,9 +14,11 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and macros without the grid, taps and pin shapes
+# Draw cells and macros without the grid, taps and pin shapes. The detailed view is needed
+# because the viewer leaves out cells less than a pixel tall, and a pixel of the top's
+# picture is about 0.55 um, two rows.
 save_image -width $image_width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} -display_option {Instances/Physical/Endcap false} \
-  -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Pins false} -display_option {{Misc/Detailed view} true} \
   $::env(IMAGE_FILE)
