@@ -1,7 +1,7 @@
 Cymbal-CTP interface
 ====================
 
-Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL.
+Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes release 1.1, and the last section gives the one rule in which release 1.0 differs.
 
 Clocks and conventions
 ----------------------
@@ -88,8 +88,10 @@ L4      Present when L3 is IPv4 with protocol 6 or 17 and a fragment offset of z
         6 or 17. Its base is the L3 base plus four times the IHL for IPv4, and plus 40 for IPv6. Extension
         headers are not followed. An IPv4 header with an IHL below 5 has no L4, and neither has a later
         fragment, whose offset (the low 13 bits of bytes L3 base + 6 and + 7) is not zero. A first fragment
-        keeps its L4. The IP version field is not checked.
+        keeps its L4. An IPv4 header whose version is not 4 has no L4 either.
 ======  ===================================================================================================
+
+The version field of an IPv4 header is the high four bits of the byte at the L3 base. The block checks it because *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2 (IP Header Validation), says that a router must check that the version number is 4. A header with any other version is handled exactly like one whose IHL is below 5. It has no L4, and it fails the IPv4 header check. The version is in the same byte as the IHL, so a version error becomes known in the same cycle as an IHL error and takes the same row under Errors.
 
 Extractor slots and the key
 ---------------------------
@@ -99,7 +101,7 @@ The block has ``NUM_SLOTS`` extractor slots (16 in this build). Each slot is con
 A slot is complete with the first of these beats:
 
 - the beat that carries byte ``b + 1``;
-- the beat that shows its layer absent, which is the beat that carries the last byte of the final EtherType for L3, and the beat that carries the IPv4 protocol byte (L3 base + 9) or the IPv6 next-header byte (L3 base + 6) for L4, whether the protocol, the IHL or the fragment offset makes it absent; an absent L3 also makes L4 absent in the same beat;
+- the beat that shows its layer absent, which is the beat that carries the last byte of the final EtherType for L3, and the beat that carries the IPv4 protocol byte (L3 base + 9) or the IPv6 next-header byte (L3 base + 6) for L4, whether the protocol, the version, the IHL or the fragment offset makes it absent; an absent L3 also makes L4 absent in the same beat;
 - the end beat.
 
 A slot set to layer 3 (off) reads zero and is complete with the first beat. The key is complete with the beat that completes its last slot, so it is complete by the end beat at the latest.
@@ -120,7 +122,7 @@ MAC            ``mac_error`` on any beat of the frame, or broken framing as desc
 FCS            The CRC-32 of IEEE 802.3 over all bytes but the last four differs from the last four bytes
                taken least significant byte first.
 IPv4 header    For an IPv4 frame, the ones' complement sum of the IHL x 4 header bytes, in 16-bit words, is
-               not 0xFFFF; or the IHL is below 5; or the frame ends inside the header.
+               not 0xFFFF; or the IHL is below 5; or the version is not 4; or the frame ends inside the header.
 Runt           The frame is shorter than 64 bytes.
 Over length    The frame is longer than ``MAX_LENGTH`` bytes.
 IP length      For an IP frame, let ``n`` be the L3 base plus the IPv4 total length (or 40 plus the IPv6
@@ -258,3 +260,10 @@ The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that 
 - An access that was waiting on the core when the core reset began ends with ERROR, unless the core answered it before edge A+3, in which case it may end with OKAY.
 
 A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the old handshake completes.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the IPv4 version check described under Parsing. Every other rule stays as in release 1.0, and so do the counters and both latency bounds. A version error counts like any other IPv4 header error.
+
+A release 1.0 build does not check the version field. It parses and checks an IPv4 frame (final EtherType 0x0800) by its IHL, protocol and fragment offset whatever its version. A header whose version is not 4 therefore passes the IPv4 header check when its IHL is 5 or more, its checksum is good and the frame does not end inside it, and it has an L4 when its protocol and fragment offset give it one. When you verify a 1.0 build, leave the version out of the L4 rule under Parsing, the slot completion rule and the IPv4 header check.
