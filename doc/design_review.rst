@@ -236,3 +236,28 @@ Three changes closed the top: the testbench drives the block's inputs from a pro
      - None needed. The chains stay on one clock each.
      - Scan shift simulation of all 19 chains at their logged lengths; floorplan check of one clock per chain.
 
+
+Review of the first ECO
+-----------------------
+
+The first ECO brings the partition to release 1.1 of the interface. Its patch makes the parser take the IHL as zero when the IPv4 version is not 4, at each of the three L3 bases, and changes no other unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The ECO adds one gate between the ingress beat register and the parser's IHL logic for each of the three L3 bases, on the paths from the MAC inputs into the parser. The routed partition has +4.0 ps of setup slack at SS (run 37), so a gate on one of its worst paths would fail the ECO's sign-off. A probe of the routed 1.0 database found 65.8 ps or more of setup slack at SS on the paths that the gates lengthen.
+     - Medium
+     - None in the RTL. The gates lengthen only paths with 65.8 ps or more of slack, which do not include the paths behind the partition's +4.0 ps. The ECO's sign-off holds the partition to the release's limits once the gates are placed and routed.
+     - Setup at SS on the patched partition in the ECO's sign-off, with the slack of the paths from the ingress beat register through the IHL logic (run 4X).
+   * - DR-34
+     - Three units read the IHL: the parser's L4 decision, the IPv4 checksum and the length check. If only the L4 decision looked at the version, a header with version 6, an IHL of 5 and a good checksum would lose its L4 but pass the checksum and the length check, and the frame would leave without ``tx_error``, although release 1.1 fails it.
+     - High
+     - The IHL is masked at its source in the parser, ahead of the L4 decision and of ``frame_ihl``, so all three units see an IHL of zero and fail the frame as they fail a short IHL. No unit needs its own change.
+     - Bench run with IPv4 headers whose version is not 4 and whose IHL, checksum and lengths are good, at each of the three L3 bases, each dropped or stomped as an IPv4 header error with its L4 slots reading zero (run 4X).
