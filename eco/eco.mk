@@ -128,3 +128,36 @@ eco-layout-cymbal_ctp: eco-layout-ctp_port $(ECO1_TOP)/7_eco.gds $(ECO1_TOP_VIEW
 	$(addprefix $(ECO1_PORT)/,3_gpl.log scan_chains.txt 4_place.log 5_cts.log 6_final.log)
 
 include tools/eco.mk
+
+# Every ECO step: the patched copy, both levels synthesized again, the layouts, the
+# partition's equivalence and the hand-off views
+.PHONY: views-eco1 checks-eco1
+eco:
+	$(MAKE) eco-sources
+	$(MAKE) eco-synth-ctp_port eco-synth-cymbal_ctp eco-layout-cymbal_ctp
+	$(MAKE) eco-equiv-ctp_port
+	$(MAKE) views-eco1
+
+# Hand-off views of release 1.1, beside those of the release under the ECO's name
+views-eco1: eco-layout-cymbal_ctp
+	@mkdir -p $(HANDOFF)
+	@for level in ctp_port cymbal_ctp; do \
+	  flow=$(ECO1)/$$level/flow; \
+	  cp $$flow/7_eco.gds $(HANDOFF)/$${level}_eco1.gds; \
+	  cp $$flow/7_eco.v $(HANDOFF)/$${level}_eco1.v; \
+	  cp $$flow/7_eco.spef $(HANDOFF)/$${level}_eco1.spef; \
+	  cp $$flow/$$level.lef $(HANDOFF)/$${level}_eco1.lef; \
+	  for view in "" _typical _fast; do cp $$flow/$$level$$view.lib $(HANDOFF)/$${level}_eco1$$view.lib; done; \
+	  for mode in func shift; do cp sdc/$${level}_$$mode.sdc $(HANDOFF)/$${level}_eco1_$$mode.sdc; done; \
+	done
+	@ls -l $(HANDOFF)/*_eco1* | sed 's/^/views: /'
+
+# The project's checks on the ECO's build: the same scripts with the build folder set to the
+# ECO's tree, where the partition ends at 7_eco, and the drop taken at the ECO'd partition's
+# sign-off power
+checks-eco1:
+	@status=0; \
+	IR_PARTITION=ctp_port_eco1 $(MAKE) BUILD=$(ECO1) FINAL_STAGE_ctp_port=7_eco check-cells || status=1; \
+	IR_PARTITION=ctp_port_eco1 $(MAKE) BUILD=$(ECO1) FINAL_STAGE_ctp_port=7_eco checks check-ir-top || status=1; \
+	$(MAKE) check-gatesim-eco1 || status=1; \
+	exit $$status

@@ -243,22 +243,37 @@ layout-cymbal_ctp: layout-ctp_port
 	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-cymbal_ctp views-cymbal_ctp
 layouts: layout-ctp_port layout-cymbal_ctp
 
-# Whole sign-off of each level, one run at a time, partition first, then the cell check of
-# every netlist and layout built and the project's own checks on the routed levels. A level whose layout did not build is not signed off, and
-# the target fails.
-SIGNOFF_LEVELS := ctp_port cymbal_ctp
+# Whole sign-off: both levels of the release and of its ECO built to GDS, then the sign-off
+# command on each configuration, one run at a time, beside the project's own checks. The ECO's
+# configurations take their own flags, so that their record can be written in the same run
+# that compares the release's with its record.
+SIGNOFF_CONFIGS := ctp_port cymbal_ctp ctp_port_eco1 cymbal_ctp_eco1
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO1_FLAGS ?= $(SIGNOFF_FLAGS)
+.PHONY: signoff-runs signoff-checks
 signoff:
-	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  if $(MAKE) layout-$$level; then \
-	    echo "signoff: $$level, report in $(BUILD)/signoff/$$level"; \
-	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
-	  else \
-	    echo "signoff: FAIL $$level, its layout did not build"; status=1; \
-	  fi; \
+	@status=0; \
+	$(MAKE) layouts || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) -j2 signoff-runs signoff-checks || status=1; \
+	exit $$status
+
+signoff-runs:
+	@mkdir -p $(BUILD)/signoff
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config, report in $(BUILD)/signoff/$$config"; \
+	  flags='$(SIGNOFF_FLAGS)'; case $$config in *_eco1) flags='$(SIGNOFF_ECO1_FLAGS)';; esac; \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $$flags > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/$$config.log; \
 	done; \
-	$(MAKE) check-cells || status=1; \
-	$(MAKE) checks check-ir-top check-gatesim-top || status=1; \
+	exit $$status
+
+signoff-checks:
+	@status=0; \
+	$(MAKE) check-cells > $(BUILD)/checks.log 2>&1 || status=1; \
+	$(MAKE) checks check-ir-top check-gatesim-top >> $(BUILD)/checks.log 2>&1 || status=1; \
+	$(MAKE) checks-eco1 >> $(BUILD)/checks.log 2>&1 || status=1; \
+	grep -E '^[a-z_-]+: (PASS|FAIL)' $(BUILD)/checks.log; \
 	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC

@@ -101,19 +101,20 @@ if {![string is double -strict $limit_pct]} {
 
 # Take each partition's power from its sign-off record. It is the workload's power on the
 # routed partition at the typical corner, macros included.
+set partition_name [setting IR_PARTITION ctp_port]
 set partition_mw ""
 set record [open $record_file]
 foreach line [split [read $record] \n] {
   lassign [split $line ,] name figure value
-  if {$name eq "ctp_port" && $figure eq "power_mw"} {
+  if {$name eq $partition_name && $figure eq "power_mw"} {
     set partition_mw $value
   }
 }
 close $record
 if {![string is double -strict $partition_mw] || $partition_mw <= 0} {
-  fail "no power_mw of ctp_port in [file tail $record_file]"
+  fail "no power_mw of $partition_name in [file tail $record_file]"
 } else {
-  note "partition power $partition_mw mW each, from [file tail $record_file]"
+  note "partition power $partition_mw mW each, from the $partition_name row of [file tail $record_file]"
 }
 
 # Take the supply layers' resistances from the top's flow settings
