@@ -33,3 +33,13 @@ eco-equiv-ctp_port:
 	@mkdir -p $(ECO1)/eqcheck
 	awk -v top=ctp_port -v port=scan_out -f tools/remove_output.awk $(ECO1_PORT)/7_eco.v > $(ECO1)/eqcheck/ctp_port_eco.net.v
 	$(call equiv_job,ctp_port,$(realpath $(ECO1))/eqcheck/ctp_port_eco,$(ECO1)/eqcheck/ctp_port_eco.net.v,--remove-port scan_out,$(EQUIV_FLOW_LINES))
+
+# Bench of the top on its routed netlist with port 0 as the ECO's routed netlist and the other
+# partitions as the patched RTL, from three random starts and all ones. Eight partition
+# netlists would take about eight times as long.
+GATESIM_ECO1_DIR = $(ECO1)/gatesim
+.PHONY: check-gatesim-eco1
+check-gatesim-eco1: $(GATESIM_CELL_MODELS)
+	@GATESIM_TOP_DESIGN=designs/cymbal_ctp_eco1.json GATESIM_PORT_DESIGN=designs/ctp_port_eco1.json \
+	  GATESIM_PORT_NETLIST=$(ECO1_PORT)/7_eco.v GATESIM_PORT_INSTANCE=u_port0 \
+	  $(GATESIM_TOP_RUN) $(GATESIM_ECO1_DIR) "$(GATESIM_CELL_MODELS)" final=$(ECO1_TOP)/7_eco.v

@@ -9,8 +9,10 @@ shift 2
 jobs="${GATESIM_JOBS:-4}"
 limit_s="${GATESIM_TIMEOUT:-900}"
 only="${GATESIM_TESTS:-}"
-top_design=designs/cymbal_ctp.json
-port_design=designs/ctp_port.json
+top_design="${GATESIM_TOP_DESIGN:-designs/cymbal_ctp.json}"
+port_design="${GATESIM_PORT_DESIGN:-designs/ctp_port.json}"
+port_netlist="${GATESIM_PORT_NETLIST:-}"
+port_instance="${GATESIM_PORT_INSTANCE:-}"
 
 say() { echo "gatesim-top: $*"; }
 
@@ -23,25 +25,35 @@ done
 for model in $cells; do
   [ -s "$model" ] || { say "FAIL no cell models at $model"; missing=1; }
 done
+if [ -n "$port_netlist" ] && [ ! -s "$port_netlist" ]; then
+  say "FAIL no partition netlist at $port_netlist"
+  missing=1
+fi
 command -v poppy > /dev/null || { say "FAIL poppy is not on PATH"; missing=1; }
 [ "$missing" -eq 0 ] || exit 1
 mkdir -p "$work"
 
 # Read the runs, the partition's RTL and the bench from the design descriptions
 read_design() {
-  python3 - "$top_design" "$port_design" "$1" <<'EOF'
+  python3 - "$top_design" "$port_design" "$1" "$port_netlist" "$port_instance" <<'EOF'
 import json, sys
 top = json.load(open(sys.argv[1]))
 port = json.load(open(sys.argv[2]))
 what = sys.argv[3]
+netlist = sys.argv[4] if not sys.argv[5] else ""
 if what == "runs":
     for plusargs in top["bench"]["plusargs"]:
         print(plusargs)
 elif what == "period":
     print(top["clocks"][0]["period_ns"])
 elif what == "files":
-    for name in port["files"]:
-        print(name)
+    if netlist:
+        # The partition's netlist stands in for its RTL, of which only the package stays
+        print(port["files"][0])
+        print(netlist)
+    else:
+        for name in port["files"]:
+            print(name)
     for name in port["macros"]:
         print("macros/%s.sv" % name)
     for name in top["bench"]["files"]:
@@ -63,6 +75,15 @@ fi
 for source in "${sources[@]}"; do
   [ -s "$source" ] || { say "FAIL no source at $source"; exit 1; }
 done
+
+# Give one partition instance the netlist under a module name of its own, so that the
+# other seven keep the RTL
+if [ -n "$port_netlist" ] && [ -n "$port_instance" ]; then
+  sed -E 's/^module ctp_port \(/module ctp_port_gates (/' "$port_netlist" > "$work/ctp_port_gates.v"
+  grep -q '^module ctp_port_gates (' "$work/ctp_port_gates.v" || { say "FAIL no module ctp_port in $port_netlist"; exit 1; }
+  sources+=("$work/ctp_port_gates.v")
+  say "$port_instance runs the netlist $port_netlist, the other partitions their RTL"
+fi
 if [ -n "$only" ]; then
   mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E -- "$only")
   [ "${#runs[@]}" -gt 0 ] || { say "FAIL no run matches '$only'"; exit 1; }
@@ -74,6 +95,12 @@ for item in "$@"; do
   label="${item%%=*}"
   netlist="${item#*=}"
   labels+=("$label")
+  if [ -n "$port_netlist" ] && [ -n "$port_instance" ]; then
+    sed -E "s/^( *)ctp_port ${port_instance} \(/\1ctp_port_gates ${port_instance} (/" "$netlist" > "$work/$label.top.v"
+    [ "$(grep -c "^ *ctp_port_gates ${port_instance} (" "$work/$label.top.v")" -eq 1 ] || \
+      { say "FAIL no instance ${port_instance} of ctp_port in $netlist"; exit 1; }
+    netlist="$work/$label.top.v"
+  fi
   {
     realpath "$netlist"
     for model in $cells; do realpath "$model"; done
