@@ -96,19 +96,11 @@ test-bench-drive:
 	  if [ "$$direct" -eq 0 ]; then echo "test-bench-drive: FAIL the virtual interface writes left no head stale, so the case no longer shows the fault"; exit 1; fi; \
 	  echo "test-bench-drive: PASS $$direct heads stale with the virtual interface writes, none with the interface's copies"
 
-# First ECO: copies of the sources with the parser, model and bench patches applied in order
-ECO1_SRC = $(BUILD)/eco1/src
-ECO1_PATCHES = eco/eco1_parser.patch eco/eco1_model.patch eco/eco1_bench.patch
+# First ECO: the bench on the patched copy of the sources that eco-sources makes
+ECO1_SRC = $(ECO1)/src
 ECO1_BENCH = BENCH_RTL=$(ECO1_SRC)/rtl BENCH_MODEL=$(ECO1_SRC)/model BENCH_TB=$(ECO1_SRC)/tb BENCH_MACROS=$(ECO1_SRC)/macros
 
-.PHONY: eco-sources bench-eco1 test-eco1-case
-eco-sources:
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl model tb macros $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-	  echo "eco-sources: applying $$patch to $(ECO1_SRC)"; \
-	  patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
-	done
+.PHONY: bench-eco1 test-eco1-case
 
 # Run the whole bench, or one run of it, on the patched RTL with the patched model and bench
 bench-eco1: eco-sources
