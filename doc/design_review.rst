@@ -252,12 +252,12 @@ The first ECO brings the partition to release 1.1 of the interface. Its patch ma
      - Fix
      - Covered by
    * - DR-33
-     - The ECO adds one gate between the ingress beat register and the parser's IHL logic for each of the three L3 bases, on the paths from the MAC inputs into the parser. The routed partition has +4.0 ps of setup slack at SS (run 37), so a gate on one of its worst paths would fail the ECO's sign-off. A probe of the routed 1.0 database found 65.8 ps or more of setup slack at SS on the paths that the gates lengthen.
+     - The ECO lengthens paths from the ingress beat register into the parser's IHL logic, at each of the three L3 bases, while the routed partition has +4.0 ps of setup slack at SS (run 37). The IHL readers had 65.8 ps or more of setup slack at SS on the routed 1.0 database, but the version bits must be decoded before they can mask the IHL, so they pass more gates than the IHL bits. A first ECO with one four-input decode for each base, placed among the readers and fed from the version registers' long output nets, missed setup by 71.1 ps into the key generator's request gate.
      - Medium
-     - None in the RTL. The gates lengthen only paths with 65.8 ps or more of slack, which do not include the paths behind the partition's +4.0 ps. The ECO's sign-off holds the partition to the release's limits once the gates are placed and routed.
-     - Setup at SS on the patched partition in the ECO's sign-off, with the slack of the paths from the ingress beat register through the IHL logic (run 4X).
+     - The decode is split into two halves of two bits, placed at the version registers and fed from their own outputs, with an inverter of its own for bit 6, and each group of readers gets its own halves. The IHL bits then pass one three-input gate and the version bits two. The worst path through the new cells had +17.1 ps of setup slack at SS in the ECO stage.
+     - ECO stage trials (run 41) and setup at SS in the ECO'd partition's sign-off (runs 42, 46 and 48)
    * - DR-34
      - Three units read the IHL: the parser's L4 decision, the IPv4 checksum and the length check. If only the L4 decision looked at the version, a header with version 6, an IHL of 5 and a good checksum would lose its L4 but pass the checksum and the length check, and the frame would leave without ``tx_error``, although release 1.1 fails it.
      - High
      - The IHL is masked at its source in the parser, ahead of the L4 decision and of ``frame_ihl``, so all three units see an IHL of zero and fail the frame as they fail a short IHL. No unit needs its own change.
-     - Bench run with IPv4 headers whose version is not 4 and whose IHL, checksum and lengths are good, at each of the three L3 bases, each dropped or stomped as an IPv4 header error with its L4 slots reading zero (run 4X).
+     - The version case of the ``layers`` run, versions 0, 5, 6 and 15 behind no, one and two tags on every port, which fails on the release RTL (``make test-eco1-case``), and passes on the patched RTL (``make bench-eco1``, runs 43 and 46) and on the ECO's netlist (the gate-level check of run 46, ``make check-gatesim-eco1``)
