@@ -90,11 +90,33 @@ $(ECO1_PORT)/7_eco.gds: $(ECO1_PORT)/7_eco.odb
 
 eco-layout-ctp_port: $(ECO1_PORT)/7_eco.gds $(ECO1_PORT_VIEWS)
 
-# The top keeps the release's netlist, placement and routing. Its folder links the
-# release's database, netlist, parasitics and logs, and holds its own GDS, merged with the
-# ECO'd partition, and its own views, timed with the ECO'd partition's views.
-ECO1_TOP_LINKS := 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef 3_gpl.log 4_place.log 4_place.v 5_cts.log 6_final.log 7_eco.log \
-	scan_chains.txt cymbal_ctp_views.sdc
+# The top keeps the release's netlist, placement and routing. Its stage times the released
+# top with the ECO'd partition's views and writes it again as the top of release 1.1, and
+# stops if timing is missed. The top's folder links the release's earlier logs and scan
+# chains, and holds its own GDS, merged with the ECO'd partition, and its own views.
+ECO1_TOP_STAGE_INPUTS = flow/common.tcl flow/cymbal_ctp/settings.tcl $(PNR_OPTIONS) $(FUNC_SDC_cymbal_ctp) \
+	$(DONT_USE_LIST) flow/eco_top.tcl scripts/utilization.tcl scripts/clock_report.tcl \
+	$(BUILD)/cymbal_ctp/flow/7_eco.odb $(BUILD)/cymbal_ctp/flow/7_eco.spef $(ECO1_PORT)/ctp_port.lef \
+	$(ECO1_PORT)/ctp_port.lib $(ECO1_PORT)/ctp_port_fast.lib $(ECO1_PORT)/ctp_port_insertion.txt
+
+$(ECO1_TOP)/7_eco.sha256: $(BUILD)/cymbal_ctp/flow/7_eco.odb $(ECO1_PORT_VIEWS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO1_TOP_STAGE_INPUTS); $(PNR_TOOL) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: cymbal_ctp 7_eco inputs changed"; fi
+
+$(ECO1_TOP)/7_eco.odb: $(ECO1_TOP)/7_eco.sha256
+	@echo "eco: cymbal_ctp 7_eco, log in $(@D)/7_eco.log"
+	@rm -f $@
+	@DESIGN_NAME=cymbal_ctp PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS=$(PNR_OPTIONS) RESULTS_DIR=$(@D) \
+	  REPORTS_DIR=$(@D)/reports SDC_FILE=$(FUNC_SDC_cymbal_ctp) DONT_USE_LIST=$(DONT_USE_LIST) \
+	  BLOCK_LEFS=$(ECO1_PORT)/ctp_port.lef BLOCK_LIBS=$(ECO1_PORT)/ctp_port.lib \
+	  LIB_CORNERS="SS FF" ECO_BASE_DIR=$(BUILD)/cymbal_ctp/flow \
+	  $(PNR) flow/eco_top.tcl > $(@D)/7_eco.log 2>&1 || \
+	  { tail -25 $(@D)/7_eco.log; echo "eco: FAIL cymbal_ctp 7_eco"; rm -f $@; exit 1; }
+	@test -s $@ || { echo "eco: FAIL cymbal_ctp 7_eco wrote no database"; exit 1; }
+	@grep -hE '^(Timing|Utilization|Macros|Supplies):' $(@D)/7_eco.log | sed 's/^/eco: cymbal_ctp 7_eco /' || true
+
+ECO1_TOP_LINKS := 3_gpl.log 4_place.log 4_place.v 5_cts.log 6_final.log scan_chains.txt cymbal_ctp_views.sdc
 $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_LINKS)): $(ECO1_TOP)/%: $(BUILD)/cymbal_ctp/flow/%
 	@mkdir -p $(@D)
 	@ln -sfn $(abspath $<) $@
@@ -104,10 +126,11 @@ $(ECO1_PORT)/3_gpl.log $(ECO1_PORT)/scan_chains.txt $(ECO1_PORT)/4_place.log $(E
 	@mkdir -p $(@D)
 	@ln -sfn $(abspath $<) $@
 
-$(ECO1_TOP)/7_eco.gds: $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_LINKS)) $(ECO1_PORT)/7_eco.gds $(ECO1_PORT)/ctp_port.lef
+$(ECO1_TOP)/7_eco.gds: $(ECO1_TOP)/7_eco.odb $(ECO1_PORT)/7_eco.gds $(ECO1_PORT)/ctp_port.lef
 	$(call eco_gds,cymbal_ctp,$(ECO1_TOP),$(ECO1_TOP)/7_eco.def,$(ECO1_PORT)/7_eco.gds,$(ECO1_PORT)/ctp_port.lef)
 
-$(ECO1_TOP)/cymbal_ctp.sha256: $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_LINKS)) $(ECO1_PORT_VIEWS) flow/abstract.tcl FORCE
+$(ECO1_TOP)/cymbal_ctp.sha256: $(ECO1_TOP)/7_eco.odb $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_LINKS)) $(ECO1_PORT_VIEWS) \
+	flow/abstract.tcl FORCE
 	@{ sha256sum $(ECO1_TOP)/7_eco.odb $(ECO1_PORT_VIEWS) flow/abstract.tcl $(ECO1_TOP)/cymbal_ctp_views.sdc; \
 	  $(PNR_TOOL) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -124,7 +147,7 @@ $(ECO1_TOP_VIEWS) &: $(ECO1_TOP)/cymbal_ctp.sha256
 	  grep -h '^Views:' $(ECO1_TOP)/abstract_$$corner.log | sed 's/^/eco: cymbal_ctp /' || true; \
 	done
 
-eco-layout-cymbal_ctp: eco-layout-ctp_port $(ECO1_TOP)/7_eco.gds $(ECO1_TOP_VIEWS) \
+eco-layout-cymbal_ctp: eco-layout-ctp_port $(ECO1_TOP)/7_eco.gds $(ECO1_TOP_VIEWS) $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_LINKS)) \
 	$(addprefix $(ECO1_PORT)/,3_gpl.log scan_chains.txt 4_place.log 5_cts.log 6_final.log)
 
 include tools/eco.mk
@@ -159,5 +182,42 @@ checks-eco1:
 	@status=0; \
 	IR_PARTITION=ctp_port_eco1 $(MAKE) BUILD=$(ECO1) FINAL_STAGE_ctp_port=7_eco check-cells || status=1; \
 	IR_PARTITION=ctp_port_eco1 $(MAKE) BUILD=$(ECO1) FINAL_STAGE_ctp_port=7_eco checks check-ir-top || status=1; \
+	$(MAKE) check-top-unchanged || status=1; \
 	$(MAKE) check-gatesim-eco1 || status=1; \
 	exit $$status
+
+# The top of release 1.1 must be the released top, its DEF and netlist equal byte for byte.
+# This stands in for the sign-off command's frozen check at the top, which stops on a final
+# layout whose content equals its start.
+TOP_UNCHANGED_RELEASE ?= $(BUILD)/cymbal_ctp/flow
+TOP_UNCHANGED_ECO ?= $(ECO1_TOP)
+.PHONY: check-top-unchanged test-top-unchanged
+check-top-unchanged:
+	@status=0; \
+	for file in 7_eco.def 7_eco.v; do \
+	  if [ ! -s $(TOP_UNCHANGED_ECO)/$$file ] || [ ! -s $(TOP_UNCHANGED_RELEASE)/$$file ]; then \
+	    echo "check-top-unchanged: FAIL $$file is missing"; status=1; \
+	  elif cmp -s $(TOP_UNCHANGED_RELEASE)/$$file $(TOP_UNCHANGED_ECO)/$$file; then \
+	    echo "check-top-unchanged: $(TOP_UNCHANGED_ECO)/$$file equals the release's"; \
+	  else \
+	    echo "check-top-unchanged: FAIL $(TOP_UNCHANGED_ECO)/$$file differs from the release's:"; \
+	    cmp $(TOP_UNCHANGED_RELEASE)/$$file $(TOP_UNCHANGED_ECO)/$$file | head -1; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-top-unchanged: PASS the top of release 1.1 is the released top"; fi; \
+	exit $$status
+
+# Move one placed cell of the top by one site in a copy, which the check must fail
+test-top-unchanged:
+	@mkdir -p $(ECO1)/cases/top_moved
+	@cp $(ECO1_TOP)/7_eco.v $(ECO1)/cases/top_moved/7_eco.v
+	@awk '!moved && match($$0, / PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11) + 54; \
+	  $$0 = substr($$0, 1, RSTART + 9) x " " substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	  $(ECO1_TOP)/7_eco.def > $(ECO1)/cases/top_moved/7_eco.def
+	@if $(MAKE) -s --no-print-directory check-top-unchanged TOP_UNCHANGED_ECO=$(ECO1)/cases/top_moved \
+	  > $(ECO1)/cases/top_moved/check.log 2>&1; then \
+	  cat $(ECO1)/cases/top_moved/check.log; echo "test-top-unchanged: FAIL the moved cell passed"; exit 1; fi
+	@grep -q 'FAIL .*7_eco.def differs' $(ECO1)/cases/top_moved/check.log || \
+	  { cat $(ECO1)/cases/top_moved/check.log; echo "test-top-unchanged: FAIL the check stopped for another reason"; exit 1; }
+	@grep 'FAIL' $(ECO1)/cases/top_moved/check.log
+	@echo "test-top-unchanged: PASS the moved cell failed"
