@@ -8,11 +8,20 @@ VERILATOR ?= verilator
 # Read a field of the design description
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')
 
+# Source folders, which the ECO targets point at patched copies
+BENCH_RTL ?= rtl
+BENCH_MODEL ?= model
+BENCH_TB ?= tb
+BENCH_MACROS ?= macros
+BENCH_INC ?= $(BENCH_TB) $(BENCH_MODEL)
+bench_path = $(patsubst tb/%,$(BENCH_TB)/%,$(patsubst model/%,$(BENCH_MODEL)/%,$(patsubst rtl/%,$(BENCH_RTL)/%,$(1))))
+
 # sources, runs and clock period, as the sign-off bench check takes them, with the project's macro models
-BENCH_SOURCES = $(call bench_json,*d["files"]) $(sort $(wildcard macros/*.sv)) $(BENCH_KIT_CELLS) $(call bench_json,*d["bench"]["files"])
+BENCH_SOURCES = $(call bench_path,$(call bench_json,*d["files"])) $(sort $(wildcard $(BENCH_MACROS)/*.sv)) $(BENCH_KIT_CELLS) \
+	$(call bench_path,$(call bench_json,*d["bench"]["files"]))
 BENCH_NAMES = $(call bench_json,*[a.split("test=")[1].split()[0] for a in d["bench"]["plusargs"]])
 BENCH_PERIOD = $(call bench_json,d["clocks"][0]["period_ns"])
-BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module ctp_tb -Itb -Imodel
+BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module ctp_tb $(addprefix -I,$(BENCH_INC))
 
 # The clock-gate wrapper instantiates a kit cell, so the kit's sequential cell models join the build.
 BENCH_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -41,7 +50,7 @@ bench-always:
 # Record the content of every input, so the bench rebuilds only when one of them changes
 $(BENCH_DIR)/sources.sha256: bench-always
 	@mkdir -p $(@D)
-	@{ echo "$(VERILATOR) $(BENCH_FLAGS) $(BENCH_SOURCES)"; sha256sum $(BENCH_SOURCES) tb/*.svh; } > $@.new
+	@{ echo "$(VERILATOR) $(BENCH_FLAGS) $(BENCH_SOURCES)"; sha256sum $(BENCH_SOURCES) $(wildcard $(addsuffix /*.svh,$(BENCH_INC))); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(BENCH_DIR)/ctp_tb: $(BENCH_DIR)/sources.sha256
@@ -86,3 +95,50 @@ test-bench-drive:
 	  if [ "$$copy" -ne 0 ]; then echo "test-bench-drive: FAIL $$copy heads stale with the interface's copies"; exit 1; fi; \
 	  if [ "$$direct" -eq 0 ]; then echo "test-bench-drive: FAIL the virtual interface writes left no head stale, so the case no longer shows the fault"; exit 1; fi; \
 	  echo "test-bench-drive: PASS $$direct heads stale with the virtual interface writes, none with the interface's copies"
+
+# First ECO: copies of the sources with the parser, model and bench patches applied in order
+ECO1_SRC = $(BUILD)/eco1/src
+ECO1_PATCHES = eco/eco1_parser.patch eco/eco1_model.patch eco/eco1_bench.patch
+ECO1_BENCH = BENCH_RTL=$(ECO1_SRC)/rtl BENCH_MODEL=$(ECO1_SRC)/model BENCH_TB=$(ECO1_SRC)/tb BENCH_MACROS=$(ECO1_SRC)/macros
+
+.PHONY: eco-sources bench-eco1 test-eco1-case
+eco-sources:
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r rtl model tb macros $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco-sources: applying $$patch to $(ECO1_SRC)"; \
+	  patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+
+# Run the whole bench, or one run of it, on the patched RTL with the patched model and bench
+bench-eco1: eco-sources
+	@$(MAKE) -s --no-print-directory bench BENCH_DIR=$(BUILD)/eco1/bench $(ECO1_BENCH)
+
+bench-eco1-%: eco-sources
+	@$(MAKE) -s --no-print-directory bench-$* BENCH_DIR=$(BUILD)/eco1/bench $(ECO1_BENCH)
+
+# Run the patched model and bench on the release RTL. The run that holds the version case must fail, and only
+# from the start of that case, with frames of another IP version forwarded unchanged. The controls are not judged
+# here, because the release RTL's requests for the other versions carry L4 fields that the model does not expect,
+# and the scoreboard then loses track of the lookups around them.
+ECO1_CASE_RUN = layers
+ECO1_CASE_DIR = $(BUILD)/eco1/bench_release
+ECO1_CASE_START = layers: IPv4 versions 0, 5, 6 and 15
+
+test-eco1-case: eco-sources
+	@echo "test-eco1-case: patched model and bench on the release RTL, run $(ECO1_CASE_RUN)"
+	@rm -f $(ECO1_CASE_DIR)/$(ECO1_CASE_RUN).log
+	@if $(MAKE) -s --no-print-directory bench-$(ECO1_CASE_RUN) BENCH_DIR=$(ECO1_CASE_DIR) \
+	    BENCH_MODEL=$(ECO1_SRC)/model BENCH_TB=$(ECO1_SRC)/tb; then \
+	  echo "test-eco1-case: FAIL the run passed on the release RTL, so the case does not show the version rule"; exit 1; \
+	fi
+	@log=$(ECO1_CASE_DIR)/$(ECO1_CASE_RUN).log; \
+	  test -s $(ECO1_CASE_DIR)/ctp_tb || { echo "test-eco1-case: FAIL the bench did not build"; exit 1; }; \
+	  start=$$(grep -n '$(ECO1_CASE_START)' $$log | head -1 | cut -d: -f1); \
+	  first=$$(grep -n '^ERROR' $$log | head -1 | cut -d: -f1); \
+	  grep 'layers: port [0-7], 12 frames' $$log | sed 's/^/test-eco1-case: /'; \
+	  leaked=$$(sed -n 's/.*layers: port [0-7], 12 frames.* \([0-9]*\) forwarded,.*/\1/p' $$log | awk '{ n += $$1 } END { print n + 0 }'); \
+	  if [ -z "$$start" ] || [ -z "$$first" ]; then echo "test-eco1-case: FAIL the run failed outside the version case"; exit 1; fi; \
+	  if [ "$$first" -lt "$$start" ]; then echo "test-eco1-case: FAIL the first error comes before the version case:"; sed -n "$${first}p" $$log; exit 1; fi; \
+	  if [ "$$leaked" -eq 0 ]; then echo "test-eco1-case: FAIL no frame of another IP version was forwarded"; exit 1; fi; \
+	  echo "test-eco1-case: PASS the $(ECO1_CASE_RUN) run fails on the release RTL from the version case on, with $$(grep -c '^ERROR' $$log) errors printed and $$leaked of 96 frames of another IP version forwarded without tx_error"
