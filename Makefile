@@ -15,6 +15,7 @@ include cells/cells.mk
 include flow/flow.mk
 include tb/bench.mk
 -include formal/model.mk
+include formal/mutants.mk
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
