@@ -1,6 +1,6 @@
 --- a/tb/ctp_tests.svh
 +++ b/tb/ctp_tests.svh
-@@ -1238,9 +1238,106 @@
+@@ -1276,9 +1276,106 @@
      end
      fragments();
      after_one_beat();
