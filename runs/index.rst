@@ -384,3 +384,36 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 4,869
      - :doc:`015-release`
+   * - 41
+     - e00d1e2, seven trials
+     - ctp_port
+     - 7_eco of release 1.1, the ECO stage alone
+     - +4.8, +17.1 through the new cells
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,296
+     - :doc:`016-ipv4-version-eco`
+   * - 42
+     - e00d1e2, bench of release 1.0
+     - ctp_port
+     - 7_eco of release 1.1, SIGNOFF PASS, recorded
+     - +5.3
+     - 0
+     - +4.7
+     - 0
+     - 0, 0
+     - 3,261
+     - :doc:`016-ipv4-version-eco`
+   * - 43
+     - 599f412
+     - cymbal_ctp
+     - 7_eco of release 1.1, SIGNOFF FAIL on frozen, recorded
+     - +27.1
+     - 0
+     - +17.4
+     - 0
+     - 0, 0
+     - 4,869
+     - :doc:`016-ipv4-version-eco`
