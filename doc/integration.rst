@@ -35,6 +35,24 @@ pin, has a buffer at the pin, so the views time a port within 3 ps of the routed
 SS (setup) and FF (hold) (``make check-views``). The LEF pins, their layers and shapes are
 those of the routed layout (``make check-lef-gds``).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the IPv4 version check of the interface to every partition. It was built
+as an ECO on the routed partition of release 1.0 (``make eco``), and all eight partition
+instances use the one ECO'd partition. ``make views-eco1`` writes its views beside those of
+release 1.0 in ``build/handoff``, as ``LEVEL_eco1.gds``, ``LEVEL_eco1.lef``,
+``LEVEL_eco1*.lib``, ``LEVEL_eco1.v``, ``LEVEL_eco1.spef`` and ``LEVEL_eco1_*.sdc``.
+
+The ECO adds 40 standard cells to the partition and moves, resizes or removes none. The new
+cells stand in free sites of the base layers, so the change is not metal-only, and the
+partition's GDS changes on the base layers and on the metal of the 83 nets routed again.
+Its pins, outline, LEF, clock tree and scan chains are those of release 1.0, and no
+register was added. The top's netlist, placement and routing are those of release 1.0 too,
+and both levels' LEF files are equal to the release's byte for byte. Only the partition
+inside the top changes, so you must take the 1.1 GDS of both levels and the 1.1 timing
+views, which were written again from the ECO'd partition.
+
 Placement and pins
 ------------------
 
