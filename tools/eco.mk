@@ -35,8 +35,8 @@ eco-equiv-ctp_port:
 	$(call equiv_job,ctp_port,$(realpath $(ECO1))/eqcheck/ctp_port_eco,$(ECO1)/eqcheck/ctp_port_eco.net.v,--remove-port scan_out,$(EQUIV_FLOW_LINES))
 
 # Bench of the top on its routed netlist with port 0 as the ECO's routed netlist and the other
-# partitions as the patched RTL, from three random starts and all ones. Eight partition
-# netlists would take about eight times as long.
+# partitions as the patched RTL, from three random starts and all ones. With all eight
+# partitions as netlists, the single run had not ended after about six minutes.
 GATESIM_ECO1_DIR = $(ECO1)/gatesim
 .PHONY: check-gatesim-eco1
 check-gatesim-eco1: $(GATESIM_CELL_MODELS)
