@@ -53,6 +53,12 @@ and both levels' LEF files are equal to the release's byte for byte. Only the pa
 inside the top changes, so you must take the 1.1 GDS of both levels and the 1.1 timing
 views, which were written again from the ECO'd partition.
 
+The sign-off figures of the top of release 1.1 are those of release 1.0 (setup +27.1 ps,
+hold +17.4 ps, 209 mW, drop 1.52% on VDD and 1.56% on VSS, run 47). The partition has setup
++5.3 ps, hold +4.7 ps, 25.43 mW and drop 0.66% on VDD and 0.57% on VSS (run 46). The top of
+release 1.1 is not signed off, because the sign-off command does not run its frozen check on
+a layout equal to its start. The release record in ``runs/`` gives the details.
+
 Placement and pins
 ------------------
 
