@@ -20,10 +20,10 @@ Release 1.0 figures come from its release build of commit 66b635c, release 1.1 f
 | Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 23,027 placed, `NUM_SLOTS` = 16, the most accepted (run 37) | 18,762 at synthesis of the patched RTL, 23,067 placed, 40 added by the ECO (run 46) |
 | Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 218,829 over both levels (run 38) | unchanged; 219,149 placed over both levels (run 47) |
 | ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 46); top: its DEF and netlist equal the release's (`make check-top-unchanged`) |
-| SLVT share | under 28% at each level | 0% at both levels, routed netlists included (`make check-cells`) | 0%, the ECO's netlists included |
+| SLVT share | under 28% at each level | 0% at both levels, routed netlists included (`make check-cells`) | 0%, the ECO's netlists included (release build of 1.1) |
 | Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1; partitions 54.000 x 125.280 um | unchanged |
-| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz (run 36) | unchanged, no register added; every chain shifts |
-| Views | match the layouts | within 0.5 ps and 1.7 ps at the partition, 2.4 ps and 0.7 ps at the top (run 36) | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top |
+| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz (run 36) | unchanged, no register added; every chain shifts (release build of 1.1, `make checks-eco1`) |
+| Views | match the layouts | within 0.5 ps and 1.7 ps at the partition, 2.4 ps and 0.7 ps at the top (run 36) | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top (release build of 1.1, `make checks-eco1`) |
 | Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps (bench `workload`) | 100,000 Mbps |
 | Lost frames | 0 | 0 | 0 |
 | Lookup latency | at most 8 cycles | 8 cycles | 8 cycles |
