@@ -65,6 +65,23 @@ The worst paths through the new cells, from the routed ECO with extracted wires:
 The first of these had 93.3 ps at the reader ``u_parser._0534_`` before the ECO. The stage
 touched 75 nets, and the router routed 83 again in all.
 
+The version case
+----------------
+
+The ``layers`` run sends, on every port at line rate, IPv4 headers of versions 0, 5, 6 and 15
+with a correct checksum and an IHL of 5, and a version 4 control, each untagged and behind
+one and two tags, among good frames (``eco/eco1_bench.patch``). On the release RTL, with the
+patched model and bench, the run fails from the first version frame on:
+
+::
+
+   layers: port 0, 12 frames with IP versions 0, 5, 6 and 15: 0 dropped, 0 stomped, 12 forwarded, 0 looked up without L4; 0 of 3 controls forwarded
+   test-eco1-case: PASS the layers run fails on the release RTL from the version case on, with 40 errors printed and 96 of 96 frames of another IP version forwarded without tx_error
+
+On the patched RTL every port drops its twelve version frames as IPv4 header errors (one of
+them is stomped on port 5, as a late error may be), looks each of them up without L4, and
+forwards its three controls, and all twelve runs pass (``make bench-eco1``).
+
 Equivalence
 -----------
 
