@@ -187,8 +187,7 @@ checks-eco1:
 	exit $$status
 
 # The top of release 1.1 must be the released top, its DEF and netlist equal byte for byte.
-# This stands in for the sign-off command's frozen check at the top, which stops on a final
-# layout whose content equals its start.
+# Its sign-off configuration has no frozen table, because the top has no ECO of its own.
 TOP_UNCHANGED_RELEASE ?= $(BUILD)/cymbal_ctp/flow
 TOP_UNCHANGED_ECO ?= $(ECO1_TOP)
 .PHONY: check-top-unchanged test-top-unchanged

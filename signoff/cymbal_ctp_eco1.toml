@@ -10,23 +10,9 @@ synth = "build/eco1/cymbal_ctp/synth/cymbal_ctp.v"
 def = "build/eco1/cymbal_ctp/flow/7_eco.def"
 gds = "build/eco1/cymbal_ctp/flow/7_eco.gds"
 
-# The top keeps its release 1.0 netlist, placement and routing, and takes the ECO'd partition
-[frozen]
-start = "build/cymbal_ctp/flow/7_eco.def"
-keep = ["ports", "pins", "outline", "netlist", "placement", "clock_tree"]
-reason = "release 1.1 changes only the partition's logic, and the top is timed and signed off again with the ECO'd partition's views"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 0
+# The top of release 1.1 is the released top's layout, timed and signed off again with the
+# ECO'd partition's views and GDS. It has no ECO of its own, so it has no frozen table, and
+# make check-top-unchanged holds its DEF and netlist to release 1.0 byte for byte.
 
 # The hardened partition, with the views of its ECO
 [[macro]]
