@@ -54,10 +54,11 @@ inside the top changes, so you must take the 1.1 GDS of both levels and the 1.1 
 views, which were written again from the ECO'd partition.
 
 The sign-off figures of the top of release 1.1 are those of release 1.0 (setup +27.1 ps,
-hold +17.4 ps, 209 mW, drop 1.52% on VDD and 1.56% on VSS, run 47). The partition has setup
-+5.3 ps, hold +4.7 ps, 25.43 mW and drop 0.66% on VDD and 0.57% on VSS (run 46). The top of
-release 1.1 is not signed off, because the sign-off command does not run its frozen check on
-a layout equal to its start. The release record in ``runs/`` gives the details.
+hold +17.4 ps, 209 mW, drop 1.52% on VDD and 1.56% on VSS, run 53). The partition has setup
++5.3 ps, hold +4.7 ps, 25.43 mW and drop 0.66% on VDD and 0.57% on VSS (run 52). Both levels
+of release 1.1 are signed off, the top since release 1.1.1, which gives it an ordinary
+configuration without a frozen table (runs 53 and 55). The release records in ``runs/``
+give the details.
 
 Placement and pins
 ------------------

@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`).
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +483,69 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 4,869
      - :doc:`018-release-1.1`
+   * - 50
+     - e5f2626, fresh clone
+     - ctp_port
+     - 6_final of release 1.0, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +5.0
+     - 0
+     - 0, 0
+     - 3,258
+     - :doc:`019-release-1.1.1`
+   * - 51
+     - e5f2626, fresh clone
+     - cymbal_ctp
+     - 7_eco of release 1.0, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +17.4
+     - 0
+     - 0, 0
+     - 4,869
+     - :doc:`019-release-1.1.1`
+   * - 52
+     - e5f2626, fresh clone
+     - ctp_port
+     - 7_eco of release 1.1, SIGNOFF PASS, recorded
+     - +5.3
+     - 0
+     - +4.7
+     - 0
+     - 0, 0
+     - 3,261
+     - :doc:`019-release-1.1.1`
+   * - 53
+     - e5f2626, fresh clone
+     - cymbal_ctp
+     - 7_eco of release 1.1, SIGNOFF PASS, recorded
+     - +27.1
+     - 0
+     - +17.4
+     - 0
+     - 0, 0
+     - 4,869
+     - :doc:`019-release-1.1.1`
+   * - 54
+     - e5f2626, fresh clone
+     - ctp_port
+     - 7_eco of release 1.1, release, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +4.7
+     - 0
+     - 0, 0
+     - 3,261
+     - :doc:`019-release-1.1.1`
+   * - 55
+     - e5f2626, fresh clone
+     - cymbal_ctp
+     - 7_eco of release 1.1, release, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +17.4
+     - 0
+     - 0, 0
+     - 4,869
+     - :doc:`019-release-1.1.1`

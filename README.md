@@ -1,37 +1,54 @@
 # Cymbal-CTP
 
-Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.1 adds the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, as an ECO of 40 cells on the routed partition of release 1.0.
+Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.1 adds the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, as an ECO of 40 cells on the routed partition of release 1.0, and release 1.1.1 signs off its top.
 
 ![Routed top: the eight partitions in a row, port 0 at the west, under the 40 um band of the top's own cells](doc/images/cymbal_ctp_routed.png)
 
 ## Targets and results
 
-Release 1.0 figures come from its release build of commit 66b635c, release 1.1 figures from the release build of commit cd938e2 (runs 44 to 49, record 018).
+Release 1.0 figures come from its release build of commit 66b635c. Release 1.1 figures come from the release build of commit e5f2626 (runs 50 to 55, record 019), which gave the figures of the release build of cd938e2 (runs 44 to 49, record 018) again, to the last digit.
 
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 37, 38) and with `--release` (runs 39, 40) | partition PASS, recorded (run 46) and with `--release` (run 48); top OPEN on two rows of faults of the command (run 47), and so FAIL with `--release` (run 49), every other check passing |
-| Core clock, partition | 960 ps at SS with OCV | setup +4.0 ps at SS, hold +5.0 ps at FF (run 37) | setup +5.3 ps, hold +4.7 ps (run 46) |
-| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 38) | setup +27.1 ps, hold +17.4 ps (run 47) |
-| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.5 ps at SS, hold +9.0 ps at FF, both modes (run 36) | setup +15.2 ps, hold +9.0 ps, both modes (release build of 1.1) |
-| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, skew 18.2 ps, partition 8.7 ps (runs 38, 36) | the same tree, skew as in 1.0 (runs 46, 47) |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 37, 38) | partition 0.66%, 0.57%; top 1.52%, 1.56% (runs 46, 47) |
-| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 37, 38) | partition 25.4 mW, macro 209 mW (runs 46, 47) |
-| Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 23,027 placed, `NUM_SLOTS` = 16, the most accepted (run 37) | 18,762 at synthesis of the patched RTL, 23,067 placed, 40 added by the ECO (run 46) |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 218,829 over both levels (run 38) | unchanged; 219,149 placed over both levels (run 47) |
-| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 46); top: its DEF and netlist equal the release's (`make check-top-unchanged`) |
-| SLVT share | under 28% at each level | 0% at both levels, routed netlists included (`make check-cells`) | 0%, the ECO's netlists included (release build of 1.1) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 37, 38) and with `--release` (runs 39, 40) | PASS at both levels, recorded (runs 52, 53) and with `--release` (runs 54, 55), in release 1.1.1 |
+| Core clock, partition | 960 ps at SS with OCV | setup +4.0 ps at SS, hold +5.0 ps at FF (run 37) | setup +5.3 ps, hold +4.7 ps (run 52) |
+| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 38) | setup +27.1 ps, hold +17.4 ps (run 53) |
+| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.5 ps at SS, hold +9.0 ps at FF, both modes (run 36) | setup +15.2 ps, hold +9.0 ps, both modes (release build of 1.1.1) |
+| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, skew 18.2 ps, partition 8.7 ps (runs 38, 36) | the same tree, skew as in 1.0 (runs 52, 53) |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 37, 38) | partition 0.66%, 0.57%; top 1.52%, 1.56% (runs 52, 53) |
+| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 37, 38) | partition 25.4 mW, macro 209 mW (runs 52, 53) |
+| Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 23,027 placed, `NUM_SLOTS` = 16, the most accepted (run 37) | 18,762 at synthesis of the patched RTL, 23,067 placed, 40 added by the ECO (run 52) |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 218,829 over both levels (run 38) | unchanged; 219,149 placed over both levels (run 53) |
+| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 52); top: no ECO of its own, its DEF and netlist equal the release's (`make check-top-unchanged`) |
+| SLVT share | under 28% at each level | 0% at both levels, routed netlists included (`make check-cells`) | 0%, the ECO's netlists included (release build of 1.1.1) |
 | Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1; partitions 54.000 x 125.280 um | unchanged |
-| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz (run 36) | unchanged, no register added; every chain shifts (release build of 1.1, `make checks-eco1`) |
-| Views | match the layouts | within 0.5 ps and 1.7 ps at the partition, 2.4 ps and 0.7 ps at the top (run 36) | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top (release build of 1.1, `make checks-eco1`) |
+| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz (run 36) | unchanged, no register added; every chain shifts (release build of 1.1.1, `make checks-eco1`) |
+| Views | match the layouts | within 0.5 ps and 1.7 ps at the partition, 2.4 ps and 0.7 ps at the top (run 36) | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top (release build of 1.1.1, `make checks-eco1`) |
 | Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps (bench `workload`) | 100,000 Mbps |
 | Lost frames | 0 | 0 | 0 |
 | Lookup latency | at most 8 cycles | 8 cycles | 8 cycles |
 | Release latency | at most 10 cycles | 5 cycles | 5 cycles |
 | IPv4 version check | a version other than 4 fails as an IHL below 5 | not checked | the `layers` run's version case passes on the patched RTL and on the ECO's netlist, and fails on the release RTL (`make test-eco1-case`) |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 96 of 96 in the simulator | 24 of 24 at each level in sign-off, 48 of 48 in the simulator with port 0 as the ECO's netlist |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 96 of 96 in the simulator | 24 of 24 at each level in sign-off (runs 52, 53), 48 of 48 in the simulator with port 0 as the ECO's netlist |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | 100% and 100% on the patched RTL |
 | Mutants | 26 of 30, 14 of 20 in control | partition 27 of 30, top 28 of 30, 20 of 20 in control at both | partition 28 of 30, top 28 of 30, 20 of 20 in control at both |
+
+## Release 1.1.1
+
+Release 1.1.1 signs off the top of release 1.1 with an ordinary configuration. That top has no ECO of its own: it is the released top's layout, timed and signed off again with the ECO'd partition's views and GDS. Its configuration (`signoff/cymbal_ctp_eco1.toml`) therefore has no frozen table and no cell goals, whose check the sign-off command refuses to run on a layout equal to its start, and `signoff/pending` is empty. `make check-top-unchanged` stays in `make signoff` as the project's own check that the 1.1 top is the 1.0 top, DEF and netlist byte for byte. The RTL, constraints and layout scripts are those of release 1.1.
+
+The figures come from commit e5f2626, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_ECO1_FLAGS=--record`, followed by `signoff run --release` on both 1.1 configurations in the same clone (runs 50 to 55, record 019). Both levels of 1.0 and of 1.1 rebuilt byte for byte equal to the release build of cd938e2, and every figure equals that build's.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `ctp_port` (1.0) | 50 | SIGNOFF PASS, 29 passed |
+| `cymbal_ctp` (1.0) | 51 | SIGNOFF PASS, 30 passed |
+| `ctp_port_eco1` (1.1), `--record` | 52 | SIGNOFF PASS, 29 passed |
+| `cymbal_ctp_eco1` (1.1), `--record` | 53 | SIGNOFF PASS, 29 passed |
+| `ctp_port_eco1` (1.1), `--release` | 54 | SIGNOFF PASS, 30 passed |
+| `cymbal_ctp_eco1` (1.1), `--release` | 55 | SIGNOFF PASS, 30 passed |
+
+Releases 1.0 and 1.1 are rebuilt and signed off by `make signoff SIGNOFF_ECO1_FLAGS=--record` at commit e5f2626 or at the release commit of 1.1.1 (tag `v1.1.1`), which adds only documents to it.
 
 ## Release 1.1
 
@@ -51,7 +68,7 @@ Closed at cd938e2:
 
 Open:
 
-- The top of release 1.1 is not signed off. The sign-off command stops its frozen check with "frozen.start is the final layout itself" whenever the final DEF has the content of the start, and the top of 1.1 is the released top byte for byte, as its frozen table asks. Its frozen check and the cell goals that come from it stand as `tool:` rows in `signoff/pending`, so the top's run is SIGNOFF OPEN (run 47) and its `--release` run fails on them alone (run 49, 29 checks passed). `make check-top-unchanged` stands in, and every other check of the top passes.
+- The top of release 1.1 was not signed off at cd938e2: its configuration held a frozen table, and the sign-off command refuses a frozen check on a final layout equal to its start (runs 47 and 49). Release 1.1.1 closes this.
 - The mutant proofs start from an all-zero state, and two properties that the holding buffer's proof rests on come from the RTL without proof. At the top, survivors 16 and 23 of release 1.0 remain, with the reasons given below.
 - The ECO's gate-level run in the simulator has port 0 as the ECO's netlist and the other seven partitions as RTL, because with eight partition netlists the `single` run had not ended after about six minutes, where it takes about three with one.
 - The SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate, and the delay cells' 25 ps steps, as in release 1.0.
