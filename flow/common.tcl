@@ -282,3 +282,156 @@ proc remove_delay_buffer {buffer} {
   odb::dbNet_destroy $out_net
   return $in_net
 }
+
+# Place one spare cluster in the two rows nearest a point, each cell in the first free sites
+# from the point's x on, with its inputs on the cluster's own tie cells. Returns the cells.
+proc place_spare_cluster {index x y clock_net} {
+  global spare_prefix spare_cells spare_tie_high
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name_base [format "%s%02d_" $spare_prefix $index]
+
+  # Find the pair of adjacent rows nearest the point, both reaching it
+  set target_x [dbu $x]
+  set target_y [dbu $y]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $target_x && $target_x < [$box xMax]} {
+      lappend candidates [list [$box yMin] $row]
+    }
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  set pair {}
+  set best_distance inf
+  for {set i 0} {$i < [llength $candidates] - 1} {incr i} {
+    lassign [lindex $candidates $i] low_y low_row
+    lassign [lindex $candidates [expr {$i + 1}]] high_y high_row
+    if {$high_y != [[$low_row getBBox] yMax]} {
+      continue
+    }
+    set distance [expr {abs($high_y - $target_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set pair [list $low_row $high_row]
+    }
+  }
+  if {![llength $pair]} {
+    error "no pair of rows reaches the spare cluster at $x $y"
+  }
+
+  # Mark the sites that placed cells and blockages already take in each row
+  set taken {}
+  foreach row $pair {
+    set row_box [$row getBBox]
+    set spans {}
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$row_box yMin] < [$box yMax]} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    dict set taken $row [lsort -integer -index 0 $spans]
+  }
+
+  # Make the tie cells and their nets first, the low one in the lower row
+  set cells {}
+  set widths {}
+  foreach master_name $spare_cells {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare cell $master_name is not in the library"
+    }
+    lappend cells $master
+  }
+  set site_width [[[lindex $pair 0] getSite] getWidth]
+  set cursor {}
+  set half_width [expr {[tcl::mathop::+ {*}[lmap master $cells {$master getWidth}]] / 4}]
+  foreach row $pair {
+    set origin [[$row getBBox] xMin]
+    set start [expr {max($origin, $target_x - $half_width)}]
+    dict set cursor $row [expr {$origin + (($start - $origin) / $site_width) * $site_width}]
+  }
+
+  # Put each cell in the emptier row, at the first free span from that row's cursor
+  set placed {}
+  set counts {}
+  set filled [dict create [lindex $pair 0] 0 [lindex $pair 1] 0]
+  foreach master $cells {
+    set row [expr {[dict get $filled [lindex $pair 0]] <= [dict get $filled [lindex $pair 1]] ? [lindex $pair 0] : [lindex $pair 1]}]
+    set row_box [$row getBBox]
+    set width [$master getWidth]
+    set position [dict get $cursor $row]
+    foreach span [dict get $taken $row] {
+      lassign $span left right
+      if {$right <= $position} {
+        continue
+      }
+      if {$left >= $position + $width} {
+        break
+      }
+      set position [expr {[$row_box xMin] + (($right - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    }
+    if {$position + $width > [$row_box xMax]} {
+      error "spare cluster $index runs off its row at $x $y"
+    }
+    set kind [lindex [split [$master getName] _] 0]
+    dict incr counts $kind
+    set inst [odb::dbInst_create $block $master ${name_base}${kind}_[expr {[dict get $counts $kind] - 1}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $position [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    dict set cursor $row [expr {$position + $width}]
+    dict set taken $row [lsort -integer -index 0 [concat [dict get $taken $row] [list [list $position [expr {$position + $width}]]]]]
+    dict incr filled $row $width
+    lappend placed $inst
+  }
+
+  # Tie every input, the clock aside, to the cluster's tie cells, leaving outputs open
+  set ties {}
+  foreach inst $placed {
+    set kind [lindex [split [[$inst getMaster] getName] _] 0]
+    if {[regexp {^TIE(HI|LO)} $kind -> level]} {
+      set net [odb::dbNet_create $block ${name_base}tie_[string tolower $level]]
+      [$inst findITerm [expr {$level eq "HI" ? "H" : "L"}]] connect $net
+      dict set ties $level $net
+    }
+  }
+  foreach inst $placed {
+    set kind [lindex [split [[$inst getMaster] getName] _] 0]
+    set level [expr {[lsearch -exact $spare_tie_high $kind] >= 0 ? "HI" : "LO"}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[$mterm getName] eq "CLK"} {
+        $iterm connect $clock_net
+      } else {
+        $iterm connect [dict get $ties $level]
+      }
+    }
+  }
+
+  # Keep repairs off the gates, ties and tie nets. The flop stays free, because the tree
+  # builder stops on a register that it may not touch.
+  foreach inst $placed {
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+  }
+  dict for {level net} $ties {
+    $net setDoNotTouch 1
+  }
+  return $placed
+}

@@ -6,7 +6,7 @@ PNR_TOOL ?= $(error PNR_TOOL, the place-and-route program, must be set before fl
 OPENROAD ?= openroad
 PNR_OPTIONS ?=
 DONT_USE_LIST ?= cells/dont_use.txt
-FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_final
+FLOW_STAGES := 1_floorplan 2_pdn 2_spares 3_gpl 4_place 5_cts 6_final
 # The top ends in an ECO on its routed layout, the partition at routing
 FINAL_STAGE_ctp_port := 6_final
 FINAL_STAGE_cymbal_ctp := 7_eco
@@ -25,6 +25,7 @@ FUNC_SDC_ctp_port ?= sdc/ctp_port_func.sdc
 FUNC_SDC_cymbal_ctp ?= sdc/cymbal_ctp_func.sdc
 STAGE_MODE_1_floorplan := LAYOUT
 STAGE_MODE_2_pdn := LAYOUT
+STAGE_MODE_2_spares := LAYOUT
 STAGE_MODE_3_gpl := LAYOUT
 STAGE_MODE_4_place := FUNC
 STAGE_MODE_5_cts := FUNC
@@ -52,6 +53,7 @@ $(BUILD)/ctp_port/flow/scan_chains.txt: $(BUILD)/ctp_port/flow/3_gpl.odb
 # Scripts and settings that each stage reads
 STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_2_pdn := flow/pdn.tcl
+STAGE_SCRIPT_2_spares := flow/spares.tcl
 STAGE_SCRIPT_3_gpl := flow/scan.tcl
 STAGE_SCRIPT_4_place := flow/place.tcl
 STAGE_SCRIPT_5_cts := flow/cts.tcl
@@ -65,7 +67,8 @@ STAGE_FILES_5_cts = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_FILES_6_final = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_FILES_7_eco = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_BEFORE_2_pdn := 1_floorplan
-STAGE_BEFORE_3_gpl := 2_pdn
+STAGE_BEFORE_2_spares := 2_pdn
+STAGE_BEFORE_3_gpl := 2_spares
 STAGE_BEFORE_4_place := 3_gpl
 STAGE_BEFORE_5_cts := 4_place
 STAGE_BEFORE_6_final := 5_cts
@@ -96,7 +99,7 @@ $(BUILD)/$(1)/flow/$(2).odb: $(BUILD)/$(1)/flow/$(2).sha256
 	  $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
 	  { tail -25 $$(@D)/$(2).log; echo "flow: FAIL $(1) $(2)"; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
-	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing|Placement):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
+	@grep -hE '^(Floorplan|Spares|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing|Placement):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
 endef
 $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(eval $(call stage_rules,cymbal_ctp,7_eco))
@@ -105,9 +108,10 @@ eco-cymbal_ctp: $(BUILD)/cymbal_ctp/flow/7_eco.odb
 
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
-.PHONY: floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1) image-routed-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) spares-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
+spares-$(1): $(BUILD)/$(1)/flow/2_spares.odb
 gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
 place-$(1): $(BUILD)/$(1)/flow/4_place.odb
 cts-$(1): $(BUILD)/$(1)/flow/5_cts.odb

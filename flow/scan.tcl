@@ -1,7 +1,7 @@
 # Scan stage
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage $results_dir/2_pdn.odb
+load_stage $results_dir/2_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

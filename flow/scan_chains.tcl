@@ -238,10 +238,11 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 1}]] {
       lappend indexes [lindex $chain 0]
     }
   }
+  # Leave the spare flops out, since an ECO that takes one into use would else break a chain
   set items {}
   foreach register [all_registers -clock $clock -edge_triggered] {
     set inst [sta::sta_to_db_inst $register]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
       lappend items [concat [centre $inst] $inst]
     }
   }

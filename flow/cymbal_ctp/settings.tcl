@@ -61,6 +61,15 @@ set m9_strap_width 4.0
 set m9_strap_pitch 20.0
 set m9_strap_offset 4.0
 
+# Spare cells: every kind in each cluster, the clusters on a grid over the band
+set spare_prefix spare_
+set spare_cells [lmap kind {TIELOx1 TIEHIx1 INVx1 INVx1 BUFx2 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AND2x2 AND3x1
+  OR2x2 OR3x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 SDFHx1} {string cat $kind _ASAP7_75t_R}]
+set spare_tie_high {NOR2x1 NOR3x1 OR2x2 OR3x1 OAI21x1 OAI22x1 XNOR2x1}
+set spare_grid_rows 2
+set spare_grid_columns 20
+set spare_reach 25.0
+
 # Scan
 set scan_chains {
   {16 clk_core}
