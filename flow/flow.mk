@@ -108,7 +108,7 @@ eco-cymbal_ctp: $(BUILD)/cymbal_ctp/flow/7_eco.odb
 
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
-.PHONY: floorplan-$(1) pdn-$(1) spares-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1) image-routed-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) spares-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) check-spares-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
 spares-$(1): $(BUILD)/$(1)/flow/2_spares.odb
@@ -121,6 +121,10 @@ gds-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).gds
 
 check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).odb
 	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).def \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+check-spares-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb
+	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).def CHECK_SCOPE=spares \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
 image-routed-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb
@@ -203,10 +207,10 @@ abstract-ctp_port: $(PORT_ABSTRACT)
 views-cymbal_ctp: $(call level_views,cymbal_ctp)
 
 # Show that the floorplan check fails on a partition with known faults
-FLOORPLAN_FAULTS := orientation pin.sides chain.0 pins.face.the.logic
+FLOORPLAN_FAULTS := orientation pin.sides chain.0 pins.face.the.logic spares.in.place spare.flops.off.the.chains
 .PHONY: check-floorplan-faults
 check-floorplan-faults: $(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).odb
-	@echo "check-floorplan-faults: unmirrored macro, MAC pin on the north edge, broken chain"
+	@echo "check-floorplan-faults: unmirrored macro, MAC pin on the north edge, broken chain, moved spare, spare in a chain"
 	@$(call flow_env,ctp_port) CHECK_DEF=$(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).def \
 	  FAULT_DEF=$(BUILD)/ctp_port/flow/faults.def \
 	  $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_faults.tcl > $(BUILD)/ctp_port/flow/faults.log 2>&1

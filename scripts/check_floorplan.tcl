@@ -55,6 +55,16 @@ proc verdict {name passed detail} {
   }
 }
 
+proc finish {} {
+  global design checks failures
+  if {$failures} {
+    puts "check_floorplan: FAIL $design, $failures of $checks checks failed"
+    exit 1
+  }
+  puts "check_floorplan: PASS $design, $checks checks"
+  exit 0
+}
+
 # Read the settings and the placed design
 if {![file exists $def_file]} {
   puts "check_floorplan: FAIL no placed design at $def_file"
@@ -85,7 +95,8 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Sort the instances
+# Sort the instances. Spares are judged on their own below, since their flops stay off the
+# chains until an ECO takes them into use.
 set macros {}
 set flops {}
 set plain_flops {}
@@ -95,11 +106,20 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master_name]} {
     lappend flops $inst
   } elseif {[regexp {^DFF|^DHL|^DLL} $master_name]} {
     lappend plain_flops $inst
   }
+}
+
+# Judge only the spares on a routed layout, where utilization and chains have moved on
+if {[info exists ::env(CHECK_SCOPE)] && $::env(CHECK_SCOPE) eq "spares"} {
+  source [file join [file dirname [file normalize [info script]]] check_spares.tcl]
+  finish
 }
 
 # Utilization of the core by cells, taps and macros
@@ -567,10 +587,6 @@ foreach inst $flops {
 verdict "scan_en tree" [expr {$root_loads <= $target(scan_fanout) && $enables == [llength $flops]}] \
   "port drives $root_loads pins, $enables of [llength $flops] scan enables joined, fanout limit $target(scan_fanout)"
 
-# Verdict
-if {$failures} {
-  puts "check_floorplan: FAIL $design, $failures of $checks checks failed"
-  exit 1
-}
-puts "check_floorplan: PASS $design, $checks checks"
-exit 0
+# Spare cells
+source [file join [file dirname [file normalize [info script]]] check_spares.tcl]
+finish

@@ -75,10 +75,21 @@ proc chain_lengths {log} {
   return $lengths
 }
 
-# Count the scan flops of a netlist
-proc scan_flops {netlist} {
+# Count the scan flops of a netlist. Spare flops are scan flops that stay off the chains
+# until an ECO takes them into use, so they are left out by the prefix in the level's settings.
+proc scan_flops {netlist level} {
+  global root
+  set settings [interp create]
+  $settings eval [list source $root/flow/$level/settings.tcl]
+  set prefix [$settings eval {set spare_prefix}]
+  interp delete $settings
   set file [open $netlist]
-  set count [regexp -all -line {^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s} [read $file]]
+  set count 0
+  foreach {-> name} [regexp -all -inline -line {^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s+(\S+)} [read $file]] {
+    if {![string match ${prefix}* $name]} {
+      incr count
+    }
+  }
   close $file
   return $count
 }
@@ -137,13 +148,13 @@ set own_flops 0
 foreach chain $own_chains {
   incr own_flops [expr {[dict exists $segments $chain] ? [dict get $segments $chain] : [dict get $expected $chain]}]
 }
-set netlist_flops [scan_flops $netlist]
+set netlist_flops [scan_flops $netlist $level]
 note "$level: $netlist_flops scan flops in [file tail $netlist], $own_flops in its logged chains"
 if {$netlist_flops != $own_flops} {
   fail "$level has $netlist_flops scan flops but its chains hold $own_flops"
 }
 if {$level eq "cymbal_ctp"} {
-  set port_flops [scan_flops $option(-port-netlist)]
+  set port_flops [scan_flops $option(-port-netlist) ctp_port]
   set port_chained [expr {[dict get $port_lengths 0] + [dict get $port_lengths 1]}]
   note "ctp_port: $port_flops scan flops in [file tail $option(-port-netlist)], $port_chained in its logged chains"
   if {$port_flops != $port_chained} {

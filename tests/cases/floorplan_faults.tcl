@@ -46,4 +46,28 @@ foreach iterm [[$output getNet] getITerms] {
   }
 }
 
+# Move one spare gate by one site
+set spare [$block findInst spare_03_NAND2x1_0]
+set location [$spare getLocation]
+$spare setPlacementStatus PLACED
+$spare setLocation [expr {[lindex $location 0] + 54}] [lindex $location 1]
+$spare setPlacementStatus FIRM
+
+# Put one spare flop into chain 1, behind the chain's first flop
+set first [lindex [[[$block findBTerm {scan_in[1]}] getNet] getITerms] 0]
+set chain_net [[[$first getInst] findITerm QN] getNet]
+set spare_flop [$block findInst spare_05_SDFHx1_0]
+set next {}
+foreach iterm [$chain_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set next $iterm
+  }
+}
+set spare_net [odb::dbNet_create $block spare_fault_net]
+$next disconnect
+$next connect $spare_net
+[$spare_flop findITerm QN] connect $spare_net
+[$spare_flop findITerm SI] disconnect
+[$spare_flop findITerm SI] connect $chain_net
+
 write_def $::env(FAULT_DEF)
