@@ -1,7 +1,7 @@
 # Port partition floorplan
 
-# Size the core for the planned utilization at placement, from the netlist's cells, their
-# scan twins, the growth that taps and repairs bring, and the macros
+# Take the core fixed at RTL freeze, and report the utilization that the netlist's cells,
+# their scan twins and the growth of taps and repairs would give in it
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -18,11 +18,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area * (1 + $placement_growth / 100.0) + $macro_area) / ($core_utilization / 100.0)}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $width_grid) * $width_grid}]
-set core_height [expr {ceil($core_width * $core_aspect / 0.27) * 0.27}]
-puts [format "Floorplan: %.0f um2 of cells with scan flops and %.0f um2 of macros give a core of %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set start_utilization [expr {100.0 * ($cell_area * (1 + $placement_growth / 100.0) + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: %.0f um2 of cells with scan flops and %.0f um2 of macros in the fixed core of %.3f x %.3f um, %.1f%% with growth" \
+  $cell_area $macro_area $core_width $core_height $start_utilization]
 
 # Make the die and rows, keeping the rails off the die edge
 set die_width [expr {$core_width + 2 * $core_margin_x}]

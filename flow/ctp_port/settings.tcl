@@ -6,10 +6,11 @@ set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
-set core_utilization 56.0
-set core_aspect [expr {7.0 / 3.0}]
+# The core was sized at RTL freeze for 56% at placement, from the netlist's cells with
+# scan twins, 5% of growth and the macros, at 7 to 3, on whole M5 pitches across and rows up
+set core_width 53.136
+set core_height 124.200
 set placement_growth 5.0
-set width_grid 0.432
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0
