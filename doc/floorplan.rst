@@ -30,11 +30,13 @@ Target                          Result
 ==============================  ===========================================================
 ``floorplan-LEVEL``             ``1_floorplan``: die, rows, macros, keep-outs, pins, taps
 ``pdn-LEVEL``                   ``2_pdn``: power grid
+``spares-LEVEL``                ``2_spares``: spare cell clusters, placed and fixed
 ``gpl-LEVEL``                   ``3_gpl``: scan flops, first global placement, chains, scan_en tree
 ``place-LEVEL``                 ``4_place``: timing-driven placement, repairs, legal placement
 ``abstract-ctp_port``           the partition's LEF and its slow, typical and fast timing views
 ``check-floorplan-LEVEL``       the floorplan check, on the partition's ``3_gpl`` and on the top's ``4_place``
 ``check-floorplan-faults``      the same check on a partition with known faults, which it must report
+``check-spares-LEVEL``          the check's spare rules alone, on the routed layout
 ``check-flow-faults``           the stage checks on four faulty inputs, each of which must stop them
 ``route-LEVEL``, ``gds-LEVEL``  ``5_cts`` and ``6_final``: clock tree, routing and GDS
 ``eco-cymbal_ctp``              ``7_eco``: the top's ECO on its routed layout
@@ -67,25 +69,29 @@ Partition
 Outline
 ~~~~~~~
 
-You get the partition core from the synthesized netlist, in the floorplan stage itself.
-Every flop is counted as the scan flop that replaces it, the cells grow by a fixed share
-for the taps, the ``scan_en`` tree and the buffers of placement repairs, and the macros
-are added whole. The sum over the planned utilization of 56% is the core area, and the
-core keeps the plan's 7:3 shape.
+The partition core is fixed at 53.136 x 124.200 um in ``flow/ctp_port/settings.tcl``. It
+was derived at RTL freeze from the synthesized netlist, and the floorplan stage now only
+reports the utilization that the netlist gives in it. Every flop is counted as the scan flop
+that replaces it, the cells grow by a fixed share for the taps, the ``scan_en`` tree and the
+buffers of placement repairs, and the macros are added whole. The sum over the planned
+utilization of 56% is the core area, and the core keeps the plan's 7:3 shape.
 
 .. math::
 
    A_{core} = \frac{1.05\,A_{cells} + A_{macros}}{0.56}, \qquad
    W = \sqrt{3 A_{core} / 7}, \qquad H = 7 W / 3
 
-The width is rounded up to 0.432 um (eight sites and three tracks of M3 and M5 at
-0.144 um), so that the partitions land on the top's track grid, and the height is rounded
-up to whole rows of 0.27 um. The die adds 0.432 um at each side and 0.54 um at the top and
-bottom, which keeps the M1 and M2 rails off the die edge, so the partition has supply pins
-on M6 only. The 5% growth was measured on the first runs, from the scan netlist to placement.
+The width was rounded up to 0.432 um (eight sites and three tracks of M3 and M5 at
+0.144 um), so that the partitions land on the top's track grid, and the height up to whole
+rows of 0.27 um. The die adds 0.432 um at each side and 0.54 um at the top and bottom, which
+keeps the M1 and M2 rails off the die edge, so the partition has supply pins on M6 only. The
+5% growth was measured on the first runs, from the scan netlist to placement. The release
+netlist sat 0.3 um2 of cells below the next width step, which would have given 54.432 x
+126.090 um and put both dies over their locked area goals, so the outline is no longer
+recomputed from the netlist.
 
 =====================================================  ================
-Quantity                                               Last run
+Quantity                                               RTL freeze
 =====================================================  ================
 Cells with scan flops (3,290 flops), ``A_cells``        2,881 um2
 Macros, 2 x 8.36 x 33.6 + 6.08 x 16.8 um               663.9 um2
@@ -304,6 +310,97 @@ the clock to the western partitions later than the placement's estimate, so the 
 does the same once more on the routed parasitics, swapping or removing the buffer at each
 pin. The buffers are kept from repairs.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional change after tape-out can be made in
+metal alone. They are the only cells that serve no function of the current RTL: they are
+kept for the changes to come. The pool is sized for a change like the IPv4 version check
+of release 1.1, about 40 gates and two flops, which must be possible anywhere in either
+level's standard-cell area from the clusters within 50 um of it.
+
+Clusters
+~~~~~~~~
+
+Spares stand in clusters of 20 cells, every cluster holding every kind, so that a change
+finds the gate it needs nearby. All come from the approved cell list, in the regular
+threshold that most of the logic uses.
+
+==================================================  =====  ============================================================
+Cells                                               Count  Use
+==================================================  =====  ============================================================
+``TIELOx1``, ``TIEHIx1``                            1, 1   the cluster's own constants, for its inputs and for a change
+``INVx1``                                           2      inversions, the most common patch
+``BUFx2``                                           1      buffering a longer patch wire
+``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``    4      general logic
+``AND2x2``, ``AND3x1``, ``OR2x2``, ``OR3x1``        4      masks and decodes without an inverter
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``  4      muxes and enables in one stage
+``XOR2x1``, ``XNOR2x1``                             2      compares and parity
+``SDFHx1``                                          1      a register, already a scan flop
+==================================================  =====  ============================================================
+
+A cluster takes 8.64 um of row (2.33 um2) and is placed in two adjacent rows, each cell in
+the first free sites from the cluster's point on. Its cells are named
+``spare_NN_KIND_M`` (cluster, cell kind, index), and its tie nets ``spare_NN_tie_lo`` and
+``spare_NN_tie_hi``, so that an ECO finds them by the ``spare_`` prefix.
+
+Every input is tied to a tie cell of its own cluster, which an ECO can lift off in metal.
+Inputs of NOR, OR, OAI and XNOR gates go to ``TIEHIx1`` and all others to ``TIELOx1``, so
+that neither drives more than 25 pins. Outputs are left open. The flop's ``D``, ``SI`` and
+``SE`` are tied low, which keeps it out of scan, and its clock pin is on ``clk_core`` before
+the tree is built, so that the tree builder clocks it like any register and sign-off sees no
+unclocked register. Gates, tie cells and tie nets are marked ``dont_touch`` and every spare
+is fixed, so that no repair, scan, tree or filler step resizes, moves or buffers them. The
+flop alone is left free of ``dont_touch``, because the tree builder stops on a register that
+it may not touch.
+
+Spread
+~~~~~~
+
+The ``2_spares`` stage runs after the power grid and before the first global placement. It
+takes the standard-cell area by query (the partition's core, and at the top the band above
+the partitions' keep-outs) and puts one cluster at the middle of each cell of a grid of
+``spare_grid_columns`` by ``spare_grid_rows`` over it. A point of a grid cell is then at most
+half a pitch across plus half a pitch up from its cluster, which must stay under the 25 um
+reach with room for the cluster's width and its shift to free sites. The top's south strip
+holds only the edge buffers of the south pins and needs no spares, and the channels between
+partitions have no rows.
+
+=========================================  ======================  ======================
+Quantity                                   ``ctp_port``            ``cymbal_ctp``
+=========================================  ======================  ======================
+Standard-cell area                         53.136 x 124.200 um     468.576 x 40.25 um band
+Grid, columns by rows                      2 by 7                  20 by 2
+Pitch across, up                           26.57 um, 17.74 um      23.43 um, 20.12 um
+Reach of the grid                          22.2 um                 21.8 um
+Clusters within 50 um of a corner          3 (51 gates, 3 flops)   3 (51 gates, 3 flops)
+Clusters, spare cells, area                14, 280, 32.7 um2       40, 800, 93.3 um2
+=========================================  ======================  ======================
+
+The partition's 280 spares are about 1.2% of its placed cells and the top's 800 about 2.2%.
+A tighter grid at the top follows from the band's height. Two rows of clusters 10 um inside
+its edges leave 12 um across for a cell on the band's edge, so the pitch along the band is
+at most 24 um.
+
+Checks
+~~~~~~
+
+The floorplan check reads the list that the spare stage writes (``spares.txt`` beside the
+database) and holds the spares to it. It reports the spares' share of cells and area apart,
+and fails unless the count and kinds of every cluster are as planned, every spare stands
+where the stage put it with the same cell, orientation and fixed status, every input is on
+its cluster's own tie cells, every output is open, each spare flop is clocked and off the
+chains, and every cell of the standard-cell area has a complete cluster within 25 um,
+measured from the cell's centre to the cluster's as x distance plus y distance.
+``check-spares-LEVEL`` runs these rules on the routed layout, which shows that no later
+stage touched a spare.
+
+Three steps find flops by cell name and leave the spare flops out by their prefix: the scan
+stage, which stitches every other scan flop of the clock, the scan-shift check, which
+compares the netlist's scan flops with the chains, and the floorplan check, which requires
+every other scan flop on a chain. The equivalence proof on the placed netlist ignores the
+spares as it ignores taps and fillers.
+
 Floorplan check
 ---------------
 
@@ -324,11 +421,12 @@ Pins                                   every port on its edge, ``clk_core`` with
 Routing layers                         signal setting and pins up to M6 (partition) or M7 (top), supply pins on M6 or M9
 Scan                                   no flop without scan, the planned chains traced from ``scan_in`` to ``scan_out`` (at the top through a partition chain, counted at the length that the partition's scan stage wrote), each on its one clock, every scan flop on one chain, lengths on each clock within 5% of the longest
 Scan enable                            port fanout of 32 at most, every ``SE`` pin joined
+Spares                                 the rules of Spare cells, above
 =====================================  ==========================================================
 
 ``make check-floorplan-faults`` unmirrors a beat buffer, moves ``mac_valid`` to the north
-edge and breaks chain 0 after its first flop, and passes only if the check reports each of
-these faults.
+edge, breaks chain 0 after its first flop, moves one spare gate by a site and stitches one
+spare flop into chain 1, and passes only if the check reports each of these faults.
 
 Results
 -------
