@@ -106,9 +106,13 @@ $(eval $(call stage_rules,cymbal_ctp,7_eco))
 .PHONY: eco-cymbal_ctp
 eco-cymbal_ctp: $(BUILD)/cymbal_ctp/flow/7_eco.odb
 
+# Margin round each spare cluster in its picture, so that the mark is a few pixels wide
+IMAGE_MARK_MARGIN_ctp_port := 3.0
+IMAGE_MARK_MARGIN_cymbal_ctp := 3.0
+
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
-.PHONY: floorplan-$(1) pdn-$(1) spares-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) check-spares-$(1) image-$(1) image-routed-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) spares-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) check-spares-$(1) image-spares-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
 spares-$(1): $(BUILD)/$(1)/flow/2_spares.odb
@@ -132,6 +136,13 @@ image-routed-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb
 	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).def IMAGE_FILE=doc/images/$(1)_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image_routed.log 2>&1
 	@size=$$$$(stat -c %s doc/images/$(1)_routed.png); echo "flow: $(1) picture in doc/images/$(1)_routed.png, $$$$size bytes"; \
+	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
+
+image-spares-$(1): $(BUILD)/$(1)/flow/4_place.odb
+	@mkdir -p doc/images
+	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/4_place.def IMAGE_FILE=doc/images/$(1)_spares.png \
+	  IMAGE_MARK=spare_ IMAGE_MARK_MARGIN=$(IMAGE_MARK_MARGIN_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image_spares.log 2>&1
+	@size=$$$$(stat -c %s doc/images/$(1)_spares.png); echo "flow: $(1) picture in doc/images/$(1)_spares.png, $$$$size bytes"; \
 	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
 
 image-$(1): $(BUILD)/$(1)/flow/4_place.odb
