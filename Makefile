@@ -6,8 +6,8 @@ BUILD := build
 LEVELS := ctp_port cymbal_ctp
 CI_THREADS ?= 8
 
-.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-scripts ci-eco clean
-all: views views-eco1
+.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-scripts clean
+all: views
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -16,7 +16,6 @@ include flow/flow.mk
 include tb/bench.mk
 -include formal/model.mk
 include formal/mutants.mk
-include eco/eco.mk
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
@@ -43,13 +42,7 @@ ci-scripts: ci-flow synth-cymbal_ctp
 	$(MAKE) check-cells
 	$(MAKE) test-checks check-scan-ctp_port check-reset-ctp_port check-reset-cymbal_ctp
 
-# Function checks of the ECO'd partition on the patched copy: lock, design description, bench
-# and coverage
-ci-eco:
-	$(MAKE) eco-sources
-	signoff run signoff/ctp_port_eco1.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_ctp_port_eco1
-
-ci: ci-signoff ci-flow ci-equiv ci-early ci-scripts ci-eco
+ci: ci-signoff ci-flow ci-equiv ci-early ci-scripts
 	@echo "ci: every step passed"
 
 clean:

@@ -15,22 +15,6 @@ ctp_port,setup_slack_ns,0.004028
 ctp_port,synth_cells,18959
 ctp_port,timed_endpoints,14536
 ctp_port,wire_length_um,153575
-ctp_port_eco1,bench_lookup_latency_max_cycles,8
-ctp_port_eco1,bench_lost_frames,0
-ctp_port_eco1,bench_port_rate_min_mbps,100000
-ctp_port_eco1,bench_release_latency_max_cycles,5
-ctp_port_eco1,cell_area_um2,3261.02
-ctp_port_eco1,core_area_um2,6599.49
-ctp_port_eco1,die_area_um2,6765.12
-ctp_port_eco1,excepted_endpoints,0
-ctp_port_eco1,exceptions,2
-ctp_port_eco1,hold_slack_ns,0.004709
-ctp_port_eco1,period_ns,0.96
-ctp_port_eco1,power_mw,25.4262
-ctp_port_eco1,setup_slack_ns,0.005301
-ctp_port_eco1,synth_cells,18762
-ctp_port_eco1,timed_endpoints,14536
-ctp_port_eco1,wire_length_um,154204
 cymbal_ctp,bench_lookup_latency_max_cycles,8
 cymbal_ctp,bench_lost_frames,0
 cymbal_ctp,bench_port_rate_min_mbps,100000
@@ -48,20 +32,3 @@ cymbal_ctp,setup_slack_ns,0.027095
 cymbal_ctp,synth_cells,15470
 cymbal_ctp,timed_endpoints,32724
 cymbal_ctp,wire_length_um,594320
-cymbal_ctp_eco1,bench_lookup_latency_max_cycles,8
-cymbal_ctp_eco1,bench_lost_frames,0
-cymbal_ctp_eco1,bench_port_rate_min_mbps,100000
-cymbal_ctp_eco1,bench_release_latency_max_cycles,5
-cymbal_ctp_eco1,cell_area_um2,4869.43
-cymbal_ctp_eco1,core_area_um2,80207.8
-cymbal_ctp_eco1,die_area_um2,80865.7
-cymbal_ctp_eco1,excepted_endpoints,256
-cymbal_ctp_eco1,exceptions,10
-cymbal_ctp_eco1,hold_slack_ns,0.017351
-cymbal_ctp_eco1,max_delays_ns,0.96
-cymbal_ctp_eco1,period_ns,0.96
-cymbal_ctp_eco1,power_mw,209.037
-cymbal_ctp_eco1,setup_slack_ns,0.027095
-cymbal_ctp_eco1,synth_cells,15470
-cymbal_ctp_eco1,timed_endpoints,32724
-cymbal_ctp_eco1,wire_length_um,594320

@@ -8,7 +8,7 @@ VERILATOR ?= verilator
 # Read a field of the design description
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')
 
-# Source folders, which the ECO targets point at patched copies
+# Source folders, which can point at another copy of the sources
 BENCH_RTL ?= rtl
 BENCH_MODEL ?= model
 BENCH_TB ?= tb
@@ -95,42 +95,3 @@ test-bench-drive:
 	  if [ "$$copy" -ne 0 ]; then echo "test-bench-drive: FAIL $$copy heads stale with the interface's copies"; exit 1; fi; \
 	  if [ "$$direct" -eq 0 ]; then echo "test-bench-drive: FAIL the virtual interface writes left no head stale, so the case no longer shows the fault"; exit 1; fi; \
 	  echo "test-bench-drive: PASS $$direct heads stale with the virtual interface writes, none with the interface's copies"
-
-# First ECO: the bench on the patched copy of the sources that eco-sources makes
-ECO1_SRC = $(ECO1)/src
-ECO1_BENCH = BENCH_RTL=$(ECO1_SRC)/rtl BENCH_MODEL=$(ECO1_SRC)/model BENCH_TB=$(ECO1_SRC)/tb BENCH_MACROS=$(ECO1_SRC)/macros
-
-.PHONY: bench-eco1 test-eco1-case
-
-# Run the whole bench, or one run of it, on the patched RTL with the patched model and bench
-bench-eco1: eco-sources
-	@$(MAKE) -s --no-print-directory bench BENCH_DIR=$(BUILD)/eco1/bench $(ECO1_BENCH)
-
-bench-eco1-%: eco-sources
-	@$(MAKE) -s --no-print-directory bench-$* BENCH_DIR=$(BUILD)/eco1/bench $(ECO1_BENCH)
-
-# Run the patched model and bench on the release RTL. The run that holds the version case must fail, and only
-# from the start of that case, with frames of another IP version forwarded unchanged. The controls are not judged
-# here, because the release RTL's requests for the other versions carry L4 fields that the model does not expect,
-# and the scoreboard then loses track of the lookups around them.
-ECO1_CASE_RUN = layers
-ECO1_CASE_DIR = $(BUILD)/eco1/bench_release
-ECO1_CASE_START = layers: IPv4 versions 0, 5, 6 and 15
-
-test-eco1-case: eco-sources
-	@echo "test-eco1-case: patched model and bench on the release RTL, run $(ECO1_CASE_RUN)"
-	@rm -f $(ECO1_CASE_DIR)/$(ECO1_CASE_RUN).log
-	@if $(MAKE) -s --no-print-directory bench-$(ECO1_CASE_RUN) BENCH_DIR=$(ECO1_CASE_DIR) \
-	    BENCH_MODEL=$(ECO1_SRC)/model BENCH_TB=$(ECO1_SRC)/tb; then \
-	  echo "test-eco1-case: FAIL the run passed on the release RTL, so the case does not show the version rule"; exit 1; \
-	fi
-	@log=$(ECO1_CASE_DIR)/$(ECO1_CASE_RUN).log; \
-	  test -s $(ECO1_CASE_DIR)/ctp_tb || { echo "test-eco1-case: FAIL the bench did not build"; exit 1; }; \
-	  start=$$(grep -n '$(ECO1_CASE_START)' $$log | head -1 | cut -d: -f1); \
-	  first=$$(grep -n '^ERROR' $$log | head -1 | cut -d: -f1); \
-	  grep 'layers: port [0-7], 12 frames' $$log | sed 's/^/test-eco1-case: /'; \
-	  leaked=$$(sed -n 's/.*layers: port [0-7], 12 frames.* \([0-9]*\) forwarded,.*/\1/p' $$log | awk '{ n += $$1 } END { print n + 0 }'); \
-	  if [ -z "$$start" ] || [ -z "$$first" ]; then echo "test-eco1-case: FAIL the run failed outside the version case"; exit 1; fi; \
-	  if [ "$$first" -lt "$$start" ]; then echo "test-eco1-case: FAIL the first error comes before the version case:"; sed -n "$${first}p" $$log; exit 1; fi; \
-	  if [ "$$leaked" -eq 0 ]; then echo "test-eco1-case: FAIL no frame of another IP version was forwarded"; exit 1; fi; \
-	  echo "test-eco1-case: PASS the $(ECO1_CASE_RUN) run fails on the release RTL from the version case on, with $$(grep -c '^ERROR' $$log) errors printed and $$leaked of 96 frames of another IP version forwarded without tx_error"
