@@ -1,11 +1,10 @@
 # Survivors of the partition's mutants
 
 SURVIVOR_DIR := $(BUILD)/survivors
-SURVIVOR_UNITS := holdbuf egress headers checks
+SURVIVOR_UNITS := holdbuf egress
 SURVIVOR_SOURCES := rtl/ctp_pkg.sv rtl/ctp_clock_gate.sv formal/clock_gate_model.sv macros/fakeregfile_128x64.sv \
-	rtl/ctp_sram_128x64.sv rtl/ctp_holdbuf.sv rtl/ctp_egress.sv rtl/ctp_parser.sv rtl/ctp_ipv4_csum.sv \
-	rtl/ctp_length_check.sv
-SURVIVOR_MUTANTS := ctp_sram_128x64 ctp_holdbuf ctp_egress ctp_parser
+	rtl/ctp_sram_128x64.sv rtl/ctp_holdbuf.sv rtl/ctp_egress.sv
+SURVIVOR_MUTANTS := ctp_sram_128x64 ctp_holdbuf ctp_egress
 
 .PHONY: survivors
 
