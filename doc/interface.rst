@@ -1,7 +1,7 @@
 Cymbal-CTP interface
 ====================
 
-Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes release 1.1, and the last section gives the one rule in which release 1.0 differs.
+Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes releases 1.1 and 1.2, which behave alike at the ports, and the last section gives the one rule in which release 1.0 differs.
 
 Clocks and conventions
 ----------------------
@@ -261,9 +261,9 @@ The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that 
 
 A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the old handshake completes.
 
-Changes in release 1.1
-----------------------
+Differences from release 1.0
+----------------------------
 
-Release 1.1 adds the IPv4 version check described under Parsing. Every other rule stays as in release 1.0, and so do the counters and both latency bounds. A version error counts like any other IPv4 header error.
+Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Every other rule is as in release 1.0, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
 
 A release 1.0 build does not check the version field. It parses and checks an IPv4 frame (final EtherType 0x0800) by its IHL, protocol and fragment offset whatever its version. A header whose version is not 4 therefore passes the IPv4 header check when its IHL is 5 or more, its checksum is good and the frame does not end inside it, and it has an L4 when its protocol and fragment offset give it one. When you verify a 1.0 build, leave the version out of the L4 rule under Parsing, the slot completion rule and the IPv4 header check.
