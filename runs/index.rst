@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +483,69 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 4,869
      - :doc:`018-release-1.1`
+   * - 50
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only lock,design``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`019-release-1.2-rtl`
+   * - 51
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only lock,design``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`019-release-1.2-rtl`
+   * - 52
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only design,bench,coverage``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`019-release-1.2-rtl`
+   * - 53
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only design,bench,coverage``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`019-release-1.2-rtl`
+   * - 54
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only mutants``, PASS, 28 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`019-release-1.2-rtl`
+   * - 55
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only mutants``, PASS, 28 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`019-release-1.2-rtl`
