@@ -110,12 +110,8 @@ Synthesis and equivalence
 ``make synth-counts equiv-synth-ctp_port`` gave 18,765 cells at the partition, 680 of them
 in the parser, as the patched synthesis of release 1.1 did (record 016), and 15,478 at the
 top. The top's RTL is that of release 1.1, and its synthesis from the sources of ``main``
-gives the same 15,478. The partition's netlist was proven equal to its RTL:
-
-::
-
-   Verdict: EQUIVALENT (exit 0) ...
-   equiv: PASS ctp_port build/ctp_port/synth/ctp_port.v, eqcheck exit 0 as expected
+gives the same 15,478. The equivalence check proved the partition's netlist equal to its
+RTL.
 
 Not run
 -------
