@@ -107,17 +107,23 @@ Neither got a new test or a proof in these runs.
 Synthesis and equivalence
 -------------------------
 
-``make synth-counts equiv-synth-ctp_port`` gave 18,765 cells at the partition, 680 of them
-in the parser, as the patched synthesis of release 1.1 did (record 016), and 15,478 at the
-top. The top's RTL is that of release 1.1, and its synthesis from the sources of ``main``
-gives the same 15,478. The equivalence check proved the partition's netlist equal to its
-RTL.
+``make synth-counts equiv-synth-ctp_port`` gave 18,762 logic cells at the partition beside
+its three macros, 680 of them in the parser, as the patched synthesis of release 1.1 did
+(record 016), and 15,470 at the top beside its eight partitions. The top's RTL is that of
+release 1.1, and its synthesis from the sources of ``main`` gives the same count. The
+equivalence check proved the partition's netlist equal to its RTL.
+
+``make ci-flow ci-equiv ci-early ci-scripts CI_THREADS=4``, the rest of ``make ci``, passed
+in 3.9 minutes. It placed the partition (WNS +38.4 ps at SS by the placement stage's own
+estimate, 55.7% utilization), passed the floorplan check and both fault cases, proved the
+placed netlist equal to the RTL, passed the early sign-off of both levels, and passed the
+cell, scan shift and four-state reset checks with their failing cases.
 
 Not run
 -------
 
-No layout, gate-level bench, whole sign-off or ``make ci`` was run. The parts of
-``make ci`` that judge function were run as runs 50 to 55, and ``make -n`` reads the
-targets ``all``, ``ci``, ``signoff`` and ``views`` without a missing rule. The ``record``
+No routed layout, gate-level bench or whole sign-off was run, and ``make ci`` was not run
+as one command. Its ``ci-signoff`` checks were run as runs 50 to 55, and ``make -n`` reads
+the targets ``all``, ``ci``, ``signoff`` and ``views`` without a missing rule. The ``record``
 figures of ``runs/signoff.csv`` are those of release 1.0, so the partition's
-``synth_cells`` there (18,959) already differs from the 18,765 above.
+``synth_cells`` there (18,959) already differs from the 18,762 above.
