@@ -38,7 +38,12 @@ STAGE_CORNERS_6_final := SS FF
 STAGE_CORNERS_7_eco := SS FF
 
 # The top reads the partition as a block, through views of the routed partition. CI asks
-# for views of the placed partition, so that it stops at placement.
+# for views of the placed partition, so that it stops at placement. The list of views comes
+# ahead of the stage rules, which expand it when they are read.
+level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
+	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib \
+	$(BUILD)/$(1)/flow/$(1)_insertion.txt $(BUILD)/$(1)/flow/$(1)_typical_insertion.txt \
+	$(BUILD)/$(1)/flow/$(1)_fast_insertion.txt
 PORT_ABSTRACT_STAGE ?= 6_final
 PORT_ABSTRACT = $(call level_views,ctp_port)
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
@@ -159,10 +164,6 @@ $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 # into every arc.
 VIEWS_STAGE_ctp_port = $(PORT_ABSTRACT_STAGE)
 VIEWS_STAGE_cymbal_ctp := $(FINAL_STAGE_cymbal_ctp)
-level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
-	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib \
-	$(BUILD)/$(1)/flow/$(1)_insertion.txt $(BUILD)/$(1)/flow/$(1)_typical_insertion.txt \
-	$(BUILD)/$(1)/flow/$(1)_fast_insertion.txt
 
 define views_rules
 $(BUILD)/$(1)/flow/$(1)_views.sdc: $(FUNC_SDC_$(1))
