@@ -27,6 +27,18 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [expr {[llength $macro_clock_pins] / 2}] macro clock pins set aside"
 
+# Take the spare flops' clock pins off the clock as well. They have no paths to time, and
+# at the top they stand along the whole band, where they would draw the tree out to its ends.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clock_pins $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [expr {[llength $spare_clock_pins] / 2}] spare flop clock pins set aside"
+
 # Price clock wires as the upper layers that they are routed on
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -119,19 +131,9 @@ if {[info exists partition_master]} {
   detailed_placement
 }
 
-# Give each macro a buffer of its own beside the leaf buffer of the register tree that sits
-# nearest to it, fed from the same net, so that the macro is clocked with the registers
-# around it and its pin load stays off their leaf
-set macro_buffers 0
-set pins_by_macro {}
-foreach {iterm root_name} $macro_clock_pins {
-  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm $root_name
-}
-dict for {macro_name pins} $pins_by_macro {
-  set root [$block findNet [lindex $pins 1]]
-  set pin_box [[lindex $pins 0] getBBox]
-
-  # Walk the tree from the root down to the leaf buffers and keep the nearest one
+# Walk a tree from its root net down to the leaf buffers that clock registers, and return
+# the one nearest a box with its distance
+proc nearest_leaf {root box} {
   set best_leaf NULL
   set best_distance inf
   set pending [list $root]
@@ -155,14 +157,30 @@ dict for {macro_name pins} $pins_by_macro {
           break
         }
       }
-      set box [$inst getBBox]
-      set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+      set leaf_box [$inst getBBox]
+      set distance [expr {abs([$leaf_box xCenter] - [$box xCenter]) + abs([$leaf_box yCenter] - [$box yCenter])}]
       if {$feeds_registers && $distance < $best_distance} {
         set best_distance $distance
         set best_leaf $inst
       }
     }
   }
+  list $best_leaf $best_distance
+}
+
+# Give each macro a buffer of its own beside the leaf buffer of the register tree that sits
+# nearest to it, fed from the same net, so that the macro is clocked with the registers
+# around it and its pin load stays off their leaf
+set macro_buffers 0
+set pins_by_macro {}
+foreach {iterm root_name} $macro_clock_pins {
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm $root_name
+}
+dict for {macro_name pins} $pins_by_macro {
+  set root [$block findNet [lindex $pins 1]]
+  set pin_box [[lindex $pins 0] getBBox]
+
+  lassign [nearest_leaf $root $pin_box] best_leaf best_distance
   if {$best_leaf eq "NULL"} {
     error "no leaf buffer of the [$root getName] tree for $macro_name"
   }
@@ -182,6 +200,16 @@ dict for {macro_name pins} $pins_by_macro {
   puts [format "Clock tree: %s on its own buffer beside %s, %.1f um from the pin" $macro_name \
     [$best_leaf getName] [microns $best_distance]]
 }
+# Hang each spare flop on the nearest leaf of the register tree
+foreach {iterm root_name} $spare_clock_pins {
+  lassign [nearest_leaf [$block findNet $root_name] [$iterm getBBox]] leaf distance
+  if {$leaf eq "NULL"} {
+    error "no leaf buffer of the $root_name tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$leaf findITerm Y] getNet]
+}
+puts "Clock tree: [expr {[llength $spare_clock_pins] / 2}] spare flops on their nearest leaf buffers"
+
 global_connect
 detailed_placement
 
