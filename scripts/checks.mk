@@ -150,7 +150,7 @@ test-flat-timing:
 test-checks: test-scan-shift test-reset-xcheck test-flat-timing
 
 checks: check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp check-flat-timing check-views \
-	check-lef-gds report-levels
+	check-lef-gds check-floorplan-ctp_port check-floorplan-cymbal_ctp check-spares-ctp_port check-spares-cymbal_ctp report-levels
 
 # Static IR drop of the routed top, fed at the bump feed points of its sign-off configuration.
 # Sign-off judges the top's drop only at the power of a workload run on the final netlist, so
