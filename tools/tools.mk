@@ -109,6 +109,8 @@ equiv-synth: equiv-synth-ctp_port equiv-synth-cymbal_ctp
 
 # Prove a netlist of the layout flow, scan stitched, against the RTL.
 # Scan shift is held off and the scan outputs are left out on both sides.
+# Unused spare cells are left out of the netlist's copy.
+SPARE_PREFIX ?= spare_
 FLOW_LEVEL ?= ctp_port
 FLOW_NETLIST ?= $(BUILD)/$(FLOW_LEVEL)/flow/4_place.v
 EQUIV_FLOW_DIR = $(realpath $(BUILD))/eqcheck/$(FLOW_LEVEL)_flow
@@ -117,7 +119,8 @@ EQUIV_FLOW_LINES = echo "constants: {scan_en: 0}"; echo "ignored_cells: ['TAPCEL
 equiv-flow: $(BUILD)/$(FLOW_LEVEL)/synth/$(FLOW_LEVEL).v
 	@test -s $(FLOW_NETLIST) || { echo "equiv: FAIL no netlist at $(FLOW_NETLIST)"; exit 1; }
 	@mkdir -p $(EQUIV_FLOW_DIR)
-	awk -v top=$(FLOW_LEVEL) -v port=scan_out -f tools/remove_output.awk $(FLOW_NETLIST) > $(EQUIV_FLOW_DIR).net.v
+	awk -v top=$(FLOW_LEVEL) -v port=scan_out -f tools/remove_output.awk $(FLOW_NETLIST) | \
+	  awk -v prefix=$(SPARE_PREFIX) -f tools/remove_spares.awk > $(EQUIV_FLOW_DIR).net.v
 	$(call equiv_job,$(FLOW_LEVEL),$(EQUIV_FLOW_DIR),$(EQUIV_FLOW_DIR).net.v,--remove-port scan_out,$(EQUIV_FLOW_LINES))
 
 # Show that the job finds one inverted gate in a copy of the partition's netlist
