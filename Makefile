@@ -16,6 +16,7 @@ include flow/flow.mk
 include tb/bench.mk
 -include formal/model.mk
 include formal/mutants.mk
+include flow/spare_trial.mk
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
