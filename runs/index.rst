@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 56 to 67 put one spare cluster into the routed partition of release 1.0 and sign it off group by group.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +549,135 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - :doc:`019-release-1.2-rtl`
+   * - 56
+     - 4eabc4b
+     - ctp_port
+     - 7_spare_trial, one spare cluster in the 1.0 partition
+     - +4.8 (flow)
+     - 0
+     - +7.3 (flow)
+     - none reported
+     - 0
+     - 3,295 (flow)
+     - :doc:`020-spare-trial`
+   * - 57
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only lock,design,bench``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 58
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only size,equiv,rtl,structure,crossings``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 59
+     - 4eabc4b, frozen table without ``except``
+     - ctp_port
+     - 7_spare_trial, project checks, FAIL on frozen
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 60
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only frozen``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 61
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, layout checks, frozen and goals, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0, not run
+     - 3,260
+     - :doc:`020-spare-trial`
+   * - 62
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only power,ir``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 63
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, timing checks, PASS
+     - +4.0
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 64
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only drc,lvs``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run, 0
+     - not run
+     - :doc:`020-spare-trial`
+   * - 65
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only gatesim``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
+   * - 66
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--only placement,record``, FAIL on record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,260
+     - :doc:`020-spare-trial`
+   * - 67
+     - 4eabc4b, configuration of 4c74c46
+     - ctp_port
+     - 7_spare_trial, ``--early``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-spare-trial`
