@@ -163,8 +163,13 @@ if {[info exists partition_master]} {
   }
 }
 
-# Repair slew and capacitance, then setup, by resizing cells in place, then hold
+# Repair slew and capacitance with scan_en free, because the functional constraints hold it
+# constant, which hides the slew of its nets from repair, while sign-off judges that slew in
+# every mode. Then repair setup by resizing cells in place, and hold.
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -skip_cell_moves
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -skip_buffer_removal
