@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 56 to 67 put one spare cluster into the routed partition of release 1.0 and sign it off group by group.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group.
 
 .. list-table::
    :header-rows: 1
@@ -483,74 +483,74 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 4,869
      - :doc:`018-release-1.1`
-   * - 50
-     - 93c1577
-     - ctp_port
-     - RTL, ``--only lock,design``, PASS
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - :doc:`019-release-1.2-rtl`
-   * - 51
-     - 93c1577
-     - cymbal_ctp
-     - RTL, ``--only lock,design``, PASS
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - :doc:`019-release-1.2-rtl`
-   * - 52
-     - 93c1577
-     - ctp_port
-     - RTL, ``--only design,bench,coverage``, PASS
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - :doc:`019-release-1.2-rtl`
-   * - 53
-     - 93c1577
-     - cymbal_ctp
-     - RTL, ``--only design,bench,coverage``, PASS
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - :doc:`019-release-1.2-rtl`
-   * - 54
-     - 93c1577
-     - ctp_port
-     - RTL, ``--only mutants``, PASS, 28 of 30
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - :doc:`019-release-1.2-rtl`
-   * - 55
-     - 93c1577
-     - cymbal_ctp
-     - RTL, ``--only mutants``, PASS, 28 of 30
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - :doc:`019-release-1.2-rtl`
    * - 56
-     - 4eabc4b
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only lock,design``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 57
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only lock,design``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 58
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only design,bench,coverage``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 59
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only design,bench,coverage``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 60
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only mutants``, PASS, 28 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 61
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only mutants``, PASS, 28 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 62
+     - 0287ccd
      - ctp_port
      - 7_spare_trial, one spare cluster in the 1.0 partition
      - +4.8 (flow)
@@ -559,9 +559,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - none reported
      - 0
      - 3,295 (flow)
-     - :doc:`020-spare-trial`
-   * - 57
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 63
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only lock,design,bench``, PASS
      - not run
@@ -570,9 +570,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 58
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 64
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only size,equiv,rtl,structure,crossings``, PASS
      - not run
@@ -581,9 +581,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 59
-     - 4eabc4b, frozen table without ``except``
+     - :doc:`021-spare-trial`
+   * - 65
+     - 0287ccd, frozen table without ``except``
      - ctp_port
      - 7_spare_trial, project checks, FAIL on frozen
      - not run
@@ -592,9 +592,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 60
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 66
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only frozen``, PASS
      - not run
@@ -603,9 +603,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 61
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 67
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, layout checks, frozen and goals, PASS
      - not run
@@ -614,9 +614,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - 0, not run
      - 3,260
-     - :doc:`020-spare-trial`
-   * - 62
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 68
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only power,ir``, PASS
      - not run
@@ -625,9 +625,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 63
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 69
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, timing checks, PASS
      - +4.0
@@ -636,9 +636,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 64
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 70
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only drc,lvs``, PASS
      - not run
@@ -647,9 +647,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run, 0
      - not run
-     - :doc:`020-spare-trial`
-   * - 65
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 71
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only gatesim``, PASS
      - not run
@@ -658,9 +658,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
-   * - 66
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 72
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--only placement,record``, FAIL on record
      - not run
@@ -669,9 +669,9 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - 3,260
-     - :doc:`020-spare-trial`
-   * - 67
-     - 4eabc4b, configuration of 4c74c46
+     - :doc:`021-spare-trial`
+   * - 73
+     - 0287ccd, configuration of 6fb63eb
      - ctp_port
      - 7_spare_trial, ``--early``, PASS
      - not run
@@ -680,4 +680,4 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - not run
-     - :doc:`020-spare-trial`
+     - :doc:`021-spare-trial`

@@ -1,4 +1,4 @@
-Runs 50 to 55: the RTL of release 1.2
+Runs 56 to 61: the RTL of release 1.2
 =====================================
 
 Release 1.2 takes the IPv4 version check of release 1.1 into the ordinary sources. The
@@ -47,24 +47,24 @@ Function checks of the sign-off command
 ====  ===========  =================================  =========================================================
 Run   Level        ``--only``                         Result
 ====  ===========  =================================  =========================================================
-50    ctp_port     ``lock,design``                    PASS, 2 of 2 and 14 of 14 items
-51    cymbal_ctp   ``lock,design``                    PASS, 2 of 2 and 14 of 14 items
-52    ctp_port     ``design,bench,coverage``          PASS, bench 15 of 15 items, 100% of 610 lines and of
+56    ctp_port     ``lock,design``                    PASS, 2 of 2 and 14 of 14 items
+57    cymbal_ctp   ``lock,design``                    PASS, 2 of 2 and 14 of 14 items
+58    ctp_port     ``design,bench,coverage``          PASS, bench 15 of 15 items, 100% of 610 lines and of
                                                       225 branches
-53    cymbal_ctp   ``design,bench,coverage``          PASS, bench 16 of 16 items, 100% of 1,034 lines and of
+59    cymbal_ctp   ``design,bench,coverage``          PASS, bench 16 of 16 items, 100% of 1,034 lines and of
                                                       368 branches
-54    ctp_port     ``mutants``                        PASS, 28 of 30 (93.3%), 20 of 20 in control, 238 s
-55    cymbal_ctp   ``mutants``                        PASS, 28 of 30 (93.3%), 20 of 20 in control, 697 s
+60    ctp_port     ``mutants``                        PASS, 28 of 30 (93.3%), 20 of 20 in control, 238 s
+61    cymbal_ctp   ``mutants``                        PASS, 28 of 30 (93.3%), 20 of 20 in control, 697 s
 ====  ===========  =================================  =========================================================
 
-Runs 52 and 53 measured a port rate of 100,000 Mbps, no lost frame, a lookup latency of 8
+Runs 58 and 59 measured a port rate of 100,000 Mbps, no lost frame, a lookup latency of 8
 cycles and a release latency of 5 cycles. Coverage needed no exclusion.
 
 Mutants
 -------
 
 =====================================  ==========================  ==========================
-Figure                                 Release 1.1 (runs 46, 47)   Release 1.2 (runs 54, 55)
+Figure                                 Release 1.1 (runs 46, 47)   Release 1.2 (runs 60, 61)
 =====================================  ==========================  ==========================
 Partition, caught                      28 of 30, 20 of 20          28 of 30, 20 of 20
 Partition, survivors                   7, 19                       7, 19
@@ -74,7 +74,7 @@ Top, survivors                         16, 23                      16, 23
 
 The partition's RTL is that of the patched copy of release 1.1, and its draw gives the same
 score and survivors. Mutant 28 of release 1.0, bit 1 of the parser's first-beat header end
-stuck at 1, sat on a line that the version check changed and is not drawn again. Run 54 set aside mutant 11 (the test pin of a clock gate) by the
+stuck at 1, sat on a line that the version check changed and is not drawn again. Run 60 set aside mutant 11 (the test pin of a clock gate) by the
 command's rule, and proved mutant 1 equivalent. The survivors are these:
 
 ::
@@ -123,7 +123,7 @@ Not run
 -------
 
 No routed layout, gate-level bench or whole sign-off was run, and ``make ci`` was not run
-as one command. Its ``ci-signoff`` checks were run as runs 50 to 55, and ``make -n`` reads
+as one command. Its ``ci-signoff`` checks were run as runs 56 to 61, and ``make -n`` reads
 the targets ``all``, ``ci``, ``signoff`` and ``views`` without a missing rule. The ``record``
 figures of ``runs/signoff.csv`` are those of release 1.0, so the partition's
 ``synth_cells`` there (18,959) already differs from the 18,762 above.

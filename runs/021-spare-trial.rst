@@ -1,4 +1,4 @@
-Runs 56 to 67: one spare cluster in the routed partition of release 1.0
+Runs 62 to 73: one spare cluster in the routed partition of release 1.0
 =======================================================================
 
 Release 1.2 carries spare cells, so that later functional changes can be made in metal
@@ -10,7 +10,7 @@ on no scan chain. Before the new layout was built, one cluster was put into the 
 partition of release 1.0 to find out whether the sign-off command and the project's checks
 accept spares tied this way.
 
-The trial stage (run 56)
+The trial stage (run 62)
 ------------------------
 
 ``make spare-trial`` runs ``flow/spare_trial.tcl`` on the released ``6_final`` database and
@@ -45,7 +45,7 @@ database that it wrote. The estimate at global route read -0.5 ps of setup for t
 partition, and extraction gave +4.8 ps, as released.
 
 ===================================  =======================  =======================
-Figure                               Release 1.0, routing     Trial (run 56)
+Figure                               Release 1.0, routing     Trial (run 62)
 ===================================  =======================  =======================
 Cells placed                         23,027                   23,047
 Registers on ``clk_core``            3,290                    3,291
@@ -54,7 +54,7 @@ Setup at SS, hold at FF (flow)       +4.8 ps, +7.3 ps         +4.8 ps, +7.3 ps
 Router violations                    0                        0
 ===================================  =======================  =======================
 
-Sign-off (runs 57 to 67)
+Sign-off (runs 63 to 73)
 ------------------------
 
 ``signoff/ctp_port_spare_trial.toml`` is the partition's configuration with the trial's
@@ -65,23 +65,23 @@ removed. Each group ran alone with ``-j 4`` and ``--only``, into its own folder 
 ===  ===================================================  =============================================
 Run  Checks                                               Verdict
 ===  ===================================================  =============================================
-57   lock, design, bench                                  3 passed
-58   size, equiv, rtl, structure, crossings               5 passed
-59   frozen, goals, rebuilt, levels, faults, record       FAIL on frozen, goals and record
-60   frozen, with the spares named in ``except``          1 passed
-61   placement, macros, grid, routing, antenna, frozen,   6 passed, antenna not applicable
+63   lock, design, bench                                  3 passed
+64   size, equiv, rtl, structure, crossings               5 passed
+65   frozen, goals, rebuilt, levels, faults, record       FAIL on frozen, goals and record
+66   frozen, with the spares named in ``except``          1 passed
+67   placement, macros, grid, routing, antenna, frozen,   6 passed, antenna not applicable
      goals
-62   power, ir                                            2 passed
-63   corners, parasitics, slack, clocks, electrical,      8 passed
+68   power, ir                                            2 passed
+69   corners, parasitics, slack, clocks, electrical,      8 passed
      sdc, constrained, exceptions
-64   drc, lvs                                             2 passed
-65   gatesim                                              1 passed
-66   placement, record                                    FAIL on record
-67   ``--early`` on the trial's DEF                       5 passed
+70   drc, lvs                                             2 passed
+71   gatesim                                              1 passed
+72   placement, record                                    FAIL on record
+73   ``--early`` on the trial's DEF                       5 passed
 ===  ===================================================  =============================================
 
 Only one check rejected the spares. The frozen clock tree counts every new sink as a
-change, so the spare flop failed it (run 59):
+change, so the spare flop failed it (run 65):
 
 ::
 
@@ -89,12 +89,12 @@ change, so the spare flop failed it (run 59):
            fail clock_tree: 1 changes: spare_00_SDFHx1_0 (added)
 
 The configuration's own remedy is a name under ``frozen.except`` with a written reason, and
-with ``except = ["spare_*"]`` frozen passed every item (runs 60 and 61), with 20 cells
+with ``except = ["spare_*"]`` frozen passed every item (runs 66 and 67), with 20 cells
 added, none moved, removed or resized, and 4 nets routed again. Hanging the flop on another
 leaf or on the root was not tried, because the check counts the tree's sinks wherever they
-hang, and an unclocked flop is not what the spares are for. Run 59 also failed goals and
+hang, and an unclocked flop is not what the spares are for. Run 65 also failed goals and
 record, only because their figures come from checks outside the group (``this run measured
-no figure die_area_um2``). Goals passed in run 61. Record needs a row of its own in
+no figure die_area_um2``). Goals passed in run 67. Record needs a row of its own in
 ``runs/signoff.csv`` (``runs/signoff.csv has no row for ctp_port_spare_trial``), and a
 trial is not recorded. Compared by hand, the trial's figures lie within 0.07% of release
 1.0's recorded rows.
@@ -106,7 +106,7 @@ windows covered the cluster's rows). The spares do not switch, so power and the 
 those of the release.
 
 =====================  =====================  =====================
-Figure                 Release 1.0 (run 37)   Trial (runs 61 to 63)
+Figure                 Release 1.0 (run 37)   Trial (runs 67 to 69)
 =====================  =====================  =====================
 Setup at SS            +4.0 ps                +4.0 ps
 Hold at FF             +5.0 ps                +5.0 ps
@@ -141,6 +141,10 @@ because it is meant for ``3_gpl``.
    check_floorplan: PASS every scan flop on a chain: 3290 of 3290
    check_floorplan: PASS spare flops off the chains: 1 of 1 on no chain, with SE and SI tied low
    scan_shift: PASS ctp_port 7_spare_trial.v, every chain shifts its pattern
+
+The rules that the tree holds now are the spare section of the floorplan check, written
+with the spare stage, which leaves spare flops out of the chain counts in the same way and
+fails a spare flop whose scan pins leave its tie cells (``check-floorplan-faults``).
 
 The four-state reset check passed on the trial's netlist, and the cell-list check passed on
 its netlist and DEF (23,047 cells, all listed, SLVT 0%).
