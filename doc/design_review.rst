@@ -261,3 +261,63 @@ The first ECO brings the partition to release 1.1 of the interface. Its patch ma
      - High
      - The IHL is masked at its source in the parser, ahead of the L4 decision and of ``frame_ihl``, so all three units see an IHL of zero and fail the frame as they fail a short IHL. No unit needs its own change.
      - The version case of the ``layers`` run, versions 0, 5, 6 and 15 behind no, one and two tags on every port, which fails on the release RTL (``make test-eco1-case``), and passes on the patched RTL (``make bench-eco1``, runs 43 and 46) and on the ECO's netlist (the gate-level check of run 46, ``make check-gatesim-eco1``)
+
+
+Review of release 1.2
+---------------------
+
+Release 1.2 is a new base of both levels: the RTL carries the IPv4 version check of release
+1.1, and spare cells are designed into both floorplans so that the next functional change
+can be made in metal alone. The plan was reviewed in one round, from the requirements, the
+plan and the project at release 1.1, and the layout work added three findings of its own
+(R12-6 to R12-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The partition's floorplan sized the core from the netlist on every run. The release's cells sat 0.3 um2 below a width step, so a few more cells after the merge of the 1.1 RTL would give 54.432 x 126.090 um (6,863 um2) and a top of 81,844 um2, both over the locked die-area goals.
+     - High
+     - The partition's core is fixed at its RTL-freeze size of 53.136 x 124.200 um in its settings, the derivation stays in the floorplan document, and the stage reports the start utilization that the netlist gives (55.9% with growth).
+     - The die-area goals in both levels' sign-off (runs 81 and 82); the floorplan check.
+   * - R12-2
+     - A spare flop off the chains fails the scan-shift check, which counts every scan flop in the netlist, and the floorplan check, which wants every scan flop on a chain. A flop with a tied clock fails the flow's unconstrained-endpoint check and the command's ``constrained`` check, and a plain spare flop would be swapped and stitched by the scan stage.
+     - High
+     - Spare flops are scan flops (``SDFHx1``) with ``D``, ``SI`` and ``SE`` tied low and the clock on the tree. The scan stage and both checks leave them out by the ``spare_`` prefix of the settings, each with a written reason, and the floorplan check fails a spare flop whose scan pins leave its tie cells.
+     - Scan shift and floorplan checks on both routed levels; ``check-floorplan-faults``, which stitches a spare flop into chain 1 and must fail; sign-off ``constrained`` (runs 81 and 82).
+   * - R12-3
+     - A sign-off trial of spares on a placed database fails LVS on every unrouted net and leaves out ``structure``, ``constrained``, ``clocks`` and CI's own equivalence proof, which ignores only taps, fillers and decaps.
+     - High
+     - The trial adds one cluster to the routed partition of release 1.0 as the 1.1 ECO added its cells, routes it, writes the GDS, and runs every check of the command group by group, the flow's stage checks and CI's equivalence proof. The proof leaves unused spares out of its copy of the netlist by name.
+     - Runs 62 to 73 (record 021): every check of the command passed but the frozen clock tree, which counts the spare flop as a new sink.
+   * - R12-4
+     - The top's spread rule named the channels, which have no rows, and missed that its cells outside the band are the edge buffers of the south strip, which the floorplan check allows alone.
+     - Medium
+     - The 25 um rule covers the partition's core and the top's band. The strip needs no spares. The top carries 40 clusters, about 2.2% of its cells.
+     - The floorplan check's spare reach at both levels: 22.1 um at the partition and 21.8 um at the top on the routed layouts (run 80).
+   * - R12-5
+     - Merging the 1.1 patch into the RTL rewrites the line that the parser survivor proof's patch removes, so ``make survivors`` stops.
+     - Medium
+     - The parser's mutant is not drawn again on the new RTL, and its proof is retired with its patch. The proofs of survivors 7 and 19 stay.
+     - ``make survivors`` on the 1.2 RTL and the mutant draw of both levels (runs 60 and 61, record 020).
+   * - R12-6
+     - The spare stage hangs every spare flop on ``clk_core``, and the tree builder balances them with the registers. At the top forty spare flops stand along the whole band, and the tree came out 50 ps shallower than in release 1.0, with the top's registers up to 15 ps ahead of the partitions' at SS. The ``lkp_`` inputs then reached the channel and response clock gates late, and setup missed by 7.1 ps after the ECO.
+     - High
+     - The tree stage takes the spare flops' clock pins off the clock while the tree is built, as it does the macros', and hangs each on its nearest leaf buffer afterwards. The spares carry no path to time.
+     - Runs 77 and 78 (record 022): the top after its ECO went from -7.1 ps to +19.6 ps; sign-off setup at both levels (runs 81 and 82).
+   * - R12-7
+     - The functional constraints hold ``scan_en`` at 0, so no repair sees the slew of its nets. At the top an ``INVx1`` from synthesis drove a partition's ``scan_en`` pin, two clock gates' test enables and two buffers at 326 ps, over the 320 ps limit that sign-off judges in both modes.
+     - Medium
+     - The top's ECO stage lifts the case analysis of ``scan_en`` while it repairs slew and capacitance, and reads the constraints again before setup and hold.
+     - Run 79 failed the electrical check and run 80 passed it on the same layout after the fix; sign-off ``electrical`` (run 82).
+   * - R12-8
+     - The top's stage stamps did not hold the partition's views, because the list of views was defined after the stage rules that expand it. A changed partition left the top's layout as it was, so a top could be signed off against a partition it was not built with.
+     - Medium
+     - The list comes ahead of the stage rules, and every stage of the top now reruns when a view of the partition changes.
+     - Run 76 (record 022), which laid the top out again once the list came first.

@@ -42,9 +42,7 @@ Target                          Result
 ``eco-cymbal_ctp``              ``7_eco``: the top's ECO on its routed layout
 ``image-LEVEL``                 ``doc/images/LEVEL_placed.png`` from ``4_place``
 ``image-routed-LEVEL``          ``doc/images/LEVEL_routed.png`` from ``6_final`` (``7_eco`` at the top)
-``eco``                         release 1.1: the patched copy, both levels synthesized again, the
-                                partition's ECO on its routed 1.0 layout, the top's GDS and views,
-                                equivalence and the hand-off views, under ``build/eco1``
+``image-spares-LEVEL``          ``doc/images/LEVEL_spares.png`` from ``4_place``, the spare clusters framed
 ==============================  ===========================================================
 
 A stage reruns only when the content of one of its inputs changes: its script, the
@@ -459,21 +457,8 @@ Scan chains                1,645 and 1,645         16 segments of 125, 1,772, 1,
 The ECO of release 1.1
 ----------------------
 
-Release 1.1 builds the IPv4 version check into the routed partition of release 1.0 with
-``flow/eco_version_check.tcl``, which writes ``build/eco1/ctp_port/flow/7_eco``. The stage
-reads the released ``6_final`` database and its parasitics with the functional constraints
-at SS and FF, and finds the objects that it changes by query: the ingress beat registers of
-the version and IHL bits at the three L3 bases, and the parser's cells that read the IHL bits
-through buffers and inverters, told apart from the readers of the IP length by the registers
-that they reach. It adds a mask beside each group of readers and a decode of version 4 beside
-the version registers, and places them with the release's cells locked, so that only the new
-cells move. The fillers are taken out first and put back before the router runs, and the
-router routes again only the nets that the stage touched, with the release's settings.
-In the committed stage (run 41) it adds 40 cells and touches 75 nets, and its own report
-gives +4.8 ps of setup at SS and +7.4 ps of hold at FF for the partition, as before the ECO,
-and +17.1 ps of setup on the worst path through the new cells.
-
-The top keeps its 1.0 netlist, placement and routing. ``build/eco1/cymbal_ctp/flow`` links
-the released top's database, netlist and parasitics, and holds its own GDS, merged with the
-ECO'd partition, and its own views, written with the ECO'd partition's views.
-
+Release 1.1 built the IPv4 version check into the routed partition of release 1.0 as an
+ECO of 40 cells on the base layers, with ``flow/eco_version_check.tcl``. Release 1.2 carries
+the check in its RTL and lays both levels out again, so the ECO stage and its targets are
+no longer in the tree. You rebuild release 1.1 and its ECO with ``make signoff`` at the
+commit that the README names for it, where this section's earlier text describes the stage.

@@ -59,6 +59,28 @@ hold +17.4 ps, 209 mW, drop 1.52% on VDD and 1.56% on VSS, run 47). The partitio
 release 1.1 is not signed off, because the sign-off command does not run its frozen check on
 a layout equal to its start. The release record in ``runs/`` gives the details.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells for metal-only changes after tape-out. They
+serve no function of the current RTL. They are kept so that a later functional change can
+be made on the metal layers alone, and the base layers of both GDS files can stay those of
+the release. The partition holds 14 clusters (280 cells) and the top 40 clusters in its band
+(800 cells), so every partition instance brings its own 14. A cluster holds two tie cells,
+two inverters, a buffer, NAND, NOR, AND and OR gates of two and three inputs, AOI21, OAI21,
+AOI22, OAI22, XOR2, XNOR2 and one ``SDFHx1`` flop, all from the approved cell list, and
+every standard cell of a partition and of the top's band has a complete cluster within
+25 um (x distance plus y distance).
+
+Spares are named ``spare_NN_KIND_M``, with their tie nets ``spare_NN_tie_lo`` and
+``spare_NN_tie_hi``. ``build/LEVEL/flow/spares.txt`` lists each with its cell, place and
+orientation. Their inputs are tied to their own cluster's tie cells and their outputs are
+open, so they draw only leakage. The spare flops are clocked by the leaf buffer of the tree
+nearest them and stay off the scan chains, with ``SE``, ``SI`` and ``D`` tied low, so the
+chains and the shift time are those of release 1.0. The netlists and the views hold the
+spares like any other cell. An ECO that takes a spare into use lifts its inputs off the tie
+net in metal and must itself add the flop to a chain if it wants it tested.
+
 Placement and pins
 ------------------
 
