@@ -80,10 +80,13 @@ while it repairs slew and capacitance, and reads the constraints again before it
 setup and hold. It found and repaired one slew violation with two cells resized and five
 buffers added, and setup and hold after the ECO stayed at +19.6 ps and +17.8 ps.
 
-RUN80
+Run 80 ran the same checks on the layout of the fixed stage. Electrical passed all 13 items
+and slack all 36, with setup at +16.8 ps at SS and hold at +17.9 ps at FF in the functional
+mode. Its clocks and constrained checks were stopped before they ended, to leave the
+machine to the release run, which runs every check (record 023).
 
 Not run
 -------
 
-Runs 74 to 78 ran no sign-off. Run 76 and run 74 changed the spare stage by hand in a
-scratch copy, and their trees are not committed.
+Runs 74 to 78 ran no sign-off, and runs 79 and 80 only the checks named above. Runs 74 and
+76 changed the spare stage by hand in a scratch copy, and those trees are not committed.

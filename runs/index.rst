@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`.
 
 .. list-table::
    :header-rows: 1
@@ -681,3 +681,80 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - not run
      - :doc:`021-spare-trial`
+   * - 74
+     - c0d4438, spare stage set to place nothing
+     - cymbal_ctp
+     - 7_eco, control without spares
+     - +26.9 (flow)
+     - 0
+     - +16.4 (flow)
+     - 0
+     - 0
+     - 4,920
+     - :doc:`022-spare-layout`
+   * - 75
+     - 5731653
+     - cymbal_ctp
+     - 7_eco, release RTL with spares at both levels
+     - +0.9 (flow)
+     - 0
+     - +17.1 (flow)
+     - 0
+     - 0
+     - 5,167
+     - :doc:`022-spare-layout`
+   * - 76
+     - f6535bb, spares in the partition only
+     - cymbal_ctp
+     - 7_eco
+     - +5.2 (flow)
+     - 0
+     - +15.5 (flow)
+     - 0
+     - 0
+     - 5,041
+     - :doc:`022-spare-layout`
+   * - 77
+     - f6535bb
+     - cymbal_ctp
+     - 7_eco, 1.2 RTL, spare flops on the tree
+     - -7.1 (flow)
+     - -14.2
+     - +16.3 (flow)
+     - 0
+     - 0
+     - 5,112
+     - :doc:`022-spare-layout`
+   * - 78
+     - e68a332
+     - cymbal_ctp
+     - 7_eco, spare flops hung on leaves after the tree
+     - +19.6 (flow)
+     - 0
+     - +17.8 (flow)
+     - 0
+     - 0
+     - 5,049
+     - :doc:`022-spare-layout`
+   * - 79
+     - e68a332
+     - cymbal_ctp
+     - 7_eco, sign-off of structure, slack and electrical, FAIL on slew
+     - passed, figure not kept
+     - 0
+     - passed
+     - 0
+     - not run
+     - 5,049
+     - :doc:`022-spare-layout`
+   * - 80
+     - ed9de84
+     - cymbal_ctp
+     - 7_eco, sign-off of slack and electrical, PASS
+     - +16.8
+     - 0
+     - +17.9
+     - 0
+     - not run
+     - 5,049
+     - :doc:`022-spare-layout`
