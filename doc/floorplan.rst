@@ -345,9 +345,13 @@ the first free sites from the cluster's point on. Its cells are named
 Every input is tied to a tie cell of its own cluster, which an ECO can lift off in metal.
 Inputs of NOR, OR, OAI and XNOR gates go to ``TIEHIx1`` and all others to ``TIELOx1``, so
 that neither drives more than 25 pins. Outputs are left open. The flop's ``D``, ``SI`` and
-``SE`` are tied low, which keeps it out of scan, and its clock pin is on ``clk_core`` before
-the tree is built, so that the tree builder clocks it like any register and sign-off sees no
-unclocked register. Gates, tie cells and tie nets are marked ``dont_touch`` and every spare
+``SE`` are tied low, which keeps it out of scan. Its clock pin is on ``clk_core`` from the
+spare stage on, so that no stage or sign-off check finds an unclocked register. The tree
+stage takes it off while the tree is built, as it does the macros' clock pins, and hangs it
+on the nearest leaf buffer of the register tree afterwards. The spare flops have no path to
+time, and at the top, where they stand along the whole band, the tree builder had balanced
+them with the registers and clocked the top's registers up to 15 ps ahead of the
+partitions' (record 022). Gates, tie cells and tie nets are marked ``dont_touch`` and every spare
 is fixed, so that no repair, scan, tree or filler step resizes, moves or buffers them. The
 flop alone is left free of ``dont_touch``, because the tree builder stops on a register that
 it may not touch.
