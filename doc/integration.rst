@@ -38,11 +38,14 @@ those of the routed layout (``make check-lef-gds``).
 Release 1.1
 -----------
 
-Release 1.1 adds the IPv4 version check of the interface to every partition. It was built
-as an ECO on the routed partition of release 1.0 (``make eco``), and all eight partition
-instances use the one ECO'd partition. ``make views-eco1`` writes its views beside those of
-release 1.0 in ``build/handoff``, as ``LEVEL_eco1.gds``, ``LEVEL_eco1.lef``,
-``LEVEL_eco1*.lib``, ``LEVEL_eco1.v``, ``LEVEL_eco1.spef`` and ``LEVEL_eco1_*.sdc``.
+Release 1.1 added the IPv4 version check of the interface to every partition. It was built
+as an ECO on the routed partition of release 1.0 (``make eco`` at the commit that the README
+names for release 1.1), and all eight partition instances use the one ECO'd partition. At
+that commit ``make views-eco1`` writes its views beside those of release 1.0 in
+``build/handoff``, as ``LEVEL_eco1.gds``, ``LEVEL_eco1.lef``, ``LEVEL_eco1*.lib``,
+``LEVEL_eco1.v``, ``LEVEL_eco1.spef`` and ``LEVEL_eco1_*.sdc``. Release 1.2 carries the same
+function in its RTL and is laid out anew, so its views replace those of both earlier
+releases.
 
 The ECO adds 40 standard cells to the partition and moves, resizes or removes none. The new
 cells stand in free sites of the base layers, so the change is not metal-only, and the
