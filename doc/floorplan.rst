@@ -441,22 +441,36 @@ Clock tree), repairs slew and setup by resizing cells in place, repairs hold, an
 the nets of every changed cell again.
 
 Both levels were built to GDS in one pass from the committed scripts (the release build of
-commit 66b635c), at the slow corner
-(SS) and the fast one (FF) in the functional mode. The figures are the flow's own reports;
-sign-off's are in ``runs/``. The macros have a typical view only, so every figure that
-depends on them is an estimate.
+commit d251222, release 1.2), at the slow corner (SS) and the fast one (FF) in the functional
+mode. The figures are the flow's own reports, spares included; sign-off's are in ``runs/``.
+The macros have a typical view only, so every figure that depends on them is an estimate.
 
 =========================  ======================  ======================
 Figure                     ``ctp_port``            ``cymbal_ctp``
 =========================  ======================  ======================
 Die                        54.000 x 125.280 um     469.440 x 172.260 um
-Utilization at ``3_gpl``   54.5%                   21.7% of the band and strip
-Utilization at placement   55.7%                   24.3% of the band and strip
-Placed WNS                 +50.6 ps                +69.9 ps
-Routed setup, hold         +4.8 ps, +7.3 ps        +26.9 ps, +16.4 ps after the ECO
+Utilization at ``3_gpl``   54.6%                   22.3% of the band and strip
+Utilization at placement   56.1%                   24.8% of the band and strip
+Placed WNS                 +50.4 ps                +72.6 ps
+Routed setup, hold         +2.3 ps, +9.5 ps        +19.6 ps, +17.8 ps after the ECO
 Router violations          0                       0
 Scan chains                1,645 and 1,645         16 segments of 125, 1,772, 1,772 and 78
+Spare cells                280 in 14 clusters      800 in 40 clusters
 =========================  ======================  ======================
+
+The spares are 1.0% of the partition's cell area and 1.9% of the top's, so the partition's
+utilization at placement came out 0.4 points above release 1.0's 55.7%.
+
+.. image:: images/ctp_port_spares.png
+   :alt: Placed port partition with its 14 spare clusters framed
+
+.. image:: images/cymbal_ctp_spares.png
+   :alt: Placed top level with the 40 spare clusters of its band framed
+
+``spares.txt`` beside each level's databases lists every spare with its cell, place and
+orientation, as the spare stage wrote it (``make spares-LEVEL``). ``doc/spare_clusters.rst``
+gives each cluster's name and place at both levels, generated from those lists by
+``make doc-spares``.
 
 The ECO of release 1.1
 ----------------------

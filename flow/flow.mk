@@ -111,6 +111,12 @@ $(eval $(call stage_rules,cymbal_ctp,7_eco))
 .PHONY: eco-cymbal_ctp
 eco-cymbal_ctp: $(BUILD)/cymbal_ctp/flow/7_eco.odb
 
+# Table of both levels' spare clusters for the floorplan document, from the spare stage's lists
+.PHONY: doc-spares
+doc-spares: $(BUILD)/ctp_port/flow/2_spares.odb $(BUILD)/cymbal_ctp/flow/2_spares.odb
+	@python3 scripts/spare_table.py --out doc/spare_clusters.rst \
+	  ctp_port=$(BUILD)/ctp_port/flow/spares.txt cymbal_ctp=$(BUILD)/cymbal_ctp/flow/spares.txt
+
 # Margin round each spare cluster in its picture, so that the mark is a few pixels wide
 IMAGE_MARK_MARGIN_ctp_port := 3.0
 IMAGE_MARK_MARGIN_cymbal_ctp := 3.0

@@ -1,41 +1,75 @@
 # Cymbal-CTP
 
-Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.1 adds the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, as an ECO of 40 cells on the routed partition of release 1.0.
+Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.2 is a new base of both levels: its RTL carries the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, which release 1.1 added as an ECO of 40 cells, and both floorplans carry spare cells, so that the next functional change can be made in metal alone.
 
 ![Routed top: the eight partitions in a row, port 0 at the west, under the 40 um band of the top's own cells](doc/images/cymbal_ctp_routed.png)
 
 ## Targets and results
 
-Release 1.0 figures come from its release build of commit 66b635c, release 1.1 figures from the release build of commit cd938e2 (runs 44 to 49, record 018).
+Release 1.2 figures come from the release build of commit d251222 (runs 81 to 84, record 023). Release 1.1 figures come from the release build of commit e5f2626 (runs 50 to 55, record 019), which gave those of cd938e2 again.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
+| Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 37, 38) and with `--release` (runs 39, 40) | partition PASS, recorded (run 46) and with `--release` (run 48); top OPEN on two rows of faults of the command (run 47), and so FAIL with `--release` (run 49), every other check passing |
-| Core clock, partition | 960 ps at SS with OCV | setup +4.0 ps at SS, hold +5.0 ps at FF (run 37) | setup +5.3 ps, hold +4.7 ps (run 46) |
-| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 38) | setup +27.1 ps, hold +17.4 ps (run 47) |
-| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.5 ps at SS, hold +9.0 ps at FF, both modes (run 36) | setup +15.2 ps, hold +9.0 ps, both modes (release build of 1.1) |
-| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, skew 18.2 ps, partition 8.7 ps (runs 38, 36) | the same tree, skew as in 1.0 (runs 46, 47) |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 37, 38) | partition 0.66%, 0.57%; top 1.52%, 1.56% (runs 46, 47) |
-| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 37, 38) | partition 25.4 mW, macro 209 mW (runs 46, 47) |
-| Cells per partition (estimate) | about 25,000 | 18,959 at synthesis, 23,027 placed, `NUM_SLOTS` = 16, the most accepted (run 37) | 18,762 at synthesis of the patched RTL, 23,067 placed, 40 added by the ECO (run 46) |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 218,829 over both levels (run 38) | unchanged; 219,149 placed over both levels (run 47) |
-| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 46); top: its DEF and netlist equal the release's (`make check-top-unchanged`) |
-| SLVT share | under 28% at each level | 0% at both levels, routed netlists included (`make check-cells`) | 0%, the ECO's netlists included (release build of 1.1) |
-| Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1; partitions 54.000 x 125.280 um | unchanged |
-| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz (run 36) | unchanged, no register added; every chain shifts (release build of 1.1, `make checks-eco1`) |
-| Views | match the layouts | within 0.5 ps and 1.7 ps at the partition, 2.4 ps and 0.7 ps at the top (run 36) | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top (release build of 1.1, `make checks-eco1`) |
-| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps (bench `workload`) | 100,000 Mbps |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 52, 53) and with `--release` (runs 54, 55), since release 1.1.1 | PASS at both levels, recorded (runs 81, 82) and with `--release` (runs 83, 84) |
+| Core clock, partition | 960 ps at SS with OCV | setup +5.3 ps at SS, hold +4.7 ps at FF (run 52) | setup +3.5 ps, hold +9.1 ps (run 81) |
+| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 53) | TOPTIMING (run 82) |
+| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.2 ps at SS, hold +9.0 ps at FF, both modes (release build of 1.1.1) | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) |
+| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, partition 8.7 ps (runs 52, 53) | TOPSKEW, partition 8.5 ps (runs 81, 82) |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 52, 53) | partition 0.66%; TOPIR (runs 81, 82) |
+| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 52, 53) | partition 25.4 mW, TOPPOWER (runs 81, 82) |
+| Cells per partition (estimate) | about 25,000 | 18,762 at synthesis, 23,067 placed, 40 of them added by the ECO (run 52) | 18,762 at synthesis; 23,136 placed, of which 22,856 functional and 280 spares (run 81) |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 219,149 over both levels (run 53) | 15,470 at synthesis; TOPCELLS |
+| Spare cells | a change of about 40 gates and 2 flops in metal alone, a complete cluster within 25 um of every cell | none | 14 clusters of 20 at the partition (1.2% of its cells, 1.0% of its cell area), 40 in the top's band (2.2%, 1.9%); every cell within 22.1 um (partition) and 21.8 um (top) of a cluster; all in place, tied and off the chains on the routed layouts (`make checks`) |
+| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 52); top: no ECO of its own, its DEF and netlist equal the release's (`make check-top-unchanged`) | not applicable, a new base |
+| SLVT share | under 28% at each level | 0%, the ECO's netlists included (release build of 1.1.1) | 0% on all 17 netlists of the build (`make check-cells`) |
+| Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1; partitions 54.000 x 125.280 um | unchanged, the partition's core now fixed in its settings |
+| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz; every chain shifts (release build of 1.1.1) | unchanged, spare flops off the chains; every chain shifts (release build of 1.2) |
+| Views | match the layouts | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top (release build of 1.1.1) | within 0.7 ps and 2.2 ps at the partition, 2.3 ps and 0.9 ps at the top (release build of 1.2) |
+| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | 100,000 Mbps (run 81) |
 | Lost frames | 0 | 0 | 0 |
 | Lookup latency | at most 8 cycles | 8 cycles | 8 cycles |
 | Release latency | at most 10 cycles | 5 cycles | 5 cycles |
-| IPv4 version check | a version other than 4 fails as an IHL below 5 | not checked | the `layers` run's version case passes on the patched RTL and on the ECO's netlist, and fails on the release RTL (`make test-eco1-case`) |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 96 of 96 in the simulator | 24 of 24 at each level in sign-off, 48 of 48 in the simulator with port 0 as the ECO's netlist |
-| Coverage | 90% of lines and branches | 100% and 100%, no exclusion | 100% and 100% on the patched RTL |
-| Mutants | 26 of 30, 14 of 20 in control | partition 27 of 30, top 28 of 30, 20 of 20 in control at both | partition 28 of 30, top 28 of 30, 20 of 20 in control at both |
+| IPv4 version check | a version other than 4 fails as an IHL below 5 | passes on the patched RTL and on the ECO's netlist, fails on the release RTL | passes on the RTL (`layers` run) and on both levels' synthesized and routed netlists in sign-off's gate-level check (runs 81, 82) |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 48 of 48 in the simulator with port 0 as the ECO's netlist | 24 of 24 at each level in sign-off (runs 81, 82), GATESIMTOP in the simulator |
+| Coverage | 90% of lines and branches | 100% and 100% on the patched RTL | 100% and 100%, no exclusion (runs 81, 82) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, top 28 of 30, 20 of 20 in control at both | partition 28 of 30, TOPMUTANTS, 20 of 20 in control at both (runs 81, 82) |
+
+## Release 1.2
+
+Release 1.2 lays both levels out again from new RTL. The RTL, model and bench carry the IPv4 version check of release 1.1 as ordinary source, so a frame whose IPv4 version is not 4 is handled exactly like one whose IHL is below 5 (`doc/interface.rst`). Both floorplans carry spare cells for the metal-only changes that a taped-out block allows: clusters of 20 cells of every common kind, each with its own tie cells and one scan flop kept off the chains, placed and fixed before the first global placement so that every standard cell of a partition and of the top's band has a complete cluster within 25 um (`doc/floorplan.rst`, Spare cells). They serve no function of this release, only the changes to come. The outlines, pins, macros, grids, clocks and constraints are those of release 1.0, and the partition's core is now fixed in its settings at its RTL-freeze size.
+
+The figures come from commit d251222, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record`, which laid both levels out to GDS, ran the sign-off command on both levels one at a time and the project's checks beside them (runs 81 and 82), followed by `signoff run --release` on both levels in the same clone (runs 83 and 84, record 023).
+
+Closed at d251222:
+
+- The 1.1 function in the RTL, with the version case of the `layers` run, which fails on the 1.0 parser (96 of 96 such frames forwarded, record 020). The 1.1 ECO, its patches, targets and configurations left the tree.
+- Spare cells at both levels: 280 in the partition, 800 in the top's band, within 22.1 um and 21.8 um of every cell. The floorplan check holds them to the plan on the placed layouts and `make check-spares-LEVEL` on the routed ones, and both fault cases (a moved spare, a spare in a chain) are caught (`make check-floorplan-faults`). The scan stage, the scan-shift and floorplan checks and CI's equivalence proof leave the spares out by their prefix.
+- The trial that came first: one cluster in the routed partition of release 1.0 passed every check of the sign-off command, only the frozen clock tree naming the spare flop as a new sink (runs 62 to 73, record 021).
+- Sign-off of both levels, recorded and with `--release`, and every project check on the routed levels: flat timing at SS and FF in both modes, scan shift through all 19 chains, four-state reset, cells and SLVT on 17 netlists, views against layouts, LEF and GDS against the routed DEF, the top's drop at the bumps, the top's gate-level bench, and `make survivors` on the new draw.
+- Slack against release 1.0: the partition +3.5 ps setup (1.0: +4.0 ps) and +9.1 ps hold (+5.0 ps); the top TOPSLACKCMP. The partition's worst path is CRITPORT. Three findings of the layout work are in `doc/design_review.rst` (R12-6 to R12-8, record 022): the spare flops distorted the top's tree until they were taken off it while it is built, the slew of the `scan_en` nets was hidden from repair by its case analysis, and the top's stages did not rerun on a changed partition.
+
+Open:
+
+- The mutant proofs start from an all-zero state, and two properties that the holding buffer's proof rests on come from the RTL without proof. At the top, survivors 16 and 23 of release 1.0 remain, for the reasons given under release 1.0.
+- The SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate, and the delay cells' 25 ps steps, as in release 1.0.
+
+## Earlier releases
+
+Every release stays buildable from its own commit. Check it out in a fresh clone beside the project's checkout, link `build/` to an empty folder, and run the command.
+
+| Release | Commit | Command | Result |
+|---|---|---|---|
+| 1.0 | REL111 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
+| 1.1 | REL111 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
+| 1.2 | FIGCOMMIT12 (tag `v1.2`) or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 84) |
+
+## Release 1.1.1
+
+Release 1.1.1 signed off the top of release 1.1 with an ordinary configuration. That top has no ECO of its own: it is the released top's layout, timed and signed off again with the ECO'd partition's views and GDS, so its configuration lost its frozen table and cell goals, whose check the sign-off command refuses on a layout equal to its start, and `make check-top-unchanged` held its DEF and netlist to release 1.0 byte for byte. The figures come from commit e5f2626, cloned afresh beside the project's checkout and built with `make signoff SIGNOFF_ECO1_FLAGS=--record`, followed by `signoff run --release` on both 1.1 configurations (runs 50 to 55, record 019): SIGNOFF PASS for all four configurations in every run, with the 1.0 configurations' `record` check passing.
 
 ## Release 1.1
 
-Release 1.1 adds the IPv4 version check: an IPv4 frame whose version field is not 4 is handled exactly like one whose IHL is below 5, so its header check fails and its L4 is absent (`doc/interface.rst`, which keeps the 1.0 rule in its last section). The RTL, constraints and layout scripts of release 1.0 are as they were, and `make` still rebuilds its databases: the release build of cd938e2 gave both levels' DEFs equal byte for byte to those of 66b635c. The 1.0 bench gained the phases for the mutant survivors below, and the check scripts take the ECO's paths without a change in what they do for 1.0. The RTL, model and bench changes are patches in `eco/`, which `make eco` applies to a copy in `build/eco1/src` before it synthesizes both levels again, runs the ECO stage on the routed 1.0 partition (`flow/eco_version_check.tcl`), writes the top of release 1.1 with the ECO'd partition's views (`flow/eco_top.tcl`), proves the ECO's netlist equal to the patched RTL and writes the hand-off views as `LEVEL_eco1.*` beside those of 1.0. The ECO is not metal-only: its 40 cells stand on the base layers, because the release has no spare cells (`runs/016-ipv4-version-eco.rst`).
+Release 1.1 added the IPv4 version check as an ECO. Its targets (`make eco`, `bench-eco1`, `test-eco1-case`, `checks-eco1` and the rest named below) are in the tree at the commit that the table of earlier releases gives, and left it with release 1.2. In release 1.1 an IPv4 frame whose version field is not 4 is handled exactly like one whose IHL is below 5, so its header check fails and its L4 is absent (`doc/interface.rst`, which keeps the 1.0 rule in its last section). The RTL, constraints and layout scripts of release 1.0 are as they were, and `make` still rebuilds its databases: the release build of cd938e2 gave both levels' DEFs equal byte for byte to those of 66b635c. The 1.0 bench gained the phases for the mutant survivors below, and the check scripts take the ECO's paths without a change in what they do for 1.0. The RTL, model and bench changes are patches in `eco/`, which `make eco` applies to a copy in `build/eco1/src` before it synthesizes both levels again, runs the ECO stage on the routed 1.0 partition (`flow/eco_version_check.tcl`), writes the top of release 1.1 with the ECO'd partition's views (`flow/eco_top.tcl`), proves the ECO's netlist equal to the patched RTL and writes the hand-off views as `LEVEL_eco1.*` beside those of 1.0. The ECO is not metal-only: its 40 cells stand on the base layers, because the release has no spare cells (`runs/016-ipv4-version-eco.rst`).
 
 The figures come from commit cd938e2, cloned afresh into an empty build folder and built with `make signoff SIGNOFF_ECO1_FLAGS=--record`, which rebuilt both levels of 1.0 and of 1.1, signed off all four configurations and ran the project's checks on both builds, followed by `signoff run --release` on the two 1.1 configurations (runs 44 to 49, record 018).
 
@@ -51,7 +85,7 @@ Closed at cd938e2:
 
 Open:
 
-- The top of release 1.1 is not signed off. The sign-off command stops its frozen check with "frozen.start is the final layout itself" whenever the final DEF has the content of the start, and the top of 1.1 is the released top byte for byte, as its frozen table asks. Its frozen check and the cell goals that come from it stand as `tool:` rows in `signoff/pending`, so the top's run is SIGNOFF OPEN (run 47) and its `--release` run fails on them alone (run 49, 29 checks passed). `make check-top-unchanged` stands in, and every other check of the top passes.
+- The top of release 1.1 was not signed off at cd938e2, because its configuration held a frozen table and the sign-off command refuses a frozen check on a final layout equal to its start (runs 47 and 49). Release 1.1.1 closed this.
 - The mutant proofs start from an all-zero state, and two properties that the holding buffer's proof rests on come from the RTL without proof. At the top, survivors 16 and 23 of release 1.0 remain, with the reasons given below.
 - The ECO's gate-level run in the simulator has port 0 as the ECO's netlist and the other seven partitions as RTL, because with eight partition netlists the `single` run had not ended after about six minutes, where it takes about three with one.
 - The SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate, and the delay cells' 25 ps steps, as in release 1.0.
@@ -85,21 +119,20 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 | Command | Result |
 |---|---|
-| `make` | both levels of releases 1.0 and 1.1 to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make` | both levels to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make bench` | the twelve runs of the self-checking testbench |
 | `make model` | the Murphi models of the lookup protocol (outside CI) |
-| `make ci` | the test command: function checks with mutants, the partition through placement with the floorplan and flow checks, equivalence, early sign-off of both levels, the project's own scripts, and the function checks of the 1.1 partition on the patched copy |
+| `make ci` | the test command: function checks with mutants, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, and the project's own scripts |
 | `make layouts` | both levels to routed layouts and GDS |
-| `make signoff` | both releases rebuilt to GDS, the sign-off command run on all four configurations one at a time (flags in `SIGNOFF_FLAGS`, and `SIGNOFF_ECO1_FLAGS` for the 1.1 ones), beside the project's own checks on both builds |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command run on each one at a time (flags in `SIGNOFF_FLAGS`), beside the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
-| `make checks` | scan shift, four-state reset and flat timing checks, the views against their layouts, LEF and GDS against the routed DEF, and the level reports |
+| `make checks` | scan shift, four-state reset and flat timing checks, the views against their layouts, LEF and GDS against the routed DEF, the floorplan check of both levels, the spare check of both routed levels, and the level reports |
+| `make check-spares-LEVEL` | the spare cells of a routed level held to the spare stage's list, ties and reach |
+| `make image-spares-LEVEL` | a placed picture of a level with its spare clusters framed |
+| `make spare-trial` | one spare cluster added to a routed partition given in `SPARE_TRIAL_BASE`, the trial of record 021 |
 | `make check-ir-top` | the top's static drop fed at the bumps, the project's own estimate |
 | `make check-gatesim-top` | the top's bench on its synthesized and routed netlists in the simulator |
 | `make check-cells` | every netlist built so far against the cell list and the SLVT cap |
-| `make eco` | release 1.1: the patched copy, both levels synthesized again, the ECO on the routed partition, the top's GDS and views, equivalence and the hand-off views, in `build/eco1` |
-| `make bench-eco1` | the twelve bench runs on the patched copy |
-| `make test-eco1-case` | the patched model and bench on the release RTL, which must fail in the version case |
-| `make checks-eco1` | the project's checks on the 1.1 build, its gate-level run and `check-top-unchanged` included |
 | `make survivors` | the proofs that the partition's mutant survivors are unobservable, each with a control that must fail |
 
 `make ci` is the test command, and `.ci/run` calls it.
