@@ -118,7 +118,7 @@ doc-spares: $(BUILD)/ctp_port/flow/2_spares.odb $(BUILD)/cymbal_ctp/flow/2_spare
 	  ctp_port=$(BUILD)/ctp_port/flow/spares.txt cymbal_ctp=$(BUILD)/cymbal_ctp/flow/spares.txt
 
 # Margin round each spare cluster in its picture, so that the mark is a few pixels wide
-IMAGE_MARK_MARGIN_ctp_port := 3.0
+IMAGE_MARK_MARGIN_ctp_port := 6.0
 IMAGE_MARK_MARGIN_cymbal_ctp := 3.0
 
 # level_rules(level): stage targets, the floorplan check and the picture
