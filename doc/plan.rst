@@ -110,6 +110,17 @@ Design for test
 
 Every register is a scan flop with a synchronous reset. A partition has two chains and the top has three, two on ``clk_core`` and one on ``clk_fabric``, so no chain mixes clock domains and no lock-up latch is needed. The top's ``clk_core`` flops are shared out so that the 18 core chains come out near one length: a segment of them goes ahead of each partition chain, from its ``scan_in`` port, and the rest form chains 16 and 17. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. Register banks loaded under an enable are clocked through the clock-gate wrapper, whose test enable is ``scan_en``.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a functional change after tape-out
+can be made in metal alone. The pool is sized for a change like that of release 1.1, about
+40 gates and two flops, anywhere in the standard-cell area from the clusters within 50 um.
+Clusters of 20 cells, each holding every common kind with its own tie cells and one scan flop
+kept off the chains, stand on a grid over the partition's core (14 clusters) and the top's
+band (40 clusters), so that every standard cell has a complete cluster within 25 um, x
+distance plus y distance. The floorplan document derives the grid and gives the checks.
+
 Power
 -----
 
@@ -143,7 +154,8 @@ specification's 56% utilization:
 
 At the plan's 7:3 shape this gives a core of 53.136 x 124.200 um, rounded to the track and
 row grids, and a partition of 54.000 x 125.280 um with its margins. The partition placed at
-55.7%.
+55.7% in release 1.0, and at 56.1% with its spares in release 1.2. The core is fixed at this
+size in the partition's settings.
 
 The top stands the eight partitions in one row, 4.032 um apart, which is 460.224 um, with
 about 4 um at each end. Above the row lie one gap and a band of 40 um, which the routed top

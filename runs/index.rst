@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 84 are the release build of release 1.2 (:doc:`023-release-1.2`).
 
 .. list-table::
    :header-rows: 1
@@ -758,3 +758,47 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - not run
      - 5,049
      - :doc:`022-spare-layout`
+   * - 81
+     - d251222, fresh clone
+     - ctp_port
+     - 6_final, SIGNOFF PASS, recorded
+     - +3.5
+     - 0
+     - +9.1
+     - 0
+     - 0, 0
+     - 3,278
+     - :doc:`023-release-1.2`
+   * - 82
+     - d251222, fresh clone
+     - cymbal_ctp
+     - 7_eco, SIGNOFF PASS, recorded
+     - +16.8
+     - 0
+     - +17.9
+     - 0
+     - 0, 0
+     - 4,999
+     - :doc:`023-release-1.2`
+   * - 83
+     - d251222, fresh clone
+     - ctp_port
+     - 6_final, release, SIGNOFF V83
+     - +3.5
+     - 0
+     - +9.1
+     - 0
+     - 0, 0
+     - 3,278
+     - :doc:`023-release-1.2`
+   * - 84
+     - d251222, fresh clone
+     - cymbal_ctp
+     - 7_eco, release, SIGNOFF V84
+     - +16.8
+     - 0
+     - +17.9
+     - 0
+     - 0, 0
+     - 4,999
+     - :doc:`023-release-1.2`

@@ -3,32 +3,32 @@ ctp_port,bench_lookup_latency_max_cycles,8
 ctp_port,bench_lost_frames,0
 ctp_port,bench_port_rate_min_mbps,100000
 ctp_port,bench_release_latency_max_cycles,5
-ctp_port,cell_area_um2,3257.61
+ctp_port,cell_area_um2,3278.33
 ctp_port,core_area_um2,6599.49
 ctp_port,die_area_um2,6765.12
 ctp_port,excepted_endpoints,0
 ctp_port,exceptions,2
-ctp_port,hold_slack_ns,0.005018
+ctp_port,hold_slack_ns,0.009072
 ctp_port,period_ns,0.96
-ctp_port,power_mw,25.421
-ctp_port,setup_slack_ns,0.004028
-ctp_port,synth_cells,18959
+ctp_port,power_mw,25.4238
+ctp_port,setup_slack_ns,0.0035
+ctp_port,synth_cells,18762
 ctp_port,timed_endpoints,14536
-ctp_port,wire_length_um,153575
+ctp_port,wire_length_um,157599
 cymbal_ctp,bench_lookup_latency_max_cycles,8
 cymbal_ctp,bench_lost_frames,0
 cymbal_ctp,bench_port_rate_min_mbps,100000
 cymbal_ctp,bench_release_latency_max_cycles,5
-cymbal_ctp,cell_area_um2,4869.43
+cymbal_ctp,cell_area_um2,4998.93
 cymbal_ctp,core_area_um2,80207.8
 cymbal_ctp,die_area_um2,80865.7
 cymbal_ctp,excepted_endpoints,256
 cymbal_ctp,exceptions,10
-cymbal_ctp,hold_slack_ns,0.017351
+cymbal_ctp,hold_slack_ns,0.0179
 cymbal_ctp,max_delays_ns,0.96
 cymbal_ctp,period_ns,0.96
-cymbal_ctp,power_mw,208.996
-cymbal_ctp,setup_slack_ns,0.027095
+cymbal_ctp,power_mw,209.188
+cymbal_ctp,setup_slack_ns,0.016771
 cymbal_ctp,synth_cells,15470
 cymbal_ctp,timed_endpoints,32724
-cymbal_ctp,wire_length_um,594320
+cymbal_ctp,wire_length_um,600046

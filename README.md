@@ -12,13 +12,13 @@ Release 1.2 figures come from the release build of commit d251222 (runs 81 to 84
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 52, 53) and with `--release` (runs 54, 55), since release 1.1.1 | PASS at both levels, recorded (runs 81, 82) and with `--release` (runs 83, 84) |
 | Core clock, partition | 960 ps at SS with OCV | setup +5.3 ps at SS, hold +4.7 ps at FF (run 52) | setup +3.5 ps, hold +9.1 ps (run 81) |
-| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 53) | TOPTIMING (run 82) |
+| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 53) | setup +16.8 ps, hold +17.9 ps (run 82) |
 | Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.2 ps at SS, hold +9.0 ps at FF, both modes (release build of 1.1.1) | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) |
-| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, partition 8.7 ps (runs 52, 53) | TOPSKEW, partition 8.5 ps (runs 81, 82) |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 52, 53) | partition 0.66%; TOPIR (runs 81, 82) |
-| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 52, 53) | partition 25.4 mW, TOPPOWER (runs 81, 82) |
+| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, partition 8.7 ps (runs 52, 53) | top port skew 21.7 ps on clk_core, 5.2 ps on clk_fabric, skew 38.5 ps, partition 8.5 ps (runs 81, 82) |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 52, 53) | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 81, 82) |
+| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 52, 53) | partition 25.4 mW, macro 209 mW (runs 81, 82) |
 | Cells per partition (estimate) | about 25,000 | 18,762 at synthesis, 23,067 placed, 40 of them added by the ECO (run 52) | 18,762 at synthesis; 23,136 placed, of which 22,856 functional and 280 spares (run 81) |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 219,149 over both levels (run 53) | 15,470 at synthesis; TOPCELLS |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 219,149 over both levels (run 53) | 15,470 at synthesis; 35,918 placed, of which 35,118 functional and 800 spares; 221,006 placed over both levels, 3,040 of them spares (run 82) |
 | Spare cells | a change of about 40 gates and 2 flops in metal alone, a complete cluster within 25 um of every cell | none | 14 clusters of 20 at the partition (1.2% of its cells, 1.0% of its cell area), 40 in the top's band (2.2%, 1.9%); every cell within 22.1 um (partition) and 21.8 um (top) of a cluster; all in place, tied and off the chains on the routed layouts (`make checks`) |
 | ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 52); top: no ECO of its own, its DEF and netlist equal the release's (`make check-top-unchanged`) | not applicable, a new base |
 | SLVT share | under 28% at each level | 0%, the ECO's netlists included (release build of 1.1.1) | 0% on all 17 netlists of the build (`make check-cells`) |
@@ -30,9 +30,9 @@ Release 1.2 figures come from the release build of commit d251222 (runs 81 to 84
 | Lookup latency | at most 8 cycles | 8 cycles | 8 cycles |
 | Release latency | at most 10 cycles | 5 cycles | 5 cycles |
 | IPv4 version check | a version other than 4 fails as an IHL below 5 | passes on the patched RTL and on the ECO's netlist, fails on the release RTL | passes on the RTL (`layers` run) and on both levels' synthesized and routed netlists in sign-off's gate-level check (runs 81, 82) |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 48 of 48 in the simulator with port 0 as the ECO's netlist | 24 of 24 at each level in sign-off (runs 81, 82), GATESIMTOP in the simulator |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 48 of 48 in the simulator with port 0 as the ECO's netlist | 24 of 24 at each level in sign-off (runs 81, 82), 96 of 96 (`make check-gatesim-top`, release build of 1.2) in the simulator |
 | Coverage | 90% of lines and branches | 100% and 100% on the patched RTL | 100% and 100%, no exclusion (runs 81, 82) |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, top 28 of 30, 20 of 20 in control at both | partition 28 of 30, TOPMUTANTS, 20 of 20 in control at both (runs 81, 82) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, top 28 of 30, 20 of 20 in control at both | partition 28 of 30, top 28 of 30, 20 of 20 in control at both (runs 81, 82) |
 
 ## Release 1.2
 
@@ -46,7 +46,7 @@ Closed at d251222:
 - Spare cells at both levels: 280 in the partition, 800 in the top's band, within 22.1 um and 21.8 um of every cell. The floorplan check holds them to the plan on the placed layouts and `make check-spares-LEVEL` on the routed ones, and both fault cases (a moved spare, a spare in a chain) are caught (`make check-floorplan-faults`). The scan stage, the scan-shift and floorplan checks and CI's equivalence proof leave the spares out by their prefix.
 - The trial that came first: one cluster in the routed partition of release 1.0 passed every check of the sign-off command, only the frozen clock tree naming the spare flop as a new sink (runs 62 to 73, record 021).
 - Sign-off of both levels, recorded and with `--release`, and every project check on the routed levels: flat timing at SS and FF in both modes, scan shift through all 19 chains, four-state reset, cells and SLVT on 17 netlists, views against layouts, LEF and GDS against the routed DEF, the top's drop at the bumps, the top's gate-level bench, and `make survivors` on the new draw.
-- Slack against release 1.0: the partition +3.5 ps setup (1.0: +4.0 ps) and +9.1 ps hold (+5.0 ps); the top TOPSLACKCMP. The partition's worst path is CRITPORT. Three findings of the layout work are in `doc/design_review.rst` (R12-6 to R12-8, record 022): the spare flops distorted the top's tree until they were taken off it while it is built, the slew of the `scan_en` nets was hidden from repair by its case analysis, and the top's stages did not rerun on a changed partition.
+- Slack against release 1.0: the partition +3.5 ps setup (1.0: +4.0 ps) and +9.1 ps hold (+5.0 ps); the top +16.8 ps setup (1.0: +27.1 ps) and +17.9 ps hold (+17.4 ps). The partition's worst path is an input port into its boundary register (`cfg_slots[39]`, +3.5 ps) in both releases, set by its port budget, and no spare or cell of the version check lies on a worst path of either level. The top gives 10.3 ps away on its worst paths of release 1.0 too, from `lkp_req_ready` into the channel output registers and their clock gates, which follow where the top's registers stand against the partitions' (record 023). Three findings of the layout work are in `doc/design_review.rst` (R12-6 to R12-8, record 022): the spare flops distorted the top's tree until they were taken off it while it is built, the slew of the `scan_en` nets was hidden from repair by its case analysis, and the top's stages did not rerun on a changed partition.
 
 Open:
 
