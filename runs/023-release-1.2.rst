@@ -20,7 +20,7 @@ Verdicts
 
    SIGNOFF PASS ctp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record     (run 81, --record)
    SIGNOFF PASS cymbal_ctp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record           (run 82, --record)
-   V83LINE
+   SIGNOFF PASS ctp_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults                     (run 83, --release)
    V84LINE
 
 Sign-off figures against release 1.0

@@ -783,7 +783,7 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
    * - 83
      - d251222, fresh clone
      - ctp_port
-     - 6_final, release, SIGNOFF V83
+     - 6_final, release, SIGNOFF PASS
      - +3.5
      - 0
      - +9.1

@@ -59,8 +59,8 @@ Every release stays buildable from its own commit. Check it out in a fresh clone
 
 | Release | Commit | Command | Result |
 |---|---|---|---|
-| 1.0 | REL111 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
-| 1.1 | REL111 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
+| 1.0 | 76c33c9 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
+| 1.1 | 76c33c9 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
 | 1.2 | FIGCOMMIT12 (tag `v1.2`) or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 84) |
 
 ## Release 1.1.1
