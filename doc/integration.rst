@@ -38,11 +38,14 @@ those of the routed layout (``make check-lef-gds``).
 Release 1.1
 -----------
 
-Release 1.1 adds the IPv4 version check of the interface to every partition. It was built
-as an ECO on the routed partition of release 1.0 (``make eco``), and all eight partition
-instances use the one ECO'd partition. ``make views-eco1`` writes its views beside those of
-release 1.0 in ``build/handoff``, as ``LEVEL_eco1.gds``, ``LEVEL_eco1.lef``,
-``LEVEL_eco1*.lib``, ``LEVEL_eco1.v``, ``LEVEL_eco1.spef`` and ``LEVEL_eco1_*.sdc``.
+Release 1.1 added the IPv4 version check of the interface to every partition. It was built
+as an ECO on the routed partition of release 1.0 (``make eco`` at the commit that the README
+names for release 1.1), and all eight partition instances use the one ECO'd partition. At
+that commit ``make views-eco1`` writes its views beside those of release 1.0 in
+``build/handoff``, as ``LEVEL_eco1.gds``, ``LEVEL_eco1.lef``, ``LEVEL_eco1*.lib``,
+``LEVEL_eco1.v``, ``LEVEL_eco1.spef`` and ``LEVEL_eco1_*.sdc``. Release 1.2 carries the same
+function in its RTL and is laid out anew, so its views replace those of both earlier
+releases.
 
 The ECO adds 40 standard cells to the partition and moves, resizes or removes none. The new
 cells stand in free sites of the base layers, so the change is not metal-only, and the
@@ -59,6 +62,28 @@ hold +17.4 ps, 209 mW, drop 1.52% on VDD and 1.56% on VSS, run 53). The partitio
 of release 1.1 are signed off, the top since release 1.1.1, which gives it an ordinary
 configuration without a frozen table (runs 53 and 55). The release records in ``runs/``
 give the details.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells for metal-only changes after tape-out. They
+serve no function of the current RTL. They are kept so that a later functional change can
+be made on the metal layers alone, and the base layers of both GDS files can stay those of
+the release. The partition holds 14 clusters (280 cells) and the top 40 clusters in its band
+(800 cells), so every partition instance brings its own 14. A cluster holds two tie cells,
+two inverters, a buffer, NAND, NOR, AND and OR gates of two and three inputs, AOI21, OAI21,
+AOI22, OAI22, XOR2, XNOR2 and one ``SDFHx1`` flop, all from the approved cell list, and
+every standard cell of a partition and of the top's band has a complete cluster within
+25 um (x distance plus y distance).
+
+Spares are named ``spare_NN_KIND_M``, with their tie nets ``spare_NN_tie_lo`` and
+``spare_NN_tie_hi``. ``build/LEVEL/flow/spares.txt`` lists each with its cell, place and
+orientation. Their inputs are tied to their own cluster's tie cells and their outputs are
+open, so they draw only leakage. The spare flops are clocked by the leaf buffer of the tree
+nearest them and stay off the scan chains, with ``SE``, ``SI`` and ``D`` tied low, so the
+chains and the shift time are those of release 1.0. The netlists and the views hold the
+spares like any other cell. An ECO that takes a spare into use lifts its inputs off the tie
+net in metal and must itself add the flop to a chain if it wants it tested.
 
 Placement and pins
 ------------------
@@ -96,8 +121,11 @@ TT        356.1 ps                26.6 ps                351.0 ps
 FF        276.9 ps                30.2 ps                268.7 ps
 ========  ======================  =====================  ====================
 
-The mean over all 31,864 ``clk_core`` registers, the partitions' included, is the
-reference of every port budget. The timing views carry the insertion in their arcs, so
+The table is that of release 1.0. In release 1.2 sign-off measured the mean over all
+``clk_core`` registers at 470.1 ps at SS, 330.4 ps at TT and 252.1 ps at FF (run 82), and
+the top's own registers at 470.4 ps at SS and 251.2 ps at FF in the flow's report, the
+spare flops included. The mean over all 31,864 ``clk_core`` registers, the partitions'
+included, is the reference of every port budget. The timing views carry the insertion in their arcs, so
 you need no clock latency of your own for the macro.
 
 Port budgets
@@ -134,11 +162,11 @@ the levels: 2% in the top's grid and 1% in a partition's.
 =====================================  ================================================
 Figure                                 Release build
 =====================================  ================================================
-Power of the top's own cells           5.6 mW, sign-off's workload run (run 38)
-Power of one partition                 25.4 mW, sign-off's workload run (run 37)
-Power of the macro                     209 mW at TT, the top's run with each partition's (run 38)
-Static drop, top                       1.52% on VDD, 1.56% on VSS, limit 2% (run 38)
-Static drop, partition                 0.66% on VDD, 0.57% on VSS, limit 1% (run 37)
+Power of the top's own cells           5.8 mW, sign-off's workload run (run 82)
+Power of one partition                 25.4 mW, sign-off's workload run (run 81)
+Power of the macro                     209 mW at TT, the top's run with each partition's (run 82)
+Static drop, top                       1.52% on VDD, 1.56% on VSS, limit 2% (run 82)
+Static drop, partition                 0.66% on VDD, 0.57% on VSS, limit 1% (run 81)
 =====================================  ================================================
 
 Test

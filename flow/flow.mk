@@ -6,7 +6,7 @@ PNR_TOOL ?= $(error PNR_TOOL, the place-and-route program, must be set before fl
 OPENROAD ?= openroad
 PNR_OPTIONS ?=
 DONT_USE_LIST ?= cells/dont_use.txt
-FLOW_STAGES := 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_final
+FLOW_STAGES := 1_floorplan 2_pdn 2_spares 3_gpl 4_place 5_cts 6_final
 # The top ends in an ECO on its routed layout, the partition at routing
 FINAL_STAGE_ctp_port := 6_final
 FINAL_STAGE_cymbal_ctp := 7_eco
@@ -25,6 +25,7 @@ FUNC_SDC_ctp_port ?= sdc/ctp_port_func.sdc
 FUNC_SDC_cymbal_ctp ?= sdc/cymbal_ctp_func.sdc
 STAGE_MODE_1_floorplan := LAYOUT
 STAGE_MODE_2_pdn := LAYOUT
+STAGE_MODE_2_spares := LAYOUT
 STAGE_MODE_3_gpl := LAYOUT
 STAGE_MODE_4_place := FUNC
 STAGE_MODE_5_cts := FUNC
@@ -37,7 +38,12 @@ STAGE_CORNERS_6_final := SS FF
 STAGE_CORNERS_7_eco := SS FF
 
 # The top reads the partition as a block, through views of the routed partition. CI asks
-# for views of the placed partition, so that it stops at placement.
+# for views of the placed partition, so that it stops at placement. The list of views comes
+# ahead of the stage rules, which expand it when they are read.
+level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
+	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib \
+	$(BUILD)/$(1)/flow/$(1)_insertion.txt $(BUILD)/$(1)/flow/$(1)_typical_insertion.txt \
+	$(BUILD)/$(1)/flow/$(1)_fast_insertion.txt
 PORT_ABSTRACT_STAGE ?= 6_final
 PORT_ABSTRACT = $(call level_views,ctp_port)
 FLOW_BLOCK_LEFS_cymbal_ctp := $(BUILD)/ctp_port/flow/ctp_port.lef
@@ -52,6 +58,7 @@ $(BUILD)/ctp_port/flow/scan_chains.txt: $(BUILD)/ctp_port/flow/3_gpl.odb
 # Scripts and settings that each stage reads
 STAGE_SCRIPT_1_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_2_pdn := flow/pdn.tcl
+STAGE_SCRIPT_2_spares := flow/spares.tcl
 STAGE_SCRIPT_3_gpl := flow/scan.tcl
 STAGE_SCRIPT_4_place := flow/place.tcl
 STAGE_SCRIPT_5_cts := flow/cts.tcl
@@ -65,7 +72,8 @@ STAGE_FILES_5_cts = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_FILES_6_final = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_FILES_7_eco = scripts/utilization.tcl scripts/clock_report.tcl
 STAGE_BEFORE_2_pdn := 1_floorplan
-STAGE_BEFORE_3_gpl := 2_pdn
+STAGE_BEFORE_2_spares := 2_pdn
+STAGE_BEFORE_3_gpl := 2_spares
 STAGE_BEFORE_4_place := 3_gpl
 STAGE_BEFORE_5_cts := 4_place
 STAGE_BEFORE_6_final := 5_cts
@@ -96,18 +104,29 @@ $(BUILD)/$(1)/flow/$(2).odb: $(BUILD)/$(1)/flow/$(2).sha256
 	  $(PNR) $(STAGE_SCRIPT_$(2)) > $$(@D)/$(2).log 2>&1 || \
 	  { tail -25 $$(@D)/$(2).log; echo "flow: FAIL $(1) $(2)"; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "flow: FAIL $(1) $(2) wrote no database"; exit 1; }
-	@grep -hE '^(Floorplan|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing|Placement):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
+	@grep -hE '^(Floorplan|Spares|Macros|Supplies|Constraints|Scan|Timing|Utilization|Power grid|Clock tree|Routing|Placement):' $$(@D)/$(2).log | sed 's/^/flow: $(1) $(2) /' || true
 endef
 $(foreach level,ctp_port cymbal_ctp,$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(eval $(call stage_rules,cymbal_ctp,7_eco))
 .PHONY: eco-cymbal_ctp
 eco-cymbal_ctp: $(BUILD)/cymbal_ctp/flow/7_eco.odb
 
+# Table of both levels' spare clusters for the floorplan document, from the spare stage's lists
+.PHONY: doc-spares
+doc-spares: $(BUILD)/ctp_port/flow/2_spares.odb $(BUILD)/cymbal_ctp/flow/2_spares.odb
+	@python3 scripts/spare_table.py --out doc/spare_clusters.rst \
+	  ctp_port=$(BUILD)/ctp_port/flow/spares.txt cymbal_ctp=$(BUILD)/cymbal_ctp/flow/spares.txt
+
+# Margin round each spare cluster in its picture, so that the mark is a few pixels wide
+IMAGE_MARK_MARGIN_ctp_port := 6.0
+IMAGE_MARK_MARGIN_cymbal_ctp := 3.0
+
 # level_rules(level): stage targets, the floorplan check and the picture
 define level_rules
-.PHONY: floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) image-$(1) image-routed-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) spares-$(1) gpl-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) check-spares-$(1) image-spares-$(1) image-$(1) image-routed-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/flow/2_pdn.odb
+spares-$(1): $(BUILD)/$(1)/flow/2_spares.odb
 gpl-$(1): $(BUILD)/$(1)/flow/3_gpl.odb
 place-$(1): $(BUILD)/$(1)/flow/4_place.odb
 cts-$(1): $(BUILD)/$(1)/flow/5_cts.odb
@@ -119,11 +138,22 @@ check-floorplan-$(1): $(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).odb
 	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FLOORPLAN_CHECK_STAGE_$(1)).def \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
+check-spares-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb
+	@set -o pipefail; $(call flow_env,$(1)) CHECK_DEF=$(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).def CHECK_SCOPE=spares \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
 image-routed-$(1): $(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).odb
 	@mkdir -p doc/images
 	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/$(FINAL_STAGE_$(1)).def IMAGE_FILE=doc/images/$(1)_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image_routed.log 2>&1
 	@size=$$$$(stat -c %s doc/images/$(1)_routed.png); echo "flow: $(1) picture in doc/images/$(1)_routed.png, $$$$size bytes"; \
+	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
+
+image-spares-$(1): $(BUILD)/$(1)/flow/4_place.odb
+	@mkdir -p doc/images
+	@$(call flow_env,$(1)) IMAGE_DEF=$(BUILD)/$(1)/flow/4_place.def IMAGE_FILE=doc/images/$(1)_spares.png \
+	  IMAGE_MARK=spare_ IMAGE_MARK_MARGIN=$(IMAGE_MARK_MARGIN_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(BUILD)/$(1)/flow/image_spares.log 2>&1
+	@size=$$$$(stat -c %s doc/images/$(1)_spares.png); echo "flow: $(1) picture in doc/images/$(1)_spares.png, $$$$size bytes"; \
 	  test $$$$size -le 300000 || { echo "flow: FAIL the picture is over 300 KB"; exit 1; }
 
 image-$(1): $(BUILD)/$(1)/flow/4_place.odb
@@ -140,10 +170,6 @@ $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 # into every arc.
 VIEWS_STAGE_ctp_port = $(PORT_ABSTRACT_STAGE)
 VIEWS_STAGE_cymbal_ctp := $(FINAL_STAGE_cymbal_ctp)
-level_views = $(BUILD)/$(1)/flow/$(1).lef $(BUILD)/$(1)/flow/$(1).lib \
-	$(BUILD)/$(1)/flow/$(1)_typical.lib $(BUILD)/$(1)/flow/$(1)_fast.lib \
-	$(BUILD)/$(1)/flow/$(1)_insertion.txt $(BUILD)/$(1)/flow/$(1)_typical_insertion.txt \
-	$(BUILD)/$(1)/flow/$(1)_fast_insertion.txt
 
 define views_rules
 $(BUILD)/$(1)/flow/$(1)_views.sdc: $(FUNC_SDC_$(1))
@@ -199,10 +225,10 @@ abstract-ctp_port: $(PORT_ABSTRACT)
 views-cymbal_ctp: $(call level_views,cymbal_ctp)
 
 # Show that the floorplan check fails on a partition with known faults
-FLOORPLAN_FAULTS := orientation pin.sides chain.0 pins.face.the.logic
+FLOORPLAN_FAULTS := orientation pin.sides chain.0 pins.face.the.logic spares.in.place spare.flops.off.the.chains
 .PHONY: check-floorplan-faults
 check-floorplan-faults: $(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).odb
-	@echo "check-floorplan-faults: unmirrored macro, MAC pin on the north edge, broken chain"
+	@echo "check-floorplan-faults: unmirrored macro, MAC pin on the north edge, broken chain, moved spare, spare in a chain"
 	@$(call flow_env,ctp_port) CHECK_DEF=$(BUILD)/ctp_port/flow/$(FLOORPLAN_CHECK_STAGE).def \
 	  FAULT_DEF=$(BUILD)/ctp_port/flow/faults.def \
 	  $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_faults.tcl > $(BUILD)/ctp_port/flow/faults.log 2>&1
@@ -243,18 +269,14 @@ layout-cymbal_ctp: layout-ctp_port
 	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-cymbal_ctp views-cymbal_ctp
 layouts: layout-ctp_port layout-cymbal_ctp
 
-# Whole sign-off: both levels of the release and of its ECO built to GDS, then the sign-off
-# command on each configuration, one run at a time, beside the project's own checks. The ECO's
-# configurations take their own flags, so that their record can be written in the same run
-# that compares the release's with its record.
-SIGNOFF_CONFIGS := ctp_port cymbal_ctp ctp_port_eco1 cymbal_ctp_eco1
+# Whole sign-off: both levels built to GDS, then the sign-off command on each level, one run
+# at a time, beside the project's own checks
+SIGNOFF_CONFIGS := ctp_port cymbal_ctp
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO1_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-runs signoff-checks
 signoff:
 	@status=0; \
 	$(MAKE) layouts || status=1; \
-	$(MAKE) eco || status=1; \
 	$(MAKE) -j2 signoff-runs signoff-checks || status=1; \
 	exit $$status
 
@@ -262,8 +284,7 @@ signoff-runs:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config, report in $(BUILD)/signoff/$$config"; \
-	  flags='$(SIGNOFF_FLAGS)'; case $$config in *_eco1) flags='$(SIGNOFF_ECO1_FLAGS)';; esac; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $$flags > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff/$$config.log; \
 	done; \
 	exit $$status
@@ -272,7 +293,6 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) check-cells > $(BUILD)/checks.log 2>&1 || status=1; \
 	$(MAKE) checks check-ir-top check-gatesim-top >> $(BUILD)/checks.log 2>&1 || status=1; \
-	$(MAKE) checks-eco1 >> $(BUILD)/checks.log 2>&1 || status=1; \
 	grep -E '^[a-z_-]+: (PASS|FAIL)' $(BUILD)/checks.log; \
 	exit $$status
 

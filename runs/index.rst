@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`).
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 84 are the release build of release 1.2 (:doc:`023-release-1.2`).
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +549,322 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 4,869
      - :doc:`019-release-1.1.1`
+   * - 56
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only lock,design``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 57
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only lock,design``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 58
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only design,bench,coverage``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 59
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only design,bench,coverage``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 60
+     - 93c1577
+     - ctp_port
+     - RTL, ``--only mutants``, PASS, 28 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 61
+     - 93c1577
+     - cymbal_ctp
+     - RTL, ``--only mutants``, PASS, 28 of 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`020-release-1.2-rtl`
+   * - 62
+     - 0287ccd
+     - ctp_port
+     - 7_spare_trial, one spare cluster in the 1.0 partition
+     - +4.8 (flow)
+     - 0
+     - +7.3 (flow)
+     - none reported
+     - 0
+     - 3,295 (flow)
+     - :doc:`021-spare-trial`
+   * - 63
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only lock,design,bench``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 64
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only size,equiv,rtl,structure,crossings``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 65
+     - 0287ccd, frozen table without ``except``
+     - ctp_port
+     - 7_spare_trial, project checks, FAIL on frozen
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 66
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only frozen``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 67
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, layout checks, frozen and goals, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0, not run
+     - 3,260
+     - :doc:`021-spare-trial`
+   * - 68
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only power,ir``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 69
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, timing checks, PASS
+     - +4.0
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 70
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only drc,lvs``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run, 0
+     - not run
+     - :doc:`021-spare-trial`
+   * - 71
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only gatesim``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 72
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--only placement,record``, FAIL on record
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,260
+     - :doc:`021-spare-trial`
+   * - 73
+     - 0287ccd, configuration of 6fb63eb
+     - ctp_port
+     - 7_spare_trial, ``--early``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`021-spare-trial`
+   * - 74
+     - c0d4438, spare stage set to place nothing
+     - cymbal_ctp
+     - 7_eco, control without spares
+     - +26.9 (flow)
+     - 0
+     - +16.4 (flow)
+     - 0
+     - 0
+     - 4,920
+     - :doc:`022-spare-layout`
+   * - 75
+     - 5731653
+     - cymbal_ctp
+     - 7_eco, release RTL with spares at both levels
+     - +0.9 (flow)
+     - 0
+     - +17.1 (flow)
+     - 0
+     - 0
+     - 5,167
+     - :doc:`022-spare-layout`
+   * - 76
+     - f6535bb, spares in the partition only
+     - cymbal_ctp
+     - 7_eco
+     - +5.2 (flow)
+     - 0
+     - +15.5 (flow)
+     - 0
+     - 0
+     - 5,041
+     - :doc:`022-spare-layout`
+   * - 77
+     - f6535bb
+     - cymbal_ctp
+     - 7_eco, 1.2 RTL, spare flops on the tree
+     - -7.1 (flow)
+     - -14.2
+     - +16.3 (flow)
+     - 0
+     - 0
+     - 5,112
+     - :doc:`022-spare-layout`
+   * - 78
+     - e68a332
+     - cymbal_ctp
+     - 7_eco, spare flops hung on leaves after the tree
+     - +19.6 (flow)
+     - 0
+     - +17.8 (flow)
+     - 0
+     - 0
+     - 5,049
+     - :doc:`022-spare-layout`
+   * - 79
+     - e68a332
+     - cymbal_ctp
+     - 7_eco, sign-off of structure, slack and electrical, FAIL on slew
+     - passed, figure not kept
+     - 0
+     - passed
+     - 0
+     - not run
+     - 5,049
+     - :doc:`022-spare-layout`
+   * - 80
+     - ed9de84
+     - cymbal_ctp
+     - 7_eco, sign-off of slack and electrical, PASS
+     - +16.8
+     - 0
+     - +17.9
+     - 0
+     - not run
+     - 5,049
+     - :doc:`022-spare-layout`
+   * - 81
+     - d251222, fresh clone
+     - ctp_port
+     - 6_final, SIGNOFF PASS, recorded
+     - +3.5
+     - 0
+     - +9.1
+     - 0
+     - 0, 0
+     - 3,278
+     - :doc:`023-release-1.2`
+   * - 82
+     - d251222, fresh clone
+     - cymbal_ctp
+     - 7_eco, SIGNOFF PASS, recorded
+     - +16.8
+     - 0
+     - +17.9
+     - 0
+     - 0, 0
+     - 4,999
+     - :doc:`023-release-1.2`
+   * - 83
+     - d251222, fresh clone
+     - ctp_port
+     - 6_final, release, SIGNOFF PASS
+     - +3.5
+     - 0
+     - +9.1
+     - 0
+     - 0, 0
+     - 3,278
+     - :doc:`023-release-1.2`
+   * - 84
+     - d251222, fresh clone
+     - cymbal_ctp
+     - 7_eco, release, SIGNOFF V84
+     - +16.8
+     - 0
+     - +17.9
+     - 0
+     - 0, 0
+     - 4,999
+     - :doc:`023-release-1.2`

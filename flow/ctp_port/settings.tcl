@@ -6,10 +6,11 @@ set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
-set core_utilization 56.0
-set core_aspect [expr {7.0 / 3.0}]
+# The core was sized at RTL freeze for 56% at placement, from the netlist's cells with
+# scan twins, 5% of growth and the macros, at 7 to 3, on whole M5 pitches across and rows up
+set core_width 53.136
+set core_height 124.200
 set placement_growth 5.0
-set width_grid 0.432
 set core_margin_x 0.432
 set core_margin_y 0.54
 set macro_halo 2.0
@@ -34,6 +35,15 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 0.5
 set macro_strap_pitch 1.2
 set macro_strap_offset 0.6
+
+# Spare cells: every kind in each cluster, the clusters on a grid over the core
+set spare_prefix spare_
+set spare_cells [lmap kind {TIELOx1 TIEHIx1 INVx1 INVx1 BUFx2 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AND2x2 AND3x1
+  OR2x2 OR3x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 SDFHx1} {string cat $kind _ASAP7_75t_R}]
+set spare_tie_high {NOR2x1 NOR3x1 OR2x2 OR3x1 OAI21x1 OAI22x1 XNOR2x1}
+set spare_grid_rows 7
+set spare_grid_columns 2
+set spare_reach 25.0
 
 # Scan
 set scan_chains {

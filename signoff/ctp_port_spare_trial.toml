@@ -1,19 +1,20 @@
-# Port partition sign-off, release 1.1
+# Port partition sign-off, spare cluster trial
 include = "signoff/ctp_port.limits.toml"
-name = "ctp_port_eco1"
-design = "designs/ctp_port_eco1.json"
+name = "ctp_port_spare_trial"
+design = "designs/ctp_port.json"
 
 [files]
-synth = "build/eco1/ctp_port/synth/ctp_port.v"
-def = "build/eco1/ctp_port/flow/7_eco.def"
-gds = "build/eco1/ctp_port/flow/7_eco.gds"
+synth = "build/ctp_port/synth/ctp_port.v"
+def = "build/spare_trial/ctp_port/flow/7_spare_trial.def"
+gds = "build/spare_trial/ctp_port/flow/7_spare_trial.gds"
 
-# The IPv4 version check goes in as an ECO on the routed partition of release 1.0, which
-# only adds cells in free sites and routes the nets that it touches again
+# One spare cluster goes into free sites of the routed partition of release 1.0, which keeps
+# every released cell in place
 [frozen]
 start = "build/ctp_port/flow/6_final.def"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the parser's logic, and the partition's ports, pins, outline, placement and clock tree stay those of release 1.0"
+except = ["spare_*"]
+reason = "the trial only adds a spare cluster, and the partition's ports, pins, outline, placement and clock tree stay those of release 1.0; the spare flop is a new sink of one leaf of the tree, clocked so that an ECO can take it into use in metal alone"
 
 [[goal]]
 figure = "cells_moved"
@@ -22,11 +23,6 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
-
-# A tenth of the 680 cells that synthesis of the patched RTL gives the parser
-[[goal]]
-figure = "cells_added"
-max = 68
 
 # Macros, with the project's models in place of the kit's
 [[macro]]
