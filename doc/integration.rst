@@ -124,7 +124,7 @@ FF        276.9 ps                30.2 ps                268.7 ps
 The table is that of release 1.0. In release 1.2 sign-off measured the mean over all
 ``clk_core`` registers at 470.1 ps at SS, 330.4 ps at TT and 252.1 ps at FF (run 82), and
 the top's own registers at 470.4 ps at SS and 251.2 ps at FF in the flow's report, the
-spare flops included. The mean over all 31,864 ``clk_core`` registers, the partitions'
+spare flops included. The mean over all ``clk_core`` registers, the partitions'
 included, is the reference of every port budget. The timing views carry the insertion in their arcs, so
 you need no clock latency of your own for the macro.
 
