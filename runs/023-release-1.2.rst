@@ -1,4 +1,4 @@
-Runs 81 to 84: release 1.2
+Runs 81 to 88: release 1.2
 ==========================
 
 Release 1.2 is a new base of both levels: the RTL of record 020, which carries the IPv4
@@ -7,11 +7,19 @@ clusters of ``doc/floorplan.rst`` and the layout changes of record 022. Commit d
 cloned afresh beside the project's checkout, with ``build`` linked to an empty folder, and
 built with ``make signoff SIGNOFF_FLAGS=--record``. That laid both levels out from synthesis
 to GDS, ran the sign-off command on the partition and then the top with ``--record``
-(runs 81 and 82), and ran the project's checks beside them. Both levels were then run with
-``--release`` in the same clone (runs 83 and 84), against the record that runs 81 and 82
-wrote into ``runs/signoff.csv``. The clone sat beside the locked limits, so every run
-checked the lock. The whole ``make signoff`` took 102 minutes, sharing the machine
+(runs 81 and 82), and ran the project's checks beside them. The partition was then run with
+``--release`` in the same clone (run 83). The clone sat beside the locked limits, so every
+run checked the lock. The whole ``make signoff`` took 102 minutes, sharing the machine
 with the rebuild of releases 1.0 and 1.1 (record 019).
+
+Run 84, the top's ``--release``, was cut off without a verdict when the machine stopped,
+and the build folder, which lay outside the clone, was lost with it. The same clone, its
+``runs/signoff.csv`` reset to the commit's, was therefore built again with ``build``
+linked to a new empty folder: ``make signoff SIGNOFF_FLAGS=--record`` (runs 85 and 86,
+36 minutes), then ``--release`` on the partition and then the top (runs 87 and 88), against
+the record that runs 85 and 86 wrote. That record was byte for byte the one that runs 81
+and 82 had written, and every project check gave the same lines as in the first build, so
+the figures below, taken from runs 81 and 82, are those of runs 85 and 86 too.
 
 Verdicts
 --------
@@ -21,7 +29,11 @@ Verdicts
    SIGNOFF PASS ctp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record     (run 81, --record)
    SIGNOFF PASS cymbal_ctp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record           (run 82, --record)
    SIGNOFF PASS ctp_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults                     (run 83, --release)
-   V84LINE
+   (run 84, cymbal_ctp --release: cut off with no verdict)
+   SIGNOFF PASS ctp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record     (run 85, --record)
+   SIGNOFF PASS cymbal_ctp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record           (run 86, --record)
+   SIGNOFF PASS ctp_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults                     (run 87, --release, record 18 of 18)
+   SIGNOFF PASS cymbal_ctp: 30 passed; not applicable: frozen, antenna, rebuilt, faults                         (run 88, --release, record 19 of 19)
 
 Sign-off figures against release 1.0
 ------------------------------------
@@ -68,7 +80,7 @@ survivors`` proves unobservable (record 020).
 Project's checks on the same build
 ----------------------------------
 
-Every check passed:
+Every check passed, in both builds (runs 81 and 82, runs 85 and 86), with the same lines:
 
 ::
 
@@ -95,7 +107,7 @@ spare stage put it, its inputs on its own tie cells, its outputs open, each spar
 leaf of the tree and on no chain: 280 spares in 14 clusters at the partition, 1.2% of its
 cells and 1.0% of its cell area, and 800 in 40 clusters at the top, 2.2% and 1.9%.
 
-``make survivors`` passed on the build's RTL (both proofs hold, both controls fail), and the
+``make survivors`` passed on the clone's RTL in both builds (both proofs hold, both controls fail), and the
 version case of the ``layers`` run passed in both levels' bench, on their synthesized and
 routed netlists in sign-off's gate-level check and in the top's gate-level run of the
 simulator.

@@ -6,11 +6,11 @@ Cymbal-CTP is an eight-port cut-through header parser with speculative lookup is
 
 ## Targets and results
 
-Release 1.2 figures come from the release build of commit d251222 (runs 81 to 84, record 023). Release 1.1 figures come from the release build of commit e5f2626 (runs 50 to 55, record 019), which gave those of cd938e2 again.
+Release 1.2 figures come from the release build of commit d251222 (runs 81 to 88, record 023). Release 1.1 figures come from the release build of commit e5f2626 (runs 50 to 55, record 019), which gave those of cd938e2 again.
 
 | Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 52, 53) and with `--release` (runs 54, 55), since release 1.1.1 | PASS at both levels, recorded (runs 81, 82) and with `--release` (runs 83, 84) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 52, 53) and with `--release` (runs 54, 55), since release 1.1.1 | PASS at both levels, recorded (runs 81, 82, and again in runs 85, 86) and with `--release` (runs 83, 87, 88) |
 | Core clock, partition | 960 ps at SS with OCV | setup +5.3 ps at SS, hold +4.7 ps at FF (run 52) | setup +3.5 ps, hold +9.1 ps (run 81) |
 | Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 53) | setup +16.8 ps, hold +17.9 ps (run 82) |
 | Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.2 ps at SS, hold +9.0 ps at FF, both modes (release build of 1.1.1) | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) |
@@ -38,7 +38,7 @@ Release 1.2 figures come from the release build of commit d251222 (runs 81 to 84
 
 Release 1.2 lays both levels out again from new RTL. The RTL, model and bench carry the IPv4 version check of release 1.1 as ordinary source, so a frame whose IPv4 version is not 4 is handled exactly like one whose IHL is below 5 (`doc/interface.rst`). Both floorplans carry spare cells for the metal-only changes that a taped-out block allows: clusters of 20 cells of every common kind, each with its own tie cells and one scan flop kept off the chains, placed and fixed before the first global placement so that every standard cell of a partition and of the top's band has a complete cluster within 25 um (`doc/floorplan.rst`, Spare cells). They serve no function of this release, only the changes to come. The outlines, pins, macros, grids, clocks and constraints are those of release 1.0, and the partition's core is now fixed in its settings at its RTL-freeze size.
 
-The figures come from commit d251222, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record`, which laid both levels out to GDS, ran the sign-off command on both levels one at a time and the project's checks beside them (runs 81 and 82), followed by `signoff run --release` on both levels in the same clone (runs 83 and 84, record 023).
+The figures come from commit d251222, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record`, which laid both levels out to GDS, ran the sign-off command on both levels one at a time and the project's checks beside them (runs 81 and 82), followed by `signoff run --release` on the partition in the same clone (run 83). The top's `--release` run was cut off when the machine stopped, and its build folder was lost, so the clone was built again the same way into a new empty folder: the record (runs 85 and 86) and every project check came out as before, and `signoff run --release` then passed on both levels (runs 87 and 88, record 023).
 
 Closed at d251222:
 
@@ -61,7 +61,7 @@ Every release stays buildable from its own commit. Check it out in a fresh clone
 |---|---|---|---|
 | 1.0 | 76c33c9 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
 | 1.1 | 76c33c9 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
-| 1.2 | FIGCOMMIT12 (tag `v1.2`) or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 84) |
+| 1.2 | the commit tagged `v1.2`, or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 88) |
 
 ## Release 1.1.1
 
