@@ -300,7 +300,7 @@ signoff-checks:
 HANDOFF := $(BUILD)/handoff
 views: layouts
 	@mkdir -p $(HANDOFF)
-	@for level in $(SIGNOFF_LEVELS); do \
+	@for level in $(LEVELS); do \
 	  flow=$(BUILD)/$$level/flow; \
 	  final=$$(case $$level in ctp_port) echo $(FINAL_STAGE_ctp_port);; *) echo $(FINAL_STAGE_cymbal_ctp);; esac); \
 	  cp $$flow/$$final.gds $(HANDOFF)/$$level.gds; \
