@@ -17,6 +17,7 @@ include tb/bench.mk
 -include formal/model.mk
 include formal/mutants.mk
 include flow/spare_trial.mk
+include eco/eco.mk
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
