@@ -1,6 +1,7 @@
 # ECO database and timing
 
 source [file join [file dirname [info script]] common.tcl]
+source $::env(ECO_OPTIONS)
 set ::clock_tree_built 1
 read_def $::env(ECO_ROUTED_DEF)
 read_constraints $::env(SDC_FILE)
@@ -8,10 +9,10 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # Check the spliced wiring
-set wiring_faults [check_wiring -verbose]
+set wiring_faults [count_wiring_faults]
 puts "Routing: $wiring_faults wiring faults"
 set drc_report $reports_dir/7_eco_final_drc.rpt
-drt::check_drc -output_file $drc_report
+check_layout_rules $drc_report
 set violations 0
 set report [open $drc_report]
 foreach line [split [read $report] \n] {

@@ -1,6 +1,7 @@
 # ECO routing in a scratch database
 
 source [file join [file dirname [info script]] common.tcl]
+source $::env(ECO_OPTIONS)
 read_def $::env(ECO_TRIM_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -67,7 +68,7 @@ puts "Routing: [llength $routed_nets] nets to route"
 # wire above the router's top layer would be routed anew, so the limit is set on the
 # changed nets alone.
 set_routing_layers -signal $signal_layers
-set_net_routing -layers M2-M4 $routed_nets
+limit_net_layers $routed_nets M2-M4
 global_route -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1

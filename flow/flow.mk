@@ -269,14 +269,18 @@ layout-cymbal_ctp: layout-ctp_port
 	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-cymbal_ctp views-cymbal_ctp
 layouts: layout-ctp_port layout-cymbal_ctp
 
-# Whole sign-off: both levels built to GDS, then the sign-off command on each level, one run
-# at a time, beside the project's own checks
-SIGNOFF_CONFIGS := ctp_port cymbal_ctp
+# Whole sign-off: both levels of the release and of its ECO built to GDS, then the sign-off
+# command on each configuration, one run at a time, beside the project's own checks. The ECO's
+# configurations take their own flags, so that their record can be written in the same run
+# that compares the release's with its record.
+SIGNOFF_CONFIGS := ctp_port cymbal_ctp ctp_port_eco2 cymbal_ctp_eco2
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-runs signoff-checks
 signoff:
 	@status=0; \
 	$(MAKE) layouts || status=1; \
+	$(MAKE) eco2 || status=1; \
 	$(MAKE) -j2 signoff-runs signoff-checks || status=1; \
 	exit $$status
 
@@ -284,7 +288,8 @@ signoff-runs:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config, report in $(BUILD)/signoff/$$config"; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  flags='$(SIGNOFF_FLAGS)'; case $$config in *_eco2) flags='$(SIGNOFF_ECO2_FLAGS)';; esac; \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $$flags > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff/$$config.log; \
 	done; \
 	exit $$status
@@ -293,7 +298,8 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) check-cells > $(BUILD)/checks.log 2>&1 || status=1; \
 	$(MAKE) checks check-ir-top check-gatesim-top >> $(BUILD)/checks.log 2>&1 || status=1; \
-	grep -E '^[a-z_-]+: (PASS|FAIL)' $(BUILD)/checks.log; \
+	$(MAKE) checks-eco2 >> $(BUILD)/checks.log 2>&1 || status=1; \
+	grep -E '^[a-z_0-9-]+: (PASS|FAIL)' $(BUILD)/checks.log; \
 	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
