@@ -116,6 +116,152 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Follow a net to the scan inputs it drives, through buffers and inverters
+proc scan_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {$pin eq "SI" || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin])} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name] && [$iterm isInputSignal]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        set found [concat $found [scan_sinks [$output getNet]]]
+      }
+    }
+  }
+  return $found
+}
+
+# Tell whether a net reaches a port, directly or through buffers and inverters
+proc reaches_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+proc clock_source {iterm} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return none
+    }
+  }
+  return none
+}
+
+# Follow a partition's scan output to the port that it reaches
+proc partition_scan_out {iterm} {
+  set output [[$iterm getInst] findITerm [regsub {scan_in} [[$iterm getMTerm] getName] scan_out]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+# Trace every chain from scan_in to scan_out, through a partition's own chain where the top's
+# segment ends on a partition pin. The flops reached go into the named dict with their chain,
+# and each chain returns index, clock, length (-1 without ports), clocks and fault.
+proc trace_chains {chain_targets chained_name} {
+  global block
+  upvar $chained_name chained
+
+  # Read the partition's chains, as its scan stage wrote them
+  set port_chains {}
+  if {[info exists ::env(BLOCK_SCAN_CHAINS)] && $::env(BLOCK_SCAN_CHAINS) ne ""} {
+    set chain_file [open $::env(BLOCK_SCAN_CHAINS)]
+    foreach line [split [string trim [read $chain_file]] \n] {
+      dict set port_chains [lindex $line 0] [lrange $line 1 2]
+    }
+    close $chain_file
+  }
+
+  # Follow each chain
+  set chained {}
+  set results {}
+  foreach {index clock} $chain_targets {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      lappend results [list $index $clock -1 {} "no scan_in or scan_out port"]
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set fault ""
+    set domains {}
+    while {$net ne "NULL" && $fault eq ""} {
+      if {[reaches_port $net "scan_out\[$index\]"]} {
+        break
+      }
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        set fault "net [$net getName] feeds [llength $sinks] scan inputs"
+        break
+      }
+      set inst [[lindex $sinks 0] getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set pin [[[lindex $sinks 0] getMTerm] getName]
+        if {![regexp {^scan_in\[([0-9]+)\]$} $pin -> port_chain] || ![dict exists $port_chains $port_chain]} {
+          set fault "[$inst getName]/$pin has no chain length"
+          break
+        }
+        lassign [dict get $port_chains $port_chain] port_clock port_length
+        incr length $port_length
+        dict set domains $port_clock 1
+        set net [partition_scan_out [lindex $sinks 0]]
+        continue
+      }
+      if {[dict exists $chained [$inst getName]]} {
+        set fault "[$inst getName] is reached twice"
+        break
+      }
+      dict set chained [$inst getName] $index
+      dict set domains [clock_source [$inst findITerm CLK]] 1
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$net eq "NULL" && $fault eq ""} {
+      set fault "the chain ends before scan_out\[$index\]"
+    }
+    lappend results [list $index $clock $length [dict keys $domains] $fault]
+  }
+  return $results
+}
+
 # Judge only the spares on a routed layout, where utilization and chains have moved on
 if {[info exists ::env(CHECK_SCOPE)] && $::env(CHECK_SCOPE) eq "spares"} {
   source [file join [file dirname [file normalize [info script]]] check_spares.tcl]
@@ -420,143 +566,15 @@ verdict "supply pins on $target(supply_pin_layer)" [expr {$supply_layers eq $tar
 verdict "scan flops" [expr {[llength $plain_flops] == 0 && [llength $flops] > 0}] \
   "[llength $flops] scan flops, [llength $plain_flops] flops without scan"
 
-# Follow a net to the scan inputs it drives, through buffers and inverters
-proc scan_sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {$pin eq "SI" || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin])} {
-      lappend found $iterm
-    } elseif {[regexp {^(BUF|HB|INV)} $master_name] && [$iterm isInputSignal]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        set found [concat $found [scan_sinks [$output getNet]]]
-      }
-    }
-  }
-  return $found
-}
-
-# Tell whether a net reaches a port, directly or through buffers and inverters
-proc reaches_port {net name} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $name} {
-      return 1
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] $name]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# Trace a clock pin back through buffers, inverters and clock gates to its port
-proc clock_source {iterm} {
-  for {set step 0} {$step < 64} {incr step} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return none
-    }
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return none
-    }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      return none
-    }
-  }
-  return none
-}
-
-# Read the partition's chains, as its scan stage wrote them
-set port_chains {}
-if {[info exists ::env(BLOCK_SCAN_CHAINS)] && $::env(BLOCK_SCAN_CHAINS) ne ""} {
-  set chain_file [open $::env(BLOCK_SCAN_CHAINS)]
-  foreach line [split [string trim [read $chain_file]] \n] {
-    dict set port_chains [lindex $line 0] [lrange $line 1 2]
-  }
-  close $chain_file
-}
-
-# Follow a partition's scan output to the port that it reaches
-proc partition_scan_out {iterm} {
-  set output [[$iterm getInst] findITerm [regsub {scan_in} [[$iterm getMTerm] getName] scan_out]]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return NULL
-  }
-  return [$output getNet]
-}
-
-# Scan: trace each chain from its input to its output, through a partition's own chain where
-# the top's segment ends on a partition pin
-set chained {}
+# Scan: trace each chain from its input to its output
 set lengths {}
 set traced 0
-foreach {index clock} $target(chains) {
-  set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    verdict "chain $index" 0 "no scan_in or scan_out port"
+foreach chain [trace_chains $target(chains) chained] {
+  lassign $chain index clock length domains fault
+  if {$length < 0} {
+    verdict "chain $index" 0 $fault
     continue
   }
-  set net [$scan_in getNet]
-  set length 0
-  set fault ""
-  set domains {}
-  while {$net ne "NULL" && $fault eq ""} {
-    if {[reaches_port $net "scan_out\[$index\]"]} {
-      break
-    }
-    set sinks [scan_sinks $net]
-    if {[llength $sinks] != 1} {
-      set fault "net [$net getName] feeds [llength $sinks] scan inputs"
-      break
-    }
-    set inst [[lindex $sinks 0] getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set pin [[[lindex $sinks 0] getMTerm] getName]
-      if {![regexp {^scan_in\[([0-9]+)\]$} $pin -> port_chain] || ![dict exists $port_chains $port_chain]} {
-        set fault "[$inst getName]/$pin has no chain length"
-        break
-      }
-      lassign [dict get $port_chains $port_chain] port_clock port_length
-      incr length $port_length
-      dict set domains $port_clock 1
-      set net [partition_scan_out [lindex $sinks 0]]
-      continue
-    }
-    if {[dict exists $chained [$inst getName]]} {
-      set fault "[$inst getName] is reached twice"
-      break
-    }
-    dict set chained [$inst getName] $index
-    dict set domains [clock_source [$inst findITerm CLK]] 1
-    incr length
-    set net [[$inst findITerm QN] getNet]
-  }
-  if {$net eq "NULL" && $fault eq ""} {
-    set fault "the chain ends before scan_out\[$index\]"
-  }
-  set domains [dict keys $domains]
   verdict "chain $index" [expr {$fault eq "" && $domains eq $clock}] \
     "$length flops on [expr {[llength $domains] ? [join $domains { and }] : {no clock}}], planned $clock[expr {$fault ne "" ? ", $fault" : ""}]"
   dict lappend lengths $clock $length
