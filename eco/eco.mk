@@ -237,3 +237,32 @@ test-top-unchanged:
 	  { cat $(ECO2)/cases/top_moved/check.log; echo "test-top-unchanged: FAIL the check stopped for another reason"; exit 1; }
 	@grep 'FAIL' $(ECO2)/cases/top_moved/check.log
 	@echo "test-top-unchanged: PASS the moved cell failed"
+
+# Show that dont_touch on a spare stops a rewire, which is why the stage clears it
+.PHONY: test-eco2-dont-touch
+test-eco2-dont-touch: $(BUILD)/ctp_port/flow/6_final.odb
+	@mkdir -p $(ECO2)/cases
+	@$(call flow_env,ctp_port) ECO_BASE_DIR=$(BUILD)/ctp_port/flow $(PNR) tests/cases/eco_dont_touch.tcl \
+	  > $(ECO2)/cases/dont_touch.log 2>&1 || { grep '^test-eco2' $(ECO2)/cases/dont_touch.log; exit 1; }
+	@grep '^test-eco2-dont-touch' $(ECO2)/cases/dont_touch.log
+
+# Show that the splice fails when the router moved a branched net's old wiring: one old
+# segment of the first tapped net is dropped from a copy of the scratch routing
+.PHONY: test-eco2-splice
+test-eco2-splice: $(ECO2_PORT)/7_eco.odb
+	@mkdir -p $(ECO2)/cases
+	@net=$$(awk '$$2 == "tapped" { print $$1; exit }' $(ECO2_PORT)/eco_nets.txt); \
+	awk -v net="$$net" 'FNR == 1 { file++ } $$1 == "-" && $$2 == net { inside = 1 } \
+	  inside && $$2 ~ /^M[0-9]$$/ && $$3 == "(" && $$7 == "(" { line = $$0; sub(/^ *(\+ ROUTED|NEW) */, "", line); sub(/ *;?$$/, "", line) } \
+	  file == 1 && inside && line != "" { old[line] = 1 } \
+	  file == 2 && inside && line != "" && !done && (line in old) { done = 1; line = ""; next } \
+	  inside && /;$$/ { inside = 0 } { line = "" } file == 2 { print }' \
+	  $(ECO2_PORT)/7_eco_trim.def $(ECO2_PORT)/7_eco_scratch.def > $(ECO2)/cases/scratch_moved.def; \
+	if cmp -s $(ECO2_PORT)/7_eco_scratch.def $(ECO2)/cases/scratch_moved.def; then \
+	  echo "test-eco2-splice: FAIL no segment of $$net was dropped"; exit 1; fi; \
+	if python3 flow/eco_splice.py splice $(ECO2_PORT)/7_eco_trim.def $(ECO2)/cases/scratch_moved.def \
+	  $(ECO2_PORT)/eco_nets.txt $(ECO2)/cases/routed_moved.def > $(ECO2)/cases/splice_moved.log; then \
+	  echo "test-eco2-splice: FAIL the splice passed with a segment of $$net gone"; exit 1; fi; \
+	grep "FAIL the router moved .* of $$net" $(ECO2)/cases/splice_moved.log || \
+	  { tail -3 $(ECO2)/cases/splice_moved.log; echo "test-eco2-splice: FAIL the splice stopped for another reason"; exit 1; }; \
+	echo "test-eco2-splice: PASS the splice failed on the moved wiring of $$net"
