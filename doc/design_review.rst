@@ -321,3 +321,57 @@ plan and the project at release 1.1, and the layout work added three findings of
      - Medium
      - The list comes ahead of the stage rules, and every stage of the top now reruns when a view of the partition changes.
      - Run 76 (record 022), which laid the top out again once the list came first.
+
+
+Review of release 1.2.1
+-----------------------
+
+Release 1.2.1 adds the IPv4 total-length rule as a metal-only ECO on the spare cells of the
+routed partition of release 1.2. The plan was reviewed from the requirements and the project
+at release 1.2 before the stage was written, and the layout work added two findings of its
+own (R121-6 and R121-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R121-1
+     - A reroute moves the frozen upper layers. The router routes a net again whole when its wire reaches above the router's top layer, and it moves untouched neighbours and clock trunks to make way, so the masks from M5 up and the clock tree would change with a 19-gate patch.
+     - High
+     - The stage routes in a scratch database read from the DEF, in which every other net, clocks included, is held as special wiring. The changed nets keep their pins and wiring, their new wire is limited to M2 to M4 net by net, and the router adds only what their new pins need. The result is spliced into the release's DEF, and the splice fails when the old wiring of a net with new pins is not found in place.
+     - Runs 90 and 92 (record 024) routed M5-bearing nets anew and branched two nets on M5 and M6; run 93 and the release build leave V4 to M9 unchanged (sign-off ``frozen`` with those layers); ``make test-eco2-splice``, which drops one old segment of a tapped net and must fail.
+   * - R121-2
+     - ``--record`` on the release 1.2 configurations turns off their ``record`` check, so a release build run with one flag for all four configurations would never compare the rebuilt 1.2 with its record.
+     - High
+     - The ECO's configurations take their own flags (``SIGNOFF_ECO2_FLAGS``). The release build runs ``--record`` on them alone, so the 1.2 configurations run their ``record`` check in the same build.
+     - The release build (record 025): the ``record`` check of both 1.2 configurations.
+   * - R121-3
+     - IHL-15 frames that release 1.2 already drops, for a checksum that does not cover the FCS bytes or for a frame that ends inside its header, and a 64-byte IHL-15 control, which ends inside its header and fails on both RTLs, would make the case fail on 1.2 for a reason other than the rule.
+     - Medium
+     - The IHL-15 frames stand at exactly L3 base + total length + 4 bytes, with the checksum and the FCS solved together, and their controls at 78, 82 and 86 bytes. Every frame of the case is checked against the model's 1.2 checks as it is built, and ``make test-eco2-case`` counts only frames that 1.2 forwards.
+     - ``make test-eco2-case``: 336 of 336 short frames forwarded by 1.2, 192 of them IHL-15, every control forwarded; a 64-byte IHL-15 control or a control at total length 19 is caught as not built as designed.
+   * - R121-4
+     - The spare stage set ``dont_touch`` on every spare gate, tie cell and tie net, and the database refuses to rewire them (ODB-0370, ODB-0369).
+     - High
+     - The stage clears the flag on each spare that it takes and each tie net that it changes, rewires them and sets it again. The ECO's final database sets it again on every spare gate and tie net, since the DEF does not carry it.
+     - ``make test-eco2-dont-touch``: the rewire is refused with the flag set and takes once it is cleared.
+   * - R121-5
+     - The spare check of release 1.2 fails a correct ECO: a taken gate's input left on its own tie, or a taken flop whose ``QN`` drives logic, which the check read as a scan pin joined.
+     - Medium
+     - The check reads the ECO's list of taken spares and the base's spare list. A taken spare must stand in place, with inputs on functional nets or its own cluster's ties and outputs free to drive; a taken flop keeps ``SE`` and ``SI`` on its tie low, and chain membership is traced from the chains.
+     - ``make test-spares-eco2``: two correct ECOs pass, and a moved taken spare, rewired untaken spares, a taken flop off its tie and a flop on a chain fail; ``make check-spares-eco2`` on the ECO's layout.
+   * - R121-6
+     - A tapped net whose wire runs on M5 near the new pin is joined there by the router, which then adds M5 and M6 wire. The first mapping put the OR of the IPv4 flags in cluster 03, 11 um from the flags' registers, whose inverted outputs run on M5 towards the partition's east side.
+     - Medium
+     - That gate is taken from cluster 05, 7 um north of the registers, where the router joins their nets on M2 to M4.
+     - Runs 92 and 93 (record 024).
+   * - R121-7
+     - The ``views`` target looped over a list of levels that had left the makefile, so ``make`` wrote no hand-off view into ``build/handoff`` from release 1.2 on, while the README said it did.
+     - Medium
+     - The target loops over both levels again, and ``views-eco2`` writes the ECO's views beside them.
+     - ``make`` in the release build, which lists every view.

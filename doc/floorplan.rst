@@ -403,6 +403,29 @@ compares the netlist's scan flops with the chains, and the floorplan check, whic
 every other scan flop on a chain. The equivalence proof on the placed netlist ignores the
 spares as it ignores taps and fillers.
 
+Spares taken in release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 takes 19 gates of the partition's spares for the IPv4 total-length rule,
+from the three clusters nearest the parser's frame registers and the length check's flags
+register (``u_length_check.flagged_end_q``). The distances are x plus y from each cell to
+that register, as the ECO stage reports them. No flop is taken.
+
+=======  ========================================================================  ==========
+Cluster  Gates                                                                     Distance
+=======  ========================================================================  ==========
+02       XOR2, NAND2, OAI21, XNOR2, NOR2, AOI21, NAND3, OR3 (8)                    13.4 to 16.1 um
+03       XNOR2, NOR2, XOR2, AND2, AOI21, NAND3, AND3, NAND2, INV, OAI21 (10)       15.2 to 18.4 um
+05       OR3 (1)                                                                   28.1 um
+=======  ========================================================================  ==========
+
+The ECO's layout keeps all 280 spares in place, and 261 of them are free: every kind has 12
+or more left in the partition, every tie cell and flop all 14, and 11 of the 14 clusters are
+untouched. The 25 um reach rule binds the release. On the ECO's layout the farthest cell is
+38.6 um from a complete, untouched cluster (``make check-spares-eco2``), so a further change
+near the parser takes its gates from clusters 02 and 03 where they remain, or from 04, 00 and
+01, all within 50 um of it.
+
 Floorplan check
 ---------------
 

@@ -85,6 +85,23 @@ chains and the shift time are those of release 1.0. The netlists and the views h
 spares like any other cell. An ECO that takes a spare into use lifts its inputs off the tie
 net in metal and must itself add the flop to a chain if it wants it tested.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds the IPv4 total-length rule of the interface to every partition, as a
+metal-only ECO on the routed partition of release 1.2 (``make eco2``). Nineteen spare gates
+are wired into the length check, and no cell is added, removed, resized or moved, so the
+base layers of both GDS files are those of release 1.2. The partition's GDS changes on M1 to
+M4 and the vias V1 to V3 alone, and its LEF holds the same pins and obstructions as release
+1.2, with the supply pins listed first. The top's netlist, placement and routing are those
+of release 1.2 (``make check-top-unchanged``). Take the 1.2.1 GDS of both levels and the
+1.2.1 timing views, which were written again from the ECO'd partition.
+
+``make views-eco2`` writes the views beside those of release 1.2 in ``build/handoff``, as
+``LEVEL_eco2.gds``, ``LEVEL_eco2.lef``, ``LEVEL_eco2*.lib``, ``LEVEL_eco2.v``,
+``LEVEL_eco2.spef`` and ``LEVEL_eco2_*.sdc``. No spare flop is taken, so the scan chains and
+the shift time are those of release 1.2.
+
 Placement and pins
 ------------------
 

@@ -193,11 +193,16 @@ views-eco2: eco2-layout-cymbal_ctp
 
 # The project's checks on the ECO's build: the same scripts with the build folder set to the
 # ECO's tree, where the partition ends at 7_eco, and the drop taken at the ECO'd partition's
-# sign-off power
+# sign-off power. The floorplan checks and the top's spare check are left out, because their
+# prerequisites would lay the levels out again in that tree. The placement is the release's:
+# sign-off's frozen placement and base layers hold the partition to it, and
+# check-top-unchanged the top. check-spares-eco2 checks the partition's spares.
+ECO2_CHECKS := check-scan-ctp_port check-scan-cymbal_ctp check-reset-ctp_port check-reset-cymbal_ctp \
+	check-flat-timing check-views check-lef-gds report-levels check-ir-top
 checks-eco2:
 	@status=0; \
 	IR_PARTITION=ctp_port_eco2 $(MAKE) BUILD=$(ECO2) FINAL_STAGE_ctp_port=7_eco check-cells || status=1; \
-	IR_PARTITION=ctp_port_eco2 $(MAKE) BUILD=$(ECO2) FINAL_STAGE_ctp_port=7_eco checks check-ir-top || status=1; \
+	IR_PARTITION=ctp_port_eco2 $(MAKE) BUILD=$(ECO2) FINAL_STAGE_ctp_port=7_eco $(ECO2_CHECKS) || status=1; \
 	$(MAKE) check-top-unchanged || status=1; \
 	$(MAKE) check-spares-eco2 || status=1; \
 	$(MAKE) check-gatesim-eco2 || status=1; \

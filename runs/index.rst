@@ -912,3 +912,69 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 4,999
      - :doc:`023-release-1.2`
+   * - 89
+     - draft of d5e7426
+     - ctp_port
+     - 7_eco, scratch routing stopped (DRT-0073)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,278
+     - :doc:`024-total-length-eco`
+   * - 90
+     - draft of d5e7426
+     - ctp_port
+     - 7_eco, scratch routing, two M5 nets routed anew
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 3,278
+     - :doc:`024-total-length-eco`
+   * - 91
+     - draft of d5e7426
+     - ctp_port
+     - 7_eco, scratch routing stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 110
+     - 3,278
+     - :doc:`024-total-length-eco`
+   * - 92
+     - draft of d5e7426
+     - ctp_port
+     - 7_eco, two branches on M5 and M6
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 3,278
+     - :doc:`024-total-length-eco`
+   * - 93
+     - d5e7426
+     - ctp_port
+     - 7_eco
+     - +2.3 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0
+     - 3,278
+     - :doc:`024-total-length-eco`
+   * - 94
+     - dafb521 with the bench patches of 829ccfd in progress, trial
+     - ctp_port_eco2
+     - 7_eco, SIGNOFF FAIL on ``record`` alone
+     - +3.0
+     - 0
+     - +9.1
+     - 0
+     - 0, 0
+     - 3,278
+     - :doc:`024-total-length-eco`
