@@ -271,3 +271,16 @@ test-eco2-splice: $(ECO2_PORT)/7_eco.odb
 	grep "FAIL the router moved .* of $$net" $(ECO2)/cases/splice_moved.log || \
 	  { tail -3 $(ECO2)/cases/splice_moved.log; echo "test-eco2-splice: FAIL the splice stopped for another reason"; exit 1; }; \
 	echo "test-eco2-splice: PASS the splice failed on the moved wiring of $$net"
+
+# Picture of the ECO on the partition: cells, spares, the taken spares in red, the frame and
+# flags registers in blue, and the wire that the ECO added on M1 to M4
+ECO2_IMAGE_AREA ?= 8 16 48 50
+.PHONY: image-eco2
+image-eco2: $(ECO2_PORT)/7_eco.odb
+	@mkdir -p doc/images
+	@$(PYTHON_EXE) flow/image_eco.py --def $(ECO2_PORT)/7_eco.def --base $(BUILD)/ctp_port/flow/6_final.def \
+	  --nets $(ECO2_PORT)/eco_nets.txt --taken $(ECO2_PORT)/taken_spares.txt \
+	  $(foreach flavor,R L,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --area $(ECO2_IMAGE_AREA) --out doc/images/ctp_port_eco2.png
+	@size=$$(stat -c %s doc/images/ctp_port_eco2.png); echo "eco2: picture in doc/images/ctp_port_eco2.png, $$size bytes"; \
+	  test $$size -le 300000 || { echo "eco2: FAIL the picture is over 300 KB"; exit 1; }
