@@ -1,4 +1,4 @@
-Runs 89 to 95: the total-length ECO on the spares
+Runs 89 to 97: the total-length ECO on the spares
 ==================================================
 
 Release 1.2.1 adds one rule to the IP length check of *Requirements for IP Version 4
@@ -12,7 +12,8 @@ The layout change is made on the routed partition of release 1.2 in metal alone.
 93 are the ECO stage while it was written, on the release build of d251222 held in a build
 folder of the project's checkout. Their scripts were the stage's drafts and are not in the
 tree in that form; run 93 is the stage as committed in d5e7426. Runs 94 and 95 are trial
-sign-offs of both ECO configurations on the layout of run 93.
+sign-offs of both ECO configurations on the layout of run 93, and runs 96 and 97 wrote
+their first record in the checkout, which the release build compares and writes again.
 
 Mapping
 -------
@@ -100,3 +101,9 @@ the path is the same, and the port's budget is taken from the latest register cl
 arrives 0.4 ps later at ``u_keygen.g_bank[0].stored_q[238]`` with the coupling of the new
 wires. Hold stayed at +9.1 ps. The mutant draw kept the survivors 7 and 19 of release 1.2. The function
 checks are judged again on the final patches in the release build (record 025).
+
+Run 95 signed off the top of release 1.2 with the ECO'd partition's views and GDS: 28
+checks passed, and only ``record``, which had no row yet, and ``levels``, which read run
+94's verdict, failed. Its slack, skew, power and drop were those of release 1.2 to the
+digit. Run 96 then passed every check of the partition with ``--record`` (29 passed), at
+the figures of run 94.

@@ -15,6 +15,22 @@ ctp_port,setup_slack_ns,0.0035
 ctp_port,synth_cells,18762
 ctp_port,timed_endpoints,14536
 ctp_port,wire_length_um,157599
+ctp_port_eco2,bench_lookup_latency_max_cycles,8
+ctp_port_eco2,bench_lost_frames,0
+ctp_port_eco2,bench_port_rate_min_mbps,100000
+ctp_port_eco2,bench_release_latency_max_cycles,5
+ctp_port_eco2,cell_area_um2,3278.33
+ctp_port_eco2,core_area_um2,6599.49
+ctp_port_eco2,die_area_um2,6765.12
+ctp_port_eco2,excepted_endpoints,0
+ctp_port_eco2,exceptions,2
+ctp_port_eco2,hold_slack_ns,0.009073
+ctp_port_eco2,period_ns,0.96
+ctp_port_eco2,power_mw,25.4248
+ctp_port_eco2,setup_slack_ns,0.003048
+ctp_port_eco2,synth_cells,18830
+ctp_port_eco2,timed_endpoints,14536
+ctp_port_eco2,wire_length_um,158110
 cymbal_ctp,bench_lookup_latency_max_cycles,8
 cymbal_ctp,bench_lost_frames,0
 cymbal_ctp,bench_port_rate_min_mbps,100000
