@@ -266,8 +266,8 @@ A fabric reset affects the AHB bridge alone. Traffic, registers and counters run
 Differences from release 1.0
 ----------------------------
 
-Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Every other rule is as in release 1.0, but for the one that release 1.2.1 adds below, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
+Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Release 1.2.1 adds one rule, given below. Every other rule is as in release 1.0, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
 
-Release 1.2.1 adds the last rule of the IP length check: an IPv4 total length smaller than the header length that the IHL gives (*Requirements for IP Version 4 Routers*, RFC 1812, section 5.2.2) fails that check. It is decided with the frame's end, like the rest of the IP length check, so no error becomes known earlier or later than in release 1.2, and both latency bounds stay. A release 1.2 build does not check it: a 64-byte IPv4 frame whose total length is below IHL x 4 and whose other checks pass is forwarded. When you verify a 1.2 build, leave that rule out of the IP length check.
+Release 1.2.1 adds the last sentence of the IP length check under Frame checks, which *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, asks for, since the total length must hold the header. The rule is decided with the frame's end, like the rest of the IP length check, so no error becomes known earlier or later than in release 1.2. A release 1.2 build does not check it and forwards a frame that breaks this rule alone, such as a 64-byte frame with padding. When you verify a 1.2 build, leave that sentence out.
 
 A release 1.0 build does not check the version field. It parses and checks an IPv4 frame (final EtherType 0x0800) by its IHL, protocol and fragment offset whatever its version. A header whose version is not 4 therefore passes the IPv4 header check when its IHL is 5 or more, its checksum is good and the frame does not end inside it, and it has an L4 when its protocol and fragment offset give it one. When you verify a 1.0 build, leave the version out of the L4 rule under Parsing, the slot completion rule and the IPv4 header check.
