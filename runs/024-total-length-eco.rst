@@ -1,4 +1,4 @@
-Runs 89 to 97: the total-length ECO on the spares
+Runs 89 to 96: the total-length ECO on the spares
 ==================================================
 
 Release 1.2.1 adds one rule to the IP length check of *Requirements for IP Version 4
@@ -12,8 +12,9 @@ The layout change is made on the routed partition of release 1.2 in metal alone.
 93 are the ECO stage while it was written, on the release build of d251222 held in a build
 folder of the project's checkout. Their scripts were the stage's drafts and are not in the
 tree in that form; run 93 is the stage as committed in d5e7426. Runs 94 and 95 are trial
-sign-offs of both ECO configurations on the layout of run 93, and runs 96 and 97 wrote
-their first record in the checkout, which the release build compares and writes again.
+sign-offs of both ECO configurations on the layout of run 93, and run 96 wrote the ECO'd
+partition's first record in the checkout, which the top's drop check on the ECO's build
+reads and the release build writes again.
 
 Mapping
 -------

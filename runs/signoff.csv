@@ -48,3 +48,20 @@ cymbal_ctp,setup_slack_ns,0.016771
 cymbal_ctp,synth_cells,15470
 cymbal_ctp,timed_endpoints,32724
 cymbal_ctp,wire_length_um,600046
+cymbal_ctp_eco2,bench_lookup_latency_max_cycles,8
+cymbal_ctp_eco2,bench_lost_frames,0
+cymbal_ctp_eco2,bench_port_rate_min_mbps,100000
+cymbal_ctp_eco2,bench_release_latency_max_cycles,5
+cymbal_ctp_eco2,cell_area_um2,4998.93
+cymbal_ctp_eco2,core_area_um2,80207.8
+cymbal_ctp_eco2,die_area_um2,80865.7
+cymbal_ctp_eco2,excepted_endpoints,256
+cymbal_ctp_eco2,exceptions,10
+cymbal_ctp_eco2,hold_slack_ns,0.0179
+cymbal_ctp_eco2,max_delays_ns,0.96
+cymbal_ctp_eco2,period_ns,0.96
+cymbal_ctp_eco2,power_mw,209.196
+cymbal_ctp_eco2,setup_slack_ns,0.016771
+cymbal_ctp_eco2,synth_cells,15470
+cymbal_ctp_eco2,timed_endpoints,32724
+cymbal_ctp_eco2,wire_length_um,600046

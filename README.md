@@ -1,38 +1,63 @@
 # Cymbal-CTP
 
-Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.2 is a new base of both levels: its RTL carries the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, which release 1.1 added as an ECO of 40 cells, and both floorplans carry spare cells, so that the next functional change can be made in metal alone.
+Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.2 is a new base of both levels: its RTL carries the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, which release 1.1 added as an ECO of 40 cells, and both floorplans carry spare cells, so that the next functional change can be made in metal alone. Release 1.2.1 makes that change: the IPv4 total-length rule of the same section, wired from 19 spare gates of the routed partition of release 1.2 in M1 to M4 and the vias between them, with every cell's master and place and the masks from V4 up as released.
 
 ![Routed top: the eight partitions in a row, port 0 at the west, under the 40 um band of the top's own cells](doc/images/cymbal_ctp_routed.png)
 
 ## Targets and results
 
-Release 1.2 figures come from the release build of commit d251222 (runs 81 to 88, record 023). Release 1.1 figures come from the release build of commit e5f2626 (runs 50 to 55, record 019), which gave those of cd938e2 again.
+Release 1.2.1 figures come from the release build of commit 496f2d0 (runs 97 to 102, record 025), release 1.2 figures from the release build of commit d251222 (runs 81 to 88, record 023). The figures of release 1.1 are in its section below and in record 019.
 
-| Target | Specification | Release 1.1 | Release 1.2 |
+| Target | Specification | Release 1.2 | Release 1.2.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 52, 53) and with `--release` (runs 54, 55), since release 1.1.1 | PASS at both levels, recorded (runs 81, 82, and again in runs 85, 86) and with `--release` (runs 83, 87, 88) |
-| Core clock, partition | 960 ps at SS with OCV | setup +5.3 ps at SS, hold +4.7 ps at FF (run 52) | setup +3.5 ps, hold +9.1 ps (run 81) |
-| Core clock, top | 960 ps at SS with OCV | setup +27.1 ps, hold +17.4 ps (run 53) | setup +16.8 ps, hold +17.9 ps (run 82) |
-| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.2 ps at SS, hold +9.0 ps at FF, both modes (release build of 1.1.1) | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) |
-| Clock skew | port registers within the specification's port skew of the mean | top port skew 8.3 ps on clk_core, 10.2 ps on clk_fabric, partition 8.7 ps (runs 52, 53) | top port skew 21.7 ps on clk_core, 5.2 ps on clk_fabric, skew 38.5 ps, partition 8.5 ps (runs 81, 82) |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 52, 53) | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 81, 82) |
-| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 52, 53) | partition 25.4 mW, macro 209 mW (runs 81, 82) |
-| Cells per partition (estimate) | about 25,000 | 18,762 at synthesis, 23,067 placed, 40 of them added by the ECO (run 52) | 18,762 at synthesis; 23,136 placed, of which 22,856 functional and 280 spares (run 81) |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 34,613 placed; 219,149 over both levels (run 53) | 15,470 at synthesis; 35,918 placed, of which 35,118 functional and 800 spares; 221,006 placed over both levels, 3,040 of them spares (run 82) |
-| Spare cells | a change of about 40 gates and 2 flops in metal alone, a complete cluster within 25 um of every cell | none | 14 clusters of 20 at the partition (1.2% of its cells, 1.0% of its cell area), 40 in the top's band (2.2%, 1.9%); every cell within 22.1 um (partition) and 21.8 um (top) of a cluster; all in place, tied and off the chains on the routed layouts (`make checks`) |
-| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | partition: 0 moved, 0 removed, 0 resized, 40 added (at most 68), 83 nets routed again (run 52); top: no ECO of its own, its DEF and netlist equal the release's (`make check-top-unchanged`) | not applicable, a new base |
-| SLVT share | under 28% at each level | 0%, the ECO's netlists included (release build of 1.1.1) | 0% on all 17 netlists of the build (`make check-cells`) |
-| Outline | about 3 to 1, set at RTL freeze | 469.440 x 172.260 um, 2.73 to 1; partitions 54.000 x 125.280 um | unchanged, the partition's core now fixed in its settings |
-| Scan | balanced chains | 18 core chains of 1,770 or 1,772 flops and one of 78, 17.7 us a load at 100 MHz; every chain shifts (release build of 1.1.1) | unchanged, spare flops off the chains; every chain shifts (release build of 1.2) |
-| Views | match the layouts | within 0.8 ps (SS) and 1.6 ps (FF) at the partition, 2.5 ps and 0.8 ps at the top (release build of 1.1.1) | within 0.7 ps and 2.2 ps at the partition, 2.3 ps and 0.9 ps at the top (release build of 1.2) |
-| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | 100,000 Mbps (run 81) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 81, 82, and again in runs 85, 86) and with `--release` (runs 83, 87, 88) | PASS for all four configurations: release 1.2 again with its record check (runs 97, 98), the ECO recorded (runs 99, 100) and with `--release` (runs 101, 102) |
+| Core clock, partition | 960 ps at SS with OCV | setup +3.5 ps, hold +9.1 ps (run 81) | setup +3.0 ps, hold +9.1 ps, the same worst paths (run 99) |
+| Core clock, top | 960 ps at SS with OCV | setup +16.8 ps, hold +17.9 ps (run 82) | setup +16.8 ps, hold +17.9 ps, as in 1.2 (run 100) |
+| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) | setup +18.6 ps at SS on the ECO's own path into the length check's flags register, hold +9.5 ps at FF, both modes (release build of 1.2.1) |
+| Clock skew | port registers within the specification's port skew of the mean | top port skew 21.7 ps on clk_core, 5.2 ps on clk_fabric, skew 38.5 ps, partition 8.5 ps (runs 81, 82) | as in 1.2: top port skew 21.7 ps on clk_core, 5.2 ps on clk_fabric, partition 8.4 ps (runs 99, 100) |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 81, 82) | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 99, 100) |
+| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 81, 82) | partition 25.4 mW, macro 209 mW (runs 99, 100) |
+| Cells per partition (estimate) | about 25,000 | 18,762 at synthesis; 23,136 placed, of which 22,856 functional and 280 spares (run 81) | 18,830 at synthesis of the patched RTL; 23,136 placed, as in 1.2, 19 of the spares now in use (run 99) |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis; 35,918 placed, of which 35,118 functional and 800 spares; 221,006 placed over both levels, 3,040 of them spares (run 82) | as in 1.2, the top's layout unchanged (`make check-top-unchanged`) |
+| Spare cells | a change of about 40 gates and 2 flops in metal alone, a complete cluster within 25 um of every cell | 14 clusters of 20 at the partition (1.2% of its cells, 1.0% of its cell area), 40 in the top's band (2.2%, 1.9%); every cell within 22.1 um (partition) and 21.8 um (top) of a cluster; all in place, tied and off the chains on the routed layouts (`make checks`) | 19 gates taken at the partition from clusters 02, 03 and 05, 13.4 to 28.1 um from the flags register; 261 spares left, 12 or more of every kind; reach of the untouched clusters 38.6 um (`make check-spares-eco2`) |
+| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable, a new base | partition: metal-only, 0 added, 0 removed, 0 resized, 0 moved, 45 nets routed again, M5 to M9 and V4 to V8 unchanged (runs 99, 101); top: no ECO of its own, its DEF and netlist equal to release 1.2 |
+| SLVT share | under 28% at each level | 0% on all 17 netlists of the build (`make check-cells`) | 0% on all 8 netlists of the ECO's build (`make check-cells`) |
+| Outline | about 3 to 1, set at RTL freeze | unchanged, the partition's core now fixed in its settings | unchanged |
+| Scan | balanced chains | unchanged, spare flops off the chains; every chain shifts (release build of 1.2) | unchanged, no spare flop taken; every chain shifts (release build of 1.2.1) |
+| Views | match the layouts | within 0.7 ps and 2.2 ps at the partition, 2.3 ps and 0.9 ps at the top (release build of 1.2) | within 0.7 ps and 2.2 ps at the partition, 2.3 ps and 0.9 ps at the top (release build of 1.2.1) |
+| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps (run 81) | 100,000 Mbps (run 99) |
 | Lost frames | 0 | 0 | 0 |
 | Lookup latency | at most 8 cycles | 8 cycles | 8 cycles |
 | Release latency | at most 10 cycles | 5 cycles | 5 cycles |
-| IPv4 version check | a version other than 4 fails as an IHL below 5 | passes on the patched RTL and on the ECO's netlist, fails on the release RTL | passes on the RTL (`layers` run) and on both levels' synthesized and routed netlists in sign-off's gate-level check (runs 81, 82) |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off, 48 of 48 in the simulator with port 0 as the ECO's netlist | 24 of 24 at each level in sign-off (runs 81, 82), 96 of 96 (`make check-gatesim-top`, release build of 1.2) in the simulator |
-| Coverage | 90% of lines and branches | 100% and 100% on the patched RTL | 100% and 100%, no exclusion (runs 81, 82) |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, top 28 of 30, 20 of 20 in control at both | partition 28 of 30, top 28 of 30, 20 of 20 in control at both (runs 81, 82) |
+| IPv4 version check | a version other than 4 fails as an IHL below 5 | passes on the RTL (`layers` run) and on both levels' synthesized and routed netlists in sign-off's gate-level check (runs 81, 82) | as in 1.2 |
+| IPv4 total length | a total length below IHL x 4 fails the IP length check | not checked: 336 of 336 such frames forwarded (`make test-eco2-case`) | passes on the patched RTL (`layers` run) and on the ECO's netlists in sign-off's gate-level check (runs 99, 100) and in the simulator (`make check-gatesim-eco2`) |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off (runs 81, 82), 96 of 96 (`make check-gatesim-top`, release build of 1.2) in the simulator | 24 of 24 at each level in sign-off (runs 99, 100), 48 of 48 in the simulator with port 0 as the ECO's routed netlist (`make check-gatesim-eco2`) |
+| Coverage | 90% of lines and branches | 100% and 100%, no exclusion (runs 81, 82) | 100% and 100% on the patched RTL, no exclusion (runs 99, 100) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, top 28 of 30, 20 of 20 in control at both (runs 81, 82) | partition 28 of 30, top 28 of 30, 20 of 20 in control at both, drawn on the patched RTL (runs 99, 100) |
+
+## Release 1.2.1
+
+Release 1.2.1 adds one rule to the IP length check, from *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2: an IPv4 frame whose total length is smaller than IHL x 4 fails it, at every length and tag depth (`doc/interface.rst`). The rule is decided with the frame's end, as the rest of the length check is, so no error becomes known earlier or later than in release 1.2 and both latencies stay. Release 1.2 checks the total length only against the frame length, so it forwards such frames when they pass the other checks, a 64-byte frame with padding among them.
+
+Release 1.2.1 is a metal-only ECO on the routed partition of release 1.2, whose base layers are frozen. The RTL, model and bench changes are patches in `eco/`, which `make eco2` applies to a copy in `build/eco2/src`, and the release's sources and layout scripts stay as they are, so `make` rebuilds the databases of release 1.2 as before. The condition joins the length check's end-beat flags (`u_length_check.flagged_end_q`), because the parser's frame fields belong to the next frame from the cycle after the end beat. The ECO stage (`flow/eco_length_check.tcl` and the scripts it hands on to) maps the change by hand onto 19 spare gates of the three clusters nearest the parser's frame registers, rewires them and the flags register's input, and routes only the new connections, in a scratch database where every other net is held as special wiring, below M5. The result is spliced into the release's DEF (`doc/floorplan.rst`, Spares taken in release 1.2.1, and record 024). The top keeps the layout of release 1.2 and is timed and signed off again with the ECO'd partition's views and GDS, with an ordinary configuration as in release 1.1.1.
+
+The figures come from commit 496f2d0, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_ECO2_FLAGS=--record`, which rebuilt release 1.2 and the ECO, ran the sign-off command on the four configurations one at a time, the two of release 1.2 with their `record` check (runs 97 and 98) and the ECO's with `--record` (runs 99 and 100), and ran the project's checks on both builds, followed by `signoff run --release` on the ECO's two configurations in the same clone (runs 101 and 102, record 025).
+
+Closed at 496f2d0:
+
+- The rule in the length check, the reference model and a directed case of the `layers` run on every port at line rate, behind no, one and two tags, back to back both ways: IHL-5 frames of 64 bytes at total lengths 0, 10 and 19, IHL-15 frames at 56 to 59 that end exactly at L3 base + total length + 4 bytes, with the header reaching into the FCS and the checksum solved together with it, and controls at IHL x 4. The case fails on the release RTL with 336 of 336 such frames forwarded (`make test-eco2-case`) and passes on the patched RTL, on the ECO's netlists in sign-off's gate-level check and in the simulator (`make check-gatesim-eco2`, 48 of 48).
+- The ECO on the spares: 19 gates taken from clusters 02, 03 and 05, 13.4 to 28.1 um from the flags register, no flop; 0 cells added, removed, resized or moved; 45 nets routed again (19 new, 21 tapped by a branch, 5 tie nets trimmed to their remaining pins), every tapped net's old wiring in place, while the router reshaped 17 and 6 wiring elements of the tie-low nets of clusters 03 and 02; M5 to M9 and V4 to V8 frozen, so the change needs the masks of M1 to M4 and V1 to V3; the netlist proven equal to the patched RTL by eqcheck with the unused spares left out (`make eco2-equiv-ctp_port`) and by sign-off's `equiv` and `rtl`.
+- Sign-off of all four configurations in one build, the release's with its `record` check, and the project's checks on both builds: flat timing, scan shift, four-state reset, cells and SLVT, views, LEF and GDS against DEF, the drop at the bumps, the spares (`make check-spares-eco2`) and the top held to release 1.2 (`make check-top-unchanged`).
+- Slack against release 1.2: the partition +3.0 ps setup (1.2: +3.5 ps) on the same path, an input port into its boundary register whose budget follows the latest register clock, which arrives 0.4 ps later with the new wires beside it; hold +9.1 ps on the same path. The top is unchanged at +16.8 ps and +17.9 ps. The new logic's own worst path runs through the spare inverter and OAI21 into the flags register, +18.6 ps at SS, which is now the worst path of flat timing (1.2: +22.2 ps on another path).
+- The ECO's fault cases: a tapped net's moved wiring fails the splice (`make test-eco2-splice`), `dont_touch` on a spare stops the rewire until the stage clears it (`make test-eco2-dont-touch`), a moved cell of the top fails `check-top-unchanged`, and the spare check fails a moved taken spare, rewired untaken spares and flop faults while two correct ECOs pass (`make test-spares-eco2`).
+- The review of the plan (R121-1 to R121-7 in `doc/design_review.rst`). The last of them is a fault found on the way: `make views` had copied no view into `build/handoff` since release 1.1, because it looped over a list that had left the makefile, and `make` now writes the views of both releases.
+
+Open:
+
+- The floorplan checks are not run on the ECO's build, because their prerequisites would lay the levels out again in its folder. Sign-off's frozen placement and base layers and `make check-top-unchanged` hold the placement to the release's instead.
+- The reach rule of 25 um binds the release. On the ECO's layout the farthest cell is 38.6 um from an untouched cluster, and the spares of the three clusters used are partly taken.
+- The IHL-15 frames of the case are dropped on the patched RTL in a way that a checksum error would look like too; only the run on the release RTL shows them otherwise good. No frame of the case reaches the stomp outcome, because its lengths are too short for release to begin before the end.
+- The mutant proofs' assumptions, survivors 16 and 23 at the top, the SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate and the delay cells' 25 ps steps, as in release 1.2.
 
 ## Release 1.2
 
@@ -62,6 +87,7 @@ Every release stays buildable from its own commit. Check it out in a fresh clone
 | 1.0 | 76c33c9 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
 | 1.1 | 76c33c9 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
 | 1.2 | the commit tagged `v1.2`, or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 88) |
+| 1.2.1 | the commit tagged `v1.2.1`, or 496f2d0 | `make signoff SIGNOFF_ECO2_FLAGS=--record` | both levels of 1.2 and of the ECO signed off, the 1.2 configurations against their record (runs 97 to 102) |
 
 ## Release 1.1.1
 
@@ -119,12 +145,12 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 | Command | Result |
 |---|---|
-| `make` | both levels to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make` | both levels of release 1.2 and of the 1.2.1 ECO to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff`, the ECO's as `LEVEL_eco2.*` |
 | `make bench` | the twelve runs of the self-checking testbench |
 | `make model` | the Murphi models of the lookup protocol (outside CI) |
-| `make ci` | the test command: function checks with mutants, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, and the project's own scripts |
+| `make ci` | the test command: function checks with mutants, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, the project's own scripts, and the ECO's patched bench with its new case on the release RTL |
 | `make layouts` | both levels to routed layouts and GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command run on each one at a time (flags in `SIGNOFF_FLAGS`), beside the project's own checks |
+| `make signoff` | both levels of release 1.2 and of the ECO rebuilt to GDS, the sign-off command run on the four configurations one at a time (flags in `SIGNOFF_FLAGS`, the ECO's in `SIGNOFF_ECO2_FLAGS`), beside the project's own checks on both builds |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make checks` | scan shift, four-state reset and flat timing checks, the views against their layouts, LEF and GDS against the routed DEF, the floorplan check of both levels, the spare check of both routed levels, and the level reports |
 | `make check-spares-LEVEL` | the spare cells of a routed level held to the spare stage's list, ties and reach |
@@ -134,6 +160,11 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 | `make check-gatesim-top` | the top's bench on its synthesized and routed netlists in the simulator |
 | `make check-cells` | every netlist built so far against the cell list and the SLVT cap |
 | `make survivors` | the proofs that the partition's mutant survivors are unobservable, each with a control that must fail |
+| `make eco2` | the 1.2.1 ECO: the patched copy of the sources, both levels synthesized from it, the ECO stage on the routed partition, the top timed again with the ECO'd partition's views, the equivalence proof and the hand-off views |
+| `make bench-eco2`, `make test-eco2-case` | the bench on the patched copy, and the new case of the `layers` run on the release RTL, which must fail there |
+| `make checks-eco2` | the project's checks on the ECO's build, the top held to release 1.2, the ECO's spares and its gate-level bench |
+| `make check-spares-eco2`, `make test-spares-eco2` | the ECO's taken and free spares held to the spare stage's list, and its fault cases |
+| `make test-eco2-splice`, `make test-eco2-dont-touch`, `make test-top-unchanged` | the ECO's own fault cases: moved wiring of a tapped net, a rewire of a protected spare, and a moved cell of the top |
 
 `make ci` is the test command, and `.ci/run` calls it.
 
