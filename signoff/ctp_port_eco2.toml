@@ -13,8 +13,8 @@ gds = "build/eco2/ctp_port/flow/7_eco.gds"
 [frozen]
 start = "build/ctp_port/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V4"]
-reason = "release 1.2.1 changes the length check's logic on the spare cells of release 1.2, whose every cell keeps its master and place; only M1 to M4 and the vias between them carry the change, and the ports, pins, outline, clock tree and the masks from V4 up stay those of release 1.2"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.2.1 changes the length check's logic on the spare cells of release 1.2, whose every cell keeps its master and place; only M1 to M4 and the vias between them carry the change, and the ports, pins, outline, clock tree and every mask from V4 up to the pad layer stay those of release 1.2"
 
 [[goal]]
 figure = "cells_added"
