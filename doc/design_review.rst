@@ -344,7 +344,7 @@ own (R121-6 and R121-7).
      - A reroute moves the frozen upper layers. The router routes a net again whole when its wire reaches above the router's top layer, and it moves untouched neighbours and clock trunks to make way, so the masks from M5 up and the clock tree would change with a 19-gate patch.
      - High
      - The stage routes in a scratch database read from the DEF, in which every other net, clocks included, is held as special wiring. The changed nets keep their pins and wiring, their new wire is limited to M2 to M4 net by net, and the router adds only what their new pins need. The result is spliced into the release's DEF, and the splice fails when the old wiring of a net with new pins is not found in place.
-     - Runs 90 and 92 (record 024) routed M5-bearing nets anew and branched two nets on M5 and M6; run 93 and the release build leave V4 to M9 unchanged (sign-off ``frozen`` with those layers); ``make test-eco2-splice``, which drops one old segment of a tapped net and must fail.
+     - Runs 90 and 92 (record 024) routed M5-bearing nets anew and branched two nets on M5 and M6; run 93 and the release build leave every mask from V4 up unchanged (sign-off ``frozen`` with those layers, runs 99, 101 and 103); ``make test-eco2-splice``, which drops one old segment of a tapped net and must fail.
    * - R121-2
      - ``--record`` on the release 1.2 configurations turns off their ``record`` check, so a release build run with one flag for all four configurations would never compare the rebuilt 1.2 with its record.
      - High

@@ -1,4 +1,4 @@
-Runs 97 to 102: release 1.2.1
+Runs 97 to 103: release 1.2.1
 =============================
 
 Release 1.2.1 is the total-length ECO of record 024 on the routed partition of release 1.2,
@@ -25,13 +25,14 @@ Verdicts
    SIGNOFF PASS cymbal_ctp_eco2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record         (run 100, --record)
    SIGNOFF PASS ctp_port_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults                   (run 101, --release, record 18 of 18)
    SIGNOFF PASS cymbal_ctp_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults                 (run 102, --release, record 19 of 19)
+   SIGNOFF PASS ctp_port_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults                   (run 103, --release at fb09900, frozen 19 of 19)
 
 The ``--record`` runs rewrote the partition's rows of ``runs/signoff.csv`` as run 96 had
 written them and added the top's, which the release commit carries. ``make survivors``
 passed in the same clone (both proofs hold and both controls fail), and so did
 ``make test-eco2-dont-touch``, ``test-eco2-splice``, ``test-top-unchanged`` and
-``test-spares-eco2``. ``.ci/run`` on a clean clone of 72f5b23, whose build inputs are those
-of 496f2d0, passed in 934 s, ``make test-eco2-case`` among its steps (336 of 336 short
+``test-spares-eco2``. ``.ci/run`` on clean clones of 72f5b23 and 00c80a3, whose build
+inputs are those of 496f2d0, passed in 934 s and 975 s, ``make test-eco2-case`` among its steps (336 of 336 short
 frames forwarded by the release RTL).
 
 Frozen and the cell figures
@@ -40,7 +41,11 @@ Frozen and the cell figures
 The partition's configuration holds the routed partition of release 1.2 as its start. Its
 ``frozen`` check passed all 17 items with 0 changes: ports, pins, pin order, outline,
 placement, base layers and clock tree, and the layers M5, V5, M6, V6, M7, V7, M8, V8, M9 and
-V4. The change therefore needs the masks of M1 to M4 and V1 to V3 alone. Its goals read 0
+V4. A probe of the same check on M1, V1, M2, V9 and the pad layer then found 35, 35 and 45
+changes on the first three, all at the new nets' vias and wires, and none on V9 and the pad
+layer. Those two joined the frozen layers at fb09900, and the partition's ``--release`` run
+on the same build passed with all 19 items (run 103). The change therefore needs the masks
+of M1 to M4 and V1 to V3 alone. Its goals read 0
 cells added, 0 removed, 0 resized and 0 moved, and 45 nets routed again. The top's DEF and
 netlist are those of release 1.2 byte for byte (``make check-top-unchanged``), so its
 configuration freezes nothing, as in release 1.1.1.

@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 88 are the release build of release 1.2 (:doc:`023-release-1.2`): run 84 was cut off when the machine stopped and its build folder was lost, so the same clone was built again from an empty folder for runs 85 to 88. Runs 89 to 96 are the total-length ECO of release 1.2.1 on the routed partition of release 1.2 (:doc:`024-total-length-eco`), and runs 97 to 102 its release build (:doc:`025-release-1.2.1`).
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 88 are the release build of release 1.2 (:doc:`023-release-1.2`): run 84 was cut off when the machine stopped and its build folder was lost, so the same clone was built again from an empty folder for runs 85 to 88. Runs 89 to 96 are the total-length ECO of release 1.2.1 on the routed partition of release 1.2 (:doc:`024-total-length-eco`), and runs 97 to 103 its release build (:doc:`025-release-1.2.1`).
 
 .. list-table::
    :header-rows: 1
@@ -1065,4 +1065,15 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0
      - 0, 0
      - 4,999
+     - :doc:`025-release-1.2.1`
+   * - 103
+     - fb09900, on the build of run 102
+     - ctp_port_eco2
+     - 7_eco, release, SIGNOFF PASS, V9 and the pad layer frozen too
+     - +3.0
+     - 0
+     - +9.1
+     - 0
+     - 0, 0
+     - 3,278
      - :doc:`025-release-1.2.1`

@@ -6,11 +6,11 @@ Cymbal-CTP is an eight-port cut-through header parser with speculative lookup is
 
 ## Targets and results
 
-Release 1.2.1 figures come from the release build of commit 496f2d0 (runs 97 to 102, record 025), release 1.2 figures from the release build of commit d251222 (runs 81 to 88, record 023). The figures of release 1.1 are in its section below and in record 019.
+Release 1.2.1 figures come from the release build of commit 496f2d0 (runs 97 to 102, and run 103 at fb09900 on the same build, record 025), release 1.2 figures from the release build of commit d251222 (runs 81 to 88, record 023). The figures of release 1.1 are in its section below and in record 019.
 
 | Target | Specification | Release 1.2 | Release 1.2.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 81, 82, and again in runs 85, 86) and with `--release` (runs 83, 87, 88) | PASS for all four configurations: release 1.2 again with its record check (runs 97, 98), the ECO recorded (runs 99, 100) and with `--release` (runs 101, 102) |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 81, 82, and again in runs 85, 86) and with `--release` (runs 83, 87, 88) | PASS for all four configurations: release 1.2 again with its record check (runs 97, 98), the ECO recorded (runs 99, 100) and with `--release` (runs 101, 102, and 103 with V9 and the pad layer frozen too) |
 | Core clock, partition | 960 ps at SS with OCV | setup +3.5 ps, hold +9.1 ps (run 81) | setup +3.0 ps, hold +9.1 ps, the same worst paths (run 99) |
 | Core clock, top | 960 ps at SS with OCV | setup +16.8 ps, hold +17.9 ps (run 82) | setup +16.8 ps, hold +17.9 ps, as in 1.2 (run 100) |
 | Core clock across both levels | flat timing, budgets from the mean over all registers | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) | setup +18.6 ps at SS on the ECO's own path into the length check's flags register, hold +9.5 ps at FF, both modes (release build of 1.2.1) |
@@ -20,7 +20,7 @@ Release 1.2.1 figures come from the release build of commit 496f2d0 (runs 97 to 
 | Cells per partition (estimate) | about 25,000 | 18,762 at synthesis; 23,136 placed, of which 22,856 functional and 280 spares (run 81) | 18,830 at synthesis of the patched RTL; 23,136 placed, as in 1.2, 19 of the spares now in use (run 99) |
 | Cells at the top (estimate) | about 14,000 | 15,470 at synthesis; 35,918 placed, of which 35,118 functional and 800 spares; 221,006 placed over both levels, 3,040 of them spares (run 82) | as in 1.2, the top's layout unchanged (`make check-top-unchanged`) |
 | Spare cells | a change of about 40 gates and 2 flops in metal alone, a complete cluster within 25 um of every cell | 14 clusters of 20 at the partition (1.2% of its cells, 1.0% of its cell area), 40 in the top's band (2.2%, 1.9%); every cell within 22.1 um (partition) and 21.8 um (top) of a cluster; all in place, tied and off the chains on the routed layouts (`make checks`) | 19 gates taken at the partition from clusters 02, 03 and 05, 13.4 to 28.1 um from the flags register; 261 spares left, 12 or more of every kind; reach of the untouched clusters 38.6 um (`make check-spares-eco2`) |
-| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable, a new base | partition: metal-only, 0 added, 0 removed, 0 resized, 0 moved, 45 nets routed again, M5 to M9 and V4 to V8 unchanged (runs 99, 101); top: no ECO of its own, its DEF and netlist equal to release 1.2 |
+| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable, a new base | partition: metal-only, 0 added, 0 removed, 0 resized, 0 moved, 45 nets routed again, every mask from V4 up unchanged (runs 99, 101, 103); top: no ECO of its own, its DEF and netlist equal to release 1.2 |
 | SLVT share | under 28% at each level | 0% on all 17 netlists of the build (`make check-cells`) | 0% on all 8 netlists of the ECO's build (`make check-cells`) |
 | Outline | about 3 to 1, set at RTL freeze | unchanged, the partition's core now fixed in its settings | unchanged |
 | Scan | balanced chains | unchanged, spare flops off the chains; every chain shifts (release build of 1.2) | unchanged, no spare flop taken; every chain shifts (release build of 1.2.1) |
@@ -41,12 +41,12 @@ Release 1.2.1 adds one rule to the IP length check, from *Requirements for IP Ve
 
 Release 1.2.1 is a metal-only ECO on the routed partition of release 1.2, whose base layers are frozen. The RTL, model and bench changes are patches in `eco/`, which `make eco2` applies to a copy in `build/eco2/src`, and the release's sources and layout scripts stay as they are, so `make` rebuilds the databases of release 1.2 as before. The condition joins the length check's end-beat flags (`u_length_check.flagged_end_q`), because the parser's frame fields belong to the next frame from the cycle after the end beat. The ECO stage (`flow/eco_length_check.tcl` and the scripts it hands on to) maps the change by hand onto 19 spare gates of the three clusters nearest the parser's frame registers, rewires them and the flags register's input, and routes only the new connections, in a scratch database where every other net is held as special wiring, below M5. The result is spliced into the release's DEF (`doc/floorplan.rst`, Spares taken in release 1.2.1, and record 024). The top keeps the layout of release 1.2 and is timed and signed off again with the ECO'd partition's views and GDS, with an ordinary configuration as in release 1.1.1.
 
-The figures come from commit 496f2d0, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_ECO2_FLAGS=--record`, which rebuilt release 1.2 and the ECO, ran the sign-off command on the four configurations one at a time, the two of release 1.2 with their `record` check (runs 97 and 98) and the ECO's with `--record` (runs 99 and 100), and ran the project's checks on both builds, followed by `signoff run --release` on the ECO's two configurations in the same clone (runs 101 and 102, record 025).
+The figures come from commit 496f2d0, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_ECO2_FLAGS=--record`, which rebuilt release 1.2 and the ECO, ran the sign-off command on the four configurations one at a time, the two of release 1.2 with their `record` check (runs 97 and 98) and the ECO's with `--record` (runs 99 and 100), and ran the project's checks on both builds, followed by `signoff run --release` on the ECO's two configurations in the same clone (runs 101 and 102, record 025). The layer comparison then showed V9 and the pad layer unchanged too, so the partition's configuration froze them as well (fb09900), and its `--release` run was repeated on the same build (run 103).
 
 Closed at 496f2d0:
 
 - The rule in the length check, the reference model and a directed case of the `layers` run on every port at line rate, behind no, one and two tags, back to back both ways: IHL-5 frames of 64 bytes at total lengths 0, 10 and 19, IHL-15 frames at 56 to 59 that end exactly at L3 base + total length + 4 bytes, with the header reaching into the FCS and the checksum solved together with it, and controls at IHL x 4. The case fails on the release RTL with 336 of 336 such frames forwarded (`make test-eco2-case`) and passes on the patched RTL, on the ECO's netlists in sign-off's gate-level check and in the simulator (`make check-gatesim-eco2`, 48 of 48).
-- The ECO on the spares: 19 gates taken from clusters 02, 03 and 05, 13.4 to 28.1 um from the flags register, no flop; 0 cells added, removed, resized or moved; 45 nets routed again (19 new, 21 tapped by a branch, 5 tie nets trimmed to their remaining pins), every tapped net's old wiring in place, while the router reshaped 17 and 6 wiring elements of the tie-low nets of clusters 03 and 02; M5 to M9 and V4 to V8 frozen, so the change needs the masks of M1 to M4 and V1 to V3; the netlist proven equal to the patched RTL by eqcheck with the unused spares left out (`make eco2-equiv-ctp_port`) and by sign-off's `equiv` and `rtl`.
+- The ECO on the spares: 19 gates taken from clusters 02, 03 and 05, 13.4 to 28.1 um from the flags register, no flop; 0 cells added, removed, resized or moved; 45 nets routed again (19 new, 21 tapped by a branch, 5 tie nets trimmed to their remaining pins), every tapped net's old wiring in place, while the router reshaped 17 and 6 wiring elements of the tie-low nets of clusters 03 and 02; every mask from V4 to the pad layer frozen, so the change needs the masks of M1 to M4 and V1 to V3; the netlist proven equal to the patched RTL by eqcheck with the unused spares left out (`make eco2-equiv-ctp_port`) and by sign-off's `equiv` and `rtl`.
 - Sign-off of all four configurations in one build, the release's with its `record` check, and the project's checks on both builds: flat timing, scan shift, four-state reset, cells and SLVT, views, LEF and GDS against DEF, the drop at the bumps, the spares (`make check-spares-eco2`) and the top held to release 1.2 (`make check-top-unchanged`).
 - Slack against release 1.2: the partition +3.0 ps setup (1.2: +3.5 ps) on the same path, an input port into its boundary register whose budget follows the latest register clock, which arrives 0.4 ps later with the new wires beside it; hold +9.1 ps on the same path. The top is unchanged at +16.8 ps and +17.9 ps. The new logic's own worst path runs through the spare inverter and OAI21 into the flags register, +18.6 ps at SS, which is now the worst path of flat timing (1.2: +22.2 ps on another path).
 - The ECO's fault cases: a tapped net's moved wiring fails the splice (`make test-eco2-splice`), `dont_touch` on a spare stops the rewire until the stage clears it (`make test-eco2-dont-touch`), a moved cell of the top fails `check-top-unchanged`, and the spare check fails a moved taken spare, rewired untaken spares and flop faults while two correct ECOs pass (`make test-spares-eco2`).
@@ -87,7 +87,7 @@ Every release stays buildable from its own commit. Check it out in a fresh clone
 | 1.0 | 76c33c9 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
 | 1.1 | 76c33c9 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
 | 1.2 | the commit tagged `v1.2`, or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 88) |
-| 1.2.1 | the commit tagged `v1.2.1`, or 496f2d0 | `make signoff SIGNOFF_ECO2_FLAGS=--record` | both levels of 1.2 and of the ECO signed off, the 1.2 configurations against their record (runs 97 to 102) |
+| 1.2.1 | the commit tagged `v1.2.1`, or fb09900 | `make signoff SIGNOFF_ECO2_FLAGS=--record` | both levels of 1.2 and of the ECO signed off, the 1.2 configurations against their record (runs 97 to 103, built from 496f2d0, whose build inputs are those of fb09900 but for the ECO's frozen layers) |
 
 ## Release 1.1.1
 
