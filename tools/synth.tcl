@@ -12,7 +12,7 @@ set_thread_count $threads
 # Read the slow corner, RVT first for its units, macros last
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
-foreach flavor {RVT LVT} {
+foreach flavor {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*]] 0]
   }
@@ -56,8 +56,8 @@ set_design_rules -same_polarity -keep_macros
 # Units register their outputs, so little is lost at the borders.
 set_keep_hierarchy -all
 
-# Constraints of the functional mode
-read_sdc -read_dir /opt/signoff sdc/${level}_func.sdc
+# Constraints of the functional mode at the 1.172 GHz grade, which the layout is built for
+read_sdc -read_dir /opt/signoff sdc/${level}_fast_func.sdc
 
 # Port budgets count from the mean clock arrival at the registers, while synthesis would
 # count them from the clock port and charge outputs with the tree's depth. Let the clocks

@@ -27,7 +27,7 @@ SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk cells/dont_use.txt
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(SYNTH_INPUTS) sdc/$(1)_func.sdc; gatesyn --version; } > $$@.new
+	@{ sha256sum $(SYNTH_INPUTS) sdc/$(1)_fast_func.sdc; gatesyn --version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "synth: $(1) inputs changed"; fi
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
