@@ -6,8 +6,8 @@ BUILD := build
 LEVELS := ctp_port cymbal_ctp
 CI_THREADS ?= 8
 
-.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-scripts ci-eco2 clean
-all: views views-eco2
+.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-scripts clean
+all: views
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -17,7 +17,6 @@ include tb/bench.mk
 -include formal/model.mk
 include formal/mutants.mk
 include flow/spare_trial.mk
-include eco/eco.mk
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
@@ -44,14 +43,7 @@ ci-scripts: ci-flow synth-cymbal_ctp
 	$(MAKE) check-cells
 	$(MAKE) test-checks check-scan-ctp_port check-reset-ctp_port check-reset-cymbal_ctp
 
-# Function checks of the ECO on the patched copy: lock, design description, bench and
-# coverage, and the new case failing on the release's RTL
-ci-eco2:
-	$(MAKE) eco2-sources
-	signoff run signoff/ctp_port_eco2.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_ctp_port_eco2
-	$(MAKE) test-eco2-case
-
-ci: ci-signoff ci-flow ci-equiv ci-early ci-scripts ci-eco2
+ci: ci-signoff ci-flow ci-equiv ci-early ci-scripts
 	@echo "ci: every step passed"
 
 clean:

@@ -80,7 +80,7 @@
   "flow": {
     "config": "flow/ctp_port/settings.tcl",
     "sdc": [
-      "sdc/ctp_port_flow.sdc"
+      "sdc/ctp_port_fast_flow.sdc"
     ]
   },
   "goal": null,

@@ -92,7 +92,7 @@
   "flow": {
     "config": "flow/cymbal_ctp/settings.tcl",
     "sdc": [
-      "sdc/cymbal_ctp_flow.sdc"
+      "sdc/cymbal_ctp_fast_flow.sdc"
     ]
   },
   "goal": null,

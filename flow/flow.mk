@@ -19,10 +19,10 @@ FLOORPLAN_CHECK_STAGE_ctp_port ?= $(FLOORPLAN_CHECK_STAGE)
 # mode, which sign-off judges; the stages before it take the layout mode.
 FLOW_NETLIST_ctp_port ?= $(BUILD)/ctp_port/synth/ctp_port.v
 FLOW_NETLIST_cymbal_ctp ?= $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v
-LAYOUT_SDC_ctp_port ?= sdc/ctp_port_flow.sdc
-LAYOUT_SDC_cymbal_ctp ?= sdc/cymbal_ctp_flow.sdc
-FUNC_SDC_ctp_port ?= sdc/ctp_port_func.sdc
-FUNC_SDC_cymbal_ctp ?= sdc/cymbal_ctp_func.sdc
+LAYOUT_SDC_ctp_port ?= sdc/ctp_port_fast_flow.sdc
+LAYOUT_SDC_cymbal_ctp ?= sdc/cymbal_ctp_fast_flow.sdc
+FUNC_SDC_ctp_port ?= sdc/ctp_port_fast_func.sdc
+FUNC_SDC_cymbal_ctp ?= sdc/cymbal_ctp_fast_func.sdc
 STAGE_MODE_1_floorplan := LAYOUT
 STAGE_MODE_2_pdn := LAYOUT
 STAGE_MODE_2_spares := LAYOUT
@@ -269,18 +269,15 @@ layout-cymbal_ctp: layout-ctp_port
 	$(MAKE) PORT_ABSTRACT_STAGE=6_final gds-cymbal_ctp views-cymbal_ctp
 layouts: layout-ctp_port layout-cymbal_ctp
 
-# Whole sign-off: both levels of the release and of its ECO built to GDS, then the sign-off
-# command on each configuration, one run at a time, beside the project's own checks. The ECO's
-# configurations take their own flags, so that their record can be written in the same run
-# that compares the release's with its record.
-SIGNOFF_CONFIGS := ctp_port cymbal_ctp ctp_port_eco2 cymbal_ctp_eco2
+# Whole sign-off: both levels built to GDS for the 1.172 GHz grade, then the sign-off command
+# on each configuration, one run at a time, beside the project's own checks. The same layout
+# is signed off at both grades, the faster first.
+SIGNOFF_CONFIGS := ctp_port_fast cymbal_ctp_fast ctp_port cymbal_ctp
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-runs signoff-checks
 signoff:
 	@status=0; \
 	$(MAKE) layouts || status=1; \
-	$(MAKE) eco2 || status=1; \
 	$(MAKE) -j2 signoff-runs signoff-checks || status=1; \
 	exit $$status
 
@@ -288,8 +285,7 @@ signoff-runs:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config, report in $(BUILD)/signoff/$$config"; \
-	  flags='$(SIGNOFF_FLAGS)'; case $$config in *_eco2) flags='$(SIGNOFF_ECO2_FLAGS)';; esac; \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $$flags > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff/$$config.log; \
 	done; \
 	exit $$status
@@ -298,7 +294,6 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) check-cells > $(BUILD)/checks.log 2>&1 || status=1; \
 	$(MAKE) checks check-ir-top check-gatesim-top >> $(BUILD)/checks.log 2>&1 || status=1; \
-	$(MAKE) checks-eco2 >> $(BUILD)/checks.log 2>&1 || status=1; \
 	grep -E '^[a-z_0-9-]+: (PASS|FAIL)' $(BUILD)/checks.log; \
 	exit $$status
 
@@ -313,7 +308,7 @@ views: layouts
 	  cp $$flow/$$final.v $(HANDOFF)/$$level.v; \
 	  cp $$flow/$$final.spef $(HANDOFF)/$$level.spef; \
 	  cp $$flow/$$level.lef $$flow/$$level.lib $$flow/$${level}_typical.lib $$flow/$${level}_fast.lib $(HANDOFF)/; \
-	  for mode in func shift; do cp sdc/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	  for mode in func shift fast_func fast_shift; do cp sdc/$${level}_$$mode.sdc $(HANDOFF)/; done; \
 	done
 	@ls -l $(HANDOFF) | sed 's/^/views: /'
 

@@ -59,6 +59,7 @@ check-reset-cymbal_ctp: $(CHECK_CELL_MODELS)
 FLAT_TIMING_TOOL ?= $(PNR)
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
+FLAT_GRADES ?= 853 960
 FLAT_ROUTED = $(if $(filter 4_place,$(call check_stage,ctp_port) $(call check_stage,cymbal_ctp)),,routed)
 FLAT_TOP_NETLIST ?= $(BUILD)/cymbal_ctp/flow/$(if $(FLAT_ROUTED),$(FINAL_STAGE_cymbal_ctp),4_place).v
 FLAT_PORT_NETLIST ?= $(BUILD)/ctp_port/flow/$(if $(FLAT_ROUTED),$(FINAL_STAGE_ctp_port),4_place).v
@@ -72,18 +73,21 @@ flat_timing_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLI
 check-flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
-	for corner in $(FLAT_CORNERS); do \
-	  for mode in $(FLAT_MODES); do \
-	    log=$(FLAT_DIR)/$${corner}_$$mode.log; \
-	    echo "check-flat-timing: $$corner $$mode, log in $$log"; \
-	    $(flat_timing_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
-	      $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
-	    grep '^flat_timing:' $$log | tail -n +2 | grep -v 'worst paths'; \
-	    grep -q '^flat_timing: \(PASS\|FAIL\) [a-z]* corner' $$log || \
-	      { echo "flat_timing: FAIL no verdict in $$log"; tail -5 $$log; failed=$$((failed + 1)); }; \
+	for grade in $(FLAT_GRADES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	      log=$(FLAT_DIR)/$${grade}_$${corner}_$$mode.log; \
+	      echo "check-flat-timing: $$grade ps, $$corner $$mode, log in $$log"; \
+	      $(flat_timing_env) FLAT_GRADE=$$grade FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        FLAT_REPORT=$(FLAT_DIR)/$${grade}_$${corner}_$$mode.rpt \
+	        $(FLAT_TIMING_TOOL) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	      grep '^flat_timing:' $$log | tail -n +2 | grep -v 'worst paths'; \
+	      grep -q '^flat_timing: \(PASS\|FAIL\) [a-z]* corner' $$log || \
+	        { echo "flat_timing: FAIL no verdict in $$log"; tail -5 $$log; failed=$$((failed + 1)); }; \
+	    done; \
 	  done; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "check-flat-timing: PASS every corner and mode"; \
+	if [ $$failed -eq 0 ]; then echo "check-flat-timing: PASS every grade, corner and mode"; \
 	else echo "check-flat-timing: FAIL $$failed of the sessions"; exit 1; fi
 
 # Utilization, clock insertion delay and skew of each level, from the latest stage that logged
@@ -318,66 +322,3 @@ test-lef-gds:
 	    { echo "test-lef-gds: FAIL missed '$$fault'"; exit 1; }; \
 	done
 	@echo "test-lef-gds: PASS the moved pin, the missing pin and the empty cell failed"
-
-# Spares of the release 1.2.1 ECO on the routed partition. Its layout sits in another folder,
-# so the check is given the partition's spare list.
-SPARE_ECO2_DIR = $(BUILD)/eco2/ctp_port/flow
-SPARE_ECO2_LIST = $(BUILD)/ctp_port/flow/spares.txt
-SPARE_CASE_DIR = $(BUILD)/eco2/spare_cases
-SPARE_CASE_BASE = $(BUILD)/ctp_port/flow/$(FINAL_STAGE_ctp_port).def
-spare_eco2_check = $(call flow_env,ctp_port) CHECK_SCOPE=spares SPARE_LIST=$(SPARE_ECO2_LIST) \
-	CHECK_DEF=$(1) SPARE_TAKEN=$(2) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
-
-.PHONY: check-spares-eco2 test-spares-eco2
-check-spares-eco2:
-	@for file in $(SPARE_ECO2_DIR)/7_eco.def $(SPARE_ECO2_DIR)/taken_spares.txt $(SPARE_ECO2_LIST); do \
-	  test -s $$file || { echo "check-spares-eco2: FAIL $$file is missing or empty"; exit 1; }; \
-	done
-	@echo "check-spares-eco2: $(SPARE_ECO2_DIR)/7_eco.def, taken spares in $(SPARE_ECO2_DIR)/taken_spares.txt"
-	@set -o pipefail; $(call spare_eco2_check,$(SPARE_ECO2_DIR)/7_eco.def,$(SPARE_ECO2_DIR)/taken_spares.txt) 2>&1 | \
-	  grep -v '^\[INFO ODB'
-
-# Build a small ECO on spare cluster 05 and faults on it. Each case gives its layout and the
-# verdicts that must fail, none for a correct ECO.
-SPARE_ECO2_CASES := eco:eco:none gate_tie:gate_tie:none flop:flop:none \
-	moved:moved:spares.in.place \
-	untaken_input:untaken_input:spare.inputs.tied \
-	untaken_output:untaken_output:spare.outputs.open \
-	flop_scan_enable:flop_scan_enable:spare.flops.off.the.chains \
-	flop_chained:flop_chained:spare.flops.off.the.chains \
-	other_tie:other_tie:spare.outputs.open,taken.spare.inputs \
-	list_unparsed:eco:taken.spares \
-	list_missing:eco:spare.inputs.tied,spare.outputs.open,taken.spares
-
-test-spares-eco2:
-	@test -s $(SPARE_CASE_BASE) || { echo "test-spares-eco2: FAIL no routed partition at $(SPARE_CASE_BASE)"; exit 1; }
-	@mkdir -p $(SPARE_CASE_DIR)
-	@if $(MAKE) --no-print-directory check-spares-eco2 SPARE_ECO2_DIR=$(SPARE_CASE_DIR)/absent > $(SPARE_CASE_DIR)/absent.log 2>&1; then \
-	  echo "test-spares-eco2: FAIL the ECO check passed without its layout"; exit 1; fi
-	@grep -q '^check-spares-eco2: FAIL .*/absent/7_eco.def is missing' $(SPARE_CASE_DIR)/absent.log || \
-	  { cat $(SPARE_CASE_DIR)/absent.log; echo "test-spares-eco2: FAIL the ECO check stopped for another reason"; exit 1; }
-	@echo "test-spares-eco2: absent caught: $$(head -1 $(SPARE_CASE_DIR)/absent.log)"
-	@failed=0; \
-	for case in $(SPARE_ECO2_CASES); do \
-	  name=$${case%%:*}; rest=$${case#*:}; layout=$${rest%%:*}; expected=$${rest#*:}; \
-	  log=$(SPARE_CASE_DIR)/$$name.log; \
-	  echo "test-spares-eco2: $$name, log in $$log"; \
-	  $(call flow_env,ctp_port) CHECK_DEF=$(SPARE_CASE_BASE) SPARE_CASE=$$name CASE_DIR=$(SPARE_CASE_DIR) \
-	    $(OPENROAD) -exit -no_init -no_splash tests/cases/spare_eco_cases.tcl > $(SPARE_CASE_DIR)/$$name.build.log 2>&1 || \
-	    { tail -5 $(SPARE_CASE_DIR)/$$name.build.log; echo "test-spares-eco2: FAIL $$name could not be built"; exit 1; }; \
-	  if $(call spare_eco2_check,$(SPARE_CASE_DIR)/$$layout.def,$(SPARE_CASE_DIR)/$$name.taken) > $$log 2>&1; then status=pass; else status=fail; fi; \
-	  grep -q '^check_floorplan: \(PASS\|FAIL\) ctp_port' $$log || \
-	    { tail -5 $$log; echo "test-spares-eco2: FAIL $$name gave no verdict"; failed=$$((failed + 1)); continue; }; \
-	  found=$$(sed -n 's/^check_floorplan: FAIL \([^:]*\):.*/\1/p' $$log | tr ' ' . | LC_ALL=C sort | paste -sd, -); \
-	  if [ "$$expected" = none ] && [ $$status = pass ] && [ -z "$$found" ]; then \
-	    echo "test-spares-eco2: $$name passed as it should"; \
-	    grep '^check_floorplan: NOTE' $$log | sed "s/^check_floorplan: /test-spares-eco2: $$name /" || true; \
-	  elif [ "$$expected" != none ] && [ $$status = fail ] && [ "$$found" = "$$expected" ]; then \
-	    grep '^check_floorplan: FAIL [^:]*:' $$log | sed "s/^check_floorplan: /test-spares-eco2: $$name caught: /"; \
-	  else \
-	    grep '^check_floorplan: FAIL' $$log || true; \
-	    echo "test-spares-eco2: FAIL $$name failed on '$${found:-nothing}', expected '$$expected'"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "test-spares-eco2: PASS the correct ECOs passed and every fault failed"; \
-	else echo "test-spares-eco2: FAIL $$failed of the cases"; exit 1; fi

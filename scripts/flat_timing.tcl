@@ -84,17 +84,24 @@ proc report_register_arrivals {clock report_file} {
 set platform_dir [setting PLATFORM_DIR]
 set corner [setting FLAT_CORNER SS]
 set mode [setting FLAT_MODE func]
+set grade [setting FLAT_GRADE 853]
 set top_netlist [setting FLAT_TOP_NETLIST]
 set port_netlist [setting FLAT_PORT_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
 set port_spef [setting FLAT_PORT_SPEF]
 set report_file [setting FLAT_REPORT]
 set corner_names {SS slow TT typical FF fast}
-set session "[expr {[dict exists $corner_names $corner] ? [dict get $corner_names $corner] : $corner}] corner, $mode mode"
+set session "[expr {[dict exists $corner_names $corner] ? [dict get $corner_names $corner] : $corner}] corner, $mode mode, $grade ps"
 note "$session: top [file tail $top_netlist], partitions [file tail $port_netlist]"
 
 # Check the inputs before reading any of them
-set sdc_file $root/sdc/cymbal_ctp_$mode.sdc
+set grade_files {853 fast_ 960 {}}
+set sdc_file ""
+if {[dict exists $grade_files $grade]} {
+  set sdc_file $root/sdc/cymbal_ctp_[dict get $grade_files $grade]$mode.sdc
+} else {
+  fail "unknown grade '$grade'"
+}
 foreach file [list $top_netlist $port_netlist $sdc_file] {
   if {$file eq "" || ![file isfile $file]} {
     fail "missing input '$file'"

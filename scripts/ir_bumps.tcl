@@ -32,7 +32,7 @@ set tree [setting IR_TREE $root/build]
 set work_dir [setting IR_DIR $root/build/ir_top]
 set config_file [setting IR_CONFIG $root/signoff/cymbal_ctp.toml]
 set record_file [setting IR_RECORD $root/runs/signoff.csv]
-set sdc_file [setting IR_SDC $root/sdc/cymbal_ctp_func.sdc]
+set sdc_file [setting IR_SDC $root/sdc/cymbal_ctp_fast_func.sdc]
 set settings_file $root/flow/cymbal_ctp/settings.tcl
 set final_stage [expr {[info exists ::env(IR_STAGE)] && $::env(IR_STAGE) ne "" ? $::env(IR_STAGE) : "7_eco"}]
 set odb_file $tree/cymbal_ctp/flow/$final_stage.odb

@@ -1,4 +1,4 @@
-# Port partition, functional mode
+# Port partition, 1.042 GHz grade, functional mode
 
 source /opt/signoff/sdc.tcl
 

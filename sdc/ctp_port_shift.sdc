@@ -1,4 +1,4 @@
-# Port partition, scan shift mode
+# Port partition, 1.042 GHz grade, scan shift mode
 
 source /opt/signoff/sdc.tcl
 

@@ -1,4 +1,4 @@
-# Cymbal-CTP top level, functional mode
+# Cymbal-CTP top level, 1.042 GHz grade, functional mode
 
 source /opt/signoff/sdc.tcl
 

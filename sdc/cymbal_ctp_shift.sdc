@@ -1,4 +1,4 @@
-# Cymbal-CTP top level, scan shift mode
+# Cymbal-CTP top level, 1.042 GHz grade, scan shift mode
 
 source /opt/signoff/sdc.tcl
 

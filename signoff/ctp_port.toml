@@ -1,4 +1,4 @@
-# Port partition sign-off
+# Port partition sign-off, 1.042 GHz grade
 include = "signoff/ctp_port.limits.toml"
 design = "designs/ctp_port.json"
 
@@ -25,7 +25,7 @@ sdc = ["sdc/ctp_port_func.sdc"]
 name = "shift"
 sdc = ["sdc/ctp_port_shift.sdc"]
 
-# Port budgets, derived from the top's budgets and wiring. The data ports keep
+# Port budgets at 960 ps, no tighter inside the partition than those at 853 ps. The data ports keep
 # their functional budgets in shift mode, since the macros stay in use.
 [[timing.port]]
 name = "clk_core"

@@ -1,7 +1,7 @@
 # Testbench build and runs
 
 BENCH_DIR ?= build/bench
-BENCH_DESIGN ?= designs/cymbal_ctp.json
+BENCH_DESIGN ?= designs/cymbal_ctp_fast.json
 BENCH_JOBS ?= 4
 VERILATOR ?= verilator
 
@@ -95,56 +95,3 @@ test-bench-drive:
 	  if [ "$$copy" -ne 0 ]; then echo "test-bench-drive: FAIL $$copy heads stale with the interface's copies"; exit 1; fi; \
 	  if [ "$$direct" -eq 0 ]; then echo "test-bench-drive: FAIL the virtual interface writes left no head stale, so the case no longer shows the fault"; exit 1; fi; \
 	  echo "test-bench-drive: PASS $$direct heads stale with the virtual interface writes, none with the interface's copies"
-
-# Release 1.2.1: the bench on the patched copy of the sources that eco2-sources makes
-ECO2_SRC = $(ECO2)/src
-ECO2_BENCH = BENCH_RTL=$(ECO2_SRC)/rtl BENCH_MODEL=$(ECO2_SRC)/model BENCH_TB=$(ECO2_SRC)/tb BENCH_MACROS=$(ECO2_SRC)/macros
-
-.PHONY: bench-eco2 test-eco2-case
-
-# Run the whole bench, or one run of it, on the patched RTL with the patched model and bench
-bench-eco2: eco2-sources
-	@$(MAKE) -s --no-print-directory bench BENCH_DIR=$(ECO2)/bench $(ECO2_BENCH)
-
-bench-eco2-%: eco2-sources
-	@$(MAKE) -s --no-print-directory bench-$* BENCH_DIR=$(ECO2)/bench $(ECO2_BENCH)
-
-# Run the patched model and bench on the release 1.2 RTL. The run must fail, first in the total length case, with
-# short total lengths forwarded without tx_error and every control forwarded. Every frame of the case must be built
-# as designed, passing release 1.2's checks, so that no frame that the release drops anyway can fail the run. Each
-# frame forwarded fails twice, in the scoreboard and in the case, and no other check may fail.
-ECO2_CASE_RUN = layers
-ECO2_CASE_RTL ?= rtl
-ECO2_CASE_DIR = $(ECO2)/bench_release
-ECO2_CASE_START = layers: IPv4 total lengths below IHL x 4
-ECO2_CASE_SUMMARY = layers: port [0-7], 42 frames with a total length below IHL x 4
-ECO2_CASE_BUILT = layers: total lengths, pass [01], \([0-9]*\) of \([0-9]*\) frames built as designed
-
-test-eco2-case: eco2-sources
-	@echo "test-eco2-case: patched model and bench on the RTL in $(ECO2_CASE_RTL), run $(ECO2_CASE_RUN)"
-	@rm -f $(ECO2_CASE_DIR)/$(ECO2_CASE_RUN).log
-	@if $(MAKE) -s --no-print-directory bench-$(ECO2_CASE_RUN) BENCH_DIR=$(ECO2_CASE_DIR) BENCH_RTL=$(ECO2_CASE_RTL) \
-	    BENCH_MODEL=$(ECO2_SRC)/model BENCH_TB=$(ECO2_SRC)/tb; then \
-	  echo "test-eco2-case: FAIL the run passed on $(ECO2_CASE_RTL), so the case does not show the total length rule"; exit 1; \
-	fi
-	@log=$(ECO2_CASE_DIR)/$(ECO2_CASE_RUN).log; \
-	  if [ ! -s $(ECO2_CASE_DIR)/ctp_tb ] || ! grep -q '^ctp_tb: test $(ECO2_CASE_RUN),' $$log 2> /dev/null; then \
-	    echo "test-eco2-case: FAIL the bench did not build or did not run"; exit 1; fi; \
-	  start=$$(awk -v text='$(ECO2_CASE_START)' 'index($$0, text) { print NR; exit }' $$log); \
-	  first=$$(awk '/^ERROR/ { print NR; exit }' $$log); \
-	  grep '$(ECO2_CASE_SUMMARY)' $$log | sed 's/^/test-eco2-case: /' || true; \
-	  ports=$$(grep -c '$(ECO2_CASE_SUMMARY)' $$log || true); \
-	  passes=$$(sed -n 's/.*$(ECO2_CASE_BUILT)$$/\1 \2/p' $$log | awk '$$1 == $$2 { n++ } END { print n + 0 }'); \
-	  failed=$$(sed -n 's/^\([0-9]*\) checks failed.*/\1/p' $$log); \
-	  forwarded=$$(sed -n 's/.* \([0-9]*\) forwarded without tx_error.*/\1/p' $$log | awk '{ n += $$1 } END { print n + 0 }'); \
-	  fifteen=$$(sed -n 's/.*, \([0-9]*\) with IHL 15).*/\1/p' $$log | awk '{ n += $$1 } END { print n + 0 }'); \
-	  controls=$$(sed -n 's/.* \([0-9]*\) of \([0-9]*\) controls forwarded$$/\1 \2/p' $$log | awk '$$1 != $$2 { n++ } END { print n + 0 }'); \
-	  if [ -z "$$start" ]; then echo "test-eco2-case: FAIL the run failed before the total length case began"; exit 1; fi; \
-	  if [ -z "$$first" ]; then echo "test-eco2-case: FAIL the run failed without an ERROR line"; exit 1; fi; \
-	  if [ "$$first" -lt "$$start" ]; then echo "test-eco2-case: FAIL the first error comes before the total length case:"; sed -n "$${first}p" $$log; exit 1; fi; \
-	  if [ "$$passes" -ne 2 ]; then echo "test-eco2-case: FAIL frames of the case were not built as designed:"; sed -n 's/.*\(layers: total lengths, pass\)/\1/p' $$log; exit 1; fi; \
-	  if [ "$$ports" -ne 8 ]; then echo "test-eco2-case: FAIL the case summed up $$ports of 8 ports"; exit 1; fi; \
-	  if [ "$$controls" -ne 0 ]; then echo "test-eco2-case: FAIL controls were not forwarded on $$controls ports, so they and not the rule fail the run"; exit 1; fi; \
-	  if [ "$$forwarded" -eq 0 ]; then echo "test-eco2-case: FAIL no frame with a short total length was forwarded"; exit 1; fi; \
-	  if [ "$${failed:-0}" -ne $$((2 * forwarded)) ]; then echo "test-eco2-case: FAIL $${failed:-no} errors, of which the $$forwarded frames forwarded account for $$((2 * forwarded))"; exit 1; fi; \
-	  echo "test-eco2-case: PASS the $(ECO2_CASE_RUN) run fails on $(ECO2_CASE_RTL) from the total length case on, with $$failed errors from $$forwarded of 336 frames with a short total length forwarded without tx_error ($$fifteen with IHL 15)"

@@ -1,7 +1,7 @@
 # Port partition settings
 
-# Cells
-set cell_flavors {R L}
+# Cells. SLVT serves repair, and its share stays under the cap.
+set cell_flavors {R L SL}
 set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
@@ -79,6 +79,7 @@ set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_reach 10.0
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set filler_flavors {R L}
 
 # Picture
 set image_width 250

@@ -1,9 +1,9 @@
-# Port partition, layout flow
+# Port partition, 1.172 GHz grade, layout flow
 
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk_core -period 960 [get_ports clk_core]
+create_clock -name clk_core -period 853 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -39,15 +39,15 @@ set_output_delay {*}$core -min 0 [get_ports tx_*]
 # Top-level registers one wire away, north edge
 set from_top [get_ports {rst_core_n req_grant cancel_done rsp_* cfg_*}]
 set to_top [get_ports {req_valid req_slot* req_key* cancel_valid cancel_slot* event_pulse*}]
-set_input_delay {*}$core -max 720 $from_top
+set_input_delay {*}$core -max 653 $from_top
 set_input_delay {*}$core -min 0 $from_top
-set_output_delay {*}$core -max 700 $to_top
+set_output_delay {*}$core -max 633 $to_top
 set_output_delay {*}$core -min 0 $to_top
 
 # Scan enable, north edge, and the chain ends, south edge
-set_input_delay {*}$core -max 560 [get_ports scan_en]
+set_input_delay {*}$core -max 506 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 560 [get_ports scan_in*]
+set_input_delay {*}$core -max 506 [get_ports scan_in*]
 set_input_delay {*}$core -min -40 [get_ports scan_in*]
-set_output_delay {*}$core -max 560 [get_ports scan_out*]
+set_output_delay {*}$core -max 506 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

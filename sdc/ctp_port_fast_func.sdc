@@ -1,0 +1,53 @@
+# Port partition, 1.172 GHz grade, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk_core -period 853 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Hold scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival
+set core [at_mean_arrival clk_core]
+
+# MAC ingress, south edge
+set_input_delay {*}$core -max 500 [get_ports mac_*]
+# The MAC pins and chain inputs meet the die's pins with no top-level logic between, so the
+# top's tree cannot absorb the skew. Their hold counts from 40 ps before the mean, because the
+# input registers here are clocked up to 35 ps after the top's registers at FF.
+set_input_delay {*}$core -min -40 [get_ports mac_*]
+
+# Frame stream to the fabric, north edge
+set_output_delay {*}$core -max 480 [get_ports tx_*]
+set_output_delay {*}$core -min 0 [get_ports tx_*]
+
+# Top-level registers one wire away, north edge
+set from_top [get_ports {rst_core_n req_grant cancel_done rsp_* cfg_*}]
+set to_top [get_ports {req_valid req_slot* req_key* cancel_valid cancel_slot* event_pulse*}]
+set_input_delay {*}$core -max 653 $from_top
+set_input_delay {*}$core -min 0 $from_top
+set_output_delay {*}$core -max 633 $to_top
+set_output_delay {*}$core -min 0 $to_top
+
+# Scan chains, south edge
+set_input_delay {*}$core -max 506 [get_ports scan_in*]
+set_input_delay {*}$core -min -40 [get_ports scan_in*]
+set_output_delay {*}$core -max 506 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
