@@ -216,7 +216,7 @@ puts "Routing: $violations router violations left after the ECO"
 
 # Fill the rows again
 set fillers {}
-foreach flavor $filler_flavors {
+foreach flavor $cell_flavors {
   foreach filler $filler_cells {
     lappend fillers ${filler}_ASAP7_75t_$flavor
   }

@@ -196,12 +196,12 @@ $(foreach level,ctp_port cymbal_ctp,$(eval $(call views_rules,$(level))))
 # own GDS into the DEF. The macros have no layout and stay empty.
 GDS_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_MERGE := $(FLOW_HOME)/util/def2stream.py
-GDS_CELLS := $(foreach flavor,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_CELLS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 GDS_LEFS_ctp_port := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 GDS_BLOCKS_cymbal_ctp := $(BUILD)/ctp_port/flow/6_final.gds
 gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach flavor,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(GDS_LEFS_$(1)) $(FLOW_BLOCK_LEFS_$(1))
 
 define gds_rules

@@ -80,7 +80,7 @@ if {$setup_wns < $route_wns_limit} {
 
 # Fill the rows before detailed routing, so that the router sees the decaps' metal
 set fillers {}
-foreach flavor $filler_flavors {
+foreach flavor $cell_flavors {
   foreach filler $filler_cells {
     lappend fillers ${filler}_ASAP7_75t_$flavor
   }

@@ -29,16 +29,16 @@ set core [at_mean_arrival clk_core]
 
 # Scan chains, south edge
 set_input_delay {*}$core -max 5080 [get_ports scan_in*]
-set_input_delay {*}$core -min -40 [get_ports scan_in*]
+set_input_delay {*}$core -min -20 [get_ports scan_in*]
 set_output_delay {*}$core -max 5080 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # MAC ingress, south edge
 set_input_delay {*}$core -max 500 [get_ports mac_*]
 # The MAC pins and chain inputs meet the die's pins with no top-level logic between, so the
-# top's tree cannot absorb the skew. Their hold counts from 40 ps before the mean, because the
-# input registers here are clocked up to 35 ps after the top's registers at FF.
-set_input_delay {*}$core -min -40 [get_ports mac_*]
+# top's tree cannot absorb the skew. Their hold counts from 20 ps before the mean, because the
+# partitions' registers are clocked up to 16 ps after the top's mean at FF in flat timing.
+set_input_delay {*}$core -min -20 [get_ports mac_*]
 
 # Frame stream to the fabric, north edge
 set_output_delay {*}$core -max 480 [get_ports tx_*]
@@ -48,6 +48,9 @@ set_output_delay {*}$core -min 0 [get_ports tx_*]
 set from_top [get_ports {rst_core_n req_grant cancel_done rsp_* cfg_*}]
 set to_top [get_ports {req_valid req_slot* req_key* cancel_valid cancel_slot* event_pulse*}]
 set_input_delay {*}$core -max 720 $from_top
-set_input_delay {*}$core -min 0 $from_top
+# Hold at these inputs counts from 30 ps after the mean, because the top launches them from
+# its own registers through its port wiring, which takes at least that at FF. The top's hold
+# checks against this view and flat timing hold it to that.
+set_input_delay {*}$core -min 30 $from_top
 set_output_delay {*}$core -max 700 $to_top
 set_output_delay {*}$core -min 0 $to_top

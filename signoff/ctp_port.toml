@@ -33,7 +33,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "mac_*"
-input_ns = [-0.04, 0.50]
+input_ns = [-0.02, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -43,14 +43,14 @@ load_ff = 10
 
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.72]
+input_ns = [0.03, 0.72]
 output_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cancel_*"
-input_ns = [0.0, 0.72]
+input_ns = [0.03, 0.72]
 output_ns = [0.0, 0.70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -62,17 +62,17 @@ load_ff = 10
 
 [[timing.port]]
 name = "rsp_*"
-input_ns = [0.0, 0.72]
+input_ns = [0.03, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.72]
+input_ns = [0.03, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.0, 0.72]
+input_ns = [0.03, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -3,7 +3,7 @@
 # Cells. SLVT serves repair, and its share stays under the cap.
 set cell_flavors {R L SL}
 set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
-set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set dont_use_cells {SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
 # The core was sized at RTL freeze for 56% at placement, from the netlist's cells with
@@ -79,7 +79,6 @@ set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_reach 10.0
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
-set filler_flavors {R L}
 
 # Picture
 set image_width 250

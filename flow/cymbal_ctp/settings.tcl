@@ -3,7 +3,7 @@
 # Cells. SLVT serves repair, and its share stays under the cap.
 set cell_flavors {R L SL}
 set macro_masters {}
-set dont_use_cells {SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set dont_use_cells {SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
 set partition_master ctp_port
@@ -113,7 +113,6 @@ set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_reach 10.0
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
-set filler_flavors {R L}
 
 # ECO on the routed layout
 set eco_setup_margin 5
