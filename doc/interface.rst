@@ -1,17 +1,19 @@
 Cymbal-CTP interface
 ====================
 
-Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes releases 1.1 and 1.2, which behave alike at the ports, and the last section gives the one rule in which release 1.0 differs.
+Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes release 1.3, which behaves at the ports as release 1.2.1 does, and the last section gives the rules in which earlier releases differ.
 
 Clocks and conventions
 ----------------------
 
-============  ========  ===========================================================
-Clock         Period    Ports
-============  ========  ===========================================================
-clk_core      960 ps    ``mac_``, ``tx_``, ``lkp_``, ``rst_core_n``
-clk_fabric    2 ns      ``ahb_``, ``rst_fabric_n``
-============  ========  ===========================================================
+============  ===============  ===========================================================
+Clock         Period           Ports
+============  ===============  ===========================================================
+clk_core      853 or 960 ps    ``mac_``, ``tx_``, ``lkp_``, ``rst_core_n``
+clk_fabric    2 ns             ``ahb_``, ``rst_fabric_n``
+============  ===============  ===========================================================
+
+The block is sold in two speed grades, 1.172 GHz (853 ps) and 1.042 GHz (960 ps), from one layout. They differ in timing alone: the period of ``clk_core`` and the time that follows from it. Every rule of this document, every cycle count and both latency bounds hold at both grades, as does every port budget in ps. A bound of 8 cycles is 6.82 ns at 853 ps and 7.68 ns at 960 ps, and one of 10 cycles 8.53 ns and 9.60 ns. The core holds its reset state toward the AHB-Lite side for three ``clk_core`` cycles after the reset, at least 2.56 ns at 853 ps and 2.88 ns at 960 ps, which is longer than a ``clk_fabric`` period at either grade, so the rules under Resets hold at both.
 
 The two clocks are asynchronous. Every signal is sampled on the rising edge of its clock. Per-port buses are packed with port ``p`` in the slice ``[W*p +: W]`` for a field of ``W`` bits, and per-channel buses with channel ``c`` in ``[W*c +: W]``. Byte ``i`` of a 128-bit beat is ``data[8*i +: 8]``, and byte 0 is the first byte on the wire.
 
@@ -263,10 +265,10 @@ The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that 
 
 A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the old handshake completes.
 
-Differences from release 1.0
-----------------------------
+Differences from earlier releases
+---------------------------------
 
-Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Release 1.2.1 adds one rule, given below. Every other rule is as in release 1.0, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
+Release 1.3 adds the 1.172 GHz grade and changes nothing at the ports. Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Release 1.2.1 adds one rule, given below. Every other rule is as in release 1.0, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
 
 Release 1.2.1 adds the last sentence of the IP length check under Frame checks, which *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, asks for, since the total length must hold the header. The rule is decided with the frame's end, like the rest of the IP length check, so no error becomes known earlier or later than in release 1.2. A release 1.2 build does not check it and forwards a frame that breaks this rule alone, such as a 64-byte frame with padding. When you verify a 1.2 build, leave that sentence out.
 

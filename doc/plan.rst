@@ -1,24 +1,48 @@
 Cymbal-CTP design plan
 ======================
 
-Cymbal-CTP parses the headers of eight 100GbE ports as their beats arrive, sends one lookup per frame to a forwarding engine on the far side of the die, holds each frame until its verdict returns, and releases the frames toward the switch fabric in arrival order. It is built on ASAP7 at 1.042 GHz as eight identical hardened partitions (``ctp_port``, instances ``u_port0`` to ``u_port7``, port 0 at the west) under one top level (``cymbal_ctp``). The ports and registers are specified in the interface document, and this document covers how the block is built.
+Cymbal-CTP parses the headers of eight 100GbE ports as their beats arrive, sends one lookup per frame to a forwarding engine on the far side of the die, holds each frame until its verdict returns, and releases the frames toward the switch fabric in arrival order. It is built on ASAP7 for 1.172 GHz and signed off at that grade and at 1.042 GHz, as eight identical hardened partitions (``ctp_port``, instances ``u_port0`` to ``u_port7``, port 0 at the west) under one top level (``cymbal_ctp``). The ports and registers are specified in the interface document, and this document covers how the block is built.
 
 Rates and clocks
 ----------------
 
-A 100GbE port delivers 128-bit beats at 781.25 MHz. The core clock ``clk_core`` runs at four thirds of that, 1.042 GHz (960 ps), so that each port can accept one beat and release one beat per cycle and a frame held for its verdict drains faster than the next one arrives. A 64-byte frame with its 20 bytes of preamble and gap occupies 6.72 ns on the wire, which is seven core cycles, so line rate for minimum-size frames is four beats in every seven cycles.
+A 100GbE port delivers 128-bit beats at 781.25 MHz. The core clock ``clk_core`` runs faster than that, so that each port can accept one beat and release one beat per cycle and a frame held for its verdict drains faster than the next one arrives. The block comes in two speed grades, described below: 1.042 GHz (960 ps), four thirds of the beat rate, and 1.172 GHz (853 ps), three halves of it. A 64-byte frame with its 20 bytes of preamble and gap occupies 6.72 ns on the wire, which is seven core cycles at 960 ps, so line rate for minimum-size frames is four beats in every seven cycles at that grade.
 
 ``clk_fabric`` runs at 500 MHz and clocks only the AHB-Lite bridge. It is asynchronous to ``clk_core``. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 
-============  =======  ===========================  ==================
-Clock         Period   Setup uncertainty            Hold uncertainty
-============  =======  ===========================  ==================
-clk_core      960 ps   30 ps                        8 ps
-clk_fabric    2 ns     60 ps                        8 ps
-shift (both)  10 ns    as in ``func``               8 ps
-============  =======  ===========================  ==================
+============  ===============  ===========================  ==================
+Clock         Period           Setup uncertainty            Hold uncertainty
+============  ===============  ===========================  ==================
+clk_core      853 or 960 ps    30 ps                        8 ps
+clk_fabric    2 ns             60 ps                        8 ps
+shift (both)  10 ns            as in ``func``               8 ps
+============  ===============  ===========================  ==================
 
 Setup is closed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold at SS and FF. The macros have only a typical timing view, so they take a 10% derate and every figure that depends on them is an estimate.
+
+Speed grades
+------------
+
+One layout serves both grades. It is built for 1.172 GHz and signed off at 853 ps and again at 960 ps, so a chip built for the 1.042 GHz macro takes this one with no floorplan change: the outlines, pins, grids and bump points are those of release 1.0. Every cycle count is the same at both grades, so latencies in nanoseconds scale with the period.
+
+====================================================  ===============  ===============
+Figure                                                1.042 GHz        1.172 GHz
+====================================================  ===============  ===============
+``clk_core`` period                                   960 ps           853 ps
+core cycles in one beat time (1.28 ns)                4/3              3/2
+drain of a held frame in each beat time               a third of a     half a beat
+                                                      beat
+lookup request after its key, bound of 8 cycles       7.68 ns          6.82 ns
+release after its verdict, 5 cycles uncontended       4.80 ns          4.27 ns
+release after its verdict, bound of 10 cycles         9.60 ns          8.53 ns
+core reset state held toward the bridge, at least     2.88 ns          2.56 ns
+time inside after a ``mac_`` input                    510 ps           403 ps
+time inside before a ``tx_`` output                   550 ps           443 ps
+time inside on a ``lkp_`` path                        430 ps           323 ps
+macro power estimates, 128x64 and 32x46               1.5, 0.6 mW      1.69, 0.68 mW
+====================================================  ===============  ===============
+
+The specification's port budgets (``mac_`` 420 ps, ``tx_`` 380 ps, ``lkp_`` 500 ps, ``ahb_`` 900 ps) are set by wires and logic outside the block and stay the same in ps, so at 853 ps every path through them has 107 ps less inside the block. The partitions' budgets at 853 ps are derived in the constraints document. SLVT cells close the difference where the layout needs them, under the cap of 28% of cells at each level. Power rises with the clock: the workload spaces 64-byte frames seven cycles apart, which is 112.5 Gb/s a port at 853 ps, so the power and drop of that run are upper estimates for line rate at that grade.
 
 Partition
 ---------
@@ -78,8 +102,8 @@ Edge  Lookup request                                  Edge  Release
 0     ingress register (partition, south)             0     response input buffer (band, east end)
 1     slot capture into the request register          1     partition response register
 2     arbiter grant (band centre)                     2     tracker update, head verdict
-3     lane register, ports 0 to 3; delayed grant       3     release decision, first beat from prefetch
-4     channel output register (band, east end)      4     ``tx_`` output register
+3     lane register, ports 0 to 3; delayed grant      3     release decision, first beat from prefetch
+4     channel output register (band, east end)        4     ``tx_`` output register
 ====  ==============================================  ====  =============================================
 
 A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the same port in the same cycle adds one cycle, and a 64-byte predecessor that has its verdict but has not yet left adds up to four, which gives the bound of 10.
@@ -103,7 +127,7 @@ Both resets are asserted and released synchronously by the chip's reset controll
 
 The bridge uses a four-phase handshake. A core reset drops the request at once, and the core side acts only on a request that it has seen low since its reset ended. A fabric reset leaves a raised request up until its acknowledge arrives, so every handshake completes. The fabric side learns the core's reset state through a synchronizer and answers ERROR while the core is in reset. The bridge therefore recovers when either side is reset alone.
 
-The core's reset state is held low toward the bridge for the reset and three core cycles more, at least 2.88 ns, so the fabric synchronizer sees even a one-cycle pulse and an access waiting on the core ends with ERROR. The core reset must still last at least 16 ``clk_core`` cycles for the engine's sake. The engine, reset by the same signal, is still in reset when the block's last request leaves, at edge A+3 at the latest, since E comes at A+16 or later. After a fabric reset the bridge raises a new request only when its old request has fallen and it sees the core's acknowledge low, so the first access cannot take the acknowledge of the one that the reset cut. The address phase is captured in registers of the fabric side alone, and the registers that cross to the core load only as a request rises, so a cut write that the core completes writes its own data to its own address.
+The core's reset state is held low toward the bridge for the reset and three core cycles more, at least 2.88 ns at 960 ps and 2.56 ns at 853 ps. Both are longer than the 2 ns fabric period, so the fabric synchronizer sees even a one-cycle pulse and an access waiting on the core ends with ERROR. The core reset must still last at least 16 ``clk_core`` cycles for the engine's sake. The engine, reset by the same signal, is still in reset when the block's last request leaves, at edge A+3 at the latest, since E comes at A+16 or later. After a fabric reset the bridge raises a new request only when its old request has fallen and it sees the core's acknowledge low, so the first access cannot take the acknowledge of the one that the reset cut. The address phase is captured in registers of the fabric side alone, and the registers that cross to the core load only as a request rises, so a cut write that the core completes writes its own data to its own address.
 
 Design for test
 ---------------
@@ -137,7 +161,7 @@ utilization at placement           56%                           set by the band
 IR drop per rail                   1%                            2%
 SLVT share of cells                under 28%                     under 28%
 routing layers                     M1 to M6                      M1 to M7, M8 and M9 for power
-placed setup slack at SS           within 5% of 960 ps           within 5% of 960 ps
+placed setup slack at SS           within 5% of 853 ps           within 5% of 853 ps
 =================================  ============================  ============================
 
 Outline
