@@ -38,27 +38,39 @@ module ctp_lookup_arbiter
   end
 
   localparam int CREDIT_BITS = 3;
+  localparam int OTHERS = NUM_PORTS - 1;
 
   logic [NUM_PORTS-1:0]   granted;
+  logic [NUM_PORTS-1:0]   last_grant;
+  logic [NUM_PORTS-1:0]   behind;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
   logic [NUM_PORTS-1:0]   leaving;
-  logic [NUM_PORTS-1:0]   eligible;
-  logic [NUM_PORTS-1:0]   rotated;
-  logic [PORT_BITS-1:0]   pointer;
+  logic [NUM_PORTS-1:0]   vacant;
   logic [NUM_CHANNELS-1:0][CREDIT_BITS-1:0] credits;
   logic [NUM_CHANNELS-1:0] lane_open;
 
-  logic                   first_found;
-  logic                   second_found;
-  logic [PORT_BITS-1:0]   first_offset;
-  logic [PORT_BITS-1:0]   second_offset;
-  logic [PORT_BITS-1:0]   first_port;
-  logic [PORT_BITS-1:0]   second_port;
-  logic                   take_first;
-  logic                   take_second;
-  logic                   first_lane;
+  // Synthesis sees the requests arrive at the start of the cycle from the
+  // partitions' black boxes and would fold them into the rank logic first.
+  // Keep the terms built from registers as nets, so that the requests enter
+  // only the logic behind them.
+  (* keep *) logic [NUM_PORTS-1:0]            allowed;
+  (* keep *) logic [NUM_PORTS-1:0][OTHERS-1:0] rival;
+  (* keep *) logic                            first_on_zero;
+  (* keep *) logic                            first_on_one;
+  (* keep *) logic                            second_on_one;
+  (* keep *) logic [NUM_CHANNELS-1:0][CREDIT_BITS-1:0] credits_kept;
+  (* keep *) logic [NUM_CHANNELS-1:0][CREDIT_BITS-1:0] credits_spent;
 
+  logic [NUM_PORTS-1:0]   eligible;
+  logic [OTHERS-1:0]      contest;
+  logic [NUM_PORTS-1:0]   first_pick;
+  logic [NUM_PORTS-1:0]   second_pick;
+  logic                   requested;
+  logic                   several;
+  logic [NUM_CHANNELS-1:0] lane_taken;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] next_grant;
   logic [NUM_PORTS-1:0]   next_grant_any;
+  logic [NUM_PORTS-1:0]   next_last_grant;
 
   // Match requests leaving this cycle
   always_comb begin
@@ -72,7 +84,45 @@ module ctp_lookup_arbiter
 
   // A port waits while its own earlier request is still inside the top,
   // so that requests of one port leave in order on either channel
-  assign eligible = req_valid & ~granted & ~(in_flight & ~leaving);
+  assign vacant = ~in_flight | leaving;
+  assign allowed = vacant & ~granted;
+
+  // Put the last grant and every port below it behind the ports above it.
+  // The rank is kept as the last grant and decoded here, which keeps the
+  // decode off the request path.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      behind[i] = |(last_grant >> i);
+    end
+  end
+
+  // Rank the ports behind after the others, each group in port order
+  always_comb begin
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (q < p) begin
+          ahead[q][p] = !behind[q] || behind[p];
+        end else if (q > p) begin
+          ahead[q][p] = !behind[q] && behind[p];
+        end else begin
+          ahead[q][p] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Mark the allowed ports ranked ahead of each port, the others in port order
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < OTHERS; k++) begin
+        if (k < p) begin
+          rival[p][k] = allowed[k] && ahead[k][p];
+        end else begin
+          rival[p][k] = allowed[k + 1] && ahead[k + 1][p];
+        end
+      end
+    end
+  end
 
   // Count a credit returned this cycle at once
   always_comb begin
@@ -81,51 +131,39 @@ module ctp_lookup_arbiter
     end
   end
 
-  // Rotate so that the pointer comes first
+  // Choose the lanes of the first and second pick
+  assign first_on_zero = lane_open[0];
+  assign first_on_one = !lane_open[0] && lane_open[1];
+  assign second_on_one = lane_open[0] && lane_open[1];
+
+  // Take the requests
+  assign eligible = req_valid & allowed;
+
+  // Pick the port with no rival requesting, and the port with exactly one
   always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      rotated[i] = eligible[PORT_BITS'(pointer + PORT_BITS'(i))];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < OTHERS; k++) begin
+        if (k < p) begin
+          contest[k] = req_valid[k] && rival[p][k];
+        end else begin
+          contest[k] = req_valid[k + 1] && rival[p][k];
+        end
+      end
+      first_pick[p] = eligible[p] && (contest == '0);
+      second_pick[p] = eligible[p] && $onehot(contest);
     end
   end
 
-  // Pick the first two eligible ports
-  always_comb begin
-    first_found = 1'b0;
-    second_found = 1'b0;
-    first_offset = '0;
-    second_offset = '0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      if (rotated[i] && first_found && !second_found) begin
-        second_found = 1'b1;
-        second_offset = PORT_BITS'(i);
-      end
-      if (rotated[i] && !first_found) begin
-        first_found = 1'b1;
-        first_offset = PORT_BITS'(i);
-      end
-    end
-  end
-
-  assign first_port = pointer + first_offset;
-  assign second_port = pointer + second_offset;
+  // Find one request, and a second one behind the first
+  assign requested = eligible != '0;
+  assign several = (eligible & ~first_pick) != '0;
 
   // Assign lanes by credit
-  assign take_first = first_found && (lane_open != '0);
-  assign take_second = second_found && (lane_open == '1);
-  assign first_lane = !lane_open[0];
-
-  always_comb begin
-    next_grant[0] = '0;
-    next_grant[1] = '0;
-    if (take_first) begin
-      next_grant[first_lane][first_port] = 1'b1;
-    end
-    if (take_second) begin
-      next_grant[1][second_port] = 1'b1;
-    end
-  end
-
+  assign next_grant[0] = first_pick & {NUM_PORTS{first_on_zero}};
+  assign next_grant[1] = (first_pick & {NUM_PORTS{first_on_one}}) | (second_pick & {NUM_PORTS{second_on_one}});
   assign next_grant_any = next_grant[0] | next_grant[1];
+  assign lane_taken[0] = requested && first_on_zero;
+  assign lane_taken[1] = (requested && first_on_one) || (several && second_on_one);
 
   // Register the grants
   always_ff @(posedge clk) begin
@@ -138,14 +176,14 @@ module ctp_lookup_arbiter
     end
   end
 
-  // Advance the pointer past the last grant
+  // Register the last grant, which is on lane 1 whenever lane 1 takes one
+  assign next_last_grant = lane_taken[1] ? next_grant[1] : next_grant[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else if (take_second) begin
-      pointer <= second_port + 1'b1;
-    end else if (take_first) begin
-      pointer <= first_port + 1'b1;
+      last_grant <= '0;
+    end else if (lane_taken != '0) begin
+      last_grant <= next_last_grant;
     end
   end
 
@@ -167,26 +205,39 @@ module ctp_lookup_arbiter
     end
   end
 
+  // Follow each port's slot while the port is vacant, so the enable stays off
+  // the request path. A grant needs the port vacant, so the grant edge loads
+  // the granted slot, and it holds until the request leaves. The value is
+  // read only while in_flight is set.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (next_grant_any[p]) begin
+      if (vacant[p]) begin
         in_flight_slot[p*SLOT_BITS +: SLOT_BITS] <= req_slot[p*SLOT_BITS +: SLOT_BITS];
       end
     end
   end
 
   // Count free entries of each channel's output register and skid buffer
+  always_comb begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      credits_kept[c] = credits[c] + CREDIT_BITS'(sent_valid[c]);
+      credits_spent[c] = credits[c] - CREDIT_BITS'(!sent_valid[c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (!rst_n) begin
         credits[c] <= CREDIT_BITS'(CHANNEL_ENTRIES);
+      end else if (lane_taken[c]) begin
+        credits[c] <= credits_spent[c];
       end else begin
-        credits[c] <= credits[c] - CREDIT_BITS'(next_grant[c] != '0) + CREDIT_BITS'(sent_valid[c]);
+        credits[c] <= credits_kept[c];
       end
     end
   end
 
-  // Check one grant per request
+  // Check one grant per request, on one lane
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       req_grant[p] |-> req_valid[p]);
@@ -195,11 +246,24 @@ module ctp_lookup_arbiter
       |-> !$past(req_grant[p], 1) && !$past(req_grant[p], 2) && !$past(req_grant[p], 3));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       leaving[p] |-> in_flight[p]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !(lane_grant[p] && lane_grant[NUM_PORTS + p]));
   end
 
+  // Check the credits, and one port a lane that only a credit opens
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_credit_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       credits[c] <= CREDIT_BITS'(CHANNEL_ENTRIES));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      $onehot0(next_grant[c]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      lane_taken[c] == (next_grant[c] != '0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      lane_taken[c] |-> lane_open[c]);
   end
+
+  // Check that the rank names one port at most
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    $onehot0(last_grant));
 
 endmodule
