@@ -62,7 +62,13 @@ module ctp_lookup_arbiter
   (* keep *) logic [NUM_CHANNELS-1:0][CREDIT_BITS-1:0] credits_spent;
 
   logic [NUM_PORTS-1:0]   eligible;
-  logic [OTHERS-1:0]      contest;
+  logic [NUM_PORTS-1:0]   contest;
+  logic [NUM_PORTS/2-1:0] pair_any;
+  logic [NUM_PORTS/2-1:0] pair_two;
+  logic [1:0]             half_any;
+  logic [1:0]             half_two;
+  logic                   any_rival;
+  logic                   two_rivals;
   logic [NUM_PORTS-1:0]   first_pick;
   logic [NUM_PORTS-1:0]   second_pick;
   logic                   requested;
@@ -139,18 +145,35 @@ module ctp_lookup_arbiter
   // Take the requests
   assign eligible = req_valid & allowed;
 
-  // Pick the port with no rival requesting, and the port with exactly one
+  // Pick the port with no rival requesting, and the port with exactly one.
+  // The rivals are counted up to two in pairs, then in halves, because a
+  // count along the ports would put a chain of gates behind the requests.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int k = 0; k < OTHERS; k++) begin
-        if (k < p) begin
-          contest[k] = req_valid[k] && rival[p][k];
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (q < p) begin
+          contest[q] = req_valid[q] && rival[p][q];
+        end else if (q > p) begin
+          contest[q] = req_valid[q] && rival[p][q - 1];
         end else begin
-          contest[k] = req_valid[k + 1] && rival[p][k];
+          contest[q] = 1'b0;
         end
       end
-      first_pick[p] = eligible[p] && (contest == '0);
-      second_pick[p] = eligible[p] && $onehot(contest);
+
+      for (int k = 0; k < NUM_PORTS / 2; k++) begin
+        pair_any[k] = contest[2*k] || contest[2*k + 1];
+        pair_two[k] = contest[2*k] && contest[2*k + 1];
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        half_any[h] = pair_any[2*h] || pair_any[2*h + 1];
+        half_two[h] = pair_two[2*h] || pair_two[2*h + 1] || (pair_any[2*h] && pair_any[2*h + 1]);
+      end
+
+      any_rival = half_any[0] || half_any[1];
+      two_rivals = half_two[0] || half_two[1] || (half_any[0] && half_any[1]);
+      first_pick[p] = eligible[p] && !any_rival;
+      second_pick[p] = eligible[p] && any_rival && !two_rivals;
     end
   end
 
