@@ -17,6 +17,7 @@ include tb/bench.mk
 -include formal/model.mk
 include formal/mutants.mk
 include flow/spare_trial.mk
+include tests/cases/arbiter.mk
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
 ci-signoff:
@@ -39,7 +40,7 @@ ci-early: ci-flow synth-cymbal_ctp
 
 # The project's own scripts, on good and bad inputs and on every netlist built
 ci-scripts: ci-flow synth-cymbal_ctp
-	$(MAKE) test-scripts check-cell-list
+	$(MAKE) test-scripts check-cell-list test-arbiter
 	$(MAKE) check-cells
 	$(MAKE) test-checks check-scan-ctp_port check-reset-ctp_port check-reset-cymbal_ctp
 
