@@ -37,9 +37,9 @@ module ctp_response_router
   logic [NUM_CHANNELS-1:0]                 head_valid;
   logic [NUM_CHANNELS-1:0]                 head_fresh;
   logic [NUM_CHANNELS-1:0]                 head_older;
-  logic [NUM_CHANNELS-1:0]                 next_older;
+  (* keep *) logic [NUM_CHANNELS-1:0][1:0] next_older;
   logic [NUM_CHANNELS-1:0]                 head_hold;
-  logic [NUM_CHANNELS-1:0]                 head_take;
+  logic [NUM_CHANNELS-1:0]                 head_open;
   logic [NUM_CHANNELS-1:0]                 spare_full;
   logic [NUM_CHANNELS-1:0][ENTRY_BITS-1:0] head;
   logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0]  head_port;
@@ -65,20 +65,23 @@ module ctp_response_router
 
   // Track which head is older. A response that moves up from the spare was
   // taken one edge before, so it ties with a fresh head that the other channel
-  // holds and is younger than an older one.
+  // holds and is younger than an older one. The age is worked out for both
+  // values of the other channel's lkp_rsp_valid, which selects last.
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_age
-    localparam int OTHER = NUM_CHANNELS - 1 - c;
-    assign next_older[c] = (head_hold[c] && head_hold[OTHER] && head_older[c])
-                        || ((head_hold[c] || spare_full[c]) && head_take[OTHER])
-                        || (head_hold[c] && spare_full[OTHER] && !head_fresh[c]);
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_older <= '0;
-    end else begin
-      head_older <= next_older;
+    localparam int OTHER = NUM_CHANNELS - 1 - c;
+
+    logic kept_older;
+
+    assign kept_older = (head_hold[c] && head_hold[OTHER] && head_older[c])
+                     || (head_hold[c] && spare_full[OTHER] && !head_fresh[c]);
+    assign next_older[c][0] = rst_n && kept_older;
+    assign next_older[c][1] = rst_n && (kept_older || ((head_hold[c] || spare_full[c]) && head_open[OTHER]));
+
+    always_ff @(posedge clk) begin
+      head_older[c] <= next_older[c][lkp_rsp_valid[OTHER]];
     end
+
   end
 
   // Drive bus c from channel c's head
@@ -97,74 +100,83 @@ module ctp_response_router
   // and a spare that parks a response behind a head that has to wait
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
 
-    logic                             push;
     logic                             ready;
     logic                             present;
     logic                             fresh;
     logic [ENTRY_BITS-1:0]            entry;
+    logic [ENTRY_BITS-1:0]            arriving;
+    logic [ENTRY_BITS-1:0]            parked;
     logic                             spare_valid;
     logic [TAG_BITS+VERDICT_BITS-1:0] spare;
-    logic                             head_load;
-    logic                             spare_load;
-    logic                             head_clk;
+    logic                             spare_open;
     logic                             spare_clk;
 
-    assign push = lkp_rsp_valid[c] && ready;
+    // Next state with lkp_rsp_valid low (index 0) and with it high (index 1). The
+    // choices are kept as nets, because synthesis otherwise folds lkp_rsp_valid into
+    // a shared load enable several gates ahead of the registers.
+    (* keep *) logic [1:0]                 next_present;
+    (* keep *) logic [1:0]                 next_fresh;
+    (* keep *) logic [1:0]                 next_spare_valid;
+    (* keep *) logic [1:0]                 next_ready;
+    (* keep *) logic [1:0][ENTRY_BITS-1:0] next_entry;
 
     // Keep a waiting head on its bus and park a new response behind it. The
     // parked response always moves up at the next edge.
     assign head_hold[c] = present && !send[c];
-    assign head_take[c] = push && !head_hold[c];
-    assign spare_load = push && head_hold[c];
-    assign head_load = head_take[c] || spare_valid;
+    assign head_open[c] = ready && !head_hold[c];
+    assign spare_open = ready && head_hold[c];
 
-    ctp_clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (head_load),
-      .test_enable (scan_en),
-      .gated_clk   (head_clk)
-    );
+    // Decode the port as a response enters the head. Behind the register the
+    // decoder would sit on the head's long paths to the partitions.
+    assign arriving = {NUM_PORTS'(1) << lkp_rsp_tag[c*TAG_BITS + SLOT_BITS +: PORT_BITS],
+                       lkp_rsp_tag[c*TAG_BITS +: SLOT_BITS],
+                       lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
+    assign parked = {NUM_PORTS'(1) << spare[SLOT_BITS + VERDICT_BITS +: PORT_BITS],
+                     spare[SLOT_BITS + VERDICT_BITS - 1:0]};
 
-    ctp_clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (spare_load),
-      .test_enable (scan_en),
-      .gated_clk   (spare_clk)
-    );
+    // With valid low, a parked response moves up, else the head holds. The reset
+    // acts inside both choices, so that lkp_rsp_valid is the last select.
+    assign next_present[0] = rst_n && (head_hold[c] || spare_valid);
+    assign next_fresh[0] = 1'b0;
+    assign next_spare_valid[0] = 1'b0;
+    assign next_ready[0] = rst_n;
+    assign next_entry[0] = spare_valid ? parked : entry;
 
-    // Decode the port as a response enters the head
-    always_ff @(posedge head_clk) begin
-      if (spare_valid) begin
-        entry <= {NUM_PORTS'(1) << spare[SLOT_BITS + VERDICT_BITS +: PORT_BITS],
-                  spare[SLOT_BITS + VERDICT_BITS - 1:0]};
-      end else begin
-        entry <= {NUM_PORTS'(1) << lkp_rsp_tag[c*TAG_BITS + SLOT_BITS +: PORT_BITS],
-                  lkp_rsp_tag[c*TAG_BITS +: SLOT_BITS],
-                  lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
-      end
-    end
+    // With valid high, the response enters an open head, or parks while ready.
+    // Ready is low while a response is parked, so an open head never has one
+    // behind it.
+    assign next_present[1] = rst_n && (head_hold[c] || spare_valid || ready);
+    assign next_fresh[1] = rst_n && head_open[c];
+    assign next_spare_valid[1] = rst_n && spare_open;
+    assign next_ready[1] = rst_n && !spare_open;
+    assign next_entry[1] = head_open[c] ? arriving : next_entry[0];
 
-    // Park the tag undecoded
-    always_ff @(posedge spare_clk) begin
-      spare <= {lkp_rsp_tag[c*TAG_BITS +: TAG_BITS],
-                lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
+    // Select the head and its flags by lkp_rsp_valid. The head runs on the free
+    // clock, because a gate that ignores lkp_rsp_valid would be open whenever
+    // ready is high.
+    always_ff @(posedge clk) begin
+      present <= next_present[lkp_rsp_valid[c]];
+      fresh <= next_fresh[lkp_rsp_valid[c]];
+      spare_valid <= next_spare_valid[lkp_rsp_valid[c]];
+      ready <= next_ready[lkp_rsp_valid[c]];
+      entry <= next_entry[lkp_rsp_valid[c]];
     end
 
     assign head[c] = entry;
 
-    // Lower ready while a response is parked
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        present <= 1'b0;
-        fresh <= 1'b0;
-        spare_valid <= 1'b0;
-        ready <= 1'b0;
-      end else begin
-        present <= head_hold[c] || spare_valid || push;
-        fresh <= head_take[c];
-        spare_valid <= spare_load;
-        ready <= !spare_load;
-      end
+    // Park the tag undecoded. The gate opens while a response would park, so
+    // lkp_rsp_valid stays off the clock gate. A write with valid low leaves
+    // spare_valid low, and the spare is read only behind spare_valid.
+    ctp_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_open),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare <= {lkp_rsp_tag[c*TAG_BITS +: TAG_BITS],
+                lkp_rsp_verdict[c*VERDICT_BITS +: VERDICT_BITS]};
     end
 
     assign head_valid[c] = present;
@@ -172,11 +184,22 @@ module ctp_response_router
     assign spare_full[c] = spare_valid;
     assign lkp_rsp_ready[c] = ready;
 
-    // Check that a waiting head keeps its bus and a parked response moves up next
+    // Check that a waiting head keeps its bus and a parked response moves up
+    // next. Checks across cycles sample module-level signals, because Verilator
+    // 5.046 gives every generate instance the first one's copy of a local one.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      wait_turn[c] |-> !head_load);
+      wait_turn[c] |=> $stable(head[c]));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       spare_valid |-> present && send[c]);
+
+    // Check that ready is low while a response is parked, so that the spare is
+    // never written over and an open head never has a response behind it
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      spare_valid |-> !ready);
+
+    // Check that the head holds while nothing arrives or moves up
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !lkp_rsp_valid[c] && !spare_full[c] |=> $stable(head[c]));
 
   end
 
