@@ -100,7 +100,10 @@ set partition_clock_buffers {BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75
 set partition_clock_tolerance 3.0
 set partition_clock_rounds 4
 set cts_setup_margin 10
-set cts_hold_margin 20
+# Hold margin of the tree stage as in the partition. At 20 ps the stage padded the trunks of
+# the lookup channels' ready and valid inputs, and those paths then missed setup by 50 ps
+# after routing while holding 48 ps of hold slack.
+set cts_hold_margin 10
 
 # Routing
 set route_top_layer M7
