@@ -1,7 +1,8 @@
 # Tool invocations
 
 BUILD ?= build
-TOOL_THREADS ?= 4
+# Layouts repeat exactly only at one thread count, and release 1.3 was laid out with eight
+TOOL_THREADS ?= 8
 TOOLS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Place and route, simulation and their versions, for the other fragments
