@@ -19,10 +19,11 @@ include formal/mutants.mk
 include flow/spare_trial.mk
 include tests/cases/arbiter.mk
 
-# Function checks of both levels: lock, design description, bench, coverage and mutants
+# Function checks of both levels at the 1.172 GHz grade, which the layout is built for: lock,
+# design description, bench, coverage and mutants
 ci-signoff:
-	signoff run signoff/cymbal_ctp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cymbal_ctp
-	signoff run signoff/ctp_port.toml --only lock,design,coverage --out $(BUILD)/signoff/ci_ctp_port
+	signoff run signoff/cymbal_ctp_fast.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cymbal_ctp
+	signoff run signoff/ctp_port_fast.toml --only lock,design,coverage --out $(BUILD)/signoff/ci_ctp_port
 
 # Partition through placement and its timing views, and the floorplan and flow checks
 ci-flow:
@@ -35,8 +36,8 @@ ci-equiv: ci-flow
 
 # Constraints and taps of each level before routing, the top with the placed partition's views
 ci-early: ci-flow synth-cymbal_ctp
-	signoff run signoff/ctp_port.toml --early $(BUILD)/ctp_port/flow/4_place.def --out $(BUILD)/signoff/early_ctp_port
-	signoff run signoff/cymbal_ctp.toml --early $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v --out $(BUILD)/signoff/early_cymbal_ctp
+	signoff run signoff/ctp_port_fast.toml --early $(BUILD)/ctp_port/flow/4_place.def --out $(BUILD)/signoff/early_ctp_port
+	signoff run signoff/cymbal_ctp_fast.toml --early $(BUILD)/cymbal_ctp/synth/cymbal_ctp.v --out $(BUILD)/signoff/early_cymbal_ctp
 
 # The project's own scripts, on good and bad inputs and on every netlist built
 ci-scripts: ci-flow synth-cymbal_ctp

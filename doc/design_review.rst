@@ -329,7 +329,8 @@ Review of release 1.2.1
 Release 1.2.1 adds the IPv4 total-length rule as a metal-only ECO on the spare cells of the
 routed partition of release 1.2. The plan was reviewed from the requirements and the project
 at release 1.2 before the stage was written, and the layout work added two findings of its
-own (R121-6 and R121-7).
+own (R121-6 and R121-7). The ECO's stage, checks and tests named below stand in the release
+1.2.1 commit (ed1fd60), since release 1.3 carries the rule in its sources.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +376,63 @@ own (R121-6 and R121-7).
      - Medium
      - The target loops over both levels again, and ``views-eco2`` writes the ECO's views beside them.
      - ``make`` in the release build, which lists every view.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 is the 1.172 GHz grade: both levels laid out again for 853 ps, with the function
+of release 1.2.1 in the sources, the outlines and pins of release 1.0, and one layout signed
+off at both grades. The plan was reviewed in one round from the requirements, the plan, the
+grade's locked limits and bench, and the project at release 1.2.1. The reviewer found the
+power and drop estimates right. The layout work added R13-6 and R13-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - The plan let the release path take a cycle. The locked scoreboard holds every release to 5 cycles without contention and 10 with it, so a sixth stage fails every spaced frame of the ``single`` run ("started 6 cycles after its verdict, bound 5"), and at 5.12 ns the release would be slower than at the 1.042 GHz grade (4.80 ns).
+     - High
+     - Neither latency path gains a cycle. Both are closed inside their present edges.
+     - The locked bench at 853 ps on the RTL and on both levels' netlists (sign-off ``bench`` and ``gatesim``), and the workload's figures: lookup 8 cycles, release 5 cycles.
+   * - R13-2
+     - With one partition GDS signed off at both grades, the top's ``levels`` check and its power take the newest ``ctp_port*`` run on that GDS, whichever grade it was, so ``cymbal_ctp_fast`` could pass on a 960 ps partition run and count its power.
+     - High
+     - Each top configuration names its own grade's partition report in the ``ctp_port`` macro entry (``report``).
+     - ``levels`` and ``power`` in all four sign-off runs of the release build.
+   * - R13-3
+     - The worst top input path ends on plain registers and clock-gate enables: ``lkp_req_ready[0]`` into ``u_channel_out.g_channel[0].skid_count`` through five cells and into the skid entries' gate enables through four, and ``lkp_rsp_valid`` into the response router's gate enables. At 853 ps the port leaves 323 ps inside, and the 1.2 layout timed at 853 ps missed by up to 85 ps.
+     - Medium
+     - Both units compute each next state for the input low and high from registered state, kept as nets, and the input picks between them at the last select, so no clock-gate enable reads it. Skid entries are written whenever their lane is valid, since the entry that the write pointer selects is free unless a pop leaves in the same cycle, and the response head runs on the free clock and holds through its valid-low choice.
+     - The locked bench at 853 ps (12 of 12, unchanged figures) with new hold and pointer assertions, each seen to fail on a mutated copy; a swapped select and a dropped hold path fail the bench. Placed and routed setup at SS on the ``lkp_`` inputs: runs 110 and 112 (record 027).
+   * - R13-4
+     - Moving the arbiter's request decode into the partition breaks the grant protocol: a port granted at edge t samples ``req_grant`` at t+1 and drops valid at t+2 at the earliest, so a mask applied in the partition leaves it eligible at t+1 and it is granted twice. A cycle to absorb this makes the lookup path 9 of 8.
+     - Medium
+     - The item is dropped. The arbiter keeps its rank as the registered last grant, decodes it with the masks and the lane choice from registers into terms that synthesis keeps, and each pick is ``req_valid`` ANDed with them: 8 to 9 cells from ``req_valid`` to every arbiter register instead of 15 to 21. ``in_flight_slot`` follows ``req_slot`` while its port is vacant. The partitions and their pins do not change.
+     - ``make test-arbiter``: one million cycles against release 1.2's arbiter with every output equal, failing on a copy with two ports' rank inverted; the arbiter's assertions; the bench's contention runs and the lookup latency of 8 cycles; flat timing at 853 ps, where the ``req_valid`` paths went from -29 ps (run 108) to met (run 109).
+   * - R13-5
+     - Partition budgets derived afresh at 853 ps can fail the same layout at 960 ps: a ``rsp_`` input given 580 ps at 853 ps passes a 230 ps path inside and fails it at 960 ps against a 720 ps budget.
+     - Medium
+     - The budgets are derived once at 853 ps, and the 960 ps set gives the partition no less time inside on any port (each 960 ps budget is at most the 853 ps one plus 107 ps). ``mac_`` and ``tx_`` keep their ps.
+     - The constraints document's derivation; the partition's sign-off at both grades on one layout (``ctp_port_fast`` and ``ctp_port``).
+   * - R13-6
+     - At 853 ps, hold padding took the setup time of the partition's input paths: the inputs from the top had a hold budget of 0 ps from the mean and the MAC inputs 40 ps before it, which gave up to nine hold buffers (260 ps at SS) on paths of one buffer and a wire, and the routed partition missed by 7.9 ps and then 2.7 ps.
+     - Medium
+     - Hold at the inputs from the top counts from 30 ps after the mean, since the top launches them from its registers through its port wiring, and at the MAC and chain inputs from 20 ps before it, since flat timing clocks the partitions' registers at most 16 ps after the top's mean at FF. Both grades take the same hold budgets.
+     - Runs 105 to 107 (record 026); the top's hold check against the partition's views and flat timing at FF in both modes.
+   * - R13-7
+     - The top's tree stage repaired hold with a 20 ps margin and padded the trunks of ``lkp_req_ready`` and ``lkp_rsp_valid``. After routing those paths missed setup by 50 ps with 48 ps of hold in hand.
+     - Medium
+     - The tree stage's hold margin is 10 ps, as in the partition, and the top's ECO stage sizes the cells of late paths again after its hold repair.
+     - Runs 110 to 112 (record 027).
+
+Lesser points of the review, also fixed in the plan: a held frame drains by half a beat in each
+beat time at 853 ps (a third of a core cycle), the core's reset state is held toward the bridge
+for 2.56 ns at 853 ps, longer than a fabric period, the workload's power and drop at 853 ps are
+upper estimates for line rate, the project keeps one pending list in ``signoff/pending``, and
+flat timing runs at both grades.

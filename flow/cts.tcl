@@ -223,7 +223,7 @@ estimate_parasitics -placement
 # Repair limits, setup and hold at every corner loaded
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
 
 # Legalize
 detailed_placement

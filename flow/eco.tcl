@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] \
       && [[$driver getMaster] getName] ne $eco_scan_leaf_buffer} {
+      $driver setDoNotTouch 0
       $driver swapMaster [$db findMaster $eco_scan_leaf_buffer]
       $driver setDoNotTouch 1
       incr upsized
@@ -163,6 +164,10 @@ if {[info exists partition_master]} {
   }
 }
 
+# Keep the input ports' buffers at the drive that routing gave them. Hold repair otherwise
+# sizes them down on the lookup inputs, whose setup then misses by the buffer's 20 ps.
+set_dont_touch [get_cells port_buffer*]
+
 # Repair slew and capacitance with scan_en free, because the functional constraints hold it
 # constant, which hides the slew of its nets from repair, while sign-off judges that slew in
 # every mode. Then repair setup by resizing cells in place, and hold.
@@ -172,7 +177,12 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin -skip_buffer_removal
+
+# Size again the cells of paths that the hold cells made late. The lookup inputs' paths need
+# hold cells at FF and setup margin at SS through the same gates.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -skip_cell_moves
 detailed_placement
 
 # Route again the nets of every cell that changed its master or place

@@ -271,7 +271,8 @@ layouts: layout-ctp_port layout-cymbal_ctp
 
 # Whole sign-off: both levels built to GDS for the 1.172 GHz grade, then the sign-off command
 # on each configuration, one run at a time, beside the project's own checks. The same layout
-# is signed off at both grades, the faster first.
+# is signed off at both grades, the faster first. The top's drop check comes last, because it
+# takes the partition's power from the record that a --record run writes.
 SIGNOFF_CONFIGS := ctp_port_fast cymbal_ctp_fast ctp_port cymbal_ctp
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-runs signoff-checks
@@ -279,6 +280,8 @@ signoff:
 	@status=0; \
 	$(MAKE) layouts || status=1; \
 	$(MAKE) -j2 signoff-runs signoff-checks || status=1; \
+	$(MAKE) check-ir-top >> $(BUILD)/checks.log 2>&1 || status=1; \
+	grep -E '^(check-ir-top|ir_bumps): (PASS|FAIL)' $(BUILD)/checks.log; \
 	exit $$status
 
 signoff-runs:
@@ -293,7 +296,7 @@ signoff-runs:
 signoff-checks:
 	@status=0; \
 	$(MAKE) check-cells > $(BUILD)/checks.log 2>&1 || status=1; \
-	$(MAKE) checks check-ir-top check-gatesim-top >> $(BUILD)/checks.log 2>&1 || status=1; \
+	$(MAKE) checks check-gatesim-top >> $(BUILD)/checks.log 2>&1 || status=1; \
 	grep -E '^[a-z_0-9-]+: (PASS|FAIL)' $(BUILD)/checks.log; \
 	exit $$status
 

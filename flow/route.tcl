@@ -61,7 +61,7 @@ puts "Routing: $port_buffers input ports buffered"
 # Repair
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 
 # Legalize and route the changes
 detailed_placement

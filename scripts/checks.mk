@@ -183,7 +183,7 @@ check-ir-top:
 # Feed each net at its first bump alone, which must fail on the drop
 test-ir-top:
 	@mkdir -p $(IR_DIR)/cases
-	@tclsh tests/cases/ir_single_bump.tcl signoff/cymbal_ctp.toml $(IR_DIR)/cases/single_bump.toml
+	@tclsh tests/cases/ir_single_bump.tcl signoff/cymbal_ctp_fast.toml $(IR_DIR)/cases/single_bump.toml
 	@echo "test-ir-top: check running, log in $(IR_DIR)/cases/single_bump.log"
 	@if $(ir_top_env) IR_DIR=$(IR_DIR)/cases/single_bump IR_CONFIG=$(IR_DIR)/cases/single_bump.toml \
 	  timeout $(IR_TIMEOUT) $(IR_TOOL) scripts/ir_bumps.tcl > $(IR_DIR)/cases/single_bump.log 2>&1; then \

@@ -30,7 +30,7 @@ proc finish {verdict} {
 set platform_dir [setting PLATFORM_DIR]
 set tree [setting IR_TREE $root/build]
 set work_dir [setting IR_DIR $root/build/ir_top]
-set config_file [setting IR_CONFIG $root/signoff/cymbal_ctp.toml]
+set config_file [setting IR_CONFIG $root/signoff/cymbal_ctp_fast.toml]
 set record_file [setting IR_RECORD $root/runs/signoff.csv]
 set sdc_file [setting IR_SDC $root/sdc/cymbal_ctp_fast_func.sdc]
 set settings_file $root/flow/cymbal_ctp/settings.tcl
@@ -101,7 +101,7 @@ if {![string is double -strict $limit_pct]} {
 
 # Take each partition's power from its sign-off record. It is the workload's power on the
 # routed partition at the typical corner, macros included.
-set partition_name [setting IR_PARTITION ctp_port]
+set partition_name [setting IR_PARTITION ctp_port_fast]
 set partition_mw ""
 set record [open $record_file]
 foreach line [split [read $record] \n] {

@@ -75,6 +75,7 @@ set route_top_layer M6
 set route_adjustment 0.25
 set route_wns_limit -20
 set route_hold_margin 10
+set hold_setup_margin 0
 set reroute_rounds 2
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_reach 10.0

@@ -112,13 +112,19 @@ set route_adjustment 0.25
 # the ECO stage closes what routing leaves
 set route_wns_limit -60
 set route_hold_margin 10
+# Hold repair keeps this much setup slack. The lookup inputs fork to short paths into the
+# response router's spare entries and long ones into its head entries, and with no margin
+# hold cells went onto the shared trunk, where the long paths then missed setup.
+set hold_setup_margin 15
 set reroute_rounds 2
-set port_buffer BUFx2_ASAP7_75t_R
+# The lookup inputs drive their wire into the band's east end from the pin's buffer, which
+# took 52 to 64 ps as a BUFx2 at 853 ps
+set port_buffer BUFx4f_ASAP7_75t_R
 set port_buffer_reach 10.0
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # ECO on the routed layout
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_scan_leaf_buffer BUFx12f_ASAP7_75t_R
 
 # Picture
