@@ -406,6 +406,9 @@ spares as it ignores taps and fillers.
 Spares taken in release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section describes the layout of release 1.2.1, whose commit the README names. Release
+1.3 carries the rule in its RTL and lays both levels out anew, so all of its spares are free.
+
 Release 1.2.1 takes 19 gates of the partition's spares for the IPv4 total-length rule,
 from the three clusters nearest the parser's frame registers and the length check's flags
 register (``u_length_check.flagged_end_q``). The distances are x plus y from each cell to

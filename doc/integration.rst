@@ -21,7 +21,8 @@ File                        Content
 ``LEVEL*_insertion.txt``    mean, earliest and latest clock insertion of the level's own registers
 ``LEVEL.v``                 routed netlist
 ``LEVEL.spef``              extracted parasitics of the routed layout
-``LEVEL_*.sdc``             constraints of the functional and shift modes
+``LEVEL_*.sdc``             constraints of the functional and shift modes at 960 ps
+``LEVEL_fast_*.sdc``        constraints of the functional and shift modes at 853 ps
 ==========================  ====================================================================
 
 The SRAM macros (``fakeregfile_128x64`` and ``fakeregfile_32x46``) have no layout in the
@@ -34,6 +35,17 @@ their input drivers. Each input pin whose loads lie more than 10 um away, and ea
 pin, has a buffer at the pin, so the views time a port within 3 ps of the routed layout at
 SS (setup) and FF (hold) (``make check-views``). The LEF pins, their layers and shapes are
 those of the routed layout (``make check-lef-gds``).
+
+Speed grades
+------------
+
+From release 1.3 one macro serves two speed grades: 1.172 GHz (``clk_core`` at 853 ps) and
+1.042 GHz (960 ps). It is built for 853 ps and signed off at both periods, and its outline,
+pins, grids and bump points are those of release 1.0, so a chip floorplan made for the
+1.042 GHz macro takes it unchanged. Every port budget in ps, every cycle count and both
+latency bounds are the same at both grades. Constrain the macro with the SDC files of your
+grade, ``LEVEL_fast_func.sdc`` and ``LEVEL_fast_shift.sdc`` at 853 ps or ``LEVEL_func.sdc`` and
+``LEVEL_shift.sdc`` at 960 ps. The timing views are those of the one layout and serve both.
 
 Release 1.1
 -----------
@@ -97,10 +109,12 @@ M4 and the vias V1 to V3 alone, and its LEF holds the same pins and obstructions
 of release 1.2 (``make check-top-unchanged``). Take the 1.2.1 GDS of both levels and the
 1.2.1 timing views, which were written again from the ECO'd partition.
 
-``make views-eco2`` writes the views beside those of release 1.2 in ``build/handoff``, as
-``LEVEL_eco2.gds``, ``LEVEL_eco2.lef``, ``LEVEL_eco2*.lib``, ``LEVEL_eco2.v``,
-``LEVEL_eco2.spef`` and ``LEVEL_eco2_*.sdc``. No spare flop is taken, so the scan chains and
-the shift time are those of release 1.2.
+At the commit that the README names for release 1.2.1, ``make views-eco2`` writes the views
+beside those of release 1.2 in ``build/handoff``, as ``LEVEL_eco2.gds``, ``LEVEL_eco2.lef``,
+``LEVEL_eco2*.lib``, ``LEVEL_eco2.v``, ``LEVEL_eco2.spef`` and ``LEVEL_eco2_*.sdc``. No spare
+flop is taken, so the scan chains and the shift time are those of release 1.2. Release 1.3
+carries the rule in its sources and is laid out anew, so its views replace those of every
+earlier release.
 
 Placement and pins
 ------------------
@@ -124,7 +138,7 @@ partition's 54 um column, port 0 at the west. The ``scan_in`` pins of chains ``2
 Clocks
 ------
 
-``clk_core`` (960 ps) and ``clk_fabric`` (2 ns) are asynchronous to each other. The
+``clk_core`` (853 ps or 960 ps) and ``clk_fabric`` (2 ns) are asynchronous to each other. The
 macro's tree balances the partitions' registers to the top's own, so one insertion delay
 describes the whole macro. The figures are flat timing of the routed macro, with both
 levels' parasitics and a ``BUFx4_ASAP7_75t_R`` driving each clock pin (the release build of
@@ -148,9 +162,10 @@ you need no clock latency of your own for the macro.
 Port budgets
 ------------
 
-Each budget is the share of the 960 ps ``clk_core`` cycle (2 ns for ``clk_fabric``) that
-the macro leaves to the chip outside its pin, counted from the clock edge at the mean
-register arrival above. An input budget is the latest arrival at the pin after that edge,
+Each budget is the share of the ``clk_core`` cycle (2 ns for ``clk_fabric``) that the
+macro leaves to the chip outside its pin, counted from the clock edge at the mean register
+arrival above. The budgets of the specification's interfaces are the same in ps at both
+grades, and the other ports take half the period of their clock. An input budget is the latest arrival at the pin after that edge,
 and an output budget the time that the chip needs after the pin before its capturing edge.
 
 =================================================  ========  ==========  ===========================
@@ -159,13 +174,13 @@ Ports                                              Clock     Budget      Load or
 ``mac_*`` (in)                                     core      420 ps      ``BUFx4_ASAP7_75t_R``
 ``tx_*`` (out)                                     core      380 ps      5 fF
 ``lkp_*`` (in and out)                             core      500 ps      ``BUFx4_ASAP7_75t_R``, 10 fF
-``rst_core_n``, ``scan_in`` and ``scan_out`` 0-17  core      480 ps      ``BUFx4_ASAP7_75t_R``, 5 fF
+``rst_core_n``, ``scan_in`` and ``scan_out`` 0-17  core      426 ps      ``BUFx4_ASAP7_75t_R``, 5 fF
 ``ahb_*`` (in and out)                             fabric    900 ps      ``BUFx4_ASAP7_75t_R``, 5 fF
 ``rst_fabric_n``, ``scan_in`` and ``scan_out`` 18  fabric    1,000 ps    ``BUFx4_ASAP7_75t_R``, 5 fF
 =================================================  ========  ==========  ===========================
 
 The forwarding engine sits across the die, so the lookup channels get the largest budget.
-Every hold budget is 0 ps.
+At 960 ps ``rst_core_n`` and chains 0 to 17 take 480 ps. Every hold budget is 0 ps.
 
 Power and drop
 --------------

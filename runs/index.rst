@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 88 are the release build of release 1.2 (:doc:`023-release-1.2`): run 84 was cut off when the machine stopped and its build folder was lost, so the same clone was built again from an empty folder for runs 85 to 88. Runs 89 to 96 are the total-length ECO of release 1.2.1 on the routed partition of release 1.2 (:doc:`024-total-length-eco`), and runs 97 to 103 its release build (:doc:`025-release-1.2.1`).
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 88 are the release build of release 1.2 (:doc:`023-release-1.2`): run 84 was cut off when the machine stopped and its build folder was lost, so the same clone was built again from an empty folder for runs 85 to 88. Runs 89 to 96 are the total-length ECO of release 1.2.1 on the routed partition of release 1.2 (:doc:`024-total-length-eco`), and runs 97 to 103 its release build (:doc:`025-release-1.2.1`). Runs 104 to 116 lay both levels out for the 1.172 GHz grade of release 1.3 (:doc:`026-fast-grade-trials`, :doc:`027-top-at-853`); their timing is the flow's own at 853 ps but for run 107, whose figures come from the sign-off command's timing checks.
 
 .. list-table::
    :header-rows: 1
@@ -1077,3 +1077,146 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 3,278
      - :doc:`025-release-1.2.1`
+   * - 104
+     - e680804, working tree
+     - ctp_port
+     - 6_final, stopped at global route
+     - -28.1
+     - -2,685
+     - +6.6
+     - 0
+     - not run
+     - 3,257
+     - :doc:`026-fast-grade-trials`
+   * - 105
+     - e680804, working tree
+     - ctp_port
+     - 6_final, routed
+     - -7.9
+     - -35.8
+     - -1.6
+     - 0
+     - 0
+     - 3,361
+     - :doc:`026-fast-grade-trials`
+   * - 106
+     - e680804, working tree
+     - ctp_port
+     - 6_final, routed
+     - -2.7
+     - -2.8
+     - +9.8
+     - 0
+     - 0
+     - 3,318
+     - :doc:`026-fast-grade-trials`
+   * - 107
+     - b5713f5
+     - ctp_port
+     - 6_final, sign-off timing only
+     - +12.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,289
+     - :doc:`026-fast-grade-trials`
+   * - 108
+     - b5713f5 in a clone
+     - cymbal_ctp
+     - 6_final, routed
+     - -91.6
+     - -3,763
+     - +0.9
+     - 0
+     - 0
+     - 5,161
+     - :doc:`026-fast-grade-trials`
+   * - 109
+     - bd11eed in a clone
+     - cymbal_ctp
+     - 6_final, routed
+     - -76.7
+     - -1,209
+     - +13.5
+     - 0
+     - 0
+     - 5,156
+     - :doc:`027-top-at-853`
+   * - 110
+     - bd11eed and the late selects, in a clone
+     - cymbal_ctp
+     - 6_final, routed
+     - -31.6
+     - -1,515
+     - -3.7
+     - 0
+     - 0
+     - 5,281
+     - :doc:`027-top-at-853`
+   * - 111
+     - as run 110, tree hold margin 10 ps
+     - cymbal_ctp
+     - 6_final, routed
+     - -7.7
+     - -24.1
+     - +8.6
+     - 0
+     - 0
+     - 5,280
+     - :doc:`027-top-at-853`
+   * - 112
+     - 7387689 and the ECO stage's fix
+     - cymbal_ctp
+     - 7_eco
+     - -1.1
+     - -1.1
+     - +11.5
+     - 0
+     - 0
+     - 5,453
+     - :doc:`027-top-at-853`
+   * - 113
+     - as run 112, sizing after hold
+     - cymbal_ctp
+     - 7_eco
+     - -1.9
+     - -1.9
+     - +11.4
+     - 0
+     - 0
+     - 5,452
+     - :doc:`027-top-at-853`
+   * - 114
+     - as run 113, BUFx4f port buffers
+     - cymbal_ctp
+     - 7_eco
+     - -1.7
+     - -1.7
+     - +11.3
+     - 0
+     - 0
+     - 5,489
+     - :doc:`027-top-at-853`
+   * - 115
+     - as run 114, port buffers kept
+     - cymbal_ctp
+     - 7_eco
+     - -0.5
+     - -0.5
+     - +11.3
+     - 0
+     - 0
+     - 5,490
+     - :doc:`027-top-at-853`
+   * - 116
+     - 0efe60c
+     - cymbal_ctp
+     - 7_eco
+     - +12.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,408
+     - :doc:`027-top-at-853`
