@@ -1,3 +1,3 @@
 # Layout-mode constraints with an exception on a pin that does not exist
-source sdc/ctp_port_flow.sdc
+source sdc/ctp_port_fast_flow.sdc
 set_false_path -to [get_pins no_such_register/D]
