@@ -51,6 +51,42 @@ puts "Routing: ECO gave $upsized scan enable buffers at partition pins a $eco_sc
 # with every cell in the one before it, and keep whatever leaves the partition's registers
 # nearest the top's mean.
 set rejoined_nets {}
+
+# Give each spare flop a clock buffer of its own beside it, fed from the net that feeds its
+# leaf buffer. Hung on the leaf, the flop's pin lay at the end of the leaf's longest wire,
+# and its clock edge at TT (61.8 ps at spare_00) passed sign-off's 60 ps limit. The leaf's
+# net is routed again without the flop.
+set spare_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+    error "no leaf buffer drives the clock of [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] spare_clock_buffer_$spare_clock_buffers]
+  set net [odb::dbNet_create $block spare_clock_net_$spare_clock_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend rejoined_nets $leaf_net
+  incr spare_clock_buffers
+}
+puts "Clock tree: $spare_clock_buffers spare flops on buffers of their own"
+
 if {[info exists partition_master]} {
   set partitions [instances_of $partition_master]
   set added 0
