@@ -52,40 +52,61 @@ puts "Routing: ECO gave $upsized scan enable buffers at partition pins a $eco_sc
 # nearest the top's mean.
 set rejoined_nets {}
 
-# Give each spare flop a clock buffer of its own beside it, fed from the net that feeds its
-# leaf buffer. Hung on the leaf, the flop's pin lay at the end of the leaf's longest wire,
-# and its clock edge at TT (61.8 ps at spare_00) passed sign-off's 60 ps limit. The leaf's
-# net is routed again without the flop.
+# Move the spare flops that stand far from their leaf buffer onto a buffer of their own,
+# placed beside that leaf and fed from its net. The tree stage hangs each spare flop on the
+# nearest leaf, and at the top's west end two leaves each reach along the band to spare
+# flops up to 118 um away, whose clock edge at TT (61.8 ps at spare_00 in run 118) passed
+# sign-off's 60 ps limit. The leaf then drives its registers and one buffer; the buffer
+# drives the far flops. No net of the tree above the leaf changes, so the registers'
+# arrivals stay as routed but for the leaf's own, which loses its longest wire. The leaf's
+# net is routed again.
 set spare_clock_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match ${spare_prefix}* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf_net [$clock_pin getNet]
-  set leaf ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
+set spare_clock_moved 0
+if {[info exists spare_clock_reach]} {
+  set far_spares {}
+  foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      error "no leaf buffer drives the clock of [$inst getName]"
+    }
+    set flop_box [$inst getBBox]
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$flop_box xCenter] - [$leaf_box xCenter]) + abs([$flop_box yCenter] - [$leaf_box yCenter])}]
+    if {$distance > [dbu $spare_clock_reach]} {
+      dict lappend far_spares [$leaf getName] $clock_pin
     }
   }
-  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
-    error "no leaf buffer drives the clock of [$inst getName]"
+  dict for {leaf_name pins} $far_spares {
+    set leaf [$block findInst $leaf_name]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] spare_clock_buffer_$spare_clock_buffers]
+    set net [odb::dbNet_create $block spare_clock_net_$spare_clock_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+      incr spare_clock_moved
+    }
+    set box [$leaf getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend rejoined_nets $leaf_net
+    incr spare_clock_buffers
+    puts "Clock tree: [llength $pins] spare flops from $leaf_name onto a buffer of their own beside it"
   }
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] spare_clock_buffer_$spare_clock_buffers]
-  set net [odb::dbNet_create $block spare_clock_net_$spare_clock_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $clock_pin disconnect
-  $clock_pin connect $net
-  set box [$inst getBBox]
-  $buffer setLocation [$box xMax] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  lappend rejoined_nets $leaf_net
-  incr spare_clock_buffers
 }
-puts "Clock tree: $spare_clock_buffers spare flops on buffers of their own"
+puts "Clock tree: $spare_clock_moved spare flops beyond the reach of their leaf on $spare_clock_buffers buffers of their own"
 
 if {[info exists partition_master]} {
   set partitions [instances_of $partition_master]

@@ -126,6 +126,11 @@ set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 # ECO on the routed layout
 set eco_setup_margin 15
 set eco_scan_leaf_buffer BUFx12f_ASAP7_75t_R
+# Spare flops farther than this from their leaf buffer get a buffer of their own beside the
+# leaf. At the routed top the spare flops from 68.6 um out had 59 to 62 ps of clock slew at
+# TT, against 60 allowed, those up to 58.3 um out at most 50.1 ps.
+set spare_clock_reach 60.0
+set spare_clock_buffer BUFx12f_ASAP7_75t_R
 
 # Picture
 set image_width 900
