@@ -383,8 +383,8 @@ Review of release 1.3
 Release 1.3 is the 1.172 GHz grade: both levels laid out again for 853 ps, with the function
 of release 1.2.1 in the sources, the outlines and pins of release 1.0, and one layout signed
 off at both grades. The plan was reviewed in one round from the requirements, the plan, the
-grade's locked limits and bench, and the project at release 1.2.1. The reviewer found the
-power and drop estimates right. The layout work added R13-6 and R13-7.
+grade's locked limits and bench, and the project at release 1.2.1. The review found the
+power and drop estimates right. The layout work added R13-6 to R13-8.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +430,11 @@ power and drop estimates right. The layout work added R13-6 and R13-7.
      - Medium
      - The tree stage's hold margin is 10 ps, as in the partition, and the top's ECO stage sizes the cells of late paths again after its hold repair.
      - Runs 110 to 112 (record 027).
+   * - R13-8
+     - The top's tree stage hangs each spare flop on the nearest leaf buffer, and at the band's west end, where the top has few registers, two leaves reached along the band to six spare flops each, up to 118 um away. Sign-off's clock slew check failed the routed top at TT: 61.8 ps against 60 at ``spare_00_SDFHx1_0/CLK``, every other check of the 853 ps configuration passing. A first fix, a buffer beside every spare flop fed from the net above its leaf, rerouted 40 nets of the tree above the leaves and left the top 16.8 ps short of setup.
+     - Medium
+     - The top's ECO stage moves the spare flops farther than 60 um from their leaf onto a BUFx12f of its own beside that leaf, fed from the leaf's net, so no net above a leaf changes: six flops on two buffers. The spare flops' clock slew at TT is at most 50.5 ps, and the ECO stage's setup and hold (+13.1 ps, +11.9 ps) are those of the layout before the change (+12.9 ps, +11.9 ps).
+     - Sign-off's ``clocks`` check in both top runs of the release build (record 028); ``make check-spares-cymbal_ctp``, which requires every spare flop's clock from a tree buffer.
 
 Lesser points of the review, also fixed in the plan: a held frame drains by half a beat in each
 beat time at 853 ps (a third of a core cycle), the core's reset state is held toward the bridge

@@ -84,6 +84,56 @@ left is the structure that the review of the plan named (R13-3 and R13-4): ready
 into registers and clock-gate enables through several levels of logic, and the arbiter's
 twelve levels behind ``req_valid``.
 
+Classes
+-------
+
+The same failing paths by class, with what each class needed. The partition's figures are
+those of run 104 at global routing, whose report was read for its worst paths only, so its
+counts were not taken; the top's come from the flat timing of run 108.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 10 30
+
+   * - Class
+     - Paths
+     - Worst (ps)
+     - Endpoints
+     - Needed
+   * - port budget, partition
+     - ``cfg_*`` into ``cfg_slots_q``, ``req_key`` to the outputs
+     - -28.1
+     - not taken
+     - boundary scan flops free to size (run 105), hold budgets that follow the top (run 107)
+   * - port budget, top
+     - ``scan_in`` into the first chain flops in ``func``
+     - -17.6
+     - 3
+     - no change aimed at it; flat timing failed no endpoint in run 116
+   * - clock-gate enable
+     - ``lkp_req_ready`` into the skid entries' gates, ``lkp_rsp_valid`` into the response router's gates
+     - -94.4
+     - 27 and 11
+     - late selects, so that no enable reads the input (R13-3, run 110)
+   * - logic depth
+     - ``lkp_rsp_tag`` and ``lkp_rsp_verdict`` into the entries, ``req_valid_q`` into the arbiter, the cancel merge
+     - -60.6
+     - 139, 6 and 5
+     - arbiter with ``req_valid`` at its last levels (R13-4, run 109), late select on the response head (run 110)
+   * - long wire
+     - ``lane_grant`` and ``delayed_grant`` into the lanes and the channel output
+     - -17.1
+     - 3
+     - met with the arbiter of run 109
+   * - hold
+     - the top after routing
+     - +0.9
+     - 0
+     - tree-stage hold margin of 10 ps (run 111), hold repair with setup margin (run 116)
+
+The partition held 9.4% SLVT in run 107 and the top 15.5% in run 108, both from repair
+more than from synthesis (3.3% and 0.4% of the synthesized netlists).
+
 Not checked
 -----------
 

@@ -1,45 +1,40 @@
 # Cymbal-CTP
 
-Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list at 1.042 GHz, as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.2 is a new base of both levels: its RTL carries the IPv4 version check of *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, which release 1.1 added as an ECO of 40 cells, and both floorplans carry spare cells, so that the next functional change can be made in metal alone. Release 1.2.1 makes that change: the IPv4 total-length rule of the same section, wired from 19 spare gates of the routed partition of release 1.2 in M1 to M4 and the vias between them, with every cell's master and place and the masks from V4 up as released.
+Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.3 is a faster speed grade of the whole block: both levels are laid out again for 1.172 GHz (853 ps), three halves of the 781.25 MHz beat rate, and the same layout is signed off at that grade and at the 1.042 GHz (960 ps) of earlier releases, on the outlines and pins of release 1.0, so a chip built for the 1.042 GHz macro takes it unchanged. Its sources carry every function of release 1.2.1, whose IPv4 total-length rule was a metal-only ECO on the spare cells that releases 1.2 and 1.3 keep at both levels.
 
 ![Routed top: the eight partitions in a row, port 0 at the west, under the 40 um band of the top's own cells](doc/images/cymbal_ctp_routed.png)
 
 ## Targets and results
 
-Release 1.2.1 figures come from the release build of commit 496f2d0 (runs 97 to 102, and run 103 at fb09900 on the same build, record 025), release 1.2 figures from the release build of commit d251222 (runs 81 to 88, record 023). The figures of release 1.1 are in its section below and in record 019.
+Release 1.3 figures come from the release build of commit RELCOMMIT (runs 117 to 120, record 028), release 1.2.1 figures from the release build of commit 496f2d0 (runs 97 to 103, record 025). Earlier releases' figures are in their sections below and in their records.
 
-| Target | Specification | Release 1.2 | Release 1.2.1 |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 81, 82, and again in runs 85, 86) and with `--release` (runs 83, 87, 88) | PASS for all four configurations: release 1.2 again with its record check (runs 97, 98), the ECO recorded (runs 99, 100) and with `--release` (runs 101, 102, and 103 with V9 and the pad layer frozen too) |
-| Core clock, partition | 960 ps at SS with OCV | setup +3.5 ps, hold +9.1 ps (run 81) | setup +3.0 ps, hold +9.1 ps, the same worst paths (run 99) |
-| Core clock, top | 960 ps at SS with OCV | setup +16.8 ps, hold +17.9 ps (run 82) | setup +16.8 ps, hold +17.9 ps, as in 1.2 (run 100) |
-| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +22.2 ps, hold +9.5 ps, both modes (release build of 1.2) | setup +18.6 ps at SS on the ECO's own path into the length check's flags register, hold +9.5 ps at FF, both modes (release build of 1.2.1) |
-| Clock skew | port registers within the specification's port skew of the mean | top port skew 21.7 ps on clk_core, 5.2 ps on clk_fabric, skew 38.5 ps, partition 8.5 ps (runs 81, 82) | as in 1.2: top port skew 21.7 ps on clk_core, 5.2 ps on clk_fabric, partition 8.4 ps (runs 99, 100) |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 81, 82) | partition 0.66% VDD, 0.57% VSS; top 1.52%, 1.56% (runs 99, 100) |
-| Power | measured on the sustained workload | partition 25.4 mW, macro 209 mW (runs 81, 82) | partition 25.4 mW, macro 209 mW (runs 99, 100) |
-| Cells per partition (estimate) | about 25,000 | 18,762 at synthesis; 23,136 placed, of which 22,856 functional and 280 spares (run 81) | 18,830 at synthesis of the patched RTL; 23,136 placed, as in 1.2, 19 of the spares now in use (run 99) |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis; 35,918 placed, of which 35,118 functional and 800 spares; 221,006 placed over both levels, 3,040 of them spares (run 82) | as in 1.2, the top's layout unchanged (`make check-top-unchanged`) |
-| Spare cells | a change of about 40 gates and 2 flops in metal alone, a complete cluster within 25 um of every cell | 14 clusters of 20 at the partition (1.2% of its cells, 1.0% of its cell area), 40 in the top's band (2.2%, 1.9%); every cell within 22.1 um (partition) and 21.8 um (top) of a cluster; all in place, tied and off the chains on the routed layouts (`make checks`) | 19 gates taken at the partition from clusters 02, 03 and 05, 13.4 to 28.1 um from the flags register; 261 spares left, 12 or more of every kind; reach of the untouched clusters 38.6 um (`make check-spares-eco2`) |
-| ECO | cells_moved 0, cells_removed 0, cells_added within the patched synthesis's bound | not applicable, a new base | partition: metal-only, 0 added, 0 removed, 0 resized, 0 moved, 45 nets routed again, every mask from V4 up unchanged (runs 99, 101, 103); top: no ECO of its own, its DEF and netlist equal to release 1.2 |
-| SLVT share | under 28% at each level | 0% on all 17 netlists of the build (`make check-cells`) | 0% on all 8 netlists of the ECO's build (`make check-cells`) |
-| Outline | about 3 to 1, set at RTL freeze | unchanged, the partition's core now fixed in its settings | unchanged |
-| Scan | balanced chains | unchanged, spare flops off the chains; every chain shifts (release build of 1.2) | unchanged, no spare flop taken; every chain shifts (release build of 1.2.1) |
-| Views | match the layouts | within 0.7 ps and 2.2 ps at the partition, 2.3 ps and 0.9 ps at the top (release build of 1.2) | within 0.7 ps and 2.2 ps at the partition, 2.3 ps and 0.9 ps at the top (release build of 1.2.1) |
-| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps (run 81) | 100,000 Mbps (run 99) |
-| Lost frames | 0 | 0 | 0 |
-| Lookup latency | at most 8 cycles | 8 cycles | 8 cycles |
-| Release latency | at most 10 cycles | 5 cycles | 5 cycles |
-| IPv4 version check | a version other than 4 fails as an IHL below 5 | passes on the RTL (`layers` run) and on both levels' synthesized and routed netlists in sign-off's gate-level check (runs 81, 82) | as in 1.2 |
-| IPv4 total length | a total length below IHL x 4 fails the IP length check | not checked: 336 of 336 such frames forwarded (`make test-eco2-case`) | passes on the patched RTL (`layers` run) and on the ECO's netlists in sign-off's gate-level check (runs 99, 100) and in the simulator (`make check-gatesim-eco2`) |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off (runs 81, 82), 96 of 96 (`make check-gatesim-top`, release build of 1.2) in the simulator | 24 of 24 at each level in sign-off (runs 99, 100), 48 of 48 in the simulator with port 0 as the ECO's routed netlist (`make check-gatesim-eco2`) |
-| Coverage | 90% of lines and branches | 100% and 100%, no exclusion (runs 81, 82) | 100% and 100% on the patched RTL, no exclusion (runs 99, 100) |
-| Mutants | 26 of 30, 14 of 20 in control | partition 28 of 30, top 28 of 30, 20 of 20 in control at both (runs 81, 82) | partition 28 of 30, top 28 of 30, 20 of 20 in control at both, drawn on the patched RTL (runs 99, 100) |
+| Target | Specification | Release 1.2.1 (960 ps) | Release 1.3 at 853 ps | Release 1.3 at 960 ps |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels | PASS for all four configurations (runs 97 to 103) | PASS at both levels, recorded (runs 117, 118) | PASS at both levels, recorded (runs 119, 120) |
+| Core clock, partition | SS with OCV | setup +3.0 ps, hold +9.1 ps (run 99) | setup +12.7 ps, hold +9.2 ps (run 117) | setup P960S ps, hold P960H ps (run 119) |
+| Core clock, top | SS with OCV | setup +16.8 ps, hold +17.9 ps (run 100) | setup TFS ps, hold TFH ps (run 118) | setup T960S ps, hold T960H ps (run 120) |
+| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +18.6 ps, hold +9.5 ps | setup +16.4 ps at SS, hold +9.4 ps at FF, both modes | setup +89.1 ps at SS, hold +9.4 ps at FF, both modes |
+| Clock and port skew | port registers within 5% of the period of the mean | top port skew 21.7 ps, partition 8.4 ps | top port skew TFPS ps, clock skew TFCS ps; partition 7.2 ps and 18.7 ps (runs 117, 118) | as at 853 ps |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.66%, top 1.56% | partition 0.75% (estimate 0.74%), top TFIR (estimate 1.76%) (runs 117, 118) | partition P960IR, top T960IR (runs 119, 120) |
+| Power at TT, workload | measured | partition 25.4 mW, macro 209 mW | partition 28.6 mW (estimate 28.6 mW), macro TFPW (estimate 235 mW) (runs 117, 118) | partition P960PW, macro T960PW (runs 119, 120) |
+| Cells per partition (estimate) | about 25,000 | 18,830 at synthesis, 23,136 placed | 18,988 at synthesis, 22,907 placed with 280 spares (run 117) | the same layout |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 35,918 placed | 16,756 at synthesis, 39,730 placed with 800 spares; 222,986 placed over both levels (run 118) | the same layout |
+| SLVT share | under 28% at each level | 0% | partition 9.4%, top 19.0% of cells in the routed netlists, 3.3% and 0.4% at synthesis (`make check-cells`) | the same layout |
+| Outline and pins | those of release 1.0 | unchanged | unchanged: 54.000 x 125.280 um and 469.440 x 172.260 um, every pin on its side and in its order | the same layout |
+| Spare cells | a complete cluster within 25 um of every cell | 19 gates taken at the partition | 280 at the partition, 800 at the top, all free, within 22.2 um (partition) and SPTOP um (top) of a cluster | the same layout |
+| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | 112,543 Mbps, the workload's frames seven cycles apart (run 117) | PR960 Mbps (run 119) |
+| Lost frames | 0 | 0 | 0 | 0 |
+| Lookup latency | at most 8 cycles | 8 cycles, 7.68 ns | 8 cycles, 6.82 ns | 8 cycles, 7.68 ns |
+| Release latency | at most 10 cycles | 5 cycles, 4.80 ns | 5 cycles, 4.27 ns | 5 cycles, 4.80 ns |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level | 24 of 24 at each level in sign-off (runs 117, 118), GSTOP in the simulator (`make check-gatesim-top`) | 24 of 24 at each level (runs 119, 120) |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100%, no exclusion (runs 117, 118) | the same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 at each level | partition 27 of 30, top MUTTOP, 20 of 20 in control (runs 117, 118) | the same RTL |
 
 ## Release 1.2.1
 
 Release 1.2.1 adds one rule to the IP length check, from *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2: an IPv4 frame whose total length is smaller than IHL x 4 fails it, at every length and tag depth (`doc/interface.rst`). The rule is decided with the frame's end, as the rest of the length check is, so no error becomes known earlier or later than in release 1.2 and both latencies stay. Release 1.2 checks the total length only against the frame length, so it forwards such frames when they pass the other checks, a 64-byte frame with padding among them.
 
-Release 1.2.1 is a metal-only ECO on the routed partition of release 1.2, whose base layers are frozen. The RTL, model and bench changes are patches in `eco/`, which `make eco2` applies to a copy in `build/eco2/src`, and the release's sources and layout scripts stay as they are, so `make` rebuilds the databases of release 1.2 as before. The condition joins the length check's end-beat flags (`u_length_check.flagged_end_q`), because the parser's frame fields belong to the next frame from the cycle after the end beat. The ECO stage (`flow/eco_length_check.tcl` and the scripts it hands on to) maps the change by hand onto 19 spare gates of the three clusters nearest the parser's frame registers, rewires them and the flags register's input, and routes only the new connections, in a scratch database where every other net is held as special wiring, below M5. The result is spliced into the release's DEF (`doc/floorplan.rst`, Spares taken in release 1.2.1, and record 024). The top keeps the layout of release 1.2 and is timed and signed off again with the ECO'd partition's views and GDS, with an ordinary configuration as in release 1.1.1.
+Release 1.2.1 is a metal-only ECO on the routed partition of release 1.2, whose base layers are frozen. Its ECO material (the patches, the ECO stage, its configurations, targets and checks named in this section) left the tree with release 1.3, whose sources carry the rule; it stands at the commit that the table of earlier releases gives. The RTL, model and bench changes are patches in `eco/`, which `make eco2` applies to a copy in `build/eco2/src`, and the release's sources and layout scripts stay as they are, so `make` rebuilds the databases of release 1.2 as before. The condition joins the length check's end-beat flags (`u_length_check.flagged_end_q`), because the parser's frame fields belong to the next frame from the cycle after the end beat. The ECO stage (`flow/eco_length_check.tcl` and the scripts it hands on to) maps the change by hand onto 19 spare gates of the three clusters nearest the parser's frame registers, rewires them and the flags register's input, and routes only the new connections, in a scratch database where every other net is held as special wiring, below M5. The result is spliced into the release's DEF (`doc/floorplan.rst`, Spares taken in release 1.2.1, and record 024). The top keeps the layout of release 1.2 and is timed and signed off again with the ECO'd partition's views and GDS, with an ordinary configuration as in release 1.1.1.
 
 The figures come from commit 496f2d0, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_ECO2_FLAGS=--record`, which rebuilt release 1.2 and the ECO, ran the sign-off command on the four configurations one at a time, the two of release 1.2 with their `record` check (runs 97 and 98) and the ECO's with `--record` (runs 99 and 100), and ran the project's checks on both builds, followed by `signoff run --release` on the ECO's two configurations in the same clone (runs 101 and 102, record 025). The layer comparison then showed V9 and the pad layer unchanged too, so the partition's configuration froze them as well (fb09900), and its `--release` run was repeated on the same build (run 103).
 
@@ -87,7 +82,7 @@ Every release stays buildable from its own commit. Check it out in a fresh clone
 | 1.0 | 76c33c9 (tag `v1.1.1`) or e5f2626 | `make signoff SIGNOFF_ECO1_FLAGS=--record` | both levels of 1.0 to GDS and signed off (runs 50, 51), byte for byte the release build of 66b635c |
 | 1.1 | 76c33c9 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
 | 1.2 | the commit tagged `v1.2`, or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 88) |
-| 1.2.1 | the commit tagged `v1.2.1`, or fb09900 | `make signoff SIGNOFF_ECO2_FLAGS=--record` | both levels of 1.2 and of the ECO signed off, the 1.2 configurations against their record (runs 97 to 103, built from 496f2d0, whose build inputs are those of fb09900 but for the ECO's frozen layers) |
+| 1.2.1 | the commit tagged `v1.2.1` (ed1fd60), or fb09900 | `make signoff SIGNOFF_ECO2_FLAGS=--record` | both levels of 1.2 and of the ECO signed off, the 1.2 configurations against their record (runs 97 to 103, built from 496f2d0, whose build inputs are those of fb09900 but for the ECO's frozen layers) |
 
 ## Release 1.1.1
 
@@ -145,36 +140,32 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 | Command | Result |
 |---|---|
-| `make` | both levels of release 1.2 and of the 1.2.1 ECO to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff`, the ECO's as `LEVEL_eco2.*` |
-| `make bench` | the twelve runs of the self-checking testbench |
+| `make` | both levels of release 1.3 to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of both grades) in `build/handoff` |
+| `make bench` | the twelve runs of the self-checking testbench at 853 ps (`BENCH_DESIGN=designs/cymbal_ctp.json` for 960 ps) |
 | `make model` | the Murphi models of the lookup protocol (outside CI) |
-| `make ci` | the test command: function checks with mutants, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, the project's own scripts, and the ECO's patched bench with its new case on the release RTL |
+| `make ci` | the test command: function checks with mutants at 853 ps, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, the arbiter's equivalence test and the project's own scripts |
 | `make layouts` | both levels to routed layouts and GDS |
-| `make signoff` | both levels of release 1.2 and of the ECO rebuilt to GDS, the sign-off command run on the four configurations one at a time (flags in `SIGNOFF_FLAGS`, the ECO's in `SIGNOFF_ECO2_FLAGS`), beside the project's own checks on both builds |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command run on the four configurations one at a time (`ctp_port_fast`, `cymbal_ctp_fast`, `ctp_port`, `cymbal_ctp`, flags in `SIGNOFF_FLAGS`), beside the project's own checks, then the top's drop at the bumps |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
-| `make checks` | scan shift, four-state reset and flat timing checks, the views against their layouts, LEF and GDS against the routed DEF, the floorplan check of both levels, the spare check of both routed levels, and the level reports |
+| `make checks` | scan shift, four-state reset and flat timing at both grades, the views against their layouts, LEF and GDS against the routed DEF, the floorplan check of both levels, the spare check of both routed levels, and the level reports |
 | `make check-spares-LEVEL` | the spare cells of a routed level held to the spare stage's list, ties and reach |
 | `make image-spares-LEVEL` | a placed picture of a level with its spare clusters framed |
 | `make spare-trial` | one spare cluster added to a routed partition given in `SPARE_TRIAL_BASE`, the trial of record 021 |
-| `make check-ir-top` | the top's static drop fed at the bumps, the project's own estimate |
+| `make check-ir-top` | the top's static drop fed at the bumps, the project's own estimate, with the partition's power from the record of `ctp_port_fast` |
 | `make check-gatesim-top` | the top's bench on its synthesized and routed netlists in the simulator |
-| `make check-cells` | every netlist built so far against the cell list and the SLVT cap |
+| `make check-cells` | every netlist built so far against the cell list and the SLVT cap, with each netlist's SLVT share |
+| `make test-arbiter` | the lookup arbiter against release 1.2's, one million cycles of random requests with every output compared |
 | `make survivors` | the proofs that the partition's mutant survivors are unobservable, each with a control that must fail |
-| `make eco2` | the 1.2.1 ECO: the patched copy of the sources, both levels synthesized from it, the ECO stage on the routed partition, the top timed again with the ECO'd partition's views, the equivalence proof and the hand-off views |
-| `make bench-eco2`, `make test-eco2-case` | the bench on the patched copy, and the new case of the `layers` run on the release RTL, which must fail there |
-| `make checks-eco2` | the project's checks on the ECO's build, the top held to release 1.2, the ECO's spares and its gate-level bench |
-| `make check-spares-eco2`, `make test-spares-eco2` | the ECO's taken and free spares held to the spare stage's list, and its fault cases |
-| `make test-eco2-splice`, `make test-eco2-dont-touch`, `make test-top-unchanged` | the ECO's own fault cases: moved wiring of a tapped net, a rewire of a protected spare, and a moved cell of the top |
 
 `make ci` is the test command, and `.ci/run` calls it.
 
 ## Documents
 
-- `doc/plan.rst`: the design plan, with rates, clocks, latency budget, resets, test and power.
+- `doc/plan.rst`: the design plan, with rates, clocks, speed grades, latency budget, resets, test and power.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify the block from.
 - `doc/integration.rst`: what the chip must give the macro, and what the hand-off views hold.
 - `doc/floorplan.rst`: outlines, macros, pins, grids, clock and scan, derived from the netlists.
-- `doc/constraints.rst`: the constraints by mode and the partition's port budgets.
+- `doc/constraints.rst`: the constraints by grade and mode, and the partition's port budgets at both grades.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/protocol_models.rst`: the Murphi models and what they found.
 - `runs/index.rst`: the run table and a record of each run that decided something.
