@@ -18,6 +18,7 @@ include tb/bench.mk
 include formal/mutants.mk
 include flow/spare_trial.mk
 include tests/cases/arbiter.mk
+include tests/cases/final_flag.mk
 
 # Function checks of both levels at the 1.172 GHz grade, which the layout is built for: lock,
 # design description, bench, coverage and mutants
@@ -41,7 +42,7 @@ ci-early: ci-flow synth-cymbal_ctp
 
 # The project's own scripts, on good and bad inputs and on every netlist built
 ci-scripts: ci-flow synth-cymbal_ctp
-	$(MAKE) test-scripts check-cell-list test-arbiter
+	$(MAKE) test-scripts check-cell-list test-arbiter test-final-flag
 	$(MAKE) check-cells
 	$(MAKE) test-checks check-scan-ctp_port check-reset-ctp_port check-reset-cymbal_ctp
 

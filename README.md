@@ -143,7 +143,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 | `make` | both levels of release 1.3 to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of both grades) in `build/handoff` |
 | `make bench` | the twelve runs of the self-checking testbench at 853 ps (`BENCH_DESIGN=designs/cymbal_ctp.json` for 960 ps) |
 | `make model` | the Murphi models of the lookup protocol (outside CI) |
-| `make ci` | the test command: function checks with mutants at 853 ps, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, the arbiter's equivalence test and the project's own scripts |
+| `make ci` | the test command: function checks with mutants at 853 ps, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, the arbiter's equivalence test, the case that catches mutant 28 and the project's own scripts |
 | `make layouts` | both levels to routed layouts and GDS |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command run on the four configurations one at a time (`ctp_port_fast`, `cymbal_ctp_fast`, `ctp_port`, `cymbal_ctp`, flags in `SIGNOFF_FLAGS`), beside the project's own checks, then the top's drop at the bumps |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
@@ -155,6 +155,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 | `make check-gatesim-top` | the top's bench on its synthesized and routed netlists in the simulator |
 | `make check-cells` | every netlist built so far against the cell list and the SLVT cap, with each netlist's SLVT share |
 | `make test-arbiter` | the lookup arbiter against release 1.2's, one million cycles of random requests with every output compared |
+| `make test-final-flag` | the bench's late-short-end case through every tracker entry, which passes on the RTL and catches mutant 28 of the partition's draw |
 | `make survivors` | the proofs that the partition's mutant survivors are unobservable, each with a control that must fail |
 
 `make ci` is the test command, and `.ci/run` calls it.
