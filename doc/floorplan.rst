@@ -467,25 +467,27 @@ Clock tree), repairs slew and setup by resizing cells in place, repairs hold, an
 the nets of every changed cell again.
 
 Both levels were built to GDS in one pass from the committed scripts (the release build of
-commit d251222, release 1.2), at the slow corner (SS) and the fast one (FF) in the functional
-mode. The figures are the flow's own reports, spares included; sign-off's are in ``runs/``.
-The macros have a typical view only, so every figure that depends on them is an estimate.
+commit 34acbd8, release 1.3, at 853 ps), at the slow corner (SS) and the fast one (FF) in the
+functional mode. The figures are the flow's own reports, spares included; sign-off's are in
+``runs/``. The macros have a typical view only, so every figure that depends on them is an
+estimate.
 
 =========================  ======================  ======================
 Figure                     ``ctp_port``            ``cymbal_ctp``
 =========================  ======================  ======================
 Die                        54.000 x 125.280 um     469.440 x 172.260 um
-Utilization at ``3_gpl``   54.6%                   22.3% of the band and strip
-Utilization at placement   56.1%                   24.8% of the band and strip
-Placed WNS                 +50.4 ps                +72.6 ps
-Routed setup, hold         +2.3 ps, +9.5 ps        +19.6 ps, +17.8 ps after the ECO
+Utilization at ``3_gpl``   54.8%                   23.1% of the band and strip
+Utilization at placement   56.3%                   25.6% of the band and strip
+Placed WNS                 +51.9 ps                +59.2 ps
+Routed setup, hold         +16.3 ps, +9.4 ps       +13.1 ps, +11.9 ps after the ECO
 Router violations          0                       0
-Scan chains                1,645 and 1,645         16 segments of 125, 1,772, 1,772 and 78
+Scan chains                1,645 and 1,645         16 segments of 126, 1,766, 1,767 and 78
 Spare cells                280 in 14 clusters      800 in 40 clusters
 =========================  ======================  ======================
 
-The spares are 1.0% of the partition's cell area and 1.9% of the top's, so the partition's
-utilization at placement came out 0.4 points above release 1.0's 55.7%.
+The spares are 1.0% of the partition's cell area and 1.9% of the top's, and with them the
+partition's utilization at placement came out 0.4 points above release 1.0's 55.7% in
+release 1.2 (56.1%) and 0.6 points above it in release 1.3 (56.3%).
 
 .. image:: images/ctp_port_spares.png
    :alt: Placed port partition with its 14 spare clusters framed
@@ -497,6 +499,36 @@ utilization at placement came out 0.4 points above release 1.0's 55.7%.
 orientation, as the spare stage wrote it (``make spares-LEVEL``). ``doc/spare_clusters.rst``
 gives each cluster's name and place at both levels, generated from those lists by
 ``make doc-spares``.
+
+What moved in release 1.3
+-------------------------
+
+Release 1.3 lays both levels out again for 853 ps on the floorplans of release 1.2. The
+outlines, pins with their sides and order, macros and their places, grids, bump points, routing
+layers, spare clusters and scan plan are unchanged, and the floorplan check passes on both
+placed levels with the same rules. What changed is inside the rows, each for a path that
+853 ps could not carry (records 026 and 027, review rows R13-3 to R13-8):
+
+* Every stage may use SLVT cells (``cell_flavors`` R, L and SL), and filler placement and the
+  GDS merge take the SLVT cells too. Repair put 9.4% of the partition's cells and 19.0% of the
+  top's in SLVT, most of them in the key register's byte selects and at the top's band-long
+  wires and lookup inputs; both stay under the 28% cap (``make check-cells``).
+* Repair may size and swap the threshold of the partition's rising-edge scan flops, which
+  were barred before, so the boundary registers at the ``cfg_`` and ``req_key`` ports take
+  an ``SDFHx4`` where their paths need it.
+* The top's port buffers are ``BUFx4f`` (``BUFx2`` before) and the ECO stage keeps them at
+  their routed drive, since the lookup inputs drive a wire into the band's east end.
+* The top repairs hold with 15 ps of setup slack kept, so the hold cells of the response
+  router's spare entries stand on their own branch and not on the lookup inputs' trunks, and
+  the tree stage repairs hold at a 10 ps margin, as the partition does.
+* The top's ECO stage moves the six spare flops at the band's west end that stood 69 to
+  118 um from their leaf buffer onto two ``BUFx12f`` of their own beside those leaves (R13-8),
+  so that their clock edge meets the 60 ps slew limit at TT.
+
+In sign-off the partition's cells take 3,253.8 um2, 59.9% of its core with the macros
+(run 121), against 3,278.3 um2 in release 1.2 (run 81), with 229 cells fewer; the top's take
+5,357.9 um2 (run 122), against 4,998.9 um2 (run 82), with the late selects, the arbiter's
+kept terms and the repair of the band's long wires.
 
 The ECO of release 1.1
 ----------------------

@@ -6,29 +6,50 @@ Cymbal-CTP is an eight-port cut-through header parser with speculative lookup is
 
 ## Targets and results
 
-Release 1.3 figures come from the release build of commit RELCOMMIT (runs 117 to 120, record 028), release 1.2.1 figures from the release build of commit 496f2d0 (runs 97 to 103, record 025). Earlier releases' figures are in their sections below and in their records.
+Release 1.3 figures come from the release build of commit 34acbd8 (runs 121 to 128, record 028), release 1.2.1 figures from the release build of commit 496f2d0 (runs 97 to 103, record 025). Earlier releases' figures are in their sections below and in their records.
 
 | Target | Specification | Release 1.2.1 (960 ps) | Release 1.3 at 853 ps | Release 1.3 at 960 ps |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS for all four configurations (runs 97 to 103) | PASS at both levels, recorded (runs 117, 118) | PASS at both levels, recorded (runs 119, 120) |
-| Core clock, partition | SS with OCV | setup +3.0 ps, hold +9.1 ps (run 99) | setup +12.7 ps, hold +9.2 ps (run 117) | setup P960S ps, hold P960H ps (run 119) |
-| Core clock, top | SS with OCV | setup +16.8 ps, hold +17.9 ps (run 100) | setup TFS ps, hold TFH ps (run 118) | setup T960S ps, hold T960H ps (run 120) |
-| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +18.6 ps, hold +9.5 ps | setup +16.4 ps at SS, hold +9.4 ps at FF, both modes | setup +89.1 ps at SS, hold +9.4 ps at FF, both modes |
-| Clock and port skew | port registers within 5% of the period of the mean | top port skew 21.7 ps, partition 8.4 ps | top port skew TFPS ps, clock skew TFCS ps; partition 7.2 ps and 18.7 ps (runs 117, 118) | as at 853 ps |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66%, top 1.56% | partition 0.75% (estimate 0.74%), top TFIR (estimate 1.76%) (runs 117, 118) | partition P960IR, top T960IR (runs 119, 120) |
-| Power at TT, workload | measured | partition 25.4 mW, macro 209 mW | partition 28.6 mW (estimate 28.6 mW), macro TFPW (estimate 235 mW) (runs 117, 118) | partition P960PW, macro T960PW (runs 119, 120) |
-| Cells per partition (estimate) | about 25,000 | 18,830 at synthesis, 23,136 placed | 18,988 at synthesis, 22,907 placed with 280 spares (run 117) | the same layout |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 35,918 placed | 16,756 at synthesis, 39,730 placed with 800 spares; 222,986 placed over both levels (run 118) | the same layout |
+| Sign-off | SIGNOFF PASS at both levels | PASS for all four configurations (runs 97 to 103) | PASS at both levels, recorded (runs 121, 122) and with `--release` (runs 125, 126) | PASS at both levels, recorded (runs 123, 124) and with `--release` (runs 127, 128) |
+| Core clock, partition | SS with OCV | setup +3.0 ps, hold +9.1 ps (run 99) | setup +12.7 ps, hold +9.2 ps (run 121) | setup +52.7 ps, hold +9.2 ps (run 123) |
+| Core clock, top | SS with OCV | setup +16.8 ps, hold +17.9 ps (run 100) | setup +18.2 ps, hold +11.8 ps (run 122) | setup +88.2 ps, hold +11.8 ps (run 124) |
+| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +18.6 ps, hold +9.5 ps | setup +15.6 ps at SS, hold +9.4 ps at FF, both modes | setup +85.7 ps at SS, hold +9.4 ps at FF, both modes |
+| Port skew | port registers within 5% of the period of the mean | top 21.7 ps, partition 8.4 ps | top 22.6 ps, partition 7.2 ps, at SS (runs 121, 122) | top 22.6 ps, partition 7.2 ps |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.66%, top 1.56% | partition 0.75% VDD, 0.64% VSS; top 1.71%, 1.75% (runs 121, 122); 1.635% VDD, 1.744% VSS at the bumps (`make check-ir-top`) | partition 0.66% VDD, 0.57% VSS, top 1.52% VDD, 1.56% VSS (runs 123, 124) |
+| Power at TT, workload | measured | partition 25.4 mW, macro 209 mW | partition 28.6 mW, macro 236.7 mW (runs 121, 122), at 112.5 Gb/s a port | partition 25.5 mW, macro 210.8 mW (runs 123, 124) |
+| Cells per partition (estimate) | about 25,000 | 18,830 at synthesis, 23,136 placed | 18,988 at synthesis, 22,907 placed with 280 spares (run 121) | the same layout |
+| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 35,918 placed | 16,756 at synthesis, 39,732 placed with 800 spares; 222,988 placed over both levels (run 122) | the same layout |
 | SLVT share | under 28% at each level | 0% | partition 9.4%, top 19.0% of cells in the routed netlists, 3.3% and 0.4% at synthesis (`make check-cells`) | the same layout |
 | Outline and pins | those of release 1.0 | unchanged | unchanged: 54.000 x 125.280 um and 469.440 x 172.260 um, every pin on its side and in its order | the same layout |
-| Spare cells | a complete cluster within 25 um of every cell | 19 gates taken at the partition | 280 at the partition, 800 at the top, all free, within 22.2 um (partition) and SPTOP um (top) of a cluster | the same layout |
-| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | 112,543 Mbps, the workload's frames seven cycles apart (run 117) | PR960 Mbps (run 119) |
+| Spare cells | a complete cluster within 25 um of every cell | 19 gates taken at the partition | 280 at the partition, 800 at the top, all free, every cell within 22.1 um (partition) and 21.8 um (top) of a cluster on the routed levels | the same layout |
+| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | 112,543 Mbps, the workload's frames seven cycles apart (run 121) | 100,000 Mbps (run 123) |
 | Lost frames | 0 | 0 | 0 | 0 |
 | Lookup latency | at most 8 cycles | 8 cycles, 7.68 ns | 8 cycles, 6.82 ns | 8 cycles, 7.68 ns |
 | Release latency | at most 10 cycles | 5 cycles, 4.80 ns | 5 cycles, 4.27 ns | 5 cycles, 4.80 ns |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level | 24 of 24 at each level in sign-off (runs 117, 118), GSTOP in the simulator (`make check-gatesim-top`) | 24 of 24 at each level (runs 119, 120) |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100%, no exclusion (runs 117, 118) | the same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 at each level | partition 27 of 30, top MUTTOP, 20 of 20 in control (runs 117, 118) | the same RTL |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level | 24 of 24 at each level in sign-off (runs 121, 122); 48 of 48 on the synthesized and 48 of 48 on the routed top in the simulator (`make check-gatesim-top`) | 24 of 24 at each level (runs 123, 124) |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100%, no exclusion (runs 121, 122) | the same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 at each level | partition 27 of 30, top 28 of 30, 20 of 20 in control at both (runs 121, 122); the partition's survivor 28 caught by `make test-final-flag` | partition 28 of 30, the bench catching mutant 28 at this period in its `fabric_reset` run; top 28 of 30 (runs 123, 124) |
+
+## Release 1.3
+
+Release 1.3 is the 1.172 GHz grade: `clk_core` at 853 ps, three halves of the 781.25 MHz beat rate. Both levels are laid out again from RTL that carries the function of release 1.2.1, on the outlines, pins, grids, bump points, routing layers, spare clusters and scan plan of release 1.2, and the one layout is signed off at 853 ps (`signoff/ctp_port_fast.toml`, `signoff/cymbal_ctp_fast.toml`) and at 960 ps (`signoff/ctp_port.toml`, `signoff/cymbal_ctp.toml`). Every cycle count stays: the lookup request leaves 8 cycles after its key, 6.82 ns at 853 ps (7.68 ns at 960 ps), and a release starts 5 cycles after its verdict, 4.27 ns (4.80 ns). The workload of the locked bench spaces 64-byte frames seven cycles apart, so at 853 ps it offers 112.5 Gb/s a port instead of 100; its power and drop are upper estimates for line rate. Each grade has its own design description (`designs/*_fast.json` at 853 ps) and SDC files by mode (`sdc/LEVEL_fast_func.sdc`, `LEVEL_fast_shift.sdc`), and each top configuration names its own grade's partition report, so that `levels` and power never take the other grade's run (R13-2 in `doc/design_review.rst`). The partition's port budgets at 853 ps were derived once from the wiring, and the 960 ps set gives no port less time inside (`doc/constraints.rst`). `doc/plan.rst` (Speed grades), `doc/interface.rst` and `doc/integration.rst` say what differs between the grades, which is timing only.
+
+The figures come from commit 34acbd8, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record`, which laid both levels out once, ran the sign-off command on the four configurations one at a time with the project's checks beside them, and then the top's drop at the bumps (runs 121 to 124), followed by `signoff run --release` on all four in the same clone (runs 125 to 128, record 028). Later commits change tests and documents only.
+
+Closed at 34acbd8:
+
+- The sources: the total-length rule of release 1.2.1 folded into the RTL, model and bench, whose `tb/` equals the locked bench; the 1.2.1 ECO's patches, stage, configurations and checks left main. The locked bench's twelve runs pass at both periods on the RTL and on both levels' netlists (sign-off `bench` and `gatesim` in all four runs). Record 024 showed the total-length case failing on the RTL of release 1.2 (336 of 336 such frames forwarded).
+- The trial at placement with the 1.2 RTL and floorplan (record 026: failing paths by class, SLVT share), and three RTL changes, each with its review row and test: the late selects on `lkp_req_ready` and `lkp_rsp_valid` (R13-3), the arbiter with `req_valid` at its last levels (R13-4, `make test-arbiter`), and no change inside the partition, whose paths closed with sizing and SLVT.
+- Closure at 853 ps (record 027 and this release's record): hold budgets at the partition's inputs that follow the top (R13-6), hold margins at the top that leave the lookup inputs' trunks (R13-7), the top's port buffers, and the spare flops at the top's west end on clock buffers of their own (R13-8). SLVT takes 9.4% of the partition's cells and 19.0% of the top's (`make check-cells`), under the 28% cap.
+- Sign-off of both levels at both grades, recorded and with `--release`, and every project check: flat timing across both levels at 853 and 960 ps, SS and FF, both modes; scan shift through all 19 chains; four-state reset; cells and SLVT on 17 netlists; views within 3 ps of their layouts; LEF and GDS against the routed DEF; the top's drop at the bumps; the floorplan and spare checks; the top's bench at gate level, 48 of 48 on the synthesized and on the routed top; `make survivors`.
+- Mutant 28 of the partition's new draw, the final-checks flag of tracker entry 15 stuck set, survived the locked bench, whose late-short-end case meets eight of a port's 32 tracker entries. `make test-final-flag` runs that case through every entry with the bench's own scoreboard; it passes on the RTL and fails the mutant on every port's 15th frame (run in CI).
+
+Open:
+
+- Mutant 28 stays a survivor of sign-off's `mutants` check at 853 ps, which runs the locked bench; the partition's score there is 27 of 30 (at least 26 required). At 960 ps the bench's `fabric_reset` run catches it (28 of 30). Survivors 7 and 19 are proven unobservable (`make survivors`), and at the top survivors 16 and 23 of release 1.0 remain, for the reasons given under release 1.0.
+- The mutant proofs start from an all-zero state, and two properties that the holding buffer's proof rests on come from the RTL without proof.
+- The SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate (18,988 cells at synthesis with sixteen slots), and the delay cells' 25 ps steps, as in release 1.2.
+- The workload's power and drop at 853 ps are measured at 112.5 Gb/s a port, above line rate, because the locked bench spaces its frames in cycles.
 
 ## Release 1.2.1
 
