@@ -399,12 +399,12 @@ power and drop estimates right. The layout work added R13-6 to R13-8.
      - The plan let the release path take a cycle. The locked scoreboard holds every release to 5 cycles without contention and 10 with it, so a sixth stage fails every spaced frame of the ``single`` run ("started 6 cycles after its verdict, bound 5"), and at 5.12 ns the release would be slower than at the 1.042 GHz grade (4.80 ns).
      - High
      - Neither latency path gains a cycle. Both are closed inside their present edges.
-     - The locked bench at 853 ps on the RTL and on both levels' netlists (sign-off ``bench`` and ``gatesim``), and the workload's figures: lookup 8 cycles, release 5 cycles.
+     - The locked bench at 853 ps on the RTL and on both levels' netlists (sign-off ``bench`` and ``gatesim``, runs 121 and 122), and the workload's figures: lookup 8 cycles, release 5 cycles, at both periods (runs 121 to 124).
    * - R13-2
      - With one partition GDS signed off at both grades, the top's ``levels`` check and its power take the newest ``ctp_port*`` run on that GDS, whichever grade it was, so ``cymbal_ctp_fast`` could pass on a 960 ps partition run and count its power.
      - High
      - Each top configuration names its own grade's partition report in the ``ctp_port`` macro entry (``report``).
-     - ``levels`` and ``power`` in all four sign-off runs of the release build.
+     - ``levels`` and ``power`` in all four sign-off runs of the release build: the 853 ps top read ``build/signoff/ctp_port_fast/report.json`` and the 960 ps top ``build/signoff/ctp_port/report.json`` (runs 122 and 124), with 236.7 mW and 210.8 mW.
    * - R13-3
      - The worst top input path ends on plain registers and clock-gate enables: ``lkp_req_ready[0]`` into ``u_channel_out.g_channel[0].skid_count`` through five cells and into the skid entries' gate enables through four, and ``lkp_rsp_valid`` into the response router's gate enables. At 853 ps the port leaves 323 ps inside, and the 1.2 layout timed at 853 ps missed by up to 85 ps.
      - Medium
@@ -419,7 +419,7 @@ power and drop estimates right. The layout work added R13-6 to R13-8.
      - Partition budgets derived afresh at 853 ps can fail the same layout at 960 ps: a ``rsp_`` input given 580 ps at 853 ps passes a 230 ps path inside and fails it at 960 ps against a 720 ps budget.
      - Medium
      - The budgets are derived once at 853 ps, and the 960 ps set gives the partition no less time inside on any port (each 960 ps budget is at most the 853 ps one plus 107 ps). ``mac_`` and ``tx_`` keep their ps.
-     - The constraints document's derivation; the partition's sign-off at both grades on one layout (``ctp_port_fast`` and ``ctp_port``).
+     - The constraints document's derivation; the partition's sign-off at both grades on one layout (``ctp_port_fast`` and ``ctp_port``, runs 121 and 123: setup +12.7 ps and +52.7 ps on the same port path).
    * - R13-6
      - At 853 ps, hold padding took the setup time of the partition's input paths: the inputs from the top had a hold budget of 0 ps from the mean and the MAC inputs 40 ps before it, which gave up to nine hold buffers (260 ps at SS) on paths of one buffer and a wire, and the routed partition missed by 7.9 ps and then 2.7 ps.
      - Medium
@@ -434,7 +434,7 @@ power and drop estimates right. The layout work added R13-6 to R13-8.
      - The top's tree stage hangs each spare flop on the nearest leaf buffer, and at the band's west end, where the top has few registers, two leaves reached along the band to six spare flops each, up to 118 um away. Sign-off's clock slew check failed the routed top at TT: 61.8 ps against 60 at ``spare_00_SDFHx1_0/CLK``, every other check of the 853 ps configuration passing. A first fix, a buffer beside every spare flop fed from the net above its leaf, rerouted 40 nets of the tree above the leaves and left the top 16.8 ps short of setup.
      - Medium
      - The top's ECO stage moves the spare flops farther than 60 um from their leaf onto a BUFx12f of its own beside that leaf, fed from the leaf's net, so no net above a leaf changes: six flops on two buffers. The spare flops' clock slew at TT is at most 50.5 ps, and the ECO stage's setup and hold (+13.1 ps, +11.9 ps) are those of the layout before the change (+12.9 ps, +11.9 ps).
-     - Sign-off's ``clocks`` check in both top runs of the release build (record 028); ``make check-spares-cymbal_ctp``, which requires every spare flop's clock from a tree buffer.
+     - Sign-off's ``clocks`` check in both top runs of the release build (runs 122 and 124, record 028: at most 49.5 ps at TT); ``make check-spares-cymbal_ctp``, which requires every spare flop's clock from a tree buffer.
 
 Lesser points of the review, also fixed in the plan: a held frame drains by half a beat in each
 beat time at 853 ps (a third of a core cycle), the core's reset state is held toward the bridge

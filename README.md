@@ -34,15 +34,18 @@ Release 1.3 figures come from the release build of commit 34acbd8 (runs 121 to 1
 
 Release 1.3 is the 1.172 GHz grade: `clk_core` at 853 ps, three halves of the 781.25 MHz beat rate. Both levels are laid out again from RTL that carries the function of release 1.2.1, on the outlines, pins, grids, bump points, routing layers, spare clusters and scan plan of release 1.2, and the one layout is signed off at 853 ps (`signoff/ctp_port_fast.toml`, `signoff/cymbal_ctp_fast.toml`) and at 960 ps (`signoff/ctp_port.toml`, `signoff/cymbal_ctp.toml`). Every cycle count stays: the lookup request leaves 8 cycles after its key, 6.82 ns at 853 ps (7.68 ns at 960 ps), and a release starts 5 cycles after its verdict, 4.27 ns (4.80 ns). The workload of the locked bench spaces 64-byte frames seven cycles apart, so at 853 ps it offers 112.5 Gb/s a port instead of 100; its power and drop are upper estimates for line rate. Each grade has its own design description (`designs/*_fast.json` at 853 ps) and SDC files by mode (`sdc/LEVEL_fast_func.sdc`, `LEVEL_fast_shift.sdc`), and each top configuration names its own grade's partition report, so that `levels` and power never take the other grade's run (R13-2 in `doc/design_review.rst`). The partition's port budgets at 853 ps were derived once from the wiring, and the 960 ps set gives no port less time inside (`doc/constraints.rst`). `doc/plan.rst` (Speed grades), `doc/interface.rst` and `doc/integration.rst` say what differs between the grades, which is timing only.
 
-The figures come from commit 34acbd8, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record`, which laid both levels out once, ran the sign-off command on the four configurations one at a time with the project's checks beside them, and then the top's drop at the bumps (runs 121 to 124), followed by `signoff run --release` on all four in the same clone (runs 125 to 128, record 028). Later commits change tests and documents only.
+The figures come from commit 34acbd8, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record`, which laid both levels out once, ran the sign-off command on the four configurations one at a time with the project's checks beside them, and then the top's drop at the bumps (runs 121 to 124), followed by `signoff run --release` on all four in the same clone (runs 125 to 128, record 028). Later commits add one test, the records and documents, and change no input of the layouts.
 
 Closed at 34acbd8:
 
 - The sources: the total-length rule of release 1.2.1 folded into the RTL, model and bench, whose `tb/` equals the locked bench; the 1.2.1 ECO's patches, stage, configurations and checks left main. The locked bench's twelve runs pass at both periods on the RTL and on both levels' netlists (sign-off `bench` and `gatesim` in all four runs). Record 024 showed the total-length case failing on the RTL of release 1.2 (336 of 336 such frames forwarded).
-- The trial at placement with the 1.2 RTL and floorplan (record 026: failing paths by class, SLVT share), and three RTL changes, each with its review row and test: the late selects on `lkp_req_ready` and `lkp_rsp_valid` (R13-3), the arbiter with `req_valid` at its last levels (R13-4, `make test-arbiter`), and no change inside the partition, whose paths closed with sizing and SLVT.
+- The trial at placement with the 1.2 RTL and floorplan (record 026: failing paths by class, SLVT share), and two RTL changes at the top, each with its review row and test: the late selects on `lkp_req_ready` and `lkp_rsp_valid` (R13-3), and the arbiter with `req_valid` at its last levels (R13-4, `make test-arbiter`). The partition needed no RTL change: its paths closed with sizing, SLVT and hold budgets that follow the top.
 - Closure at 853 ps (record 027 and this release's record): hold budgets at the partition's inputs that follow the top (R13-6), hold margins at the top that leave the lookup inputs' trunks (R13-7), the top's port buffers, and the spare flops at the top's west end on clock buffers of their own (R13-8). SLVT takes 9.4% of the partition's cells and 19.0% of the top's (`make check-cells`), under the 28% cap.
 - Sign-off of both levels at both grades, recorded and with `--release`, and every project check: flat timing across both levels at 853 and 960 ps, SS and FF, both modes; scan shift through all 19 chains; four-state reset; cells and SLVT on 17 netlists; views within 3 ps of their layouts; LEF and GDS against the routed DEF; the top's drop at the bumps; the floorplan and spare checks; the top's bench at gate level, 48 of 48 on the synthesized and on the routed top; `make survivors`.
-- Mutant 28 of the partition's new draw, the final-checks flag of tracker entry 15 stuck set, survived the locked bench, whose late-short-end case meets eight of a port's 32 tracker entries. `make test-final-flag` runs that case through every entry with the bench's own scoreboard; it passes on the RTL and fails the mutant on every port's 15th frame (run in CI).
+
+Closed after the build, at 56a534a:
+
+- Mutant 28 of the partition's new draw, the final-checks flag of tracker entry 15 stuck set, survived the locked bench at 853 ps, whose late-short-end case meets eight of a port's 32 tracker entries. `make test-final-flag` runs that case through every entry with the bench's own scoreboard; it passes on the RTL and fails the mutant on every port's 15th frame, and CI runs it.
 
 Open:
 
@@ -50,6 +53,7 @@ Open:
 - The mutant proofs start from an all-zero state, and two properties that the holding buffer's proof rests on come from the RTL without proof.
 - The SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate (18,988 cells at synthesis with sixteen slots), and the delay cells' 25 ps steps, as in release 1.2.
 - The workload's power and drop at 853 ps are measured at 112.5 Gb/s a port, above line rate, because the locked bench spaces its frames in cycles.
+- The six spare flops at the top's west end that R13-8 put on buffers of their own are clocked 565 to 575 ps after the clock port at SS, 27 to 37 ps after the latest other register, which sets the top's clock skew figure at 69.3 ps. They have no timed path; an ECO that takes one must time it with that arrival.
 
 ## Release 1.2.1
 
