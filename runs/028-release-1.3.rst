@@ -61,9 +61,14 @@ Verdicts
    SIGNOFF PASS cymbal_ctp_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record           (run 122, --record)
    SIGNOFF PASS ctp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record          (run 123, --record)
    SIGNOFF PASS cymbal_ctp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record                (run 124, --record)
+   SIGNOFF PASS ctp_port_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults             (run 125, --release, record 18 of 18)
+   SIGNOFF PASS cymbal_ctp_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults                   (run 126, --release, record 19 of 19)
+   SIGNOFF PASS ctp_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults                  (run 127, --release, record 18 of 18)
+   SIGNOFF PASS cymbal_ctp: 30 passed; not applicable: frozen, antenna, rebuilt, faults                        (run 128, --release, record 19 of 19)
 
 The ``--record`` runs wrote the rows of all four configurations to ``runs/signoff.csv``, which
-the release commit carries; the top's drop check reads the partition's power from the
+the release commit carries, and each ``--release`` run passed its ``record`` check against
+them (the four ``--release`` runs took 13, 36, 14 and 38 minutes); the top's drop check reads the partition's power from the
 ``ctp_port_fast`` rows.
 
 Against release 1.2.1

@@ -1308,3 +1308,47 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 5,358
      - :doc:`028-release-1.3`
+   * - 125
+     - 34acbd8, fresh clone
+     - ctp_port_fast
+     - 6_final, release, SIGNOFF PASS
+     - +12.7
+     - 0
+     - +9.2
+     - 0
+     - 0, 0
+     - 3,254
+     - :doc:`028-release-1.3`
+   * - 126
+     - 34acbd8, fresh clone
+     - cymbal_ctp_fast
+     - 7_eco, release, SIGNOFF PASS
+     - +18.2
+     - 0
+     - +11.8
+     - 0
+     - 0, 0
+     - 5,358
+     - :doc:`028-release-1.3`
+   * - 127
+     - 34acbd8, fresh clone
+     - ctp_port
+     - 6_final, release, SIGNOFF PASS, at 960 ps
+     - +52.7
+     - 0
+     - +9.2
+     - 0
+     - 0, 0
+     - 3,254
+     - :doc:`028-release-1.3`
+   * - 128
+     - 34acbd8, fresh clone
+     - cymbal_ctp
+     - 7_eco, release, SIGNOFF PASS, at 960 ps
+     - +88.2
+     - 0
+     - +11.8
+     - 0
+     - 0, 0
+     - 5,358
+     - :doc:`028-release-1.3`
