@@ -146,7 +146,7 @@ Layer      Width        Pitch        Role
 M1, M2     0.018 um     row          rails along the rows
 M5         0.12 um      2.7 um       straps, joined to the rails by via stacks
 M6         0.288 um     5.4 um       straps, which are the partition's supply pins
-M5         0.12 um      2.4 um       straps over each macro, joined to its M4 supply bars
+M5         0.12 um      1.2 um       straps over each macro, joined to its M4 supply bars
 =========  ===========  ===========  ======================================================
 
 The partition's share of the IR-drop budget is 1% of the rail. Placement estimates the

@@ -196,16 +196,16 @@ workload run at TT and its drop analysis, at each grade. The workload spaces 64-
 seven cycles apart, so at 853 ps it offers 112.5 Gb/s a port and its power and drop are upper
 estimates for line rate.
 
-=====================================  ===================================  ===================================
-Figure                                 853 ps                               960 ps
-=====================================  ===================================  ===================================
-Power of the top's own cells           7.9 mW (run 122)                     7.0 mW (run 124)
-Power of one partition                 28.6 mW (run 121)                    25.5 mW (run 123)
-Power of the macro                     236.7 mW (run 122)                   210.8 mW (run 124)
-Static drop, top, limit 2%             1.71% VDD, 1.75% VSS (run 122)       1.52% VDD, 1.56% VSS (run 124)
-Static drop at the bumps, top          1.635% VDD, 1.744% VSS (``make check-ir-top``)      not run
-Static drop, partition, limit 1%       0.75% VDD, 0.64% VSS (run 121)       0.66% VDD, 0.57% VSS (run 123)
-=====================================  ===================================  ===================================
+=====================================  ==============================================  ===================================
+Figure                                 853 ps                                          960 ps
+=====================================  ==============================================  ===================================
+Power of the top's own cells           7.9 mW (run 122)                                7.0 mW (run 124)
+Power of one partition                 28.6 mW (run 121)                               25.5 mW (run 123)
+Power of the macro                     236.7 mW (run 122)                              210.8 mW (run 124)
+Static drop, top, limit 2%             1.71% VDD, 1.75% VSS (run 122)                  1.52% VDD, 1.56% VSS (run 124)
+Static drop at the bumps, top          1.635% VDD, 1.744% VSS (``make check-ir-top``)  not run
+Static drop, partition, limit 1%       0.75% VDD, 0.64% VSS (run 121)                  0.66% VDD, 0.57% VSS (run 123)
+=====================================  ==============================================  ===================================
 
 Test
 ----
@@ -235,6 +235,8 @@ Resets
 Drive each reset synchronously to its clock. Hold ``rst_core_n`` low for at least 16
 ``clk_core`` cycles, and reset the forwarding engine's state for this block with the same
 signal for as long, because a response that crosses a core reset would match a new frame.
+Keep ``clk_fabric`` running while ``rst_core_n`` is low, at power-up too. At other times it
+may stop while no AHB transfer is in progress.
 The core acts on the reset three cycles late, loses the frames in flight, clears its
 registers and counters, and accepts the first ``mac_`` beat three cycles after the reset
 ends. A core reset alone ends any AHB access to the core with ERROR until the core is out

@@ -141,11 +141,11 @@ Lookup
 
 Each accepted frame that completes its key with no error known issues one lookup request. Its tag is ``{port, slot}``, where ``slot`` is the frame's tracker slot (0 to 31). A request is presented on either channel with ``lkp_req_valid`` and holds tag and key until the engine takes it with ``lkp_req_ready``. Up to two requests leave per cycle. ``lkp_req_valid`` never falls without a transfer, and no tag is presented again while its request is outstanding.
 
-Requests of one port leave in the order of their frames. Ports are served round-robin, and no port waits behind another for more than three cycles while both channels are ready.
+Requests of one port leave in the order of their frames. Ports are served round-robin. While both channels are ready, grants are shared equally and no port waits behind another for more than three cycles. Each channel holds up to four granted requests, and a port with a request waiting in a channel sends no other until it leaves, so while one channel's ``lkp_req_ready`` stays low up to four ports wait for it.
 
-A request leaves within 8 cycles of the key-completing beat when the channels are ready: counting the edge that samples that beat at ``mac_`` as cycle 0, the first edge that samples ``lkp_req_valid`` high with its tag is at cycle 8 or earlier. Without other requests in flight it is at cycle 5.
+A request leaves within 8 cycles of the key-completing beat when the channels are ready: counting the edge that samples that beat at ``mac_`` as cycle 0, the first edge that samples ``lkp_req_valid`` high with its tag is at cycle 8 or earlier. When the port's previous request was taken later than cycle -4, the bound is 7 cycles after the edge that took it, if that is later. Without other requests in flight it is at cycle 5.
 
-The engine must return exactly one response for every request it took, cancelled or not, in any order and on either channel. ``lkp_rsp_ready`` is low only while the channel's input buffer is full or the core is in reset, and it never depends on ``lkp_rsp_valid`` in the same cycle. A response whose tag has no outstanding request is discarded. Two responses for one port that arrive in one cycle are passed on one after the other, in either order.
+The engine must return exactly one response for every request it took, cancelled or not, in any order and on either channel. ``lkp_rsp_ready`` is low only while the channel's input buffer is full or the core is in reset, and it never depends on ``lkp_rsp_valid`` in the same cycle. A response whose tag has no outstanding request is discarded. A response for a request that the engine has not yet taken is outside this specification. Two responses for one port that arrive in one cycle are passed on one after the other, in either order.
 
 ``lkp_cancel_valid`` is high for one cycle for each cancel, with the tag of a request that has already left the block. A tag gets at most one cancel per request. The engine must accept every cancel, and ignore it when it has already answered the tag. The tag is not reused until the response has arrived and the cancel, if any, has left.
 
@@ -156,7 +156,7 @@ Release
 
 Each port releases its frames on ``tx_`` in the order in which they arrived, skipping dropped frames. A released frame carries the same bytes as it arrived with, except where it is stomped, and ``tx_desc`` holds bits 44 to 0 of its verdict with ``tx_start``. ``tx_valid`` may fall inside a frame while the port waits for its beats to arrive or for its checks to become final. No beat that carries FCS bytes leaves before the frame's checks are final.
 
-A frame's first beat leaves within 10 cycles of its verdict: counting the edge that samples the response as cycle 0, the first edge that samples ``tx_start`` high for the frame is at cycle 10 or earlier, when the frame's first beat has arrived and the port's earlier frames have left, or have their verdicts and no more than four beats still to send. Without such a predecessor, and when no two verdicts for one port (this one or any other) were taken in cycles -3 to 0, it is at cycle 5.
+A frame's first beat leaves within 10 cycles of its verdict. Counting as cycle 0 the later of the edge that samples the response and the edge that samples the frame's second beat at ``mac_``, the first edge that samples ``tx_start`` high for the frame is at cycle 10 or earlier when the port's earlier frames have left, or have their verdicts and no more than four beats still to send. Each earlier frame dropped at the head after cycle -3 adds up to three cycles, and each verdict for the port beyond the second taken in cycles -3 to 0 adds up to one. Without such a predecessor, and when no two verdicts for one port (this one or any other) were taken in cycles -3 to 0, it is at cycle 5.
 
 Errors
 ------
@@ -165,8 +165,11 @@ Errors
 Error becomes known                                Outcome
 =================================================  ==============================================================
 before the lookup request would be issued          No request. The frame is dropped when it reaches the head.
-after the request, before its response             One cancel once the request has left the block. The frame is
-                                                   dropped when it reaches the head. Its response is still taken.
+after the request, before its response             One cancel once the request has left the block. A port sends
+                                                   one cancel at a time, and a cancel still waiting behind the
+                                                   port's previous one when its response arrives is not sent. The
+                                                   frame is dropped when it reaches the head. Its response is still
+                                                   taken.
 after the response, before release is decided      The frame is dropped.
 after release is decided                           The frame is stomped: its FCS bytes are replaced by the bitwise
                                                    inverse of the correct FCS, and ``tx_error`` is set with
@@ -180,7 +183,7 @@ Which row applies depends on internal timing, so a frame with an error may or ma
 Resources
 ---------
 
-A frame takes a tracker slot (32 per port) and a key register (two per port) at its first beat. The key register holds the frame's key unchanged from the beat that completes it until its request leaves the partition, so a later frame never overwrites a key that waits for its grant. A frame's beats take space in the port's 128-beat holding buffer. A frame that finds no free slot or key register at its first beat is dropped whole, and counted as a drop for no resource. A beat that finds the holding buffer full overflows the frame. If the frame has not started to leave, it is dropped and counted as a drop for no resource, even if it also has an error, and a cancel follows as for a late error. If it has started, it is truncated: its last stored beat leaves with ``tx_end``, ``tx_error`` and ``tx_bytes`` = 0, its later beats are discarded, and it is counted as stomped. Slots and key registers free up in frame order.
+A frame takes a tracker slot (32 per port) and a key register (two per port) at its first beat. The key register holds the frame's key unchanged from the beat that completes it until its request leaves the partition, so a later frame never overwrites a key that waits for its grant. A frame's beats take space in the port's 128-beat holding buffer, except the first beat of the oldest frame once it has been read ahead for release, so a port holds up to 129 beats. A frame that finds no free slot or key register at its first beat is dropped whole, and counted as a drop for no resource. A beat that finds the holding buffer full overflows the frame. If the frame has not started to leave, it is dropped and counted as a drop for no resource, even if it also has an error, and a cancel follows as for a late error. If it has started, it is truncated: its last stored beat leaves as it arrived, with ``tx_end``, ``tx_error`` and ``tx_bytes`` = 0, its later beats are discarded, and it is counted as stomped. Slots and key registers free up in frame order.
 
 A frame can be dropped at the head, by an error or by its verdict, while its beats are still arriving. Its later beats are then discarded, so they take no buffer space and never overflow. Its slot is freed only after its end beat has arrived and its checks are final, its response has been taken if a request was issued, and its cancel, if any, has left. The frame is counted once: as a drop for no resource if it overflowed earlier, and otherwise as the drop decided at the head (``drop_error`` if an error was known then, else ``drop_verdict``). An error or an overflow found later adds no count.
 
@@ -213,7 +216,8 @@ e    Counter             Counts
 ===  ==================  =========================================================================================
 0    frames_in           frames whose first beat was accepted on an enabled port
 1    frames_out          frames that ended on ``tx_``, stomped and truncated ones included
-2    lookups             lookup requests issued
+2    lookups             lookup requests issued, counted as the port raises them, which can be before the engine
+                         takes them
 3    cancels             cancels that left the block
 4    stomped             frames that ended with ``tx_error``
 5    drop_error          frames dropped for an MAC, FCS, IPv4 header or length error
@@ -239,7 +243,10 @@ a verdict and a late error in one cycle         the frame is dropped if it has n
 a response and a cancel for one tag             the response is taken; the cancel is sent only after the request has
                                                 left; the engine ignores a cancel for an answered tag
 a counter event and a clear in one core cycle   the clear applies first, and the counter reads 1
-a COMMIT near a frame's first beat              the frame uses the old or the new active set, whole, never a mix
+a register write near a frame's first beat      for a COMMIT, PORT_ENABLE or MAX_LENGTH write, a frame whose first
+                                                beat is sampled after the write's response has completed uses the
+                                                new value, and one whose first beat comes during the access uses
+                                                the old or the new one, whole, never a mix
 two ports completing keys in one cycle          both are granted in one cycle, one on each channel
 more than two cancels in one cycle              two leave per cycle, and the order among ports is free
 a MAX_LENGTH or PORT_ENABLE write in a frame    the frame keeps the values sampled at its first beat
@@ -253,14 +260,14 @@ The bridge is an AHB-Lite slave on ``clk_fabric``. It takes a transfer when ``ah
 Resets
 ------
 
-Both resets are asserted and released synchronously to their clocks. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and clear the engine's state for this block with the same reset, held as long. A shorter core reset is outside this specification, because the engine could then leave reset before a request that was already on its way to it. A fabric reset may be one cycle long.
+Both resets are asserted and released synchronously to their clocks. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles, and clear the engine's state for this block with the same reset, held as long. A shorter core reset is outside this specification, because the engine could then leave reset before a request that was already on its way to it. A fabric reset may be one cycle long. ``clk_fabric`` must run while ``rst_core_n`` is low, at power-up too. At other times it may stop while no AHB transfer is in progress.
 
 The core acts on ``rst_core_n`` three cycles late. Let A be the first edge that samples ``rst_core_n`` low, and E the first edge that samples it high again.
 
 - From A to A+2 the block runs on, and E is at A+16 or later. At every edge from A+3 to E+2 its core registers are cleared: frames in flight are lost, valid outputs are low, the configuration returns to its reset values and the counters to zero.
 - A ``mac_`` beat is accepted at edge E+3 or later; beats sampled from A+3 to E+2 are discarded. A frame cut by the reset is lost and counts nowhere, and a frame that was leaving on ``tx_`` stops without ``tx_end``.
 - ``lkp_rsp_ready`` is low after edge A+3 and first high after edge E+3, so the first response is taken at edge E+4.
-- An AHB access whose address phase falls while the core is in reset, or in the first two ``clk_fabric`` cycles after E+3, ends with ERROR. One in the third or fourth cycle may end either way, because the core's state crosses into ``clk_fabric`` through a synchronizer. Accesses from the fifth ``clk_fabric`` cycle after E+3 complete normally.
+- An AHB access whose address phase falls while the core is in reset, or is sampled at the first or second ``clk_fabric`` edge after edge E+3, ends with ERROR. One sampled at the third or fourth such edge may end either way, because the core's state crosses into ``clk_fabric`` through a synchronizer, and one sampled at the fifth or a later edge completes normally.
 - An access that was waiting on the core when the core reset began ends with ERROR, unless the core answered it before edge A+3, in which case it may end with OKAY.
 
 A fabric reset affects the AHB bridge alone. Traffic, registers and counters run on. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high is taken. A write that was in progress when the fabric reset began may or may not take effect. If it does, it writes that access's data to that access's address, and no other register changes. Every access after the fabric reset gets its own response and read data, though the first can take more wait states while the old handshake completes.

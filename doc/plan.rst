@@ -40,8 +40,8 @@ time inside after a ``mac_`` input                    510 ps           403 ps
 time inside before a ``tx_`` output                   550 ps           443 ps
 time inside on a ``lkp_`` path                        430 ps           323 ps
 macro power estimates, 128x64 and 32x46               1.5, 0.6 mW      1.69, 0.68 mW
-block power on the workload at TT, release 1.3        210.8 mW       236.7 mW
-worst static drop, top and partition, release 1.3     1.56%, 0.66%          1.75%, 0.75%
+block power on the workload at TT, release 1.3        210.8 mW         236.7 mW
+worst static drop, top and partition, release 1.3     1.56%, 0.66%     1.75%, 0.75%
 ====================================================  ===============  ===============
 
 The specification's port budgets (``mac_`` 420 ps, ``tx_`` 380 ps, ``lkp_`` 500 ps, ``ahb_`` 900 ps) are set by wires and logic outside the block and stay the same in ps, so at 853 ps every path through them has 107 ps less inside the block. The partitions' budgets at 853 ps are derived in the constraints document. SLVT cells close the difference where the layout needs them, under the cap of 28% of cells at each level. Power rises with the clock: the workload spaces 64-byte frames seven cycles apart, which is 112.5 Gb/s a port at 853 ps, so the power and drop of that run are upper estimates for line rate at that grade. The measured figures are those of the release build of release 1.3 (record 028), one layout timed and run at each period.
@@ -96,7 +96,7 @@ Each event pulse adds into the low four bits of its counter at once, and the upp
 Latency budget
 --------------
 
-Cycle 0 is the edge that samples the key-completing beat at ``mac_``, or the verdict at ``lkp_rsp_``.
+Cycle 0 is the edge that samples the key-completing beat at ``mac_`` for a request, and for a release the later of the edge that samples the verdict at ``lkp_rsp_`` and the edge that samples the frame's second beat at ``mac_``.
 
 ====  ==============================================  ====  =============================================
 Edge  Lookup request                                  Edge  Release
@@ -108,7 +108,7 @@ Edge  Lookup request                                  Edge  Release
 4     channel output register (band, east end)        4     ``tx_`` output register
 ====  ==============================================  ====  =============================================
 
-A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the same port in the same cycle adds one cycle, and a 64-byte predecessor that has its verdict but has not yet left adds up to four, which gives the bound of 10.
+A request is first sampled at the pins at cycle 5 without contention. Eight ports that complete their keys in one cycle, with one request a port, are granted two at a time, so the last leaves at cycle 8, which is the bound. A release is first sampled at cycle 5. A second verdict for the port taken in cycles -3 to 0 adds one cycle, and a 64-byte predecessor that has its verdict but has not yet left adds up to four, which gives the bound of 10. Each further verdict for the port in those cycles adds up to one more, and each earlier frame dropped at the head after cycle -3 up to three, because the egress skips a dropped frame's beats before it reads the next frame's first beat.
 
 Memories
 --------
