@@ -30,10 +30,17 @@ File                           Level      Grade  Mode   Read by
 =============================  =========  =====  =====  ==========================
 
 The layout file is the functional file of the 853 ps grade with ``scan_en``
-left free and given an input delay. The shift paths are then timed at the
-functional period, so that the flow repairs their hold as well as their
-setup. The mode files hold ``scan_en`` at 0 (``func``) or 1 (``shift``) by
-case analysis. Each grade has its own design description
+left free and given an input delay. The floorplan, spare and scan stages
+read it, and so do the timing views, which then carry the checks of
+``scan_en`` for the level above. None of these repairs timing. Placement,
+clock tree, routing and the top's ECO read the functional file, which
+holds ``scan_en`` at 0 by case analysis, so no stage repairs the setup or
+hold of the paths from ``scan_en``. Its buffer tree is built by the scan
+stage and kept by the later stages, and the top's ECO only strengthens the
+buffers at the partitions' pins and repairs slew on its nets. The shift
+files give ``scan_en`` an input delay on each clock, so sign-off times it
+in the shift mode at both levels and both grades, and flat timing across
+both levels in its shift sessions. Each grade has its own design description
 (``designs/LEVEL_fast.json`` at 853 ps, ``designs/LEVEL.json`` at 960 ps),
 from which the sign-off command takes the clock period for the bench and
 the power run.
@@ -72,6 +79,7 @@ Ports               Edge   Clock       func, 853   func, 960   shift       Drive
 ``rst_fabric_n``    any    clk_fabric  1000 in     1000 in     5000 in     BUFx4
 ``scan_*[17:0]``    any    clk_core    426 each    480 each    5000 each   BUFx4, 5
 ``scan_*[18]``      any    clk_fabric  1000 each   1000 each   5000 each   BUFx4, 5
+``scan_en``         west   both        held at 0   held at 0   5000 in     BUFx4
 ==================  =====  ==========  ==========  ==========  ==========  ===============
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R``, clocks included. The
@@ -79,6 +87,13 @@ shift files keep the functional budgets of the data ports, because the
 macros stay in use while the chains shift. At 853 ps the specification's
 budgets leave 403 ps inside the block after a ``mac_`` input, 443 ps
 before a ``tx_`` output and 323 ps on each ``lkp_`` path.
+
+In the shift files ``scan_en`` has the same delay against ``clk_core`` and
+``clk_fabric``, and its hold counts from each clock's mean arrival. The
+tester holds it for many shift cycles of both clocks, so its launch on one
+clock toward the other clock's registers is bounded at the 10,000 ps shift
+period by ``set_max_delay -ignore_clock_latency``, where the crossing bound
+of one core period would otherwise take it.
 
 Partition budgets
 -----------------
@@ -112,6 +127,7 @@ Partition ports             Top side  Top     Allowance  853 ps        960 ps
 ``scan_*`` in func          port      426     80         506 each      560 each
 ``scan_*`` in shift         port      5000    80         5080 each     5080 each
 ``scan_en``, layout file    port      426     80         506 in
+``scan_en`` in shift        port      5000    80         5080 in       5080 in
 outputs to the top          register                     633 out       700 out
 inputs from the top         register                     653 in        720 in
 ==========================  ========  ======  =========  ============  ============
@@ -145,6 +161,8 @@ Hold budgets follow the top's clock tree and wiring, at both grades:
   wiring, which takes more than that at FF. The top's hold check, which
   reads the partition's timing view, and flat timing across both levels
   hold the top to it.
+* At ``scan_en`` in the shift files, hold counts from the mean, because
+  the pin is driven through the top's buffer tree.
 
 At 853 ps a hold budget of 40 ps before the mean at ``mac_*`` and 0 at
 the inputs from the top, which release 1.2 used, gave these paths up to

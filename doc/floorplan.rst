@@ -54,7 +54,9 @@ top. Set ``TOOL_THREADS`` to 4 or 8.
 Every stage up to ``3_gpl`` reads the layout-mode constraints, which leave ``scan_en`` free.
 Placement repairs setup against the functional constraints instead, because holding
 ``scan_en`` at 0 makes some paths slower than the layout mode shows (an adder path of
-``ctp_ipv4_csum`` read 146 ps slower), and sign-off judges setup in that mode.
+``ctp_ipv4_csum`` read 146 ps slower), and sign-off judges setup in that mode. No stage
+therefore repairs the paths from ``scan_en``. The timing views are written from the
+layout-mode constraints, so that they carry the checks of the level's ``scan_en`` pin.
 
 The stages stop with an error when a constraint query matches nothing (a ``get_*`` without
 ``-quiet`` that returns no object), when an endpoint has no constraint or a register no

@@ -210,7 +210,7 @@ Static drop, partition, limit 1%       0.75% VDD, 0.64% VSS (run 121)           
 Test
 ----
 
-The macro has 19 scan chains, shifted at 100 MHz with ``scan_en`` high in the shift mode
+The macro has 19 scan chains, shifted at 100 MHz with ``scan_en`` high, in the shift mode
 (``sdc/cymbal_ctp_shift.sdc``). Hold ``scan_en`` low in functional use.
 
 ========================  ============================================================  ======
@@ -226,8 +226,9 @@ Chains                    Path                                                  
 A full load or unload takes 1,772 cycles, 17.7 us at 100 MHz. The scan flops have only an
 inverting output, so the data is inverted at every flop: a bit comes out of a chain
 inverted when the chain's length is odd. No chain mixes clocks or edges, so no lock-up
-latch is needed. ``scan_en`` reaches every flop through a buffer tree and must settle
-within the shift mode's 10 ns cycle.
+latch is needed. ``scan_en`` reaches every flop through a buffer tree. In the shift mode it
+is timed against both clocks: it must arrive within 5 ns of the mean clock edge of either
+clock, and it may change right after that edge.
 
 Resets
 ------

@@ -165,16 +165,18 @@ image-$(1): $(BUILD)/$(1)/flow/4_place.odb
 endef
 $(foreach level,ctp_port cymbal_ctp,$(eval $(call level_rules,$(level))))
 
-# Views of a level, one session a corner. They are timed from the functional constraints
-# without their input drivers, because the model would else count the clock port's driver
-# into every arc.
+# Views of a level, one session a corner. They are timed from the layout constraints, which
+# leave scan_en free, so that the views carry its checks for the level above. The input
+# drivers are left out, because the model would else count the clock port's driver into
+# every arc.
 VIEWS_STAGE_ctp_port = $(PORT_ABSTRACT_STAGE)
 VIEWS_STAGE_cymbal_ctp := $(FINAL_STAGE_cymbal_ctp)
 
 define views_rules
-$(BUILD)/$(1)/flow/$(1)_views.sdc: $(FUNC_SDC_$(1))
+$(BUILD)/$(1)/flow/$(1)_views.sdc: $(LAYOUT_SDC_$(1)) FORCE
 	@mkdir -p $$(@D)
-	@grep -v '^set_driving_cell' $$< > $$@
+	@grep -v '^set_driving_cell' $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/flow/$(1).sha256: $(BUILD)/$(1)/flow/$(VIEWS_STAGE_$(1)).odb flow/abstract.tcl \
 	$(BUILD)/$(1)/flow/$(1)_views.sdc FORCE

@@ -22,7 +22,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Budgets from the mean clock arrival.
-# scan_en has no case analysis here, so that layout repairs hold on the shift paths too.
+# scan_en has no case analysis here, so that the endpoint checks of the floorplan, spare and
+# scan stages and the timing views cover its paths. The repair stages read the functional
+# file, which holds it at 0, and the shift file times it at sign-off.
 set core [at_mean_arrival clk_core]
 
 # MAC ingress, south edge

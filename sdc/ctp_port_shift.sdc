@@ -7,9 +7,6 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
-
 # Derate cells and nets for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -32,6 +29,11 @@ set_input_delay {*}$core -max 5080 [get_ports scan_in*]
 set_input_delay {*}$core -min -20 [get_ports scan_in*]
 set_output_delay {*}$core -max 5080 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Scan enable. It reaches the partition through the top's buffer tree, so its hold counts
+# from the mean.
+set_input_delay {*}$core -max 5080 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # MAC ingress, south edge
 set_input_delay {*}$core -max 500 [get_ports mac_*]

@@ -24,7 +24,9 @@ set_load 5 [get_ports {tx_* ahb_* scan_out*}]
 set_load 10 [get_ports lkp_*]
 
 # Budgets from the mean clock arrival.
-# scan_en has no case analysis here, so that layout repairs hold on the shift paths too.
+# scan_en has no case analysis here, so that the endpoint checks of the floorplan, spare and
+# scan stages and the timing views cover its paths. The repair stages read the functional
+# file, which holds it at 0, and the shift file times it at sign-off.
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]
 

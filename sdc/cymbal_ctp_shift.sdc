@@ -12,9 +12,6 @@ create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
 set_clock_uncertainty -setup 60 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
-
 # Derate cells and nets for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -72,6 +69,12 @@ set_input_delay {*}$fabric -min 0 [get_ports {rst_fabric_n scan_in[18]}]
 set_output_delay {*}$fabric -max 5000 [get_ports {scan_out[18]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[18]}]
 
+# Scan enable, against each clock
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+
 # The bridge's request toggle, acknowledge and core reset state cross in ctp_sync, and its
 # held data is read only after the toggle passes the synchronizer. Bound these paths to one
 # core period and drop their hold checks, which have no meaning between unrelated clocks.
@@ -79,3 +82,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clock
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric] 960
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# scan_en is timed against each clock by its own input delay, and the tester holds it for
+# many shift cycles of both. Its launch on one clock towards the other clock's registers is
+# bounded at the shift period here, since the crossing bound above would otherwise take it.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric] 10000
