@@ -89,11 +89,9 @@ budgets leave 403 ps inside the block after a ``mac_`` input, 443 ps
 before a ``tx_`` output and 323 ps on each ``lkp_`` path.
 
 In the shift files ``scan_en`` has the same delay against ``clk_core`` and
-``clk_fabric``, and its hold counts from each clock's mean arrival. The
-tester holds it for many shift cycles of both clocks, so its launch on one
-clock toward the other clock's registers is bounded at the 10,000 ps shift
-period by ``set_max_delay -ignore_clock_latency``, where the crossing bound
-of one core period would otherwise take it.
+``clk_fabric``, and its hold counts from each clock's mean arrival. Its
+launch on one clock toward the other clock's registers falls under the
+crossing bound described below.
 
 Partition budgets
 -----------------
@@ -186,8 +184,10 @@ behind it, and the core reset state cross into ``clk_fabric`` through
 ``ctp_sync`` in the same way.
 
 These paths are bounded with ``set_max_delay -ignore_clock_latency`` to
-one core period of the grade (853 or 960 ps), in both directions, and their hold checks are
-removed with ``set_false_path -hold``. The bound keeps held data ahead of
+one core period of the mode, in both directions: 853 or 960 ps in the
+functional files and the 10,000 ps shift period in the shift files, where
+the same physical paths are held to the grade's period by the functional
+mode. Their hold checks are removed with ``set_false_path -hold``. The bound keeps held data ahead of
 its synchronized request, and hold has no meaning between unrelated
 clocks. No full false path or clock group is used, so every crossing keeps
 a bound. The sign-off configuration lists each synchronizer and the held

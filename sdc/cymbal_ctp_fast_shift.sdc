@@ -78,13 +78,10 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 # The bridge's request toggle, acknowledge and core reset state cross in ctp_sync, and its
 # held data is read only after the toggle passes the synchronizer. Bound these paths to one
 # core period and drop their hold checks, which have no meaning between unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core] 853
+# The core period here is the shift period, and the functional mode holds the same paths to
+# the grade's period. The bound also takes the launch of scan_en on one clock toward the
+# other clock's registers.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core] 10000
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric] 853
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric] 10000
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-
-# scan_en is timed against each clock by its own input delay, and the tester holds it for
-# many shift cycles of both. Its launch on one clock towards the other clock's registers is
-# bounded at the shift period here, since the crossing bound above would otherwise take it.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core] 10000
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric] 10000
