@@ -152,8 +152,8 @@ TT        356.1 ps                26.6 ps                351.0 ps
 FF        276.9 ps                30.2 ps                268.7 ps
 ========  ======================  =====================  ====================
 
-The table is that of release 1.0. In release 1.3 sign-off measured the mean over all
-``clk_core`` registers at 475.1 ps at SS, 332.6 ps at TT and 253.0 ps at FF (run 122; release
+The table is that of release 1.0. In release 1.3.1 sign-off measured the mean over all
+``clk_core`` registers at 475.1 ps at SS, 332.6 ps at TT and 253.0 ps at FF (run 133; release
 1.2: 470.1 ps, 330.4 ps and 252.1 ps, run 82), and the top's own registers at 476.6 ps at SS
 and 252.9 ps at FF in the flow's report, the spare flops included. The mean over all ``clk_core`` registers, the partitions'
 included, is the reference of every port budget. The timing views carry the insertion in their arcs, so
@@ -191,7 +191,7 @@ strap under each 16 um pad. The sign-off drop analysis uses these points, and a 
 bump grid raises the drop. The specification shares the 3% static drop per rail between
 the levels: 2% in the top's grid and 1% in a partition's.
 
-Figures of the release build of release 1.3 (record 028), from the sign-off command's
+Figures of the release build of release 1.3.1 (record 029), from the sign-off command's
 workload run at TT and its drop analysis, at each grade. The workload spaces 64-byte frames
 seven cycles apart, so at 853 ps it offers 112.5 Gb/s a port and its power and drop are upper
 estimates for line rate.
@@ -199,12 +199,12 @@ estimates for line rate.
 =====================================  ==============================================  ===================================
 Figure                                 853 ps                                          960 ps
 =====================================  ==============================================  ===================================
-Power of the top's own cells           7.9 mW (run 122)                                7.0 mW (run 124)
-Power of one partition                 28.6 mW (run 121)                               25.5 mW (run 123)
-Power of the macro                     236.7 mW (run 122)                              210.8 mW (run 124)
-Static drop, top, limit 2%             1.71% VDD, 1.75% VSS (run 122)                  1.52% VDD, 1.56% VSS (run 124)
+Power of the top's own cells           7.9 mW (run 133)                                7.0 mW (run 135)
+Power of one partition                 28.6 mW (run 132)                               25.5 mW (run 134)
+Power of the macro                     236.7 mW (run 133)                              210.8 mW (run 135)
+Static drop, top, limit 2%             1.71% VDD, 1.75% VSS (run 133)                  1.52% VDD, 1.56% VSS (run 135)
 Static drop at the bumps, top          1.635% VDD, 1.744% VSS (``make check-ir-top``)  not run
-Static drop, partition, limit 1%       0.75% VDD, 0.64% VSS (run 121)                  0.66% VDD, 0.57% VSS (run 123)
+Static drop, partition, limit 1%       0.75% VDD, 0.64% VSS (run 132)                  0.66% VDD, 0.57% VSS (run 134)
 =====================================  ==============================================  ===================================
 
 Test

@@ -1,7 +1,7 @@
 Cymbal-CTP interface
 ====================
 
-Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes release 1.3, which behaves at the ports as release 1.2.1 does, and the last section gives the rules in which earlier releases differ.
+Cymbal-CTP receives the beats of eight 100GbE ports, builds one lookup key per frame, sends the key to a forwarding engine, and releases each frame with its verdict toward the switch fabric in the order in which it arrived. This document specifies what you see at the block's ports and registers. It is written so that you can verify the block from it without reading the RTL. It describes release 1.3.1, which behaves at the ports as releases 1.2.1 and 1.3 do, and the last section gives the rules in which earlier releases differ.
 
 Clocks and conventions
 ----------------------
@@ -275,7 +275,7 @@ A fabric reset affects the AHB bridge alone. Traffic, registers and counters run
 Differences from earlier releases
 ---------------------------------
 
-Release 1.3 adds the 1.172 GHz grade and changes nothing at the ports. Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Release 1.2.1 adds one rule, given below. Every other rule is as in release 1.0, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
+Release 1.3 adds the 1.172 GHz grade, release 1.3.1 changes the block's timing constraints alone, and neither changes anything at the ports. Release 1.1 added the IPv4 version check described under Parsing, and release 1.2 keeps it. Release 1.2.1 adds one rule, given below. Every other rule is as in release 1.0, and so are the counters and both latency bounds. A version error counts like any other IPv4 header error.
 
 Release 1.2.1 adds the last sentence of the IP length check under Frame checks, which *Requirements for IP Version 4 Routers* (RFC 1812), section 5.2.2, asks for, since the total length must hold the header. The rule is decided with the frame's end, like the rest of the IP length check, so no error becomes known earlier or later than in release 1.2. A release 1.2 build does not check it and forwards a frame that breaks this rule alone, such as a 64-byte frame with padding. When you verify a 1.2 build, leave that sentence out.
 

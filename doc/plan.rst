@@ -40,11 +40,11 @@ time inside after a ``mac_`` input                    510 ps           403 ps
 time inside before a ``tx_`` output                   550 ps           443 ps
 time inside on a ``lkp_`` path                        430 ps           323 ps
 macro power estimates, 128x64 and 32x46               1.5, 0.6 mW      1.69, 0.68 mW
-block power on the workload at TT, release 1.3        210.8 mW         236.7 mW
-worst static drop, top and partition, release 1.3     1.56%, 0.66%     1.75%, 0.75%
+block power on the workload at TT, release 1.3.1      210.8 mW         236.7 mW
+worst static drop, top and partition, release 1.3.1   1.56%, 0.66%     1.75%, 0.75%
 ====================================================  ===============  ===============
 
-The specification's port budgets (``mac_`` 420 ps, ``tx_`` 380 ps, ``lkp_`` 500 ps, ``ahb_`` 900 ps) are set by wires and logic outside the block and stay the same in ps, so at 853 ps every path through them has 107 ps less inside the block. The partitions' budgets at 853 ps are derived in the constraints document. SLVT cells close the difference where the layout needs them, under the cap of 28% of cells at each level. Power rises with the clock: the workload spaces 64-byte frames seven cycles apart, which is 112.5 Gb/s a port at 853 ps, so the power and drop of that run are upper estimates for line rate at that grade. The measured figures are those of the release build of release 1.3 (record 028), one layout timed and run at each period.
+The specification's port budgets (``mac_`` 420 ps, ``tx_`` 380 ps, ``lkp_`` 500 ps, ``ahb_`` 900 ps) are set by wires and logic outside the block and stay the same in ps, so at 853 ps every path through them has 107 ps less inside the block. The partitions' budgets at 853 ps are derived in the constraints document. SLVT cells close the difference where the layout needs them, under the cap of 28% of cells at each level. Power rises with the clock: the workload spaces 64-byte frames seven cycles apart, which is 112.5 Gb/s a port at 853 ps, so the power and drop of that run are upper estimates for line rate at that grade. The measured figures are those of the release build of release 1.3.1 (record 029), one layout timed and run at each period.
 
 Partition
 ---------

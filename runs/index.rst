@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Timing is setup at SS an
 
 The RTL was frozen at commit 8f3fa14, the last change to its logic, with the outline of
 469.440 x 172.260 um for the top and 54.000 x 125.280 um for a partition, derived in the
-plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 88 are the release build of release 1.2 (:doc:`023-release-1.2`): run 84 was cut off when the machine stopped and its build folder was lost, so the same clone was built again from an empty folder for runs 85 to 88. Runs 89 to 96 are the total-length ECO of release 1.2.1 on the routed partition of release 1.2 (:doc:`024-total-length-eco`), and runs 97 to 103 its release build (:doc:`025-release-1.2.1`). Runs 104 to 116 lay both levels out for the 1.172 GHz grade of release 1.3 (:doc:`026-fast-grade-trials`, :doc:`027-top-at-853`); their timing is the flow's own at 853 ps but for run 107, whose figures come from the sign-off command's timing checks. Runs 117 to 128 are the release builds of release 1.3 (:doc:`028-release-1.3`): the first, of 0efe60c, failed the top's clock slew at a spare flop and was lost when the machine stopped during its 960 ps runs; runs 119 and 120 mended the top's ECO stage, and runs 121 to 128 are the release build of 34acbd8, whose 960 ps runs time the same layout at 960 ps.
+plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one comment in the response router and no logic, and synthesis gives the same netlist from it. Runs 41 to 43 and 46 to 49 are of release 1.1, the frozen RTL with the patches of ``eco/`` applied to a copy and built as an ECO on the routed partition of release 1.0. The mutant survivors' bench phases and proofs are recorded in :doc:`017-mutant-survivors`. Runs 50 to 55 rebuild releases 1.0 and 1.1 and sign off the top of release 1.1 with an ordinary configuration, as release 1.1.1 (:doc:`019-release-1.1.1`). Runs 56 to 61 are function checks of release 1.2, whose sources hold the version check of release 1.1, with no layout. Runs 62 to 73 put one spare cluster into the routed partition of release 1.0 and sign it off group by group. Runs 74 to 80 lay both levels out with spares and find what the top's spare flops cost it, recorded in :doc:`022-spare-layout`. Runs 81 to 88 are the release build of release 1.2 (:doc:`023-release-1.2`): run 84 was cut off when the machine stopped and its build folder was lost, so the same clone was built again from an empty folder for runs 85 to 88. Runs 89 to 96 are the total-length ECO of release 1.2.1 on the routed partition of release 1.2 (:doc:`024-total-length-eco`), and runs 97 to 103 its release build (:doc:`025-release-1.2.1`). Runs 104 to 116 lay both levels out for the 1.172 GHz grade of release 1.3 (:doc:`026-fast-grade-trials`, :doc:`027-top-at-853`); their timing is the flow's own at 853 ps but for run 107, whose figures come from the sign-off command's timing checks. Runs 117 to 128 are the release builds of release 1.3 (:doc:`028-release-1.3`): the first, of 0efe60c, failed the top's clock slew at a spare flop and was lost when the machine stopped during its 960 ps runs; runs 119 and 120 mended the top's ECO stage, and runs 121 to 128 are the release build of 34acbd8, whose 960 ps runs time the same layout at 960 ps. Runs 129 to 139 are release 1.3.1 (:doc:`029-release-1.3.1`), which times ``scan_en`` in the shift mode: runs 129 to 131 time the layout of 9400515 with ``--only timing``, and runs 132 to 139 are the release build of b61eb8b.
 
 .. list-table::
    :header-rows: 1
@@ -1352,3 +1352,80 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 5,358
      - :doc:`028-release-1.3`
+   * - 129
+     - 9400515
+     - ctp_port_fast
+     - 6_final, sign-off timing only, PARTIAL, 8 passed
+     - +12.7
+     - 0
+     - +9.2
+     - 0
+     - 0, not run
+     - 3,254
+     - :doc:`029-release-1.3.1`
+   * - 130
+     - 9400515
+     - cymbal_ctp_fast
+     - 7_eco, sign-off timing only, FAIL exceptions
+     - +18.2
+     - 0
+     - +11.8
+     - 0
+     - 0, not run
+     - 5,358
+     - :doc:`029-release-1.3.1`
+   * - 131
+     - 9400515
+     - ctp_port
+     - 6_final, sign-off timing only, PARTIAL, 8 passed, at 960 ps
+     - +52.7
+     - 0
+     - +9.2
+     - 0
+     - 0, not run
+     - 3,254
+     - :doc:`029-release-1.3.1`
+   * - 132
+     - b61eb8b, fresh clone
+     - ctp_port_fast
+     - 6_final, SIGNOFF PASS, recorded
+     - +12.7
+     - 0
+     - +9.2
+     - 0
+     - 0, 0
+     - 3,254
+     - :doc:`029-release-1.3.1`
+   * - 133
+     - b61eb8b, fresh clone
+     - cymbal_ctp_fast
+     - 7_eco, SIGNOFF PASS, recorded
+     - +18.2
+     - 0
+     - +11.8
+     - 0
+     - 0, 0
+     - 5,358
+     - :doc:`029-release-1.3.1`
+   * - 134
+     - b61eb8b, fresh clone
+     - ctp_port
+     - 6_final, SIGNOFF PASS, recorded, at 960 ps
+     - +52.7
+     - 0
+     - +9.2
+     - 0
+     - 0, 0
+     - 3,254
+     - :doc:`029-release-1.3.1`
+   * - 135
+     - b61eb8b, fresh clone
+     - cymbal_ctp
+     - 7_eco, SIGNOFF PASS, recorded, at 960 ps
+     - +88.2
+     - 0
+     - +11.8
+     - 0
+     - 0, 0
+     - 5,358
+     - :doc:`029-release-1.3.1`
