@@ -1429,3 +1429,47 @@ plan. Runs 24 and later are of the frozen RTL. Commit 64900f6 changed one commen
      - 0, 0
      - 5,358
      - :doc:`029-release-1.3.1`
+   * - 136
+     - b61eb8b, fresh clone
+     - ctp_port_fast
+     - 6_final, release, SIGNOFF PASS
+     - +12.7
+     - 0
+     - +9.2
+     - 0
+     - 0, 0
+     - 3,254
+     - :doc:`029-release-1.3.1`
+   * - 137
+     - b61eb8b, fresh clone
+     - cymbal_ctp_fast
+     - 7_eco, release, SIGNOFF PASS
+     - +18.2
+     - 0
+     - +11.8
+     - 0
+     - 0, 0
+     - 5,358
+     - :doc:`029-release-1.3.1`
+   * - 138
+     - b61eb8b, fresh clone
+     - ctp_port
+     - 6_final, release, SIGNOFF PASS, at 960 ps
+     - +52.7
+     - 0
+     - +9.2
+     - 0
+     - 0, 0
+     - 3,254
+     - :doc:`029-release-1.3.1`
+   * - 139
+     - b61eb8b, fresh clone
+     - cymbal_ctp
+     - 7_eco, release, SIGNOFF PASS, at 960 ps
+     - +88.2
+     - 0
+     - +11.8
+     - 0
+     - 0, 0
+     - 5,358
+     - :doc:`029-release-1.3.1`

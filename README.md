@@ -1,34 +1,53 @@
 # Cymbal-CTP
 
-Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.3 is a faster speed grade of the whole block: both levels are laid out again for 1.172 GHz (853 ps), three halves of the 781.25 MHz beat rate, and the same layout is signed off at that grade and at the 1.042 GHz (960 ps) of earlier releases, on the outlines and pins of release 1.0, so a chip built for the 1.042 GHz macro takes it unchanged. Its sources carry every function of release 1.2.1, whose IPv4 total-length rule was a metal-only ECO on the spare cells that releases 1.2 and 1.3 keep at both levels.
+Cymbal-CTP is an eight-port cut-through header parser with speculative lookup issue for a low-latency trading switch. It takes the 128-bit beats of eight 100GbE ports, extracts header fields through sixteen programmable extractor slots into one 192-bit lookup key per frame, sends the key to a forwarding engine over two valid/ready lookup channels, holds each frame in SRAM until its verdict returns, and releases the frames in arrival order with FCS, IPv4 checksum and length checks. It is built on ASAP7 under a yield-approved cell list as eight hardened partitions (`ctp_port`) under a top level (`cymbal_ctp`), with 24 SRAM macros inside the partitions. Release 1.3 is a faster speed grade of the whole block: both levels are laid out again for 1.172 GHz (853 ps), three halves of the 781.25 MHz beat rate, and the same layout is signed off at that grade and at the 1.042 GHz (960 ps) of earlier releases, on the outlines and pins of release 1.0, so a chip built for the 1.042 GHz macro takes it unchanged. Its sources carry every function of release 1.2.1, whose IPv4 total-length rule was a metal-only ECO on the spare cells that releases 1.2 and 1.3 keep at both levels. Release 1.3.1 times the scan enable in the shift mode at both levels and both grades, on the layouts of release 1.3 rebuilt by the same scripts.
 
 ![Routed top: the eight partitions in a row, port 0 at the west, under the 40 um band of the top's own cells](doc/images/cymbal_ctp_routed.png)
 
 ## Targets and results
 
-Release 1.3 figures come from the release build of commit 34acbd8 (runs 121 to 128, record 028), release 1.2.1 figures from the release build of commit 496f2d0 (runs 97 to 103, record 025). Earlier releases' figures are in their sections below and in their records.
+Release 1.3.1 figures come from the release build of commit b61eb8b (runs 132 to 139, record 029). Its layouts are those of release 1.3, whose figures are in its section below and in record 028, and which equal these except where the shift mode times `scan_en`. Earlier releases' figures are in their sections and records.
 
-| Target | Specification | Release 1.2.1 (960 ps) | Release 1.3 at 853 ps | Release 1.3 at 960 ps |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | PASS for all four configurations (runs 97 to 103) | PASS at both levels, recorded (runs 121, 122) and with `--release` (runs 125, 126) | PASS at both levels, recorded (runs 123, 124) and with `--release` (runs 127, 128) |
-| Core clock, partition | SS with OCV | setup +3.0 ps, hold +9.1 ps (run 99) | setup +12.7 ps, hold +9.2 ps (run 121) | setup +52.7 ps, hold +9.2 ps (run 123) |
-| Core clock, top | SS with OCV | setup +16.8 ps, hold +17.9 ps (run 100) | setup +18.2 ps, hold +11.8 ps (run 122) | setup +88.2 ps, hold +11.8 ps (run 124) |
-| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +18.6 ps, hold +9.5 ps | setup +15.6 ps at SS, hold +9.4 ps at FF, both modes | setup +85.7 ps at SS, hold +9.4 ps at FF, both modes |
-| Port skew | port registers within 5% of the period of the mean | top 21.7 ps, partition 8.4 ps | top 22.6 ps, partition 7.2 ps, at SS (runs 121, 122) | top 22.6 ps, partition 7.2 ps |
-| Static IR drop | 1% partition, 2% top, per rail | partition 0.66%, top 1.56% | partition 0.75% VDD, 0.64% VSS; top 1.71%, 1.75% (runs 121, 122); 1.635% VDD, 1.744% VSS at the bumps (`make check-ir-top`) | partition 0.66% VDD, 0.57% VSS, top 1.52% VDD, 1.56% VSS (runs 123, 124) |
-| Power at TT, workload | measured | partition 25.4 mW, macro 209 mW | partition 28.6 mW, macro 236.7 mW (runs 121, 122), at 112.5 Gb/s a port | partition 25.5 mW, macro 210.8 mW (runs 123, 124) |
-| Cells per partition (estimate) | about 25,000 | 18,830 at synthesis, 23,136 placed | 18,988 at synthesis, 22,907 placed with 280 spares (run 121) | the same layout |
-| Cells at the top (estimate) | about 14,000 | 15,470 at synthesis, 35,918 placed | 16,756 at synthesis, 39,732 placed with 800 spares; 222,988 placed over both levels (run 122) | the same layout |
-| SLVT share | under 28% at each level | 0% | partition 9.4%, top 19.0% of cells in the routed netlists, 3.3% and 0.4% at synthesis (`make check-cells`) | the same layout |
-| Outline and pins | those of release 1.0 | unchanged | unchanged: 54.000 x 125.280 um and 469.440 x 172.260 um, every pin on its side and in its order | the same layout |
-| Spare cells | a complete cluster within 25 um of every cell | 19 gates taken at the partition | 280 at the partition, 800 at the top, all free, every cell within 22.1 um (partition) and 21.8 um (top) of a cluster on the routed levels | the same layout |
-| Port rate, 64-byte frames | 100,000 Mbps on every port | 100,000 Mbps | 112,543 Mbps, the workload's frames seven cycles apart (run 121) | 100,000 Mbps (run 123) |
-| Lost frames | 0 | 0 | 0 | 0 |
-| Lookup latency | at most 8 cycles | 8 cycles, 7.68 ns | 8 cycles, 6.82 ns | 8 cycles, 7.68 ns |
-| Release latency | at most 10 cycles | 5 cycles, 4.80 ns | 5 cycles, 4.27 ns | 5 cycles, 4.80 ns |
-| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level | 24 of 24 at each level in sign-off (runs 121, 122); 48 of 48 on the synthesized and 48 of 48 on the routed top in the simulator (`make check-gatesim-top`) | 24 of 24 at each level (runs 123, 124) |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100%, no exclusion (runs 121, 122) | the same RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 at each level | partition 27 of 30, top 28 of 30, 20 of 20 in control at both (runs 121, 122); the partition's survivor 28 caught by `make test-final-flag` | partition 28 of 30, the bench catching mutant 28 at this period in its `fabric_reset` run; top 28 of 30 (runs 123, 124) |
+| Target | Specification | Release 1.3.1 at 853 ps | Release 1.3.1 at 960 ps |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, recorded (runs 132, 133) and with `--release` (runs 136, 137) | PASS at both levels, recorded (runs 134, 135) and with `--release` (runs 138, 139) |
+| Core clock, partition | SS with OCV | setup +12.7 ps, hold +9.2 ps (run 132) | setup +52.7 ps, hold +9.2 ps (run 134) |
+| Core clock, top | SS with OCV | setup +18.2 ps, hold +11.8 ps (run 133) | setup +88.2 ps, hold +11.8 ps (run 135) |
+| Scan enable, shift mode | setup and hold in every mode at SS and FF | partition setup +4,233 ps at SS, the worst of the shift mode (run 132); top +3,281 ps at SS into `u_port7/scan_en` (run 133); hold met in the shift mode at FF with the mode's worst +9.2 ps and +11.8 ps on scan paths | partition +4,233 ps, top +3,281 ps at SS; hold met with the mode's worst +9.2 ps and +11.8 ps (runs 134, 135) |
+| Core clock across both levels | flat timing, budgets from the mean over all registers | setup +15.6 ps at SS, hold +9.4 ps at FF in both modes; the shift mode's setup +3,240.6 ps, from `scan_en` across both levels | setup +85.7 ps at SS, hold +9.4 ps at FF in both modes; shift setup +3,240.6 ps |
+| Port skew | port registers within 5% of the period of the mean | top 22.6 ps, partition 7.2 ps, at SS (runs 132, 133) | top 22.6 ps, partition 7.2 ps |
+| Static IR drop | 1% partition, 2% top, per rail | partition 0.75% VDD, 0.64% VSS; top 1.71%, 1.75% (runs 132, 133); 1.635% VDD, 1.744% VSS at the bumps (`make check-ir-top`) | partition 0.66% VDD, 0.57% VSS, top 1.52% VDD, 1.56% VSS (runs 134, 135) |
+| Power at TT, workload | measured | partition 28.6 mW, macro 236.7 mW (runs 132, 133), at 112.5 Gb/s a port | partition 25.5 mW, macro 210.8 mW (runs 134, 135) |
+| Cells per partition (estimate) | about 25,000 | 18,988 at synthesis, 22,907 placed with 280 spares (run 132) | the same layout |
+| Cells at the top (estimate) | about 14,000 | 16,756 at synthesis, 39,732 placed with 800 spares; 222,988 placed over both levels (run 133) | the same layout |
+| SLVT share | under 28% at each level | partition 9.4%, top 19.0% of cells in the routed netlists, 3.3% and 0.4% at synthesis (`make check-cells`) | the same layout |
+| Outline and pins | those of release 1.0 | unchanged: 54.000 x 125.280 um and 469.440 x 172.260 um, every pin on its side and in its order | the same layout |
+| Spare cells | a complete cluster within 25 um of every cell | 280 at the partition, 800 at the top, all free, every cell within 22.1 um (partition) and 21.8 um (top) of a cluster on the routed levels | the same layout |
+| Port rate, 64-byte frames | 100,000 Mbps on every port | 112,543 Mbps, the workload's frames seven cycles apart (run 132) | 100,000 Mbps (run 134) |
+| Lost frames | 0 | 0 | 0 |
+| Lookup latency | at most 8 cycles | 8 cycles, 6.82 ns | 8 cycles, 7.68 ns |
+| Release latency | at most 10 cycles | 5 cycles, 4.27 ns | 5 cycles, 4.80 ns |
+| Gate-level bench | every run on the synthesized and routed netlists | 24 of 24 at each level in sign-off (runs 132, 133); 48 of 48 on the synthesized and 48 of 48 on the routed top in the simulator (`make check-gatesim-top`) | 24 of 24 at each level (runs 134, 135) |
+| Coverage | 90% of lines and branches | 100%, 100%, no exclusion (runs 132, 133) | the same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | partition 27 of 30, top 28 of 30, 20 of 20 in control at both (runs 132, 133); the partition's survivor 28 caught by `make test-final-flag` | partition 28 of 30, the bench catching mutant 28 at this period in its `fabric_reset` run; top 28 of 30 (runs 134, 135) |
+
+## Release 1.3.1
+
+Release 1.3.1 times `scan_en`, the scan enable, in the shift mode at both levels and both grades. Release 1.3 held it constant in every sign-off mode, and the only constraints that left it free were read by layout stages that repair no timing, so its buffer tree to every scan flop and clock-gate test enable was timed nowhere. The shift files (`sdc/LEVEL_shift.sdc`, `sdc/LEVEL_fast_shift.sdc`) now give it an input delay on each clock in place of the case analysis, and bound the bridge's crossings at the shift period, which also takes its launch on one clock toward the other clock's registers. The timing views are written from the layout constraints, so the partition's view carries the checks of its `scan_en` pin and the top's sign-off times its tree into the partitions. No layout stage repairs these paths; `doc/constraints.rst` says which stages and modes time them. The RTL, the floorplans and the layout scripts are those of release 1.3, and both levels were laid out again by them with the figures of release 1.3.
+
+The figures come from commit b61eb8b, cloned afresh beside the project's checkout into an empty build folder and built with `make signoff SIGNOFF_FLAGS=--record` (runs 132 to 135), followed by `signoff run --release` on all four configurations in the same clone (runs 136 to 139, record 029).
+
+Closed at b61eb8b:
+
+- `scan_en` timed in the shift mode of both levels at both grades. Sign-off now times 17,903 endpoints at the partition (14,536 in release 1.3) and 38,476 at the top (32,740), runs 132 and 133. The worst shift-mode setup is that of `scan_en`: +4,233 ps at the partition and +3,281 ps at the top into `u_port7/scan_en`, at SS. Its hold, which the mode's worst figures (+9.2 ps and +11.8 ps, scan paths) bound, read +51.7 ps at the partition, +101.0 ps at the top's registers and +233.6 ps at the partitions' pins in an STA session on the same layout.
+- The partition's timing views with setup and hold arcs at `scan_en`, and a views rule that follows the content of its constraints.
+- The interface document, with the plan and the integration notes where they say the same, states rules that the design follows and the documents had missed or misstated: the terms that lengthen the release bound (a frame's second beat, frames dropped at the head, further verdicts for the port) and the lookup bound after a port's previous request, the 129 beats that a port holds, the four requests that one stalled channel can hold, when `clk_fabric` may stop, when a register write applies, when a lookup counts, the cancel that is skipped behind the port's previous one, a truncated frame's last beat, the `clk_fabric` edges of AHB access after a core reset, and responses to requests not yet taken. The floorplan document gives the macro straps' pitch as built, 1.2 um.
+- Sign-off of both levels at both grades, recorded and with `--release`, and every project check of `make signoff`: flat timing across both levels at both grades, SS and FF, both modes; scan shift through all 19 chains; four-state reset; cells and SLVT on 17 netlists; views within 3.0 ps of their layouts (largest 2.8 ps); LEF and GDS against the routed DEF; the top's drop at the bumps; the floorplan and spare checks; the top's bench at gate level, 48 of 48 on the synthesized and on the routed top.
+
+Open:
+
+- No layout stage repairs the paths from `scan_en`; they pass as the scan stage builds its tree. It is timed at the 100 MHz shift rate only, where a capture at speed that switches it between cycles would need its tree timed at the functional period (980 ps from the port to `u_port7/scan_en` at SS, and 420 ps more inside the partition).
+- Every item left open by release 1.3, below, stands: mutant 28 of the partition as a survivor of sign-off's score at 853 ps, the mutant proofs' assumptions, the SRAM macros' typical-only views and missing layout, the partition's size below the 25,000 estimate, the delay cells' 25 ps steps, the workload's rate above line rate at 853 ps, the drop at the bumps checked at 853 ps only, and the late clock of the six moved spare flops at the top.
 
 ## Release 1.3
 
@@ -108,6 +127,7 @@ Every release stays buildable from its own commit. Check it out in a fresh clone
 | 1.1 | 76c33c9 (tag `v1.1.1`) or e5f2626 | the same run | the ECO'd partition and the 1.1 top signed off (runs 52 to 55) |
 | 1.2 | the commit tagged `v1.2`, or d251222 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.2 signed off (runs 81 to 88) |
 | 1.2.1 | the commit tagged `v1.2.1` (ed1fd60), or fb09900 | `make signoff SIGNOFF_ECO2_FLAGS=--record` | both levels of 1.2 and of the ECO signed off, the 1.2 configurations against their record (runs 97 to 103, built from 496f2d0, whose build inputs are those of fb09900 but for the ECO's frozen layers) |
+| 1.3 | the commit tagged `v1.3` (f0fd4ec), or 34acbd8 | `make signoff SIGNOFF_FLAGS=--record` | both levels of 1.3 signed off at both grades (runs 121 to 128) |
 
 ## Release 1.1.1
 
@@ -165,7 +185,7 @@ You need the tools named in `tools/README.rst` (synthesis, place and route, simu
 
 | Command | Result |
 |---|---|
-| `make` | both levels of release 1.3 to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of both grades) in `build/handoff` |
+| `make` | both levels of release 1.3.1 to GDS, and their hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of both grades) in `build/handoff` |
 | `make bench` | the twelve runs of the self-checking testbench at 853 ps (`BENCH_DESIGN=designs/cymbal_ctp.json` for 960 ps) |
 | `make model` | the Murphi models of the lookup protocol (outside CI) |
 | `make ci` | the test command: function checks with mutants at 853 ps, the partition through placement with the floorplan, spare and flow checks and their fault cases, equivalence, early sign-off of both levels, the arbiter's equivalence test, the case that catches mutant 28 and the project's own scripts |
